@@ -1,0 +1,224 @@
+Ayutthaya-MFE interface
+=======================
+
+This is what you see at the ports and registers of ``mfe_top``, and at the
+ports of the ``mfe_slice`` partition. The function behind them is in the
+specification (``doc/specification.rst``). All synchronous ports are sampled
+and driven on the rising edge of their clock.
+
+Top-level ports
+---------------
+
+=====================  =====  =========  ==========  ==========================================
+Port                   Dir    Edge       Clock       Function
+=====================  =====  =========  ==========  ==========================================
+``clk_pix``            in     west                   Pixel clock, 155 MHz
+``rst_n``              in     west       async       Reset of the ``clk_pix`` domain, active low
+``pix_data[255:0]``    in     west       clk_pix     32 pixels, or a configuration packet
+``pix_valid``          in     west       clk_pix     Beat carries pixels
+``pix_sof``            in     west       clk_pix     First beat of a frame
+``pix_sol``            in     west       clk_pix     First beat of a row
+``pix_cfg``            in     west       clk_pix     Beat carries a packet (with ``pix_valid`` low)
+``flag_data[127:0]``   out    east       clk_pix     Four flags for each of the 32 pixels
+``flag_valid``         out    east       clk_pix     Beat carries flags
+``flag_sof``           out    east       clk_pix     First beat of flag row 0
+``flag_sol``           out    east       clk_pix     First beat of a flag row
+``vec_data[31:0]``     out    east       clk_pix     Vector, marker or reply word
+``vec_valid``          out    east       clk_pix     Word is offered
+``vec_ready``          in     east       clk_pix     Receiver takes the word
+``tck``                in     south                  TAP clock, up to 20 MHz
+``tms``                in     south      tck         TAP mode select
+``tdi``                in     south      tck         TAP data in
+``tdo``                out    south      tck         TAP data out, driven on the falling edge
+``trst_n``             in     south      async       TAP reset, active low
+``scan_en``            in     south      clk_pix     Scan shift enable
+``test_mode``          in     south      static      Scan test mode
+``scan_in[19:0]``      in     south      clk_pix     Scan chain inputs
+``scan_out[19:0]``     out    south      clk_pix     Scan chain outputs
+``pwr_en``             out    south      async       Request for ``VDD_SW``, from a register
+``pwr_ok``             in     south      async       ``VDD_SW`` is good
+=====================  =====  =========  ==========  ==========================================
+
+Configuration packet
+--------------------
+
+A beat with ``pix_cfg`` high and ``pix_valid`` low is one packet. Bits not
+listed are ignored.
+
+===================  ============================================
+Bits of pix_data     Field
+===================  ============================================
+``[1:0]``            Opcode: 1 write, 2 read, 0 and 3 no operation
+``[15:8]``           Tag, returned in the reply header
+``[23:16]``          Register address
+``[63:32]``          Write data
+===================  ============================================
+
+Vector stream words
+-------------------
+
+``vec_data[31:30]`` gives the word type. Unlisted bits are zero.
+
+==========  =============  ===============================================
+Type        Bits           Field
+==========  =============  ===============================================
+0 vector    ``[24:17]``    Global cell column, 0 to 255
+            ``[16:10]``    Cell row, 0 to 127
+            ``[9:6]``      Shift code ``3(dy+1)+(dx+1)``
+            ``[5:0]``      Mismatch count, 0 to 36
+1 marker    ``[29]``       Aborted
+            ``[28]``       First window (no reference, no vectors)
+            ``[27:24]``    Window length N (1, 2, 4 or 8)
+            ``[15:0]``     Vectors of the window dropped, saturating
+2 header    ``[29:22]``    Tag of the read packet
+            ``[21:14]``    Register address
+            ``[1:0]``      Register bits ``[31:30]``
+3 data      ``[29:0]``     Register bits ``[29:0]``
+==========  =============  ===============================================
+
+Registers
+---------
+
+Addresses not listed read as zero, and writes to them are ignored. Writes to
+read-only fields are ignored.
+
+=======  ===============  ======  ============  =============================================
+Address  Name             Access  Reset         Fields
+=======  ===============  ======  ============  =============================================
+0x00     ``ID``           RO      0x4D464531    Design identifier
+0x01     ``CTRL``         RW      0x00000000    [0] ``PWR_REQ``: slices wanted on
+0x02     ``STATUS``       RO,     0x00000000    [0] ``ON``: clamps open; [1] ``PWR_FAULT``:
+                          W1C                   sticky loss of ``pwr_ok``, cleared by
+                                                writing 1; [2] ``BIST_BUSY``
+0x03     ``THR_INIT``     RW      0x20202020    Initial thresholds: [7:0] 0, [15:8] 45,
+                                                [23:16] 90, [31:24] 135 degrees
+0x04     ``THR_TARGET``   RW      0x00200100    [11:0] ``TARGET`` count a row;
+                                                [27:16] ``BAND``
+0x05     ``THR_STEP``     RW      0x00000001    [7:0] ``STEP``
+0x06     ``WIN_CTRL``     RW      0x00400800    [1:0] ``LEN``: N = 2^LEN for a first window;
+                                                [15:8] ``LOW``; [23:16] ``HIGH``, in 1/256
+0x07     ``WIN_STATUS``   RO      0x00000000    [1:0] log2 of the current N; [2] the
+                                                current window is a first window
+0x08     ``VEC_DROPPED``  RO      0x00000000    [15:0] vectors dropped since reset,
+                                                saturating
+0x09     ``READS_REFUSED``  RO    0x00000000    [15:0] reads refused since reset,
+                                                saturating
+0x0A     ``FRAME_COUNT``  RO      0x00000000    [15:0] ``pix_sof`` beats since reset
+=======  ===============  ======  ============  =============================================
+
+TAP
+---
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR
+loads 0101. Data registers shift least significant bit first.
+
+===========  ======  ===========================================================
+Instruction  Length  Data register
+===========  ======  ===========================================================
+0001         32      ``IDCODE`` 0x14D46001 (version 1, part 0x4D46, manufacturer
+                     field 0, to be assigned at chip integration). Selected after
+                     Test-Logic-Reset
+1000         1       ``MBIST_CMD``: Update-DR with 1 sends a BIST start, unless a
+                     command is still in flight, in which case it is ignored
+1001         34      ``MBIST_STATUS``, captured from the TAP's copy of the status
+                     word: [29:0] fail bits, [30] done, [31] busy, [32] refused,
+                     [33] timeout
+1111, other  1       ``BYPASS``
+===========  ======  ===========================================================
+
+Fail bits: [0] table SRAM 0, [1] table SRAM 1, then seven bits for each slice
+``q`` at ``[2+7q+6:2+7q]`` in the order line buffers 0, 1, 2, map 0 lo, map 0
+hi, map 1 lo, map 1 hi. A new start clears done, refused, timeout and the
+fail bits.
+
+Outcomes where requests meet
+----------------------------
+
+====================================================  ==========================================
+Case                                                   Outcome
+====================================================  ==========================================
+Write to ``THR_*`` while a row's update is in flight   The update of the row in flight uses the
+                                                       values taken at its start; the write
+                                                       applies from the next row.
+Write to ``WIN_CTRL``                                  ``LEN`` applies at the next first window;
+                                                       the limits at the next decision.
+Reply and vector ready in the same cycle               The reply goes first; a reply's two words
+                                                       leave back to back.
+Fourth read in one blanking                            Refused and counted, no reply.
+Read with no room for its reply                        Refused and counted, no reply.
+Reads in one blanking                                  Replies leave in packet order.
+Vector with fewer than two FIFO words free             Dropped and counted in the next marker.
+BIST start while streaming                             Accepted: flags and vectors stop, the window
+                                                       in flight ends with an aborted marker.
+BIST start while the slices are off or BIST runs       Refused, ``refused`` set in the status.
+``PWR_REQ`` cleared in a window's last frame           Power-down at the end of the flag row; the
+                                                       window ends with an aborted marker.
+``PWR_REQ`` cleared during power-up                    Power-up stops and power-down runs.
+``pwr_ok`` low while on, for any length                Clamps close at once and stay closed;
+                                                       power-down runs and ``PWR_FAULT`` is set.
+``rst_n`` alone during a BIST command or status        The transfer is dropped; the TAP's status
+transfer                                               copy follows the reset status.
+``trst_n`` alone during a transfer                     The transfer is dropped; no command is
+                                                       invented; a BIST run goes on.
+====================================================  ==========================================
+
+Slice partition ports
+---------------------
+
+Every slice input and output is registered at the slice edge. Times are in
+``clk_pix`` cycles at the slice's ports.
+
+=======================  =====  =====  ================================================
+Port                     Dir    Edge   Function
+=======================  =====  =====  ================================================
+``clk_pix``              in     west   Gated slice clock
+``rst_n``                in     west   Slice reset from the sequencer, active low
+``slice_id[1:0]``        in     west   Slice index strap (odd slices run in reverse)
+``px_data[63:0]``        in     west   Quarter's eight pixels in arrival order
+``px_halo_n[7:0]``       in     west   Halo pixel from the north quarter
+``px_halo_s[7:0]``       in     west   Halo pixel from the south quarter
+``px_valid``, ``px_sof``,  in   west   As at the top, two cycles later
+``px_sol``
+``thr_data[31:0]``       in     west   Thresholds ``T_0`` (low byte) to ``T_135``
+``thr_valid``            in     west   One pulse a row, see below
+``win_first``,           in     west   Roles, see the specification's window control
+``win_last``, ``win_map``
+``win_valid``            in     west   Roles pulse
+``cnt_data[39:0]``       out    west   Row counts: [9:0] 0, [19:10] 45, [29:20] 90,
+                                       [39:30] 135 degrees
+``cnt_valid``            out    west   One pulse a flag row
+``bist_start``           in     west   One-cycle pulse starts the slice's March run
+``bist_done``            out    west   High from the end of a run to the next start
+``bist_fail[6:0]``       out    west   Fail bits, order as in the TAP's status
+``scan_en``, ``test_mode``  in  west   Scan controls
+``scan_in[3:0]``         in     west   Scan inputs
+``scan_out[3:0]``        out    east   Scan outputs
+``flg_data[31:0]``       out    east   Lane ``j``'s flags in bits ``[4j+3:4j]``
+``flg_valid``,           out    east   As at the top
+``flg_sof``, ``flg_sol``
+``mv_data[24:0]``        out    east   Vector word bits [24:0]; zero when not valid
+``mv_valid``             out    east   Vector, on the slice's own phase
+``nb_n_out[16:0]``,      out    north  Border link to the north neighbour
+``nb_n_in[16:0]``        in     north  Border link from the north neighbour
+``nb_s_out[16:0]``,      out    south  Border link to the south neighbour
+``nb_s_in[16:0]``        in     south  Border link from the south neighbour
+=======================  =====  =====  ================================================
+
+Timing at the slice ports:
+
+* Pixels reach the slice two cycles after the top samples them.
+* ``thr_valid`` for output row ``r`` comes after ``px_sol`` of input row
+  ``r`` and at least two cycles before ``px_sol`` of input row ``r+1``. The
+  slice applies those thresholds to all of output row ``r``.
+* If the slice samples ``px_sol`` of input row ``r+1`` at edge ``m``, the
+  top samples ``flg_sol`` of flag row ``r`` at edge ``m+10``, and the top's
+  east register is the 13th stage.
+* ``cnt_valid`` for flag row ``r`` comes 1 to 4 cycles after the row's last
+  ``flg_valid`` beat. Rows that the slice zeroes count zero.
+* ``win_valid`` with ``win_last`` low arrives at least 60 cycles before the
+  slice's next flag frame start. ``win_valid`` with ``win_last`` high arrives
+  at or after flag row 12 starts and before flag row 15 ends.
+* ``mv_valid`` is high at most once every four cycles, in the cycles whose
+  count since the slice's reset release, modulo 4, equals ``slice_id``.
+* A border packet goes out on both links in four consecutive cycles, and the
+  neighbour's packet for the same cell row arrives one cycle after it leaves.

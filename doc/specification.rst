@@ -1,0 +1,428 @@
+Ayutthaya-MFE specification
+===========================
+
+Ayutthaya-MFE is the motion feature extraction engine of a stacked sensor's
+logic die. It takes a 2048 x 1024, 8-bit pixel stream at one 32-pixel beat a
+cycle, marks edges in four orientations against a per-row adaptive threshold,
+and turns the edge maps of a window of frames into one motion vector for every
+8 x 8 cell. It runs on ``clk_pix`` at 155 MHz in IHP SG13G2.
+
+The design has two levels. Four identical hardened partitions (``mfe_slice``,
+instances ``u_slice0`` in the north to ``u_slice3`` in the south) sit on the
+switched supply ``VDD_SW``. The rest of the design (``mfe_top``) sits on the
+always-on supply ``VDD_AON``. Ports, packet and word formats and registers are
+given in the interface description (``doc/interface.rst``). This document
+gives the function, the sequences and the derived sizes.
+
+The sizing parameter ``LANES`` (``mfe_pkg``) is the number of pixels a slice
+takes each cycle. The customer accepts 4 to 8. The design is built and
+verified at 8, which gives one beat a cycle. The RTL stops at elaboration for
+any other value.
+
+Pixel stream
+------------
+
+A frame is 1024 rows. A row is exactly 64 consecutive beats with
+``pix_valid`` high, followed by at least 11 cycles with ``pix_valid`` low (the
+row blanking). The first beat of every row carries ``pix_sol``. The first beat
+of row 0 also carries ``pix_sof``. At 11 blanking cycles a frame takes
+1024 x 75 = 76,800 cycles, which is 2,018 frames a second at 155 MHz.
+
+Each beat holds 32 pixels, eight from each quarter row. Quarter ``q``
+occupies ``pix_data[64q+63:64q]`` and lane ``j`` of that quarter occupies
+``pix_data[64q+8j+7:64q+8j]``. Quarters 0 and 2 are read forward, so beat
+``b``, lane ``j`` is image column ``512q+8b+j``. Quarters 1 and 3 are read in
+reverse, so beat ``b``, lane ``j`` is column ``512q+511-8b-j``. Every border
+pair between quarters therefore arrives in one beat: columns 511 and 512 and
+columns 1535 and 1536 in beat 63 (lane 7 of both quarters), columns 1023 and
+1024 in beat 0 (lane 0 of both quarters).
+
+Slice ``q`` processes quarter ``q`` in arrival order. Its arrival index
+``k = 8b + j`` runs from 0 to 511. The neighbour of its arrival index 0 on
+the far side is the "before" pixel, and the neighbour of arrival index 511 is
+the "after" pixel. The distributor passes each slice one halo pixel from each
+neighbouring quarter every beat, from a fixed lane:
+
+======  =========================  =========================
+Slice   ``px_halo_n``              ``px_halo_s``
+======  =========================  =========================
+0       0                          quarter 1, lane 7
+1       quarter 0, lane 7          quarter 2, lane 0
+2       quarter 1, lane 0          quarter 3, lane 7
+3       quarter 2, lane 7          0
+======  =========================  =========================
+
+An even slice's north side is its start in arrival order and an odd slice's
+north side is its end. So an even slice takes its before pixel from
+``px_halo_n`` in beat 0 and its after pixel from ``px_halo_s`` in beat 63. An
+odd slice takes its before pixel from ``px_halo_s`` in beat 0 and its after
+pixel from ``px_halo_n`` in beat 63.
+
+Edge flags
+----------
+
+For the pixel at image row ``y`` and column ``x``, let ``P(r, c)`` be the
+pixel at row ``y+r`` and column ``x+c`` for ``r, c`` in -1, 0, 1 (row -1 is
+the earlier row). The four kernel responses are
+
+================  ====================================
+Orientation       Kernel, rows r = -1, 0, 1
+================  ====================================
+0 degrees         ``[-1 -2 -1] [ 0  0  0] [ 1  2  1]``
+45 degrees        ``[-2 -1  0] [-1  0  1] [ 0  1  2]``
+90 degrees        ``[-1  0  1] [-2  0  2] [-1  0  1]``
+135 degrees       ``[ 0 -1 -2] [ 1  0 -1] [ 2  1  0]``
+================  ====================================
+
+Each row of a kernel lists the weights for ``c = -1, 0, 1``. The response
+``G_o`` is the sum of the weights times the pixels, so ``|G_o|`` is at most
+1020. The 3 x 3 sum ``S`` is the sum of the nine pixels (at most 2295). With
+the row's threshold factor ``T_o`` (8 bits) the flag is
+
+``F_o = 1`` when ``144 * |G_o| > S * T_o``, else 0.
+
+All terms are exact integers, so no rounding is involved. ``T_o`` is a factor
+of ``T_o / 16`` on the local mean ``S / 9``.
+
+Pixels on the frame border (rows 0 and 1023, columns 0 and 2047) have all four
+flags zero. In arrival order, column 0 is arrival index 0 of slice 0 and column
+2047 is arrival index 0 of slice 3.
+
+A reversed slice (1 and 3) sees the image mirrored left to right. Its window
+in arrival order is the mirror of the image window, which leaves ``|G_0|``,
+``|G_90|`` and ``S`` unchanged and exchanges the 45 and 135 degree responses.
+It therefore applies the 135 degree kernel to its arrival-order window to get
+the image's 45 degree response and the reverse, before the compare, so each
+response meets its own orientation's threshold. Flags are always reported in
+image orientation.
+
+Flag stream
+~~~~~~~~~~~
+
+``flag_data[127:0]`` keeps the input beat's pixel order. The flags of lane
+``j`` of quarter ``q`` are in ``flag_data[32q+4j+3:32q+4j]``, with bit 0 for 0
+degrees, bit 1 for 45, bit 2 for 90 and bit 3 for 135.
+
+The flags of output row ``r`` leave while input row ``r+1`` enters, beat for
+beat. If beat ``b`` of input row ``r+1`` is sampled at ``pix_data`` on rising
+edge ``n``, beat ``b`` of flag row ``r`` is sampled at ``flag_data`` on rising
+edge ``n + 13``. The latency from the beat that completes a window to the beat
+that carries its flags is therefore 13 cycles for lanes 0 to 6 and 12 cycles
+for lane 7, whose window is completed by the next beat. The specification's
+bound is 16 cycles.
+
+``flag_valid`` is high on the 64 beats of each flag row, ``flag_sol`` on its
+first beat and ``flag_sof`` on the first beat of flag row 0. Flag row 1023 of
+a frame leaves while row 0 of the next frame enters. ``flag_data`` is zero
+whenever ``flag_valid`` is low.
+
+A slice sends one flag row with every input row that it receives, the first
+after its reset included. It zeroes every flag whose window needs a row that
+it has not received since its reset. A slice that leaves reset in the blanking
+before input row ``R`` therefore sends flag rows ``R-1`` and ``R`` as zeros,
+and flag row ``R+1`` is the first computed from its own rows. Zeroed rows
+count zero edges.
+
+Row counts and threshold control
+--------------------------------
+
+Each slice counts, for every output row and orientation, the flags set in its
+512 columns (0 to 512). The threshold controller adds the four slices' counts
+to ``C_o`` (0 to 2048) and updates that row's threshold for the next frame:
+
+* ``T_o + STEP``, limited to 255, when ``C_o > TARGET + BAND``;
+* ``T_o - STEP``, limited to 1, when ``C_o < TARGET - BAND`` (never when
+  ``BAND`` is at least ``TARGET``);
+* ``T_o`` otherwise.
+
+``T_o`` is the value that the row used in this frame. ``TARGET``, ``BAND`` and
+``STEP`` are registers, and the controller takes their values at the start of
+each output row, so a write during a row applies from the next row's update.
+
+The table holds 1,024 rows x 4 orientations x 8 bits in two 256 x 64 SRAMs,
+two rows a word. Row ``r`` is in table SRAM ``r[9]``, word ``r[8:1]``, bits
+``[31:0]`` for even rows and ``[63:32]`` for odd rows, with ``T_0`` in the
+lowest byte and ``T_135`` in the highest. The controller reads the word of
+output row ``r`` while input row ``r`` enters, sends the four thresholds to
+the slices before input row ``r+1`` starts, and writes the updated half word
+with the bit mask after the four counts of row ``r`` arrive.
+
+After a reset or a BIST run the table holds nothing valid. The controller then
+runs an initial frame: from the end of the reset (or BIST) to the first
+``pix_sof``, and for the whole frame that starts there, every row uses the
+initial threshold register ``THR_INIT`` and the controller writes
+``THR_INIT`` into every row of the table, whether the slices are on or not.
+From the next frame on, rows use the table.
+
+Updates are frozen (the table row is left as it is) for every output row
+whose flags are not valid: while the slices are off or being powered, for
+the two zeroed rows after a power-up, during and after a BIST run until the
+next initial frame, and for the row in flight at a loss of ``pwr_ok``. Rows 0
+and 1023 are updated like any other row, from their zero counts.
+
+Cell maps and accumulation
+--------------------------
+
+A cell is 8 x 8 pixels, so a frame is 256 x 128 cells and a slice holds 64
+cell columns. Each beat of a row is one cell column of the slice. A cell has
+four bits, one for each orientation, which are the OR of that orientation's
+flags over the cell's 64 pixels and over every frame of the window.
+
+Each slice has two maps, map 0 and map 1. A map holds the slice's 64 x 128
+cells in two 256 x 64 SRAMs, the "lo" SRAM for cell rows 0 to 63 and the "hi"
+SRAM for rows 64 to 127. A word holds 16 cells (4 words a cell row, address
+``{row[5:0], word[1:0]}``), cell ``i`` of the word in bits ``[4i+3:4i]``, in
+arrival order. In each window one map is the current map, which accumulates,
+and the other is the reference map, which holds the previous window's result.
+At the end of a window the two change roles.
+
+The accumulator ORs a cell row in registers while its eight flag rows pass,
+then writes it into the current map. In the first frame of a window it writes
+without reading. In other frames it reads the old cell row and writes the OR.
+The accumulator takes a frame's roles at the start of the flag stream's frame
+(flag row 0), one row after ``pix_sof``, so cell row 127 of a frame, which is
+written about 90 cycles into the next input frame, keeps its own frame's
+roles.
+
+Block matcher
+-------------
+
+For cell ``(X, Y)`` (global cell column 0 to 255, cell row 0 to 127) and
+shift ``(dx, dy)`` with ``dx, dy`` in -1, 0, 1, the mismatch ``M(dx, dy)`` is
+the number of differing bits between the current map's 3 x 3 block around
+``(X, Y)`` and the reference map's 3 x 3 block around ``(X+dx, Y+dy)``, so 0
+to 36. Cells outside the frame read as zero in both maps. The shift code is
+``3(dy+1) + (dx+1)`` in image orientation, so code 4 is no motion. The lowest
+mismatch wins. A tie with code 4 goes to code 4, and any other tie to the
+lowest code.
+
+The matcher runs during the last frame of each window that has a reference
+(every window but the first after a reset, a power-up, a BIST run or an
+abort). It matches cell row ``Y`` once cell row ``Y+1`` of the current map is
+written, so it trails the accumulation by two cell rows. Rows 126 and 127
+are matched back to back once row 127 is written, and finish about 620 cycles
+into the next input frame. The matcher latches its roles when it starts cell
+row 0 of a frame and keeps them until cell row 127 is done.
+
+A reversed slice works in image orientation too. It negates ``dx`` when it
+evaluates and ranks shifts, and it reports global cell column ``64q+63-i`` for
+its arrival-order cell column ``i`` (a forward slice reports ``64q+i``).
+
+Each slice evaluates one cell every four cycles, on the cycles whose count
+from its reset release, modulo 4, equals its slice index. All four slices
+leave reset in the same cycle, so the collector merges the four vector
+streams into at most one vector a cycle without arbitration.
+
+Border trade
+~~~~~~~~~~~~
+
+The matcher needs one cell column of the current map and two of the
+reference map beyond each edge of the slice. For every cell row ``Y`` that it
+matches, each slice sends each neighbour a 52-bit border packet over a 17-bit
+link in four beats: bit 16 marks the first beat, and beat ``t`` carries packet
+bits ``[16t+15:16t]``. The packet holds, in this order from bit 0, the
+current map's cells at the slice's own column nearest that edge for rows
+``Y-1``, ``Y``, ``Y+1`` (12 bits), then the reference map's cells at that
+column for rows ``Y-2`` to ``Y+2`` (20 bits), then the reference map's cells
+at the next column inward for rows ``Y-2`` to ``Y+2`` (20 bits). Bits 52 to 63
+are zero. Rows outside 0 to 127 read as zero. The receiver places the columns
+by distance from its own edge, which is correct for every pair because the
+pairs always meet edge to edge (slice 0's end against slice 1's end, slice
+1's start against slice 2's start, slice 2's end against slice 3's end).
+
+Every link passes a clamp in the top. Slice 0's north and slice 3's south
+inputs are tied to zero, which gives the zero cells outside the frame. All
+slices run the same schedule, so a packet always arrives a fixed number of
+cycles before the border cell is matched.
+
+Window control
+--------------
+
+A window is 1, 2, 4 or 8 frames (``N``), counted on the flag stream's frame
+starts. The first frame of a window writes the current map without reading,
+the last frame runs the matcher, and at the window's end the maps change
+roles. After a reset, a power-up, a BIST run or an abort the next window is a
+first window: it accumulates but has no reference, so its matcher does not
+run and it emits no vectors. ``N`` is set from ``WIN_CTRL.LEN`` whenever a
+first window starts.
+
+The collector counts the shift codes of a window's vectors in a nine-bin
+histogram at its input, before the FIFO, so drops never change it. At the
+start of output row 12 of a window's first frame, if the previous window ran
+its matcher to the end, the controller decides that window's length from the
+previous window's histogram. With ``total`` its vector count and ``moving``
+the vectors whose code is not 4:
+
+* ``N`` halves (not below 1) when ``256 * moving > HIGH * total``;
+* ``N`` doubles (not above 8) when ``256 * moving < LOW * total``;
+* ``N`` is kept otherwise.
+
+``HIGH`` and ``LOW`` are the 8-bit limits in ``WIN_CTRL``. The new window's
+matcher cannot start before output row 16, so the decision is always in
+time.
+
+The top sends the roles to the slices over ``win_first``, ``win_last``,
+``win_map`` and ``win_valid``. A pulse with ``win_last`` low is sent as input
+row 0 of each frame of a window enters, with ``win_first`` and ``win_map``
+(the current map) for the frame whose flag rows start next. A pulse with
+``win_last`` high is sent as input row 13 enters, only in the last frame of a
+window that has a reference. A slice takes the first kind at its next flag
+frame start and accumulates that frame only if one arrived. It runs its
+matcher in a frame only if the second kind arrived in that frame.
+``bist_start`` clears both and stops the matcher.
+
+After a window ends, the collector writes a window-end marker at the start
+of output row 10 of the next frame, after all the window's vectors. A marker
+is written for every window, first windows included. An abort (a power-down,
+a loss of ``pwr_ok`` or a BIST start) ends every window in flight with one
+marker flagged as aborted. Vectors that reach the collector with no window
+expecting them (after an abort) are discarded and not counted.
+
+Vector stream
+-------------
+
+The east vector stream carries four word types: vectors, window-end markers,
+reply headers and reply data (formats in the interface description). A word
+moves when ``vec_valid`` and ``vec_ready`` are both high at a rising edge, and
+``vec_valid`` and ``vec_data`` hold while ``vec_ready`` is low. The order of
+vectors within a window is free, because each word carries its cell address.
+A window's marker follows all its vectors and precedes every vector of the
+next window.
+
+Vectors and markers share a 64-word FIFO. A vector is written only when at
+least two words are free, so a marker always has room. A vector that finds
+no room is dropped and counted, both in the next marker and in
+``VEC_DROPPED``. Replies have their own 8-word queue, which takes priority at
+the output. A reply's header and data leave back to back.
+
+Configuration
+-------------
+
+A beat with ``pix_cfg`` high and ``pix_valid`` low carries one configuration
+packet. Writes take effect at once and are never refused. A read is accepted
+only while the reply queue has room for its complete reply beyond the
+replies already accepted, and only as the first, second or third read of the
+current blanking. The read count restarts at every beat with ``pix_valid``
+high and after every 75 cycles without one. A refused read is counted in
+``READS_REFUSED`` and gets no reply. So the reply queue can never overflow,
+however long ``vec_ready`` stays low. A register is read in the cycle its
+packet is accepted.
+
+Resets
+------
+
+``rst_n`` is the reset of the ``clk_pix`` domain. It is asserted
+asynchronously and released through a two-flop synchronizer: the logic leaves
+reset at the second rising edge of ``clk_pix`` after ``rst_n`` rises, and the
+first input that it takes is the one sampled at the third edge. Its minimum
+low time is 2 ``clk_pix`` cycles (12.9 ns). It resets every register of the
+domain, the slices (through the sequencer, which also drives ``pwr_en`` low)
+and the ``clk_pix`` side of the TAP handshakes. The TAP keeps its state.
+After reset the ingress ignores pixel beats until the next ``pix_sol``, but
+takes configuration packets at once.
+
+``trst_n`` resets the TAP alone, asynchronously, to Test-Logic-Reset with
+``IDCODE`` selected. Its minimum low time is 2 ``tck`` cycles (100 ns), and
+``tck`` need not run while it is low. The ``clk_pix`` domain keeps running; a
+BIST run in progress goes on.
+
+The slice reset is driven by the power sequencer from a register. It holds
+the slice for 16 cycles with its clock running and is released only in row
+blanking as seen at the slice inputs, so the first ``px_sol`` that the slice
+samples starts a whole row.
+
+Every register has an asynchronous reset. SRAM contents are not reset.
+
+Crossings between ``tck`` and ``clk_pix``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The TAP's BIST command goes from ``tck`` to ``clk_pix``, and the BIST status
+word goes from ``clk_pix`` to ``tck``, each by a toggle handshake. The sender
+holds the word and inverts its request toggle. The receiver passes the toggle
+through a two-flop synchronizer, and when the output differs from its
+last-seen copy it takes the word and updates the copy. The last-seen copy
+goes back through a two-flop synchronizer as the acknowledge, and the sender
+may send again once the acknowledge equals its request. The status word is
+sent again whenever the previous transfer is acknowledged, so the TAP's copy
+follows within a few cycles of the slower clock.
+
+Each side's reset reaches the other side as a peer reset, asserted
+asynchronously in the receiver and released after four of the receiver's
+clock edges. While the receiver's own reset or its peer reset is asserted,
+its last-seen copy follows its synchronizer output. Because the peer reset
+outlasts the two synchronizer stages by two edges, the copy has settled when
+it ends, even when the receiver's clock was stopped during the other side's
+reset. A reset of one side alone therefore drops a transfer in flight and
+never repeats or invents one.
+
+Power domains and sequencing
+----------------------------
+
+``VDD_SW`` feeds the four slices and ``VDD_AON`` the top. Every slice output,
+the scan outputs and the border links included, passes a library AND gate
+(``sg13g2_and2_1``) in the top whose enable comes from the sequencer. Every
+top-driven slice input except its clock also passes such a gate, with the
+input enable, so that no input is high while the slice is unpowered. The
+slice's clock comes from a clock gate that is off while the slice is off.
+
+The clamp enable is the AND of the sequencer's registered enable and a hold
+flop that a low ``pwr_ok`` clears asynchronously. The hold flop is set again
+only in a complete new power-up, so even a short dip of ``pwr_ok`` closes the
+clamps at once and keeps them closed.
+
+Power-up starts when ``CTRL.PWR_REQ`` is set and ``STATUS.PWR_FAULT`` is
+clear:
+
+#. ``pwr_en`` goes high.
+#. The sequencer waits for the synchronized ``pwr_ok``, then sets the hold
+   flop and releases the input gates.
+#. The slice clocks run with the slice reset held for 16 cycles.
+#. The reset is released in the next row blanking.
+#. The clamps open at the start of the first flag row that the slices send
+   after the release.
+
+A slice has no earlier rows in its line buffers after the release, so it
+zeroes its first two flag rows. Flags match the reference model from the
+third flag row after the clamps open. The threshold updates of the two zeroed
+rows are frozen. Accumulation starts at the next flag frame start, as a first
+window.
+
+Power-down starts when ``CTRL.PWR_REQ`` is cleared. At the end of the current
+flag row the clamps close, the window in flight is aborted, the slice clocks
+stop, the slice reset is asserted, the input gates close, and then
+``pwr_en`` goes low. Clamps open and close only at a row boundary of the flag
+stream, so whole flag rows pass.
+
+A loss of ``pwr_ok`` while the slices are on closes the clamps at once. On
+the synchronized loss the sequencer discards that row's threshold update,
+aborts the window in flight, sets ``STATUS.PWR_FAULT`` and runs the full
+power-down. No new power-up starts until the host clears ``PWR_FAULT``.
+
+While the slices are off, ``flag_valid`` stays low, no vectors leave, and
+configuration and replies work.
+
+Memory BIST
+-----------
+
+The BIST runs through the TAP. It tests all 30 SRAMs through their own BIST
+ports, the two table SRAMs from the top's controller and each slice's seven
+from its own engine, all at once. The algorithm is March C- with solid
+backgrounds (all zeros, all ones) on all 64 bits: up write 0; up read 0 write
+1; up read 1 write 0; down read 0 write 1; down read 1 write 0; read 0.
+
+A start is refused, with ``refused`` set in the status word, while the slices
+are off or a run is in progress. Otherwise the run stops flags, vectors and
+threshold updates and aborts the window in flight. It ends when all engines
+are done, or after 8,192 cycles with ``timeout`` set. After a run the reset
+rules apply: the next frame is an initial threshold frame, the next window is
+a first window, and flags resume with flag row 0 of the next frame.
+
+Scan
+----
+
+There are 20 scan chains: chains 0 to 3 in the top, and chains ``4+4q`` to
+``7+4q`` in slice ``q``. No chain crosses a power domain, and no chain ends
+on a synchronizer's first stage. ``test_mode`` forces the sequencer's outputs
+to the powered state (clamps and input gates open, slice clocks enabled) and
+bypasses the reset synchronizers, so that scan reaches every slice. TAP
+registers on ``tck`` are not scanned. Chains are inserted by the layout flow.

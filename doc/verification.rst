@@ -1,0 +1,74 @@
+Ayutthaya-MFE verification plan
+===============================
+
+The design is checked against a reference model written from the
+specification (``model/``). The self-checking testbench (``tb/``) drives
+``mfe_top`` at its ports only, and takes its expected values from files that
+the model writes into ``tb/vectors/``. This page gives what both sides must
+agree on: the test scenes, the checksums and the file formats.
+
+Scenes
+------
+
+A scene gives the pixel at frame ``f`` (counted from 0 at the first frame that
+a test streams), image row ``y`` and column ``x``. With the scene's motion
+``vx`` and ``vy`` in pixels a frame, the texture coordinates are
+``u = x - vx * f`` and ``v = y - vy * f`` (signed integers). All arithmetic is
+on unsigned 32-bit words, wrapping, and ``>>`` on ``u`` and ``v`` is an
+arithmetic shift.
+
+The mixing function is::
+
+    mix(a): a = a ^ (a >> 16); a = a * 0x7FEB352D
+            a = a ^ (a >> 15); a = a * 0x846CA68B
+            a = a ^ (a >> 16); return a
+
+===========  ==================================================================
+Kind         Pixel
+===========  ==================================================================
+0 blocks     ``mix(((v >> 2) * 65599 + (u >> 2)) ^ seed) >> 24``: a random
+             texture of 4 x 4 pixel blocks
+1 diagonal   In bands of 64 rows, ``v >> 6`` even: 200 when ``((u + v) >> 3)``
+             is odd, else 40. ``v >> 6`` odd: the same with ``(u - v)``. Both
+             diagonal orientations appear in every quarter.
+2 flat       ``seed & 0xFF`` everywhere: no edges
+===========  ==================================================================
+
+The scene is written ``KIND,VX,VY,SEED``, for example ``0,8,0,7``.
+
+Checksums
+---------
+
+The flag row checksum is FNV-1a over 32-bit words: start with
+``h = 0x811C9DC5``, then for each of the row's 64 beats in order, and for
+each word ``flag_data[32k+31:32k]`` with ``k`` from 0 to 3,
+``h = (h ^ word) * 0x01000193``.
+
+The vector checksum of a cell row of a window is the sum, modulo 2^32, of
+``mix(word)`` over the vector words of that cell row, in any order.
+
+Model output
+------------
+
+``model/mfe_model.py`` runs a scenario without power, BIST or reset events:
+a scene, register values, and a number of frames. The first streamed frame is
+the initial threshold frame, and the first window starts with it. It writes,
+in hexadecimal text for ``$readmemh``, one value a line:
+
+=====================  ===========================================================
+File                   Contents
+=====================  ===========================================================
+``flags.hex``          The checksum of flag row ``r`` of frame ``f`` at line
+                       ``1024 f + r``, for every streamed frame
+``counts.hex``         The four summed counts of each flag row, ``C_0`` in bits
+                       [11:0] to ``C_135`` in [47:36], same order
+``cells.hex``          For each window that runs its matcher, in order, 128 lines
+                       of ``{count[15:0], checksum[31:0]}`` for cell rows 0 to 127
+``markers.hex``        The marker words of every window that ends, in order, with
+                       no drops
+``summary.txt``        Window lengths, histograms and frame ranges, for people
+=====================  ===========================================================
+
+A test with power, BIST or reset events sets ``THR_STEP`` to 0, so that every
+row uses ``THR_INIT`` whatever rows were frozen, and compares the flag rows
+that it sees valid with the event-free model run of the same scene.

@@ -1,0 +1,23 @@
+# Ayutthaya-MFE slice partition: the specification's limits
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 54000
+
+[limits]
+ir_drop_pct = 0.8
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[[timing.clock]]
+name = "clk_pix"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.2]
+
+[[timing.clock]]
+name = "clk_pix"
+modes = ["func", "mbist"]
+period_ns = 6.45
+uncertainty_ns = [0.05, 0.2]
