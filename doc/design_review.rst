@@ -1,0 +1,183 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+by working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, clock and power
+plans, and the design's own hazards. A second review of the plan added the
+cases S1 to S6. Every case below held against the plan as it stood, and the
+plan or the specification was changed as the fix column says. No requirement
+was eased.
+
+The last column names the test (a run of the top-level testbench, by its
+``+test`` name) or the flow run that covers the case, and says where that run
+is still to come.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A reversed slice compared its 45 degree response, which is the image's
+       135 degree edge, with ``T_45`` (``T_45`` = 20, ``T_135`` = 120,
+       ``|G|`` = 400, ``S`` = 1152 gave a false flag), and ranked shifts in
+       arrival order, so rightward motion read as leftward.
+     - High
+     - A reversed slice exchanges the diagonal responses before the compare,
+       negates dx when it ranks, and reports global column ``64q+63-i``.
+     - Bench ``diagonal`` (diagonal edges moving horizontally in every
+       quarter, ``T_45`` differs from ``T_135``), against the model. To run.
+   * - R2
+     - Counting every nonzero shift code as moving counted still cells (code
+       4), so a static scene kept N = 1.
+     - Medium
+     - Moving means a code other than 4, with code ``3(dy+1)+(dx+1)``.
+     - Bench ``static`` (must reach N = 8) and ``moving`` (must fall to
+       N = 1). To run.
+   * - R3
+     - Flags run one row behind the pixels, so cell row 127 of a last frame
+       is written about 90 cycles into the next frame. Taking new roles at
+       ``pix_sof`` overwrote the reference row before the matcher read it.
+     - Medium
+     - The accumulator takes roles at the flag stream's frame start, and the
+       matcher keeps its roles until its cell row 127 is done.
+     - Bench ``rows126`` (three windows of N = 1, vectors of cell rows 126
+       and 127 checked). To run.
+   * - R4
+     - A loss of ``pwr_ok`` left the clamps open for up to three cycles, so
+       unknown slice outputs reached the flags, FIFO pointers, histogram and
+       threshold table.
+     - High
+     - The clamp enable includes ``pwr_ok`` directly. On the synchronized
+       loss the row's update and the window in flight are discarded.
+     - Bench power-cycle run with an unrequested loss. Power-cycle
+       simulation on the final netlist with slice nets forced unknown: to
+       come with the first routed netlist.
+   * - R5
+     - A reset of one side of the ``tck`` and ``clk_pix`` handshake alone made
+       the other side see a toggle: ``rst_n`` alone restarted a finished BIST,
+       ``trst_n`` alone invented a command.
+     - High
+     - Each reset reaches the other side as a peer reset, and the receiver's
+       last-seen copy follows its synchronizer while either is asserted.
+     - Bench ``resets`` (``rst_n`` alone and ``trst_n`` alone during and
+       after a BIST command). To run.
+   * - R6
+     - Eleven reads in each blanking during a matcher burst need 66 to 88
+       reply words, and the shared FIFO held 32, so replies or vectors were
+       lost with ``vec_ready`` high.
+     - Medium
+     - Replies have their own 8-word queue with priority, and at most three
+       reads a blanking are accepted, the rest refused and counted.
+     - Bench run with back-to-back reads in every blanking during a burst.
+       To run.
+   * - R7
+     - A power-down in a window's last frame left its vectors with no
+       window-end marker, so the host filed them under the next window.
+     - Medium
+     - The collector writes an aborted marker, and the next window is a
+       first window.
+     - Bench power-cycle run in a last frame, checking the marker. To run.
+   * - R8
+     - BIST during streaming left March data in the table and maps, and with
+       the slices off it waited forever for ``bist_done``.
+     - Medium
+     - BIST is refused while the slices are off, stops flags, vectors and
+       updates, has a time-out, and is followed by the reset rules.
+     - Bench BIST runs during streaming and with the slices off. BIST
+       through the TAP on the final netlist: to come.
+   * - R9
+     - With TopMetal1 alone in the columns, ``VDD_SW`` to slice 1 dropped
+       about 1.1% against the top's 0.8% share.
+     - High
+     - TopMetal2 straps run north to south over the whole die, directly over
+       the slices' TopMetal1 pins.
+     - Sign-off IR drop at both levels on every rail, with the taps as the
+       top's sources. To come after routing.
+   * - R10
+     - Eight lanes of four 12 x 8 products come to about 24,000 cells, so a
+       slice needs about 1.81 mm2 at 62%, not 1.58 mm2.
+     - High
+     - Slice outline about 2.78 mm x 0.655 mm.
+     - First synthesis cell count and the utilization check. To run.
+   * - R11
+     - The top's own area was 1.58 mm2 for about 0.47 mm2 of cells and SRAM,
+       30% against 64%.
+     - High
+     - Narrow columns (about 170 um and 60 um) and 25 um channels, about
+       0.83 mm2.
+     - The utilization check on the placed top. To run.
+   * - R12
+     - Slice port budgets of 2.6 ns let each slice use 3.65 ns inside, so a
+       border link through the top had -1.25 ns left.
+     - Medium
+     - Slice ports carry 3.85 ns of input and output delay, at most 2.6 ns
+       inside, 1.25 ns for the top.
+     - Flat timing across the hierarchy on the border links and the flag
+       path. To come after routing.
+   * - R13
+     - Line buffer 0's 140 nets could not cross line buffer 2, which blocks
+       Metal1 to Metal4 in the same column, and detoured up to 1.6 mm.
+     - Medium
+     - Two line buffers face the lane band, the third the central band
+       beside the lanes, with a second register stage at every line buffer
+       output.
+     - Placed and routed slice with its congestion map, and the latency
+       figure of bench ``workload``. To run.
+   * - S1
+     - With ``vec_ready`` held low and three legal reads in every blanking,
+       the 8-word reply queue overflowed after a few rows, losing replies or
+       pairing a header with the wrong data.
+     - Medium
+     - A read is accepted only while the queue has room for its whole reply
+       beyond the replies already accepted; otherwise it is refused and
+       counted.
+     - Bench run with ``vec_ready`` low over many rows and three reads a
+       blanking. To run.
+   * - S2
+     - The top drove slice inputs (pixels, thresholds, the ``slice_id``
+       straps) high into an unpowered slice, where a kit antenna diode on an
+       input can feed ``VDD_SW`` from ``VDD_AON``.
+     - High
+     - Every top-driven slice input passes a library AND gate that holds it
+       low from before ``pwr_en`` falls until ``pwr_ok`` returns.
+     - A netlist check that every slice input pin is driven by such a gate.
+       To come.
+   * - S3
+     - At a window's end, cell rows 126 and 127 deliver 512 vectors at one a
+       cycle while seven blankings add 42 reply words with priority, so a
+       32-word FIFO dropped up to ten vectors with ``vec_ready`` high.
+     - Medium
+     - The vector FIFO holds 64 words.
+     - Bench run with reads in every blanking across a window's end. To run.
+   * - S4
+     - A dip of ``pwr_ok`` around one clock edge reopened the clamps at once,
+       because the registered enable was still high, and top flops captured
+       unknown slice outputs for two cycles with no error.
+     - High
+     - A low ``pwr_ok`` clears a hold flop asynchronously. The flop gates the
+       clamps and feeds the loss synchronizer, and only a new power-up sets
+       it again.
+     - Bench power-cycle run with a dip shorter than a cycle. To run.
+   * - S5
+     - The slice reset could end inside a row, so the slice missed
+       ``px_sol`` of the row whose flag row the clamps opened on, and the
+       third row after power-up used line buffer words never written.
+     - Medium
+     - The slice reset is released only in row blanking at the slice inputs,
+       and the slice zeroes every flag whose window reaches an unreceived
+       row.
+     - Bench power-up runs with the release at different row phases. To run.
+   * - S6
+     - With ``tck`` stopped, a ``rst_n`` pulse cleared the status toggle, and
+       a plain synchronizer in the TAP released at the edge at which the
+       toggle's change arrived, so the TAP accepted a status word never sent.
+     - High
+     - The peer reset is asserted asynchronously in the receiver and held
+       for four receiver edges, two beyond the synchronizer.
+     - Bench ``resets`` with ``tck`` stopped through ``rst_n``. To run.

@@ -1,0 +1,50 @@
+# Slice partition sign-off configuration
+include = "signoff/mfe_slice.limits.toml"
+design = "designs/mfe_slice.json"
+
+[files]
+synth = "build/mfe_slice/synth/mfe_slice.v"
+def = "build/mfe_slice/final/mfe_slice.def"
+gds = "build/mfe_slice/final/mfe_slice.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mfe_slice/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mfe_slice/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mfe_slice/mbist.sdc"]
+
+# Slice budgets: 3.85 ns of the period outside, so at most 2.6 ns inside on each side
+[[timing.port]]
+name = "*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 3.85]
+output_ns = [0.0, 3.85]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the layout flow after the first global placement"
+
+[power]
+workload = "test=workload"
