@@ -20,4 +20,190 @@ module mfe_power (
   output logic discard_row
 );
 
+  typedef enum logic [3:0] {
+    OFF,
+    WAIT_OK,
+    HOLD_RESET,
+    WAIT_CLAMP,
+    POWERED,
+    STOP_CLOCK,
+    ASSERT_RESET,
+    CLOSE_INPUTS,
+    DISABLE
+  } state_t;
+
+  state_t     state;
+  logic [3:0] hold_count;
+  logic       pwr_en_q;
+  logic       clamp_q;
+  logic       iso_q;
+  logic       clk_en_q;
+  logic       slice_rst_q;
+  logic       fault_q;
+  logic       abort_q;
+  logic       discard_q;
+  logic       hold;
+  logic       hold_next;
+  logic       hold_clear_n;
+  logic       ok_sync;
+  logic       hold_sync;
+  logic       loss;
+
+  // Supply good, for the power-up
+  mfe_sync u_ok_sync (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (pwr_ok),
+    .q    (ok_sync)
+  );
+
+  // Clamp hold flop
+  // A low pwr_ok clears this flop through its reset pin, so even a dip
+  // shorter than a cycle closes the clamps at once and keeps them closed.
+  // This path from pwr_ok to the clamp enables is the one asynchronous
+  // crossing into the clamps and must keep exactly this form.
+  assign hold_clear_n = rst_n & pwr_ok;
+
+  always_comb begin
+    case (state)
+      OFF:     hold_next = 1'b0;
+      WAIT_OK: hold_next = hold | ok_sync;
+      default: hold_next = hold;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge hold_clear_n) begin
+    if (!hold_clear_n) begin
+      hold <= 1'b0;
+    end else begin
+      hold <= hold_next;
+    end
+  end
+
+  // Supply loss, seen through the hold flop
+  mfe_sync u_hold_sync (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (hold),
+    .q    (hold_sync)
+  );
+
+  assign loss = !hold_sync;
+
+  // Sequence
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state       <= OFF;
+      hold_count  <= '0;
+      pwr_en_q    <= 1'b0;
+      clamp_q     <= 1'b0;
+      iso_q       <= 1'b0;
+      clk_en_q    <= 1'b0;
+      slice_rst_q <= 1'b0;
+      abort_q     <= 1'b0;
+      discard_q   <= 1'b0;
+    end else begin
+      abort_q   <= 1'b0;
+      discard_q <= 1'b0;
+      case (state)
+        OFF: begin
+          if (pwr_req && !fault_q) begin
+            pwr_en_q <= 1'b1;
+            state    <= WAIT_OK;
+          end
+        end
+
+        WAIT_OK: begin
+          if (!pwr_req) begin
+            state <= STOP_CLOCK;
+          end else if (hold_sync) begin
+            iso_q      <= 1'b1;
+            clk_en_q   <= 1'b1;
+            hold_count <= '0;
+            state      <= HOLD_RESET;
+          end
+        end
+
+        HOLD_RESET: begin
+          if (loss || !pwr_req) begin
+            state <= STOP_CLOCK;
+          end else if (hold_count != 4'd15) begin
+            hold_count <= hold_count + 4'd1;
+          end else if (row_blank) begin
+            slice_rst_q <= 1'b1;
+            state       <= WAIT_CLAMP;
+          end
+        end
+
+        WAIT_CLAMP: begin
+          if (loss || !pwr_req) begin
+            state <= STOP_CLOCK;
+          end else if (flag_gap) begin
+            clamp_q <= 1'b1;
+            state   <= POWERED;
+          end
+        end
+
+        POWERED: begin
+          if (loss) begin
+            clamp_q   <= 1'b0;
+            abort_q   <= 1'b1;
+            discard_q <= 1'b1;
+            state     <= STOP_CLOCK;
+          end else if (!pwr_req && flag_gap) begin
+            clamp_q <= 1'b0;
+            abort_q <= 1'b1;
+            state   <= STOP_CLOCK;
+          end
+        end
+
+        STOP_CLOCK: begin
+          clk_en_q <= 1'b0;
+          state    <= ASSERT_RESET;
+        end
+
+        ASSERT_RESET: begin
+          slice_rst_q <= 1'b0;
+          state       <= CLOSE_INPUTS;
+        end
+
+        CLOSE_INPUTS: begin
+          iso_q <= 1'b0;
+          state <= DISABLE;
+        end
+
+        DISABLE: begin
+          pwr_en_q <= 1'b0;
+          state    <= OFF;
+        end
+
+        default: begin
+          state <= OFF;
+        end
+      endcase
+    end
+  end
+
+  // Sticky supply fault
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fault_q <= 1'b0;
+    end else if (loss && (state == HOLD_RESET || state == WAIT_CLAMP || state == POWERED)) begin
+      fault_q <= 1'b1;
+    end else if (fault_clear) begin
+      fault_q <= 1'b0;
+    end
+  end
+
+  // Outputs, forced on in test mode
+  assign pwr_en      = pwr_en_q | test_mode;
+  assign clamp_en    = (clamp_q & hold) | test_mode;
+  assign iso_en      = iso_q | test_mode;
+  assign clk_en      = clk_en_q | test_mode;
+  assign slice_rst_n = test_mode ? rst_n : slice_rst_q;
+  assign on          = clamp_en;
+  assign fault       = fault_q;
+  assign abort       = abort_q;
+  assign discard_row = discard_q;
+
 endmodule
