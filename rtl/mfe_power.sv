@@ -33,7 +33,7 @@ module mfe_power (
   } state_t;
 
   state_t     state;
-  logic [3:0] hold_count;
+  logic [4:0] hold_count;
   logic       pwr_en_q;
   logic       clamp_q;
   logic       iso_q;
@@ -127,8 +127,8 @@ module mfe_power (
         HOLD_RESET: begin
           if (loss || !pwr_req) begin
             state <= STOP_CLOCK;
-          end else if (hold_count != 4'd15) begin
-            hold_count <= hold_count + 4'd1;
+          end else if (hold_count != 5'd16) begin
+            hold_count <= hold_count + 5'd1;
           end else if (row_blank) begin
             slice_rst_q <= 1'b1;
             state       <= WAIT_CLAMP;
