@@ -1,0 +1,27 @@
+# mfe_top memory BIST mode
+
+# Clocks
+create_clock -name clk_pix -period 6.45 [get_ports clk_pix]
+create_clock -name tck -period 50.0 [get_ports tck]
+set_clock_uncertainty -setup 0.2 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Mode
+# test_mode is tied low, since BIST is started through the TAP in field operation.
+set_case_analysis 0 [get_ports test_mode]
+# scan_en is low while BIST runs, so every scan multiplexer passes functional data.
+set_case_analysis 0 [get_ports scan_en]
+# The BIST controller is busy for the whole run, so the table SRAMs take the march engine's
+# port and the slices run their own marches at full speed.
+set_case_analysis 1 [get_pins {u_mbist.busy_q*/Q}]
+
+# Ports and crossings
+source [file join [file dirname [info script]] interfaces.sdc]
+
+# Scan ports, south edge
+# The chains are idle outside shift, but their ports keep the stream budget so that no
+# port is left without a clock.
+set_input_delay {*}$pixel_clock -max 2.6 [get_ports {scan_in[*]}]
+set_input_delay {*}$pixel_clock -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$pixel_clock -max 2.6 [get_ports {scan_out[*]}]
+set_output_delay {*}$pixel_clock -min 0.0 [get_ports {scan_out[*]}]

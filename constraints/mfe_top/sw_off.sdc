@@ -1,0 +1,29 @@
+# mfe_top mode with the slices switched off
+
+# Clocks
+create_clock -name clk_pix -period 6.45 [get_ports clk_pix]
+create_clock -name tck -period 50.0 [get_ports tck]
+set_clock_uncertainty -setup 0.2 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Mode
+# test_mode is tied low outside test, so the sequencer drives the clamps.
+set_case_analysis 0 [get_ports test_mode]
+# scan_en is low outside scan shift, so every scan multiplexer passes functional data.
+set_case_analysis 0 [get_ports scan_en]
+# With the slices off the sequencer holds its output clamp register low, so every slice
+# output reaches the always-on logic as a constant 0 and no path leaves a slice.
+set_case_analysis 0 [get_pins {u_power.clamp_q*/Q}]
+# The input isolation register is low too, so no path from the top enters a slice.
+set_case_analysis 0 [get_pins {u_power.iso_q*/Q}]
+
+# Ports and crossings
+source [file join [file dirname [info script]] interfaces.sdc]
+
+# Scan ports, south edge
+# The chains are idle outside shift, but their ports keep the stream budget so that no
+# port is left without a clock.
+set_input_delay {*}$pixel_clock -max 2.6 [get_ports {scan_in[*]}]
+set_input_delay {*}$pixel_clock -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$pixel_clock -max 2.6 [get_ports {scan_out[*]}]
+set_output_delay {*}$pixel_clock -min 0.0 [get_ports {scan_out[*]}]
