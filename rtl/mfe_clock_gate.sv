@@ -7,6 +7,7 @@ module mfe_clock_gate (
   output logic gclk
 );
 
+  // Gate the clock with the library cell
   sg13g2_slgcp_1 u_icg (
     .CLK(clk),
     .GATE(enable),

@@ -55,7 +55,7 @@ module mfe_mbist (
   logic        status_req_q;
   logic [33:0] status_word_q;
 
-  // Command toggle receiver
+  // Receive the start toggle
   mfe_sync u_cmd_sync (
     .clk  (clk),
     .rst_n(rst_n),
@@ -91,7 +91,7 @@ module mfe_mbist (
   assign start_event = cmd_sync != cmd_seen && peer_release[3];
   assign accept      = start_event && slices_on && !busy_q;
 
-  // Table engine
+  // Run March C- on both tables
   mfe_march #(
     .ADDR_BITS(8)
   ) u_march (
@@ -109,7 +109,7 @@ module mfe_mbist (
     .expected (march_expected)
   );
 
-  // Run control
+  // Accept, run and end a test
   // A slice's bist_done stays high from its previous run until the new
   // start reaches it a few cycles later. The table run lasts thousands of
   // cycles, so the slice flags are only looked at once it has finished.
@@ -176,7 +176,7 @@ module mfe_mbist (
   assign slice_bist_start = start_q;
   assign tbl_bist_en      = march_busy;
 
-  // Status toggle sender, resent on every acknowledge
+  // Resend the status word on every acknowledge
   mfe_sync u_ack_sync (
     .clk  (clk),
     .rst_n(rst_n),

@@ -49,7 +49,7 @@ module mfe_power (
   logic       hold_sync;
   logic       loss;
 
-  // Supply good, for the power-up
+  // Synchronize pwr_ok for the power-up
   mfe_sync u_ok_sync (
     .clk  (clk),
     .rst_n(rst_n),
@@ -57,11 +57,12 @@ module mfe_power (
     .q    (ok_sync)
   );
 
-  // Clamp hold flop
-  // A low pwr_ok clears this flop through its reset pin, so even a dip
-  // shorter than a cycle closes the clamps at once and keeps them closed.
-  // This path from pwr_ok to the clamp enables is the one asynchronous
-  // crossing into the clamps and must keep exactly this form.
+  // Clear the clamp hold on a low pwr_ok
+  // pwr_ok clears this flop through its reset pin, so even a dip shorter
+  // than a cycle closes the clamps at once and keeps them closed. This is
+  // the listed asynchronous crossing from pwr_ok to the clamp enables. It
+  // must stay exactly this one flop, ANDed into the enable and synchronized
+  // for the loss.
   assign hold_clear_n = rst_n & pwr_ok;
 
   always_comb begin
@@ -80,7 +81,7 @@ module mfe_power (
     end
   end
 
-  // Supply loss, seen through the hold flop
+  // Watch the hold flop for a supply loss
   mfe_sync u_hold_sync (
     .clk  (clk),
     .rst_n(rst_n),
@@ -90,7 +91,7 @@ module mfe_power (
 
   assign loss = !hold_sync;
 
-  // Sequence
+  // Step through the power sequence
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state       <= OFF;
@@ -184,7 +185,7 @@ module mfe_power (
     end
   end
 
-  // Sticky supply fault
+  // Keep the supply fault until cleared
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fault_q <= 1'b0;
@@ -195,7 +196,7 @@ module mfe_power (
     end
   end
 
-  // Outputs, forced on in test mode
+  // Force the powered state in test mode
   assign pwr_en      = pwr_en_q | test_mode;
   assign clamp_en    = (clamp_q & hold) | test_mode;
   assign iso_en      = iso_q | test_mode;

@@ -11,6 +11,7 @@ module mfe_sync #(
 
   logic meta;
 
+  // Pass d through two flops
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       meta <= RESET_VALUE;

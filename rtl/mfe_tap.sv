@@ -52,7 +52,7 @@ module mfe_tap (
   logic        follow_rst_n;
   logic [33:0] status_copy;
 
-  // Controller state
+  // Advance the controller
   always_comb begin
     case (state)
       TEST_LOGIC_RESET: state_next = tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
@@ -82,7 +82,7 @@ module mfe_tap (
     end
   end
 
-  // Instruction register
+  // Capture and update the instruction
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ir       <= IR_IDCODE;
@@ -98,7 +98,7 @@ module mfe_tap (
     end
   end
 
-  // Data registers, one shared shift path
+  // Capture and shift the data registers
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       dr <= '0;
@@ -117,7 +117,7 @@ module mfe_tap (
     end
   end
 
-  // Test data out on the falling edge
+  // Drive tdo on the falling edge
   always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       tdo_q <= 1'b0;
@@ -132,7 +132,7 @@ module mfe_tap (
 
   assign tdo = tdo_q;
 
-  // BIST command toggle
+  // Send the BIST start toggle
   mfe_sync u_cmd_ack_sync (
     .clk  (tck),
     .rst_n(trst_n),
@@ -150,7 +150,7 @@ module mfe_tap (
 
   assign cmd_req = cmd_req_q;
 
-  // Status toggle receiver
+  // Receive the status toggle
   mfe_sync u_status_sync (
     .clk  (tck),
     .rst_n(trst_n),
