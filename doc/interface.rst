@@ -128,8 +128,10 @@ Instruction  Length  Data register
 
 Fail bits: [0] table SRAM 0, [1] table SRAM 1, then seven bits for each slice
 ``q`` at ``[2+7q+6:2+7q]`` in the order line buffers 0, 1, 2, map 0 lo, map 0
-hi, map 1 lo, map 1 hi. A new start clears done, refused, timeout and the
-fail bits.
+hi, map 1 lo, map 1 hi. An accepted start clears done, refused, timeout and
+the fail bits. Capture-DR loads 0 into ``MBIST_CMD`` and ``BYPASS``. ``tdo``
+is low outside the Shift-IR and Shift-DR states, since the port has no
+three-state driver.
 
 Outcomes where requests meet
 ----------------------------

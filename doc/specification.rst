@@ -401,6 +401,21 @@ power-down. No new power-up starts until the host clears ``PWR_FAULT``.
 While the slices are off, ``flag_valid`` stays low, no vectors leave, and
 configuration and replies work.
 
+A few points of the sequence are worth noting:
+
+* A loss counts as a fault from the moment the hold flop is set until the
+  clamps close for a requested power-down, so a dip during the reset hold or
+  before the clamps open is a fault too. A dip before the sequencer has seen
+  ``pwr_ok`` is taken as the supply's ramp.
+* An abort is signalled only when open clamps close. A power-up cancelled
+  before the clamps open aborts nothing.
+* If ``PWR_REQ`` is set again before the flag-row boundary, the pending
+  power-down is not taken.
+* ``test_mode`` forces ``pwr_en``, the clamps, the input gates and the slice
+  clocks on, so the supply stays on during scan, and ``STATUS.ON`` reads 1.
+  Scan must hold ``pwr_ok`` high, because a low ``pwr_ok`` clears the hold
+  flop through its reset pin.
+
 Memory BIST
 -----------
 
@@ -416,6 +431,11 @@ threshold updates and aborts the window in flight. It ends when all engines
 are done, or after 8,192 cycles with ``timeout`` set. After a run the reset
 rules apply: the next frame is an initial threshold frame, the next window is
 a first window, and flags resume with flag row 0 of the next frame.
+
+``done`` is set at the end of every run, a timed-out one included, and
+``timeout`` tells them apart. A refused start sets only ``refused`` and keeps
+the previous results. The table SRAMs' fail bits collect during the run, and
+the slices' are taken when the run ends.
 
 Scan
 ----
