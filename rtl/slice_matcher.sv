@@ -59,35 +59,46 @@ module slice_matcher (
   logic       running;
   logic       current_map;
   logic [7:0] released;
+  logic       start_request;
   logic       start;
+  logic       stop;
   logic       clear;
   logic       stream_finish;
 
-  assign start = armed && acc_row_done && acc_row == 7'd1 && !bist_start;
-  assign clear = start || bist_start;
+  // Start and stop are registered once because they clear most of the block
+  assign start_request = armed && acc_row_done && acc_row == 7'd1 && !bist_start;
+  assign clear         = start || stop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       armed       <= 1'b0;
       armed_map   <= 1'b0;
+      start       <= 1'b0;
+      stop        <= 1'b0;
       running     <= 1'b0;
       current_map <= 1'b0;
       released    <= 8'd0;
     end else begin
+      start <= start_request;
+      stop  <= bist_start;
+
+      if (start_request) begin
+        current_map <= armed_map;
+      end
+
       if (bist_start) begin
         armed <= 1'b0;
       end else if (win_valid && win_last) begin
         armed     <= 1'b1;
         armed_map <= win_map;
-      end else if (start) begin
+      end else if (start_request) begin
         armed <= 1'b0;
       end
 
-      if (bist_start) begin
+      if (stop) begin
         running <= 1'b0;
       end else if (start) begin
-        running     <= 1'b1;
-        current_map <= armed_map;
+        running <= 1'b1;
       end else if (stream_finish) begin
         running <= 1'b0;
       end
@@ -118,7 +129,7 @@ module slice_matcher (
   logic       edge_taken;
   logic       fetch_taken;
   logic       edge_map;
-  logic [6:0] edge_row;
+  logic [6:0] edge_row_read;
   logic [1:0] edge_word;
   logic [1:0] edge_op;
   logic       fetch_map;
@@ -149,7 +160,7 @@ module slice_matcher (
       request_valid <= edge_offer || fetch_offer;
       if (edge_offer) begin
         request_map    <= edge_map;
-        request_row    <= edge_row;
+        request_row    <= edge_row_read;
         request_word   <= edge_word;
         request_edge   <= 1'b1;
         request_target <= {1'b0, edge_op};
@@ -193,13 +204,15 @@ module slice_matcher (
   // Border engine
 
   edge_state_t edge_state;
-  logic [7:0]  edge_index;
+  logic [7:0]  edge_row;
+  logic [7:0]  edge_current;
+  logic [7:0]  edge_reference;
+  logic        edge_fill;
   logic [2:0]  edge_beat;
   logic [7:0]  edge_timer;
   logic        edge_ready;
   logic        edge_start;
   logic        edge_op_valid;
-  logic [6:0]  edge_op_row;
   logic [51:0] store_low;
   logic [51:0] store_high;
   logic [51:0] neighbour_low;
@@ -210,39 +223,42 @@ module slice_matcher (
   logic [15:0] link_high_in;
   logic        row_start;
 
-  // Border row Y is edge_index - 2. Rows -2 and -1 only fill the store.
-  // Ops: current row Y+1 words 0 and 3, reference row Y+2 words 0 and 3.
-  assign edge_op_row   = edge_op[1] ? edge_index[6:0] : edge_index[6:0] - 7'd1;
-  assign edge_op_valid = edge_op[1] ? edge_index <= 8'd127 : edge_index >= 8'd1 && edge_index <= 8'd128;
+  // For packet row Y the engine reads words 0 and 3 of current row Y+1 and
+  // reference row Y+2. Before row 0 it fills the store with rows Y = -2 and
+  // -1, which send no packet. Row -1 is held as 255.
+  assign edge_fill     = edge_reference[7:1] == 7'd0;
+  assign edge_op_valid = edge_op[1] ? !edge_reference[7] : !edge_current[7];
   assign edge_map      = edge_op[1] ? !current_map : current_map;
-  assign edge_row      = edge_op_row;
+  assign edge_row_read = edge_op[1] ? edge_reference[6:0] : edge_current[6:0];
   assign edge_word     = edge_op[0] ? 2'd3 : 2'd0;
   assign edge_offer    = edge_state == EDGE_READ && edge_op_valid;
 
-  // Row 127 has no reads, so its packet is held back until the incoming
-  // packet of row 126 has been taken by the stream.
-  assign edge_start = edge_state == EDGE_IDLE && running && !edge_ready
-                   && edge_index <= 8'd129
-                   && {1'b0, released} + 9'd2 > {1'b0, edge_index}
-                   && (edge_index < 8'd2 || edge_timer[7]);
+  // Packets are spaced by at least 128 cycles, which times row 127 (no reads)
+  // at the same cycle in every slice, after row 126 has taken its packet.
+  assign edge_start = edge_state == EDGE_IDLE && running && !edge_ready && !edge_row[7]
+                   && released > edge_row && (edge_fill || edge_timer[7]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      edge_state <= EDGE_IDLE;
-      edge_index <= 8'd0;
-      edge_op    <= 2'd0;
-      edge_beat  <= 3'd0;
-      edge_ready <= 1'b0;
-      edge_timer <= 8'd128;
+      edge_state     <= EDGE_IDLE;
+      edge_row       <= 8'd0;
+      edge_current   <= 8'd255;
+      edge_reference <= 8'd0;
+      edge_op        <= 2'd0;
+      edge_beat      <= 3'd0;
+      edge_ready     <= 1'b0;
+      edge_timer     <= 8'd128;
     end else if (clear) begin
-      edge_state <= EDGE_IDLE;
-      edge_index <= 8'd0;
-      edge_op    <= 2'd0;
-      edge_beat  <= 3'd0;
-      edge_ready <= 1'b0;
-      edge_timer <= 8'd128;
+      edge_state     <= EDGE_IDLE;
+      edge_row       <= 8'd0;
+      edge_current   <= 8'd255;
+      edge_reference <= 8'd0;
+      edge_op        <= 2'd0;
+      edge_beat      <= 3'd0;
+      edge_ready     <= 1'b0;
+      edge_timer     <= 8'd128;
     end else begin
-      if (edge_start && edge_index >= 8'd2) begin
+      if (edge_start && !edge_fill) begin
         edge_timer <= 8'd0;
       end else if (!edge_timer[7]) begin
         edge_timer <= edge_timer + 8'd1;
@@ -269,9 +285,10 @@ module slice_matcher (
         end
         EDGE_WAIT: begin
           if (!edge_in_flight) begin
-            if (edge_index < 8'd2) begin
-              edge_index <= edge_index + 8'd1;
-              edge_state <= EDGE_IDLE;
+            if (edge_fill) begin
+              edge_current   <= edge_current + 8'd1;
+              edge_reference <= edge_reference + 8'd1;
+              edge_state     <= EDGE_IDLE;
             end else begin
               edge_beat  <= 3'd0;
               edge_state <= EDGE_SEND;
@@ -281,9 +298,11 @@ module slice_matcher (
         EDGE_SEND: begin
           edge_beat <= edge_beat + 3'd1;
           if (edge_beat == 3'd6) begin
-            edge_ready <= 1'b1;
-            edge_index <= edge_index + 8'd1;
-            edge_state <= EDGE_IDLE;
+            edge_ready     <= 1'b1;
+            edge_row       <= edge_row + 8'd1;
+            edge_current   <= edge_current + 8'd1;
+            edge_reference <= edge_reference + 8'd1;
+            edge_state     <= EDGE_IDLE;
           end
         end
       endcase
@@ -376,15 +395,18 @@ module slice_matcher (
   slot_state_t slot_state;
   logic [7:0]  fetch_row;
   logic [8:0]  fetch_row_biased;
+  logic [7:0]  fetch_in_frame;
   logic        fetch_start;
   logic        fetch_op_valid;
   logic        tail_copy;
   logic [63:0] slot [BUFFERS];
   logic [15:0] tail [BUFFERS];
 
-  // Buffer k reads row Y-1+k (k < 3) or Y-5+k; the bias of 2 keeps it positive
+  // Buffer k reads row Y-1+k (k < 3) or Y-5+k, if it lies in the frame
+  assign fetch_in_frame = {fetch_row <= 8'd125, fetch_row <= 8'd126, 1'b1, fetch_row >= 8'd1,
+                           fetch_row >= 8'd2, fetch_row <= 8'd126, 1'b1, fetch_row >= 8'd1};
+  assign fetch_op_valid    = fetch_in_frame[fetch_buffer];
   assign fetch_row_biased  = {1'b0, fetch_row} + (fetch_buffer < 3'd3 ? {6'd0, fetch_buffer} + 9'd1 : {6'd0, fetch_buffer} - 9'd3);
-  assign fetch_op_valid    = fetch_row_biased >= 9'd2 && fetch_row_biased <= 9'd129;
   assign fetch_row_address = 7'(fetch_row_biased - 9'd2);
   assign fetch_map         = fetch_buffer < 3'd3 ? current_map : !current_map;
   assign fetch_offer       = slot_state == SLOT_FILL && fetch_op_valid;
@@ -454,12 +476,15 @@ module slice_matcher (
   // Column stream
 
   logic        stream_active;
-  logic [6:0]  stream_column;
+  logic [6:0]  stream_next;
+  logic        stream_dead;
+  logic        stream_last;
+  logic        stream_word_end;
   logic [6:0]  stream_row;
+  logic        slot_ready;
   logic        dead_step;
   logic        cell_step;
   logic        step;
-  logic        next_word;
   logic [6:0]  load_column;
   logic [31:0] load_vector;
   logic [31:0] column_head;
@@ -467,19 +492,20 @@ module slice_matcher (
   logic [19:0] column_before;
   logic [51:0] border_end;
 
-  // The head register holds column c of the row, with c-1 and c-2 behind it.
+  // The head register holds column c of the row, with c-1 and c-2 behind it,
+  // and stream_next is c+1.
   // Columns -2, -1, 64 and 65 come from the neighbours. A cell step must fall
   // on an emit slot because the vector leaves exactly four cycles later.
-  assign row_start   = running && !stream_active && edge_ready && slot_state == SLOT_READY;
-  assign dead_step   = stream_active && stream_column < 7'd2;
-  assign next_word   = stream_column < 7'd63 && stream_column[3:0] == 4'd15;
-  assign cell_step   = stream_active && stream_column >= 7'd2 && emit_slot && (!next_word || slot_state == SLOT_READY);
+  assign slot_ready  = slot_state == SLOT_READY;
+  assign row_start   = running && !stream_active && edge_ready && slot_ready;
+  assign dead_step   = stream_active && stream_dead;
+  assign cell_step   = stream_active && !stream_dead && emit_slot && (!stream_word_end || slot_ready);
   assign step        = row_start || dead_step || cell_step;
-  assign load_column = row_start ? 7'd0 : stream_column + 7'd1;
+  assign load_column = row_start ? 7'd0 : stream_next;
 
   // The last four cells of a word move to the tail so that the next word can be fetched
-  assign tail_copy     = step && load_column < 7'd64 && load_column[3:0] == 4'd11;
-  assign stream_finish = cell_step && stream_column == 7'd65 && stream_row == 7'd127;
+  assign tail_copy     = step && !load_column[6] && load_column[3:0] == 4'd11;
+  assign stream_finish = cell_step && stream_last && stream_row == 7'd127;
 
   always_comb begin
     load_vector = 32'd0;
@@ -498,25 +524,37 @@ module slice_matcher (
     end
   end
 
+  // Column flags are kept with the column to shorten the step logic
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stream_active <= 1'b0;
-      stream_column <= 7'd0;
-      stream_row    <= 7'd0;
+      stream_active   <= 1'b0;
+      stream_next     <= 7'd1;
+      stream_dead     <= 1'b1;
+      stream_last     <= 1'b0;
+      stream_word_end <= 1'b0;
+      stream_row      <= 7'd0;
     end else if (clear) begin
-      stream_active <= 1'b0;
-      stream_column <= 7'd0;
-      stream_row    <= 7'd0;
+      stream_active   <= 1'b0;
+      stream_next     <= 7'd1;
+      stream_dead     <= 1'b1;
+      stream_last     <= 1'b0;
+      stream_word_end <= 1'b0;
+      stream_row      <= 7'd0;
     end else if (row_start) begin
-      stream_active <= 1'b1;
-      stream_column <= 7'd0;
+      stream_active   <= 1'b1;
+      stream_next     <= 7'd1;
+      stream_dead     <= 1'b1;
+      stream_last     <= 1'b0;
+      stream_word_end <= 1'b0;
     end else if (dead_step || cell_step) begin
-      if (stream_column == 7'd65) begin
+      if (stream_last) begin
         stream_active <= 1'b0;
         stream_row    <= stream_row + 7'd1;
-      end else begin
-        stream_column <= stream_column + 7'd1;
       end
+      stream_next     <= stream_next + 7'd1;
+      stream_dead     <= stream_next < 7'd2;
+      stream_last     <= stream_next == 7'd65;
+      stream_word_end <= stream_next < 7'd63 && stream_next[3:0] == 4'd15;
     end
   end
 
@@ -544,9 +582,6 @@ module slice_matcher (
   // Column partial sums
 
   logic [11:0] block_current;
-  logic [19:0] reference_left;
-  logic [19:0] reference_centre;
-  logic [19:0] reference_right;
   logic [19:0] reference_column [3];
   logic [3:0]  partial [9];
   logic [3:0]  partial_newest [9];
@@ -554,23 +589,20 @@ module slice_matcher (
   logic [3:0]  partial_oldest [9];
   logic        partial_valid;
 
-  function automatic logic [3:0] popcount12(input logic [11:0] bits);
-    popcount12 = 4'd0;
-    for (int index = 0; index < 12; index++) begin
-      popcount12 = popcount12 + {3'd0, bits[index]};
-    end
+  function automatic logic [2:0] popcount4(input logic [3:0] bits);
+    popcount4 = ({2'd0, bits[0]} + {2'd0, bits[1]}) + ({2'd0, bits[2]} + {2'd0, bits[3]});
   endfunction
 
-  // A reversed slice sees dx negated, so it swaps its outer reference columns
-  assign block_current       = column_last[11:0];
-  assign reference_centre    = column_last[31:12];
-  assign reference_left      = reverse ? column_head[31:12] : column_before;
-  assign reference_right     = reverse ? column_before : column_head[31:12];
-  assign reference_column[0] = reference_left;
-  assign reference_column[1] = reference_centre;
-  assign reference_column[2] = reference_right;
+  function automatic logic [3:0] popcount12(input logic [11:0] bits);
+    popcount12 = {1'b0, popcount4(bits[3:0])} + {1'b0, popcount4(bits[7:4])} + {1'b0, popcount4(bits[11:8])};
+  endfunction
 
-  // Partial of column c-1 for code 3(dy+1)+(dx+1)
+  assign block_current       = column_last[11:0];
+  assign reference_column[0] = column_before;
+  assign reference_column[1] = column_last[31:12];
+  assign reference_column[2] = column_head[31:12];
+
+  // Partial of column c-1 for arrival shift dx, dy (index 3(dy+1)+(dx+1))
   always_comb begin
     for (int dy = 0; dy < 3; dy++) begin
       for (int dx = 0; dx < 3; dx++) begin
@@ -604,6 +636,7 @@ module slice_matcher (
   logic [5:0] mismatch [9];
   logic       mismatch_valid;
 
+  // A reversed slice sees dx negated, so it files arrival dx under image -dx
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mismatch_valid <= 1'b0;
@@ -613,8 +646,12 @@ module slice_matcher (
     end else begin
       mismatch_valid <= partial_valid && !clear;
       if (partial_valid) begin
-        for (int code = 0; code < 9; code++) begin
-          mismatch[code] <= {2'd0, partial_newest[code]} + {2'd0, partial_middle[code]} + {2'd0, partial_oldest[code]};
+        for (int dy = 0; dy < 3; dy++) begin
+          for (int dx = 0; dx < 3; dx++) begin
+            mismatch[3*dy+dx] <= {2'd0, partial_newest[3*dy+(reverse ? 2-dx : dx)]}
+                               + {2'd0, partial_middle[3*dy+(reverse ? 2-dx : dx)]}
+                               + {2'd0, partial_oldest[3*dy+(reverse ? 2-dx : dx)]};
+          end
         end
       end
     end
@@ -622,29 +659,28 @@ module slice_matcher (
 
   // Minimum search
 
-  // Candidates are {mismatch, code}. The leaves are in priority order (code 4,
-  // then 0 to 8), and every node keeps its left input on a tie, so the tree
+  // Candidates are {mismatch, code}, taken three at a time in priority order
+  // (code 4, then 0 to 8). The earlier candidate wins a tie, so the search
   // returns the first minimum in that order.
-  function automatic logic [9:0] pick(input logic [9:0] left, input logic [9:0] right);
-    pick = right[9:4] < left[9:4] ? right : left;
+  function automatic logic [9:0] pick(input logic [9:0] first, input logic [9:0] second, input logic [9:0] third);
+    logic first_wins;
+    logic second_wins;
+    first_wins  = first[9:4] <= second[9:4] && first[9:4] <= third[9:4];
+    second_wins = second[9:4] <= third[9:4];
+    if (first_wins) begin
+      pick = first;
+    end else if (second_wins) begin
+      pick = second;
+    end else begin
+      pick = third;
+    end
   endfunction
 
-  logic [9:0] leaf [9];
   logic [9:0] finalist [3];
   logic       finalist_valid;
   logic [9:0] winner;
   logic [5:0] vector_column;
   logic [6:0] vector_row;
-
-  assign leaf[0] = {mismatch[4], 4'd4};
-  assign leaf[1] = {mismatch[0], 4'd0};
-  assign leaf[2] = {mismatch[1], 4'd1};
-  assign leaf[3] = {mismatch[2], 4'd2};
-  assign leaf[4] = {mismatch[3], 4'd3};
-  assign leaf[5] = {mismatch[5], 4'd5};
-  assign leaf[6] = {mismatch[6], 4'd6};
-  assign leaf[7] = {mismatch[7], 4'd7};
-  assign leaf[8] = {mismatch[8], 4'd8};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -655,14 +691,14 @@ module slice_matcher (
     end else begin
       finalist_valid <= mismatch_valid && !clear;
       if (mismatch_valid) begin
-        finalist[0] <= pick(pick(leaf[0], leaf[1]), pick(leaf[2], leaf[3]));
-        finalist[1] <= pick(pick(leaf[4], leaf[5]), pick(leaf[6], leaf[7]));
-        finalist[2] <= leaf[8];
+        finalist[0] <= pick({mismatch[4], 4'd4}, {mismatch[0], 4'd0}, {mismatch[1], 4'd1});
+        finalist[1] <= pick({mismatch[2], 4'd2}, {mismatch[3], 4'd3}, {mismatch[5], 4'd5});
+        finalist[2] <= pick({mismatch[6], 4'd6}, {mismatch[7], 4'd7}, {mismatch[8], 4'd8});
       end
     end
   end
 
-  assign winner = pick(pick(finalist[0], finalist[1]), finalist[2]);
+  assign winner = pick(finalist[0], finalist[1], finalist[2]);
 
   // Vector output
 
