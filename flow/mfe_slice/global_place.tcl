@@ -1,0 +1,30 @@
+# Slice global placement
+
+source flow/common/session.tcl
+source flow/common/scan.tcl
+source flow/common/read_registers.tcl
+
+# Target density a little above the cells' share of the rows beside the macros
+lassign [cell_areas] cell_area macro_area
+set free_share [expr {$cell_area / ([core_area] - $macro_area)}]
+set density [expr {min(0.85, max(0.55, $free_share + 0.10))}]
+puts [format "place: cells fill %.1f%% of the core beside the macros, target density %.2f" \
+    [expr {100 * $free_share}] $density]
+
+# The SRAM read path leaves about 0.5 ns, so every read register stands at its data pin
+set read_registers [place_read_registers A_DOUT*]
+
+global_placement -timing_driven -density $density
+foreach inst $read_registers { $inst setPlacementStatus PLACED }
+
+# Stitch four chains from the west scan inputs to the east scan outputs
+set chains 4
+set inputs {}
+set outputs {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+    lappend inputs "scan_in\[$chain\]"
+    lappend outputs "scan_out\[$chain\]"
+}
+scan_stitch $inputs $outputs 40.0 sg13g2_buf_2
+
+save_stage
