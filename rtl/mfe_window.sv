@@ -68,8 +68,12 @@ module mfe_window (
   assign match_start = in_valid && in_beat == 6'(MATCH_BEAT) && in_row == 10'(MATCH_ROW);
   assign marker_time = flag_row_start && in_row == 10'(MARKER_ROW);
   assign decide_time = flag_row_start && in_row == 10'(DECIDE_ROW) && active && frame == 3'd0 && decide_due;
-  assign stop        = abort || bist_abort;
   assign can_start   = slices_run && !bist_busy;
+
+  // A power-up cancelled before the clamps open signals no abort, so a
+  // window that started in that gap is closed here when the slice reset
+  // returns.
+  assign stop        = abort || bist_abort || (active && !slices_run);
 
   // Length decision
   // The products are pipelined, so the limits are taken at the decision
