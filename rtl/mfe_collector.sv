@@ -56,7 +56,7 @@ module mfe_collector (
   logic flag_enable;
 
   assign resume_now  = resume_frame && flag_row_start && in_row == 10'd1;
-  assign flag_enable = (&flg_valid) && !(flag_mask && !resume_now);
+  assign flag_enable = (&flg_valid) && !bist_busy && !(flag_mask && !resume_now);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
