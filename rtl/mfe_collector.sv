@@ -157,13 +157,19 @@ module mfe_collector (
   end
 
   // Vector and marker FIFO
+  // Words are stored one cycle after the room check, so the check counts
+  // reserved words and the output side counts stored ones.
   logic [31:0] fifo_mem [FIFO_DEPTH];
   logic [5:0]  fifo_write_ptr;
   logic [5:0]  fifo_read_ptr;
-  logic [6:0]  fifo_count;
+  logic [6:0]  fifo_reserved;
+  logic [6:0]  fifo_stored;
   logic        fifo_push;
   logic        fifo_pop;
   logic [31:0] fifo_word;
+  logic        store_valid;
+  logic [5:0]  store_ptr;
+  logic [31:0] store_word;
 
   logic        mark_pending;
   logic [31:0] mark_word;
@@ -174,19 +180,33 @@ module mfe_collector (
 
   // A vector needs two free words so that a marker always finds one; a
   // marker that still finds none waits here and holds back later vectors.
-  assign mark_write   = mark_pending && fifo_count != 7'(FIFO_DEPTH);
-  assign vector_write = vector_counted && !mark_pending && fifo_count <= 7'(FIFO_DEPTH - 2);
+  assign mark_write   = mark_pending && fifo_reserved != 7'(FIFO_DEPTH);
+  assign vector_write = vector_counted && !mark_pending && fifo_reserved <= 7'(FIFO_DEPTH - 2);
   assign vector_drop  = vector_counted && !vector_write;
   assign fifo_push    = mark_write || vector_write;
   assign fifo_word    = mark_write ? mark_word : {7'd0, vector_word};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      store_valid <= 1'b0;
+      store_ptr   <= '0;
+      store_word  <= '0;
+    end else begin
+      store_valid <= fifo_push;
+      if (fifo_push) begin
+        store_ptr  <= fifo_write_ptr;
+        store_word <= fifo_word;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       for (int index = 0; index < FIFO_DEPTH; index++) begin
         fifo_mem[index] <= '0;
       end
-    end else if (fifo_push) begin
-      fifo_mem[fifo_write_ptr] <= fifo_word;
+    end else if (store_valid) begin
+      fifo_mem[store_ptr] <= store_word;
     end
   end
 
@@ -194,7 +214,8 @@ module mfe_collector (
     if (!rst_n) begin
       fifo_write_ptr <= '0;
       fifo_read_ptr  <= '0;
-      fifo_count     <= '0;
+      fifo_reserved  <= '0;
+      fifo_stored    <= '0;
     end else begin
       if (fifo_push) begin
         fifo_write_ptr <= fifo_write_ptr + 6'd1;
@@ -202,7 +223,8 @@ module mfe_collector (
       if (fifo_pop) begin
         fifo_read_ptr <= fifo_read_ptr + 6'd1;
       end
-      fifo_count <= fifo_count + 7'(fifo_push) - 7'(fifo_pop);
+      fifo_reserved <= fifo_reserved + 7'(fifo_push) - 7'(fifo_pop);
+      fifo_stored   <= fifo_stored + 7'(store_valid) - 7'(fifo_pop);
     end
   end
 
@@ -290,7 +312,7 @@ module mfe_collector (
   logic        skid_valid;
   logic [31:0] skid_word;
 
-  assign source_valid = reply_ready || fifo_count != 7'd0;
+  assign source_valid = reply_ready || fifo_stored != 7'd0;
   assign source_word  = reply_ready ? reply_word : fifo_mem[fifo_read_ptr];
   assign source_take  = source_valid && !skid_valid;
   assign reply_take   = source_take && reply_ready;

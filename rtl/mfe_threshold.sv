@@ -95,8 +95,9 @@ module mfe_threshold (
   logic        flag_initial;
   logic        flag_discarded;
   logic [31:0] flag_thr;
-  logic [11:0] flag_target;
-  logic [11:0] flag_band;
+  logic [12:0] flag_upper;
+  logic [11:0] flag_lower;
+  logic        flag_lower_enable;
   logic [7:0]  flag_step;
 
   logic        use_table;
@@ -188,14 +189,7 @@ module mfe_threshold (
   end
 
   // Update rule
-  logic [12:0] upper_limit;
-  logic [11:0] lower_limit;
-  logic        lower_enable;
   logic [31:0] updated_thr;
-
-  assign upper_limit  = {1'b0, flag_target} + {1'b0, flag_band};
-  assign lower_limit  = flag_target - flag_band;
-  assign lower_enable = flag_band < flag_target;
 
   always_comb begin
     for (int orientation = 0; orientation < 4; orientation++) begin
@@ -203,9 +197,9 @@ module mfe_threshold (
       logic [8:0] raised;
       current = flag_thr[8 * orientation +: 8];
       raised  = {1'b0, current} + {1'b0, flag_step};
-      if ({1'b0, row_count[orientation]} > upper_limit) begin
+      if ({1'b0, row_count[orientation]} > flag_upper) begin
         updated_thr[8 * orientation +: 8] = raised[8] ? 8'hFF : raised[7:0];
-      end else if (lower_enable && row_count[orientation] < lower_limit) begin
+      end else if (flag_lower_enable && row_count[orientation] < flag_lower) begin
         updated_thr[8 * orientation +: 8] = current > flag_step ? current - flag_step : 8'd1;
       end else begin
         updated_thr[8 * orientation +: 8] = current;
@@ -289,9 +283,10 @@ module mfe_threshold (
       flag_initial   <= 1'b0;
       flag_discarded <= 1'b0;
       flag_thr       <= '0;
-      flag_target    <= '0;
-      flag_band      <= '0;
-      flag_step      <= '0;
+      flag_upper        <= '0;
+      flag_lower        <= '0;
+      flag_lower_enable <= 1'b0;
+      flag_step         <= '0;
     end else begin
       if (read_now) begin
         read_row       <= in_row;
@@ -328,9 +323,10 @@ module mfe_threshold (
       end
 
       if (flag_row_start) begin
-        flag_target <= thr_target;
-        flag_band   <= thr_band;
-        flag_step   <= thr_step;
+        flag_upper        <= {1'b0, thr_target} + {1'b0, thr_band};
+        flag_lower        <= thr_target - thr_band;
+        flag_lower_enable <= thr_band < thr_target;
+        flag_step         <= thr_step;
       end
     end
   end

@@ -39,7 +39,7 @@ module mfe_window (
   localparam int MATCH_BEAT  = 31;
   localparam int MARKER_ROW  = 11;
   localparam int DECIDE_ROW  = 13;
-  localparam int DECIDE_WAIT = 3;
+  localparam int DECIDE_WAIT = 9;
 
   logic       active;
   logic       first;
@@ -76,44 +76,45 @@ module mfe_window (
   assign stop        = abort || bist_abort || (active && !slices_run);
 
   // Length decision
-  // The products are pipelined, so the limits are taken at the decision
-  // point and the result is applied a few cycles later.
-  logic [7:0]  high_limit;
-  logic [7:0]  low_limit;
-  logic [19:0] high_part [2];
-  logic [19:0] low_part [2];
+  // The two products are formed by shift and add over eight cycles from the
+  // decision point, where the limits are taken, and applied once complete.
+  logic [7:0]  high_bits;
+  logic [7:0]  low_bits;
+  logic [23:0] addend;
   logic [23:0] high_product;
   logic [23:0] low_product;
   logic [23:0] moving_scaled;
-  logic [1:0]  decide_count;
+  logic [3:0]  decide_count;
 
-  assign decide_apply = decide_count == 2'd1;
+  assign decide_apply = decide_count == 4'd1;
   assign halve        = moving_scaled > high_product;
   assign double       = moving_scaled < low_product;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      high_limit    <= '0;
-      low_limit     <= '0;
-      high_part[0]  <= '0;
-      high_part[1]  <= '0;
-      low_part[0]   <= '0;
-      low_part[1]   <= '0;
+      high_bits     <= '0;
+      low_bits      <= '0;
+      addend        <= '0;
       high_product  <= '0;
       low_product   <= '0;
       moving_scaled <= '0;
-    end else begin
-      if (decide_time) begin
-        high_limit <= win_high;
-        low_limit  <= win_low;
-      end
-      high_part[0]  <= hist_total * high_limit[3:0];
-      high_part[1]  <= hist_total * high_limit[7:4];
-      low_part[0]   <= hist_total * low_limit[3:0];
-      low_part[1]   <= hist_total * low_limit[7:4];
-      high_product  <= 24'(high_part[0]) + {high_part[1], 4'd0};
-      low_product   <= 24'(low_part[0]) + {low_part[1], 4'd0};
+    end else if (decide_time) begin
+      high_bits     <= win_high;
+      low_bits      <= win_low;
+      addend        <= 24'(hist_total);
+      high_product  <= '0;
+      low_product   <= '0;
       moving_scaled <= {hist_moving, 8'd0};
+    end else begin
+      high_bits <= high_bits >> 1;
+      low_bits  <= low_bits >> 1;
+      addend    <= addend << 1;
+      if (high_bits[0]) begin
+        high_product <= high_product + addend;
+      end
+      if (low_bits[0]) begin
+        low_product <= low_product + addend;
+      end
     end
   end
 
@@ -123,9 +124,9 @@ module mfe_window (
     end else if (stop) begin
       decide_count <= '0;
     end else if (decide_time) begin
-      decide_count <= 2'(DECIDE_WAIT);
-    end else if (decide_count != 2'd0) begin
-      decide_count <= decide_count - 2'd1;
+      decide_count <= 4'(DECIDE_WAIT);
+    end else if (decide_count != 4'd0) begin
+      decide_count <= decide_count - 4'd1;
     end
   end
 
