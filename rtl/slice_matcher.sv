@@ -209,7 +209,6 @@ module slice_matcher (
   logic [7:0]  edge_reference;
   logic        edge_fill;
   logic [2:0]  edge_beat;
-  logic [7:0]  edge_timer;
   logic        edge_ready;
   logic        edge_start;
   logic        edge_op_valid;
@@ -233,10 +232,10 @@ module slice_matcher (
   assign edge_word     = edge_op[0] ? 2'd3 : 2'd0;
   assign edge_offer    = edge_state == EDGE_READ && edge_op_valid;
 
-  // Packets are spaced by at least 128 cycles, which times row 127 (no reads)
-  // at the same cycle in every slice, after row 126 has taken its packet.
-  assign edge_start = edge_state == EDGE_IDLE && running && !edge_ready && !edge_row[7]
-                   && released > edge_row && (edge_fill || edge_timer[7]);
+  // A packet is sent only after the stream has taken the previous one. Row
+  // 127 has no reads, so its packet follows the start of row 126 at once,
+  // which is the same cycle in every slice.
+  assign edge_start = edge_state == EDGE_IDLE && running && !edge_ready && !edge_row[7] && released > edge_row;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -247,7 +246,6 @@ module slice_matcher (
       edge_op        <= 2'd0;
       edge_beat      <= 3'd0;
       edge_ready     <= 1'b0;
-      edge_timer     <= 8'd128;
     end else if (clear) begin
       edge_state     <= EDGE_IDLE;
       edge_row       <= 8'd0;
@@ -256,14 +254,7 @@ module slice_matcher (
       edge_op        <= 2'd0;
       edge_beat      <= 3'd0;
       edge_ready     <= 1'b0;
-      edge_timer     <= 8'd128;
     end else begin
-      if (edge_start && !edge_fill) begin
-        edge_timer <= 8'd0;
-      end else if (!edge_timer[7]) begin
-        edge_timer <= edge_timer + 8'd1;
-      end
-
       if (row_start) begin
         edge_ready <= 1'b0;
       end
@@ -492,10 +483,10 @@ module slice_matcher (
   logic [19:0] column_before;
   logic [51:0] border_end;
 
-  // The head register holds column c of the row, with c-1 and c-2 behind it,
-  // and stream_next is c+1.
-  // Columns -2, -1, 64 and 65 come from the neighbours. A cell step must fall
-  // on an emit slot because the vector leaves exactly four cycles later.
+  // The head register holds column c, with c-1 and c-2 behind it, and
+  // stream_next is c+1. Columns -2, -1, 64 and 65 come from the neighbours. A
+  // cell step must fall on an emit slot because its vector leaves exactly four
+  // cycles later.
   assign slot_ready  = slot_state == SLOT_READY;
   assign row_start   = running && !stream_active && edge_ready && slot_ready;
   assign dead_step   = stream_active && stream_dead;
