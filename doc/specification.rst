@@ -121,7 +121,9 @@ after its reset included. It zeroes every flag whose window needs a row that
 it has not received since its reset. A slice that leaves reset in the blanking
 before input row ``R`` therefore sends flag rows ``R-1`` and ``R`` as zeros,
 and flag row ``R+1`` is the first computed from its own rows. Zeroed rows
-count zero edges.
+count zero edges. A BIST run overwrites the line buffers, so it restarts
+this count as a reset does: rows that start during the run and the two after
+it are zeros.
 
 Row counts and threshold control
 --------------------------------
@@ -172,7 +174,8 @@ Each slice has two maps, map 0 and map 1. A map holds the slice's 64 x 128
 cells in two 256 x 64 SRAMs, the "lo" SRAM for cell rows 0 to 63 and the "hi"
 SRAM for rows 64 to 127. A word holds 16 cells (4 words a cell row, address
 ``{row[5:0], word[1:0]}``), cell ``i`` of the word in bits ``[4i+3:4i]``, in
-arrival order. In each window one map is the current map, which accumulates,
+arrival order. A cell's bits follow the flags' order (bit 0 for 0 degrees to
+bit 3 for 135 degrees). In each window one map is the current map, which accumulates,
 and the other is the reference map, which holds the previous window's result.
 At the end of a window the two change roles.
 
@@ -208,8 +211,10 @@ A reversed slice works in image orientation too. It negates ``dx`` when it
 evaluates and ranks shifts, and it reports global cell column ``64q+63-i`` for
 its arrival-order cell column ``i`` (a forward slice reports ``64q+i``).
 
-Each slice evaluates one cell every four cycles, on the cycles whose count
-from its reset release, modulo 4, equals its slice index. All four slices
+Each slice evaluates one cell every four cycles. Counting the rising edges
+from its reset release (the cycle after the first edge is count 1), a slice
+drives ``mv_valid`` only in cycles whose count modulo 4 equals its slice
+index. All four slices
 leave reset in the same cycle, so the collector merges the four vector
 streams into at most one vector a cycle without arbitration.
 
