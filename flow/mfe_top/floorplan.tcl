@@ -1,0 +1,152 @@
+# mfe_top floorplan
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $thread_count
+source [file join $flow_dir libraries.tcl]
+
+# Derive the die from the slice outline and the columns
+set db [ord::get_db]
+set slice_master [$db findMaster $slice_master_name]
+if {$slice_master ne "NULL"} {
+    set units [[$db getTech] getDbUnitsPerMicron]
+    set slice_width [expr {[$slice_master getWidth] / double($units)}]
+    set slice_height [expr {[$slice_master getHeight] / double($units)}]
+    set outline_source "its LEF"
+} else {
+    lassign $slice_planned_size slice_width slice_height
+    set outline_source "the plan"
+}
+set die_width [expr {ceil(($west_column + $slice_width + $east_column) * 100) / 100.0}]
+set die_height [expr {ceil(($slice_count * $slice_height + ($slice_count - 1) * $channel + 2 * $edge_channel) * 100) / 100.0}]
+puts "slice outline [format %.2f $slice_width] x [format %.2f $slice_height] um, from $outline_source"
+puts "die width  = west column $west_column + slice $slice_width + east column $east_column = [format %.2f $die_width] um"
+puts "die height = $slice_count slices x $slice_height + [expr {$slice_count - 1}] channels x $channel\
+      + 2 edge channels x $edge_channel = [format %.2f $die_height] um"
+puts "die aspect = [format %.3f [expr {$die_width / $die_height}]] (width over height)"
+if {$slice_master eq "NULL"} {
+    error "the slice's LEF is missing, so the design cannot be linked"
+}
+
+# Link the netlist
+read_verilog $::env(TOP_NETLIST)
+link_design mfe_top
+set block [ord::get_db_block]
+
+# Make the die, the rows and the tracks
+lassign $core_margin margin_bottom margin_top margin_left margin_right
+initialize_floorplan -site $site_name \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_left $margin_bottom [expr {$die_width - $margin_right}] [expr {$die_height - $margin_top}]]
+# Lay the tracks of Metal1 to Metal5 on the cells' own grid (0.48 um across, 0.42 um up),
+# which the kit's pitches miss.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+
+# Find the row grid
+set units [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($units)}]
+set core_bottom [expr {[$core yMin] / double($units)}]
+set core_right [expr {[$core xMax] / double($units)}]
+set core_top [expr {[$core yMax] / double($units)}]
+set first_row [lindex [$block getRows] 0]
+set site [$first_row getSite]
+set site_width [expr {[$site getWidth] / double($units)}]
+set row_height [expr {[$site getHeight] / double($units)}]
+proc snap {value origin step} {
+    expr {$origin + round(($value - $origin) / $step) * $step}
+}
+
+# Find the slices by master, north to south by name
+set slices {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $slice_master_name} { lappend slices [$inst getName] }
+}
+set slices [lsort -dictionary $slices]
+if {[llength $slices] != $slice_count} {
+    error "found [llength $slices] instances of $slice_master_name, expected $slice_count"
+}
+
+# Place the slices on the row grid, south upwards
+set slice_x [snap $west_column $core_left $site_width]
+set slice_y [snap $edge_channel $core_bottom $row_height]
+foreach name [lreverse $slices] {
+    place_macro -macro_name $name -location [list $slice_x $slice_y] -orientation R0 -exact
+    puts [format "placed %-9s R0  at %8.2f %8.2f" $name $slice_x $slice_y]
+    set slice_bottom($name) $slice_y
+    set slice_y [snap [expr {$slice_y + $slice_height + $channel}] $core_bottom $row_height]
+}
+
+# Place the table SRAMs at both ends of the west column
+foreach name $table_names {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $table_master_name && [string match "*${name}*" [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} { error "found [llength $found] instances of $table_master_name for $name" }
+    set tables($name) [lindex $found 0]
+}
+set table_master [$db findMaster $table_master_name]
+# Turned by R90, the SRAM's long side runs north to south
+set table_height [expr {[$table_master getWidth] / double($units)}]
+set north_y [expr {$core_bottom + floor(($core_top - $table_height - $core_bottom) / $row_height) * $row_height}]
+set table_places [list [list $core_left $north_y] [list $core_left $core_bottom]]
+foreach name $table_names place $table_places {
+    set inst_name [$tables($name) getName]
+    place_macro -macro_name $inst_name -location $place -orientation $table_orient -exact
+    puts [format "placed %-9s %s at %8.2f %8.2f" $name $table_orient {*}$place]
+}
+
+# Keep the rows clear of the macros
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set halo [expr {[[$inst getMaster] getName] eq $slice_master_name ? $slice_halo : $table_halo}]
+    set margin [expr {round($halo * $units)}]
+    odb::dbBox_create $inst $margin $margin $margin $margin
+    $inst setPlacementStatus FIRM
+}
+cut_rows
+
+# Place the pins by edge
+proc port_names {pattern} {
+    lmap port [get_ports $pattern] { get_full_name $port }
+}
+set middle [expr {$die_height / 2.0}]
+set half_span [expr {$pixel_pin_span / 2.0}]
+set pixel_pins [concat clk_pix rst_n [port_names pix_*]]
+set_io_pin_constraint -pin_names $pixel_pins -region left:[expr {$middle - $half_span}]-[expr {$middle + $half_span}]
+foreach name $slices quarter {0 1 2 3} {
+    set bits [lmap bit [lsort -integer [lmap port [port_names flag_data*] { scan $port {flag_data[%d]} }]] {
+        if {$bit / 32 != $quarter} continue
+        set bit "flag_data\[$bit\]"
+    }]
+    set low [expr {$slice_bottom($name) + $slice_halo}]
+    set high [expr {$slice_bottom($name) + $slice_height - $slice_halo}]
+    set_io_pin_constraint -pin_names $bits -region right:$low-$high
+}
+set stream_pins [concat flag_valid flag_sof flag_sol [port_names vec_*]]
+set_io_pin_constraint -pin_names $stream_pins -region right:[expr {$middle - $half_span / 2}]-[expr {$middle + $half_span / 2}]
+set top_scan_outputs {}
+set slice_scan_outputs {}
+foreach port [port_names scan_out*] {
+    scan $port {scan_out[%d]} bit
+    if {$bit < $top_scan_chains} { lappend top_scan_outputs $port } else { lappend slice_scan_outputs $port }
+}
+set test_pins [concat tck tms tdi trst_n tdo scan_en test_mode pwr_en pwr_ok [port_names scan_in*] $top_scan_outputs]
+set_io_pin_constraint -pin_names $test_pins -region bottom:[join $south_west_pins -]
+lassign $south_east_pins from_east to_east
+set_io_pin_constraint -pin_names $slice_scan_outputs \
+    -region bottom:[expr {$die_width - $from_east}]-[expr {$die_width - $to_east}]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# Build the power grid
+source [file join $flow_dir grid.tcl]
+
+# Save the floorplan
+write_db [file join $::env(RESULTS_DIR) mfe_top.odb]
+write_def [file join $::env(RESULTS_DIR) mfe_top.def]

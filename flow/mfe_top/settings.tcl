@@ -1,0 +1,59 @@
+# mfe_top flow settings
+
+# Run
+set thread_count 4
+set flow_dir [file dirname [file normalize [info script]]]
+
+# Floorplan
+set slice_master_name mfe_slice
+set slice_planned_size {2780.0 655.0}
+set slice_count 4
+set west_column 170.0
+set east_column 60.0
+set channel 25.0
+set edge_channel $channel
+set core_margin {0.0 0.0 0.0 0.0}
+set site_name CoreSite
+set slice_halo 2.0
+set table_master_name RM_IHPSG13_1P_256x64_c2_bm_bist
+set table_names {u_table0 u_table1}
+set table_orient R90
+set table_halo 4.0
+
+# Pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set pixel_pin_span 660.0
+set south_west_pins {130.0 560.0}
+set south_east_pins {420.0 20.0}
+set top_scan_chains 4
+
+# Routing
+set signal_layers {Metal2 TopMetal1}
+set supply_top_layer TopMetal2
+
+# Power grid
+set rail_width 0.44
+set column_strap_width 8.0
+set west_column_straps {VDD_AON 18.0 VSS 34.0 VDD_AON 66.0 VSS 82.0 VDD_AON 114.0 VSS 130.0}
+set east_column_straps {VDD_AON 18.0 VSS 38.0}
+set channel_strap_width 4.0
+set channel_strap_gap 3.0
+set stitch_width 1.2
+set stitch_pitch 40.0
+set bus_width 16.0
+set bus_spacing 5.0
+set bus_inset 1.0
+set strap_gap 5.0
+set tap_size {30.0 16.0}
+set bus_order {VDD_AON VDD_SW VSS}
+set taps {
+    VDD_AON {north {0.08 0.50 0.92} south {0.30 0.70}}
+    VDD_SW  {north {0.30 0.70} south {0.10 0.50 0.90}}
+    VSS     {north {0.20 0.60 0.96} south {0.40 0.80}}
+}
+
+# Placement
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set place_density 0.72
+set utilization_target 64.0
