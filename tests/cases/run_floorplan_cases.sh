@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# Floorplan check bad cases
+#
+# Each folder tests/cases/floorplan_*/ holds a bad placed design, the check's command
+# line (command) and the lines that the check must print (expect). A case passes when
+# the check exits 1 and prints every expected line.
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+out_dir=${1:-build/mfe_top/checks/cases}
+pnr_python=${PNR_PYTHON:-openroad -python -no_splash -exit}
+export PDK_ROOT=${PDK_ROOT:-/opt/pdk}
+mkdir -p "$out_dir"
+
+passed=0
+failed=0
+for case_dir in tests/cases/floorplan_*/; do
+    name=$(basename "$case_dir")
+    log="$out_dir/$name.log"
+    echo "case $name: running the check"
+    eval "$pnr_python $(cat "$case_dir/command")" > "$log" 2>&1
+    status=$?
+    missing=0
+    while IFS= read -r line; do
+        [ -n "$line" ] || continue
+        if ! grep -qxF -- "$line" "$log"; then
+            echo "case $name: missing line: $line"
+            missing=$((missing + 1))
+        fi
+    done < "$case_dir/expect"
+    if [ "$status" -eq 1 ] && [ "$missing" -eq 0 ]; then
+        echo "case $name: PASS (the check failed as expected, exit $status)"
+        passed=$((passed + 1))
+    else
+        echo "case $name: FAIL (exit $status, $missing expected lines missing; log in $log)"
+        failed=$((failed + 1))
+    fi
+done
+if [ $((passed + failed)) -eq 0 ]; then
+    echo "no case found"
+    failed=1
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
