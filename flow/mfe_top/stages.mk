@@ -1,0 +1,93 @@
+# Top floorplan and placement stages
+
+# Fallbacks where tools/tools.mk leaves a name unset
+THREADS ?= 4
+PNR ?= openroad -threads $(THREADS) -no_splash -exit
+PNR_LOG ?= -log
+PNR_PYTHON ?= openroad -python -no_splash -exit
+PDK_ROOT ?= /opt/pdk
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/ihp-sg13g2
+TECH_LEF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+SRAM_LEFS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+LIBS_SLOW ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+export PLATFORM_DIR TECH_LEF CELL_LEF SRAM_LEFS LIBS_SLOW
+
+# Inputs and folders
+TOP_FLOW_DIR := flow/mfe_top
+TOP_STAGES := build/mfe_top
+TOP_NETLIST ?= $(TOP_STAGES)/synth/mfe_top.v
+SLICE_VIEWS ?= build/mfe_slice/views
+TOP_SLICE_VIEWS_DIR ?= $(SLICE_VIEWS)
+TOP_PLACE_SDC ?= constraints/mfe_top/func.sdc
+TOP_SLICE_VIEWS := $(TOP_SLICE_VIEWS_DIR)/mfe_slice.lef $(TOP_SLICE_VIEWS_DIR)/mfe_slice_slow.lib
+TOP_FLOW_COMMON := $(TOP_FLOW_DIR)/settings.tcl $(TOP_FLOW_DIR)/libraries.tcl $(TOP_SLICE_VIEWS) tools/tools.mk
+TOP_FLOORPLAN := $(TOP_STAGES)/floorplan/mfe_top.odb
+TOP_PLACE := $(TOP_STAGES)/place/mfe_top.odb
+
+# Rewrite a stage's digest only when the content of its inputs changes, so that the
+# stage runs again on new content and not on a new file date
+define top_digest
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# Run a stage's script, with its log beside its database
+define top_stage
+	@mkdir -p $(@D)
+	@echo "$(@F): log in $(@D)/$(1).log"
+	@RESULTS_DIR=$(@D) TOP_NETLIST=$(TOP_NETLIST) SLICE_VIEWS=$(TOP_SLICE_VIEWS_DIR) FLOORPLAN_DB=$(TOP_FLOORPLAN) \
+	TOP_SDC=$(TOP_PLACE_SDC) $(PNR) $(PNR_LOG) $(@D)/$(1).log $(TOP_FLOW_DIR)/$(1).tcl > /dev/null \
+		|| { tail -20 $(@D)/$(1).log; exit 1; }
+endef
+
+# Floorplan, macros, pins and power grid
+TOP_FLOORPLAN_INPUTS := $(TOP_FLOW_COMMON) $(TOP_FLOW_DIR)/floorplan.tcl $(TOP_FLOW_DIR)/grid.tcl $(TOP_NETLIST)
+
+$(TOP_STAGES)/floorplan/inputs.sum: $(TOP_FLOORPLAN_INPUTS) FORCE
+	$(call top_digest,$(TOP_FLOORPLAN_INPUTS),$(PNR))
+
+$(TOP_FLOORPLAN): $(TOP_STAGES)/floorplan/inputs.sum
+	$(call top_stage,floorplan)
+
+# Placement, repair and placed timing at the slow corner
+TOP_PLACE_INPUTS := $(TOP_FLOW_COMMON) $(TOP_FLOW_DIR)/place.tcl $(TOP_FLOORPLAN) $(TOP_PLACE_SDC) \
+                    $(wildcard constraints/mfe_top/*.sdc)
+
+$(TOP_STAGES)/place/inputs.sum: $(TOP_PLACE_INPUTS) FORCE
+	$(call top_digest,$(TOP_PLACE_INPUTS),$(PNR) $(TOP_PLACE_SDC))
+
+$(TOP_PLACE): $(TOP_STAGES)/place/inputs.sum
+	$(call top_stage,place)
+
+# Floorplan and scan targets of each level, held against the placed designs
+FLOORPLAN_CHECK := scripts/check_floorplan.py
+TOP_PLACED_DEF := $(TOP_STAGES)/place/mfe_top.def
+TOP_CHECK_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(TOP_SLICE_VIEWS_DIR)/mfe_slice.lef
+
+$(TOP_STAGES)/checks/floorplan_top.pass: $(TOP_PLACE) $(FLOORPLAN_CHECK)
+	@mkdir -p $(@D)
+	$(PNR_PYTHON) $(FLOORPLAN_CHECK) --level mfe_top --def $(TOP_PLACED_DEF) \
+		--settings $(TOP_FLOW_DIR)/settings.tcl $(addprefix --lef ,$(TOP_CHECK_LEFS)) \
+		--report $(@D)/floorplan_top.txt
+	@touch $@
+
+# The check must fail on each of its bad cases
+$(TOP_STAGES)/checks/cases.txt: $(FLOORPLAN_CHECK) $(wildcard tests/cases/floorplan_*/*)
+	@mkdir -p $(@D)
+	PNR_PYTHON="$(PNR_PYTHON)" tests/cases/run_floorplan_cases.sh $(TOP_STAGES)/checks/cases | tee $@.new
+	@mv $@.new $@
+
+.PHONY: floorplan-top place-top check-floorplan-top test-check-floorplan
+floorplan-top: $(TOP_FLOORPLAN)
+
+place-top: $(TOP_PLACE)
+	@cat $(TOP_STAGES)/place/timing.txt
+
+check-floorplan-top: $(TOP_STAGES)/checks/floorplan_top.pass
+
+test-check-floorplan: $(TOP_STAGES)/checks/cases.txt
+
+TOP_CI_TARGETS += test-check-floorplan place-top
