@@ -2,6 +2,12 @@
 
 source flow/common/session.tcl
 source flow/common/reports.tcl
+source flow/common/spine.tcl
+
+# Reset spine. rst_n is timed as recovery with 2.6 ns inside the slice and reaches every
+# register across 3 mm; generic repair chains buffers there, so it gets a trunk of
+# 500 um stretches with a branch for each half of the slice's height.
+build_spine rst_n 500.0 2 sg13g2_buf_16 sg13g2_buf_8
 
 estimate_parasitics -placement
 
