@@ -366,6 +366,11 @@ module mfe_top (
   // Top scan outputs until the chains are stitched
   assign scan_out[3:0] = 4'd0;
 
+  // Slices
+  // The clock gates take test_mode as their test enable, so the slice clocks
+  // run through scan shift and capture alike, and scan_en, which fans out
+  // widely, keeps no timing arc into the gate enables.
+
   // Slice 0
   mfe_clock_gate u_slice_cg0 (
     .clk        (clk_pix),
