@@ -12,27 +12,27 @@ LAYPNR ?= laypnr
 PNR = $(LAYPNR) -threads $(THREADS) -no_splash -exit
 PNR_LOG = -log
 
-# Kit
+# OpenROAD's Python, for scripts that read layouts as DEF
+PNR_PYTHON = openroad -python -no_splash -exit
+
+# Kit views as the ihp-sg13g2 platform holds them, which sign-off reads too
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
-KIT_DIR := $(PDK_ROOT)/ihp-sg13g2
-KIT_CELLS := $(KIT_DIR)/libs.ref/sg13g2_stdcell
-KIT_SRAM := $(KIT_DIR)/libs.ref/sg13g2_sram
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 
 SRAM_MACROS := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 
-TECH_LEF := $(KIT_CELLS)/lef/sg13g2_tech.lef
-CELL_LEF := $(KIT_CELLS)/lef/sg13g2_stdcell.lef
-SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(KIT_SRAM)/lef/$(macro).lef)
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
 # Liberty by corner, standard cells first and macros last
-LIBS_SLOW := $(KIT_CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-             $(foreach macro,$(SRAM_MACROS),$(KIT_SRAM)/lib/$(macro)_slow_1p08V_125C.lib)
-LIBS_FAST := $(KIT_CELLS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-             $(foreach macro,$(SRAM_MACROS),$(KIT_SRAM)/lib/$(macro)_fast_1p32V_m55C.lib)
-LIBS_TYP := $(KIT_CELLS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-            $(foreach macro,$(SRAM_MACROS),$(KIT_SRAM)/lib/$(macro)_typ_1p20V_25C.lib)
+LIBS_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+LIBS_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+             $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+LIBS_TYP := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+            $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
 
 # Cells that synthesis leaves alone: probe, hold and clock-gate cells, and the scan flops
 # that layout swaps in
