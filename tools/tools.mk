@@ -26,13 +26,16 @@ TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
-# Liberty by corner, standard cells first and macros last
+# Liberty by corner, standard cells first and macros last. The SRAMs' Liberty comes from
+# the PDK's folder: the platform's copies give A_DOUT a max_capacitance of 6.4e-14 pF, a
+# unit slip that no load meets, and agree with the PDK's in everything else.
+KIT_SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 LIBS_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-             $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+             $(foreach macro,$(SRAM_MACROS),$(KIT_SRAM_LIB)/$(macro)_slow_1p08V_125C.lib)
 LIBS_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-             $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+             $(foreach macro,$(SRAM_MACROS),$(KIT_SRAM_LIB)/$(macro)_fast_1p32V_m55C.lib)
 LIBS_TYP := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-            $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+            $(foreach macro,$(SRAM_MACROS),$(KIT_SRAM_LIB)/$(macro)_typ_1p20V_25C.lib)
 
 # Cells that synthesis leaves alone: probe, hold and clock-gate cells, and the scan flops
 # that layout swaps in
