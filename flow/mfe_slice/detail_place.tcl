@@ -9,21 +9,21 @@ source flow/common/spine.tcl
 # 500 um stretches with a branch for each half of the slice's height.
 build_spine rst_n 500.0 2 sg13g2_buf_16 sg13g2_buf_8
 
+# Buffer every port, then repair slew, capacitance and fanout
 estimate_parasitics -placement
-
-# A buffer at every port, then slew, capacitance and fanout repair
 buffer_ports
 repair_design
-
 detailed_placement
+
+# Repair setup on the placed wires
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 improve_placement
 check_placement
 
+# Report and save
 estimate_parasitics -placement
 report_placed_timing flow
-
 save_stage
 write_def [file dirname $::env(STAGE_OUTPUT)]/$::env(LEVEL).def
