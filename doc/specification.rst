@@ -152,13 +152,21 @@ with the bit mask after the four counts of row ``r`` arrive.
 After a reset or a BIST run the table holds nothing valid. The controller then
 runs an initial frame: from the end of the reset (or BIST) to the first
 ``pix_sof``, and for the whole frame that starts there, every row uses the
-initial threshold register ``THR_INIT`` and the controller writes
-``THR_INIT`` into every row of the table, whether the slices are on or not.
-From the next frame on, rows use the table.
+initial threshold register ``THR_INIT``. In the frame that starts at that
+``pix_sof`` the controller writes ``THR_INIT`` into every row of the table,
+whether the slices are on or not. Rows before it have no known index and are
+not written. From the next frame on, rows use the table.
+
+The start of output row ``r`` is the cycle in which beat 0 of flag row ``r``
+is at the slice outputs, 11 cycles after ``pix_sol`` of input row ``r+1`` is
+in the west input register. The controller takes ``TARGET``, ``BAND`` and
+``STEP`` there, the window controller decides at row 12, and the collector
+writes markers at row 10.
 
 Updates are frozen (the table row is left as it is) for every output row
 whose flags are not valid: while the slices are off or being powered, for
-the two zeroed rows after a power-up, during and after a BIST run until the
+the two zeroed rows after a power-up (a row is updated only from the third
+complete set of counts after any gap), during and after a BIST run until the
 next initial frame, and for the row in flight at a loss of ``pwr_ok``. Rows 0
 and 1023 are updated like any other row, from their zero counts.
 
@@ -280,7 +288,9 @@ After a window ends, the collector writes a window-end marker at the start
 of output row 10 of the next frame, after all the window's vectors. A marker
 is written for every window, first windows included. An abort (a power-down,
 a loss of ``pwr_ok`` or a BIST start) ends every window in flight with one
-marker flagged as aborted. Vectors that reach the collector with no window
+marker flagged as aborted, which carries the oldest such window's length.
+The FIFO keeps room for one marker; if even that is taken, the marker waits
+in a holding register and holds back later vectors. Vectors that reach the collector with no window
 expecting them (after an abort) are discarded and not counted.
 
 Vector stream
@@ -297,8 +307,10 @@ next window.
 Vectors and markers share a 64-word FIFO. A vector is written only when at
 least two words are free, so a marker always has room. A vector that finds
 no room is dropped and counted, both in the next marker and in
-``VEC_DROPPED``. Replies have their own 8-word queue, which takes priority at
-the output. A reply's header and data leave back to back.
+``VEC_DROPPED``. Replies have their own 8-word queue, which takes priority where words enter
+the output stage. Up to two words already in the output register and its skid
+buffer leave before a waiting reply. A reply's header and data leave back to
+back.
 
 Configuration
 -------------
@@ -308,7 +320,7 @@ packet. Writes take effect at once and are never refused. A read is accepted
 only while the reply queue has room for its complete reply beyond the
 replies already accepted, and only as the first, second or third read of the
 current blanking. The read count restarts at every beat with ``pix_valid``
-high and after every 75 cycles without one. A refused read is counted in
+high and after every 75 cycles without one. Refused reads count toward the three too. A refused read is counted in
 ``READS_REFUSED`` and gets no reply. So the reply queue can never overflow,
 however long ``vec_ready`` stays low. A register is read in the cycle its
 packet is accepted.
@@ -393,10 +405,12 @@ rows are frozen. Accumulation starts at the next flag frame start, as a first
 window.
 
 Power-down starts when ``CTRL.PWR_REQ`` is cleared. At the end of the current
-flag row the clamps close, the window in flight is aborted, the slice clocks
+flag row the clamps close (that row's counts are cut, so its update is
+frozen), the window in flight is aborted, the slice clocks
 stop, the slice reset is asserted, the input gates close, and then
 ``pwr_en`` goes low. Clamps open and close only at a row boundary of the flag
-stream, so whole flag rows pass.
+stream, so whole flag rows pass. A BIST start or a loss of ``pwr_ok`` can cut a
+flag row short.
 
 A loss of ``pwr_ok`` while the slices are on closes the clamps at once. On
 the synchronized loss the sequencer discards that row's threshold update,
