@@ -31,11 +31,13 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size the core for 62% utilization at a fixed strip height of 171 rows (0.655 mm die).
+# Size the core for 62% utilization at a fixed strip height of 178 rows (0.680 mm die).
+# That height gives the top its 1.1:1 outline: with the slice at W x H, the top is
+# (W + 230) x (4H + 115) um, and W x H = 1.97 mm2 solves to H = 0.68 mm.
 # The clock tree, port buffers and repair are expected to add 10% to the cells.
 set utilization 0.62
 set growth 0.10
-set rows 171
+set rows 178
 set site_width 0.48
 set row_height 3.78
 set margin_x 4.80
