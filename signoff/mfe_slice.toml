@@ -28,7 +28,6 @@ sdc = ["constraints/mfe_slice/mbist.sdc"]
 # Slice budgets: 3.85 ns of the period outside, so at most 2.6 ns inside on each side
 [[timing.port]]
 name = "*"
-modes = ["func", "mbist"]
 input_ns = [0.0, 3.85]
 output_ns = [0.0, 3.85]
 driver = "sg13g2_buf_4"
