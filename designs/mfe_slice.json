@@ -42,16 +42,27 @@
       "rtl/mfe_tap.sv",
       "rtl/mfe_mbist.sv",
       "rtl/mfe_top.sv",
+      "tb/mfe_tb_pkg.sv",
+      "tb/mfe_tb_tap.sv",
+      "tb/mfe_tb_flags.sv",
+      "tb/mfe_tb_vectors.sv",
       "tb/mfe_tb.sv"
     ],
     "inc": [],
     "data": [
       "tb/vectors"
     ],
-    "seconds": 40,
+    "seconds": 30,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=config",
+      "+test=diagonal",
+      "+test=static",
+      "+test=moving",
+      "+test=rows126",
+      "+test=power",
+      "+test=resets"
     ]
   },
   "spec": "doc/specification.rst",

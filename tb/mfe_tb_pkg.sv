@@ -1,0 +1,150 @@
+// Testbench package
+
+`timescale 1ns/1ps
+
+package mfe_tb_pkg;
+
+  // Register map
+  localparam logic [7:0] REG_ID            = 8'h00;
+  localparam logic [7:0] REG_CTRL          = 8'h01;
+  localparam logic [7:0] REG_STATUS        = 8'h02;
+  localparam logic [7:0] REG_THR_INIT      = 8'h03;
+  localparam logic [7:0] REG_THR_TARGET    = 8'h04;
+  localparam logic [7:0] REG_THR_STEP      = 8'h05;
+  localparam logic [7:0] REG_WIN_CTRL      = 8'h06;
+  localparam logic [7:0] REG_WIN_STATUS    = 8'h07;
+  localparam logic [7:0] REG_VEC_DROPPED   = 8'h08;
+  localparam logic [7:0] REG_READS_REFUSED = 8'h09;
+  localparam logic [7:0] REG_FRAME_COUNT   = 8'h0A;
+
+  localparam logic [31:0] ID_VALUE = 32'h4D46_4531;
+  localparam logic [31:0] IDCODE_VALUE = 32'h14D4_6001;
+
+  // Packet opcodes
+  localparam logic [1:0] OP_NOP = 2'd0;
+  localparam logic [1:0] OP_WRITE = 2'd1;
+  localparam logic [1:0] OP_READ = 2'd2;
+  localparam logic [1:0] OP_NOP3 = 2'd3;
+
+  // TAP instructions
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_MBIST_CMD = 4'b1000;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+
+  // Frame geometry
+  localparam int ROWS = 1024;
+  localparam int BEATS = 64;
+  localparam int BLANK = 11;
+  localparam int ROW_CYCLES = BEATS + BLANK;
+  localparam int LANES = 8;
+
+  // Shared error count
+  int errors = 0;
+  int error_prints = 0;
+  longint cycle = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (error_prints < 60) begin
+      $display("ERROR cycle %0d: %s", cycle, message);
+      error_prints++;
+      if (error_prints == 60)
+        $display("ERROR further errors are counted but not printed");
+    end
+  endfunction
+
+  function automatic logic [31:0] mix(logic [31:0] a);
+    a = a ^ (a >> 16);
+    a = a * 32'h7FEB352D;
+    a = a ^ (a >> 15);
+    a = a * 32'h846CA68B;
+    a = a ^ (a >> 16);
+    return a;
+  endfunction
+
+  function automatic logic [31:0] fnv(logic [31:0] h, logic [31:0] word);
+    return (h ^ word) * 32'h0100_0193;
+  endfunction
+
+  localparam logic [31:0] FNV_START = 32'h811C_9DC5;
+
+  // Checksum of a flag row with every flag zero
+  function automatic logic [31:0] zero_row_checksum();
+    logic [31:0] h;
+    h = FNV_START;
+    for (int i = 0; i < 4 * BEATS; i++)
+      h = fnv(h, 32'd0);
+    return h;
+  endfunction
+
+  typedef struct {
+    int kind;
+    int vx;
+    int vy;
+    logic [31:0] seed;
+  } scene_t;
+
+  // Pixel of a scene at frame f, row y, column x
+  function automatic logic [7:0] pixel(scene_t scene, int f, int y, int x);
+    logic [31:0] u;
+    logic [31:0] v;
+    logic [31:0] a;
+    u = x - scene.vx * f;
+    v = y - scene.vy * f;
+    case (scene.kind)
+      0: begin
+        a = (($signed(v) >>> 2) * 65599) + ($signed(u) >>> 2);
+        a = mix(a ^ scene.seed);
+        return a[31:24];
+      end
+      1: begin
+        if (v[6] == 1'b0)
+          a = u + v;
+        else
+          a = u - v;
+        return a[3] ? 8'd200 : 8'd40;
+      end
+      default: return scene.seed[7:0];
+    endcase
+  endfunction
+
+  // Image column of quarter q, beat b, lane j
+  function automatic int column(int q, int b, int j);
+    if (q % 2 == 0)
+      return 512 * q + 8 * b + j;
+    else
+      return 512 * q + 511 - 8 * b - j;
+  endfunction
+
+  function automatic logic [255:0] beat_data(scene_t scene, int f, int y, int b);
+    logic [255:0] data;
+    for (int q = 0; q < 4; q++)
+      for (int j = 0; j < 8; j++)
+        data[64 * q + 8 * j +: 8] = pixel(scene, f, y, column(q, b, j));
+    return data;
+  endfunction
+
+  function automatic logic [255:0] packet(logic [1:0] opcode, logic [7:0] tag, logic [7:0] address, logic [31:0] data);
+    logic [255:0] word;
+    word = '0;
+    word[1:0] = opcode;
+    word[15:8] = tag;
+    word[23:16] = address;
+    word[63:32] = data;
+    return word;
+  endfunction
+
+  // Marker word
+  function automatic logic [31:0] marker(bit aborted, bit first, int n, int dropped);
+    logic [31:0] word;
+    word = '0;
+    word[31:30] = 2'd1;
+    word[29] = aborted;
+    word[28] = first;
+    word[27:24] = n[3:0];
+    word[15:0] = dropped[15:0];
+    return word;
+  endfunction
+
+endpackage
