@@ -4,11 +4,22 @@ source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $thread_count
 source [file join $flow_dir libraries.tcl]
 
-# Derive the die from the slice outline and the columns
+# Find the row grid
 set db [ord::get_db]
+set units [[$db getTech] getDbUnitsPerMicron]
+foreach lib [$db getLibs] {
+    set found [$lib findSite $site_name]
+    if {$found ne "NULL"} { set site $found }
+}
+set site_width [expr {[$site getWidth] / double($units)}]
+set row_height [expr {[$site getHeight] / double($units)}]
+proc grid_up {value step} {
+    expr {ceil($value / $step - 1e-6) * $step}
+}
+
+# Derive the die from the slice outline, the channels and the columns
 set slice_master [$db findMaster $slice_master_name]
 if {$slice_master ne "NULL"} {
-    set units [[$db getTech] getDbUnitsPerMicron]
     set slice_width [expr {[$slice_master getWidth] / double($units)}]
     set slice_height [expr {[$slice_master getHeight] / double($units)}]
     set outline_source "its LEF"
@@ -16,12 +27,21 @@ if {$slice_master ne "NULL"} {
     lassign $slice_planned_size slice_width slice_height
     set outline_source "the plan"
 }
-set die_width [expr {ceil(($west_column + $slice_width + $east_column) * 100) / 100.0}]
-set die_height [expr {ceil(($slice_count * $slice_height + ($slice_count - 1) * $channel + 2 * $edge_channel) * 100) / 100.0}]
+set slice_x [grid_up $west_column $site_width]
+set slice_rows [list [grid_up $edge_channel $row_height]]
+for {set index 1} {$index < $slice_count} {incr index} {
+    lappend slice_rows [grid_up [expr {[lindex $slice_rows end] + $slice_height + $channel}] $row_height]
+}
+set die_width [expr {ceil(($slice_x + $slice_width + $east_column) * 100) / 100.0}]
+set die_height [grid_up [expr {[lindex $slice_rows end] + $slice_height + $edge_channel}] $row_height]
+set nominal_width [expr {$west_column + $slice_width + $east_column}]
+set nominal_height [expr {$slice_count * $slice_height + ($slice_count - 1) * $channel + 2 * $edge_channel}]
 puts "slice outline [format %.2f $slice_width] x [format %.2f $slice_height] um, from $outline_source"
-puts "die width  = west column $west_column + slice $slice_width + east column $east_column = [format %.2f $die_width] um"
+puts "die width  = west column $west_column + slice $slice_width + east column $east_column\
+      = [format %.2f $nominal_width] um, [format %.2f $die_width] um with the slices on the site grid"
 puts "die height = $slice_count slices x $slice_height + [expr {$slice_count - 1}] channels x $channel\
-      + 2 edge channels x $edge_channel = [format %.2f $die_height] um"
+      + 2 edge channels x $edge_channel = [format %.2f $nominal_height] um,\
+      [format %.2f $die_height] um with the slices on the row grid"
 puts "die aspect = [format %.3f [expr {$die_width / $die_height}]] (width over height)"
 if {$slice_master eq "NULL"} {
     error "the slice's LEF is missing, so the design cannot be linked"
@@ -33,10 +53,8 @@ link_design mfe_top
 set block [ord::get_db_block]
 
 # Make the die, the rows and the tracks
-lassign $core_margin margin_bottom margin_top margin_left margin_right
-initialize_floorplan -site $site_name \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $margin_left $margin_bottom [expr {$die_width - $margin_right}] [expr {$die_height - $margin_top}]]
+initialize_floorplan -site $site_name -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list 0 0 $die_width $die_height]
 # Lay the tracks of Metal1 to Metal5 on the cells' own grid (0.48 um across, 0.42 um up),
 # which the kit's pitches miss.
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -45,20 +63,12 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1
 make_tracks TopMetal2
 
-# Find the row grid
-set units [$block getDbUnitsPerMicron]
+# Find the core
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($units)}]
 set core_bottom [expr {[$core yMin] / double($units)}]
 set core_right [expr {[$core xMax] / double($units)}]
 set core_top [expr {[$core yMax] / double($units)}]
-set first_row [lindex [$block getRows] 0]
-set site [$first_row getSite]
-set site_width [expr {[$site getWidth] / double($units)}]
-set row_height [expr {[$site getHeight] / double($units)}]
-proc snap {value origin step} {
-    expr {$origin + round(($value - $origin) / $step) * $step}
-}
 
 # Find the slices by master, north to south by name
 set slices {}
@@ -71,13 +81,10 @@ if {[llength $slices] != $slice_count} {
 }
 
 # Place the slices on the row grid, south upwards
-set slice_x [snap $west_column $core_left $site_width]
-set slice_y [snap $edge_channel $core_bottom $row_height]
-foreach name [lreverse $slices] {
-    place_macro -macro_name $name -location [list $slice_x $slice_y] -orientation R0 -exact
-    puts [format "placed %-9s R0  at %8.2f %8.2f" $name $slice_x $slice_y]
-    set slice_bottom($name) $slice_y
-    set slice_y [snap [expr {$slice_y + $slice_height + $channel}] $core_bottom $row_height]
+foreach name [lreverse $slices] y $slice_rows {
+    place_macro -macro_name $name -location [list $slice_x $y] -orientation R0 -exact
+    puts [format "placed %-9s R0  at %8.2f %8.2f" $name $slice_x $y]
+    set slice_bottom($name) $y
 }
 
 # Place the table SRAMs at both ends of the west column

@@ -36,7 +36,7 @@ estimate_parasitics -placement
 set reports $::env(RESULTS_DIR)
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > [file join $reports timing_paths.rpt]
 report_checks -path_delay min -group_path_count 3 >> [file join $reports timing_paths.rpt]
-report_wns > [file join $reports timing.txt]
+report_worst_slack -max > [file join $reports timing.txt]
 report_tns >> [file join $reports timing.txt]
 
 # Report the top's utilization over its own area, outside the slices

@@ -12,7 +12,6 @@ set west_column 170.0
 set east_column 60.0
 set channel 25.0
 set edge_channel $channel
-set core_margin {0.0 0.0 0.0 0.0}
 set site_name CoreSite
 set slice_halo 2.0
 set table_master_name RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -37,21 +36,16 @@ set rail_width 0.44
 set column_strap_width 8.0
 set west_column_straps {VDD_AON 18.0 VSS 34.0 VDD_AON 66.0 VSS 82.0 VDD_AON 114.0 VSS 130.0}
 set east_column_straps {VDD_AON 18.0 VSS 38.0}
-set channel_strap_width 4.0
+set channel_strap_widths {VDD_AON 8.0 VSS 4.0}
 set channel_strap_gap 3.0
 set stitch_width 1.2
 set stitch_pitch 40.0
-set bus_width 16.0
+set bus_width 8.0
 set bus_spacing 5.0
 set bus_inset 1.0
-set strap_gap 5.0
-set tap_size {30.0 16.0}
-set bus_order {VDD_AON VDD_SW VSS}
-set taps {
-    VDD_AON {north {0.08 0.50 0.92} south {0.30 0.70}}
-    VDD_SW  {north {0.30 0.70} south {0.10 0.50 0.90}}
-    VSS     {north {0.20 0.60 0.96} south {0.40 0.80}}
-}
+set strap_gap 2.0
+set tap_size {30.0 8.0}
+set taps {VDD_AON {3 2} VDD_SW {2 3} VSS {3 2}}
 
 # Placement
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
