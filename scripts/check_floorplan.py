@@ -149,6 +149,17 @@ def check_utilization(check, block, level, units):
 
 
 # Keep-outs around macros
+def overlap(a, b):
+    """Intersection of two boxes given as (x1, y1, x2, y2), or None."""
+    box = (max(a[0], b[0]), max(a[1], b[1]), min(a[2], b[2]), min(a[3], b[3]))
+    return box if box[0] < box[2] and box[1] < box[3] else None
+
+
+def covered(box, covers):
+    """Whether one of the boxes in covers holds box whole."""
+    return any(c[0] <= box[0] and c[1] <= box[1] and c[2] >= box[2] and c[3] >= box[3] for c in covers)
+
+
 def check_halos(check, block, level, units, settings):
     minimum = TARGETS[level]["min_halo"] * units
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
@@ -156,31 +167,43 @@ def check_halos(check, block, level, units, settings):
         check.item("halos", False, "no macro found")
         return
     cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock() and inst.isPlaced()]
+    rows = [(r.getBBox().xMin(), r.getBBox().yMin(), r.getBBox().xMax(), r.getBBox().yMax()) for r in block.getRows()]
+    blockages = [(b.getBBox().xMin(), b.getBBox().yMin(), b.getBBox().xMax(), b.getBBox().yMax())
+                 for b in block.getBlockages() if not b.isSoft()]
+    outlines = [(m.getBBox().xMin(), m.getBBox().yMin(), m.getBBox().xMax(), m.getBBox().yMax()) for m in macros]
     problems = []
-    for macro in macros:
+    kinds = set()
+    for macro, outline in zip(macros, outlines):
         halo = macro.getHalo()
-        box = macro.getBBox()
-        if halo is None:
-            problems.append(f"{macro.getName()} has no halo")
-            continue
-        widths = [halo.xMin(), halo.yMin(), halo.xMax(), halo.yMax()]
-        if min(widths) < minimum:
-            problems.append(f"{macro.getName()} halo {min(widths) / units:.2f} um under {minimum / units:.2f}")
+        widths = [halo.xMin(), halo.yMin(), halo.xMax(), halo.yMax()] if halo is not None else [0, 0, 0, 0]
         planned = settings.get("halo", {}).get(macro.getMaster().getName())
         if planned is not None and abs(min(widths) / units - planned) > 1e-3:
             problems.append(f"{macro.getName()} halo {min(widths) / units:.2f} um, the flow sets {planned:.2f}")
-        x1, y1 = box.xMin() - widths[0], box.yMin() - widths[1]
-        x2, y2 = box.xMax() + widths[2], box.yMax() + widths[3]
-        inside = 0
-        for cell in cells:
-            cell_box = cell.getBBox()
-            if cell_box.xMax() > x1 and cell_box.xMin() < x2 and cell_box.yMax() > y1 and cell_box.yMin() < y2:
-                inside += 1
+        if min(widths) >= minimum:
+            kinds.add("halos")
+        else:
+            # Without a halo, no row may reach into the ring around the macro unless a
+            # blockage or another macro covers it
+            x1, y1, x2, y2 = outline
+            ring = [(x1 - minimum, y1 - minimum, x1, y2 + minimum), (x2, y1 - minimum, x2 + minimum, y2 + minimum),
+                    (x1, y1 - minimum, x2, y1), (x1, y2, x2, y2 + minimum)]
+            open_rows = [part for strip in ring for row in rows
+                         for part in [overlap(strip, row)] if part and not covered(part, blockages + outlines)]
+            if open_rows:
+                problems.append(f"{macro.getName()} has neither a halo nor rows kept {minimum / units:.1f} um away")
+                continue
+            kinds.add("cut rows")
+        x1 = outline[0] - max(widths[0], minimum)
+        y1 = outline[1] - max(widths[1], minimum)
+        x2 = outline[2] + max(widths[2], minimum)
+        y2 = outline[3] + max(widths[3], minimum)
+        inside = sum(1 for cell in cells if overlap((cell.getBBox().xMin(), cell.getBBox().yMin(),
+                                                     cell.getBBox().xMax(), cell.getBBox().yMax()), (x1, y1, x2, y2)))
         if inside:
             problems.append(f"{inside} cells inside the keep-out of {macro.getName()}")
     check.item("halos", not problems,
                "; ".join(problems[:6]) if problems else
-               f"{len(macros)} macros keep at least {minimum / units:.1f} um clear of cells")
+               f"{len(macros)} macros keep at least {minimum / units:.1f} um clear of cells, by {' and '.join(sorted(kinds))}")
 
 
 # Pin sides
@@ -338,7 +361,8 @@ def check_top_macros(check, block, units):
 def check_slice_macros(check, block, units):
     core = block.getCoreArea()
     problems = []
-    lanes = [inst for inst in block.getInsts() if re.search(r"(^|\.)u_lane\d+\.", inst.getName()) and inst.isPlaced()]
+    lanes = [inst for inst in block.getInsts()
+             if re.search(r"(^|\.)u_lane(\d+|\\?\[\d+\\?\])\.", inst.getName()) and inst.isPlaced()]
     if not lanes:
         check.item("line buffers", False, "no placed cell of u_lane0 to u_lane7 to face")
         return
