@@ -956,6 +956,32 @@ module mfe_tb;
       fail("power-up started again while PWR_FAULT was set");
   endtask
 
+  // PWR_REQ cleared before pwr_ok rises: the power-up stops and power-down runs
+  task automatic power_up_abandoned();
+    longint start;
+    int openings;
+    openings = u_flags.openings;
+    supply_delay_ns = 3000.0;
+    reg_write(REG_CTRL, 32'd1);
+    start = cycle;
+    while (pwr_en !== 1'b1 && cycle - start < 1000)
+      @(posedge clk_pix);
+    if (pwr_en !== 1'b1)
+      fail("pwr_en did not rise after PWR_REQ was set");
+    cycles(20);
+    reg_write(REG_CTRL, 32'd0);
+    start = cycle;
+    while (pwr_en !== 1'b0 && cycle - start < 1000)
+      @(posedge clk_pix);
+    if (pwr_en !== 1'b0)
+      fail("pwr_en still high 1000 cycles after PWR_REQ was cleared during the power-up");
+    cycles(5 * ROW_CYCLES);
+    if (u_flags.openings != openings)
+      fail("clamps opened after PWR_REQ was cleared during the power-up");
+    reg_expect(REG_STATUS, status_word(0, 0, 0), 32'h7);
+    wait_replies();
+  endtask
+
   task automatic clear_fault_and_power_up(real delay_ns);
     reg_write(REG_STATUS, 32'h2);
     power_up_stream(delay_ns);
@@ -1347,6 +1373,8 @@ module mfe_tb;
     clear_fault_and_power_up(330.0);
     phase("power-down requested");
     power_down_requested(row_now < ROWS - 2 ? frame_now : frame_now + 1, (row_now + 2) % ROWS);
+    phase("PWR_REQ cleared during power-up");
+    power_up_abandoned();
     phase("power-up after the power-down");
     power_up_stream(380.0);
 
