@@ -34,7 +34,7 @@ set supply_top_layer TopMetal2
 # Power grid
 set rail_width 0.44
 set column_strap_width 8.0
-set west_column_straps {VDD_AON 18.0 VSS 34.0 VDD_AON 66.0 VSS 82.0 VDD_AON 114.0 VSS 130.0}
+set west_column_straps {VDD_AON 18.0 VSS 34.0 VDD_AON 66.0 VSS 82.0 VDD_AON 130.0 VSS 150.0}
 set east_column_straps {VDD_AON 18.0 VSS 38.0}
 set channel_strap_widths {VDD_AON 8.0 VSS 4.0}
 set channel_strap_gap 3.0
