@@ -153,7 +153,8 @@ is still to come.
        cycle while seven blankings add 42 reply words with priority, so a
        32-word FIFO dropped up to ten vectors with ``vec_ready`` high.
      - Medium
-     - The vector FIFO holds 64 words.
+     - The vector FIFO holds 48 words: the backlog is at most 42 reply
+       words plus one marker.
      - Bench run with reads in every blanking across a window's end. To run.
    * - S4
      - A dip of ``pwr_ok`` around one clock edge reopened the clamps at once,

@@ -304,7 +304,7 @@ vectors within a window is free, because each word carries its cell address.
 A window's marker follows all its vectors and precedes every vector of the
 next window.
 
-Vectors and markers share a 64-word FIFO. A vector is written only when at
+Vectors and markers share a 48-word FIFO. A vector is written only when at
 least two words are free, so a marker always has room. A vector that finds
 no room is dropped and counted, both in the next marker and in
 ``VEC_DROPPED``. Replies have their own 8-word queue, which takes priority where words enter
@@ -348,7 +348,9 @@ the slice for 16 cycles with its clock running and is released only in row
 blanking as seen at the slice inputs, so the first ``px_sol`` that the slice
 samples starts a whole row.
 
-Every register has an asynchronous reset. SRAM contents are not reset.
+Every control register has an asynchronous reset. SRAM contents and the
+storage words of the vector FIFO, which are never read before they are
+written, are not reset.
 
 Crossings between ``tck`` and ``clk_pix``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -24,6 +24,14 @@ sdc = ["constraints/mfe_top/shift.sdc"]
 name = "mbist"
 sdc = ["constraints/mfe_top/mbist.sdc"]
 
+# Scan ports carry no data outside shift: scan_en and test_mode are held at 0 there,
+# so their paths are case-analysed away and no budget applies.
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func", "sw_off", "mbist"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
