@@ -132,7 +132,7 @@ module mfe_tb;
   always @(posedge clk_pix)
     cycle <= cycle + 1;
 
-  // Supply: pwr_ok follows pwr_en, and a fault pulls it low
+  // Supply that answers pwr_en
   real supply_delay_ns = 200.0;
   logic supply_up = 1'b0;
   bit supply_fault = 1'b0;
@@ -150,7 +150,7 @@ module mfe_tb;
     end
   end
 
-  // Receiver backpressure: 0 ready, 1 held low, 2 random
+  // Receiver backpressure by mode (ready, held low, random)
   int ready_mode = 0;
   int ready_percent = 90;
   int ready_low_cycles = 0;
@@ -929,7 +929,7 @@ module mfe_tb;
     wait_replies();
   endtask
 
-  // Supply loss while on: clamps close at once, fault set, power-down
+  // Supply loss while the slices are on
   task automatic supply_loss(real width_ns);
     longint start;
     u_flags.cut_allowed = 1'b1;
@@ -956,7 +956,7 @@ module mfe_tb;
       fail("power-up started again while PWR_FAULT was set");
   endtask
 
-  // PWR_REQ cleared before pwr_ok rises: the power-up stops and power-down runs
+  // PWR_REQ cleared before pwr_ok rises
   task automatic power_up_abandoned();
     longint start;
     int openings;
@@ -987,7 +987,7 @@ module mfe_tb;
     power_up_stream(delay_ns);
   endtask
 
-  // Requested power-down: the flag row in flight passes whole
+  // Requested power-down, which lets the flag row in flight pass whole
   task automatic power_down_requested(int f, int r);
     longint start;
     int last_frame;
@@ -1022,7 +1022,7 @@ module mfe_tb;
     end while (!status[30] && cycle - start < 12000);
   endtask
 
-  // BIST while streaming: flags stop and resume at row 0 of the next frame
+  // BIST while streaming, with flags back at row 0 of the next frame
   task automatic bist_streaming();
     logic [33:0] status;
     int openings;

@@ -23,7 +23,7 @@ module mfe_tb_tap (
     tdi = 1'b0;
   end
 
-  // One tck cycle: drive on the falling edge, sample on the rising edge
+  // One tck cycle, driven on the falling edge and sampled on the rising edge
   task automatic step(input bit tms_value, input bit tdi_value, output bit tdo_value);
     @(negedge tck);
     tms <= tms_value;

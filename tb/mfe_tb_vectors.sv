@@ -61,7 +61,7 @@ module mfe_tb_vectors (
   bit seen [CELL_ROWS * CELL_COLUMNS];
   int window_vectors = 0;
 
-  // Reply latency with vec_ready high; a reply waits at most for the output stage
+  // Reply latency bound while vec_ready stays high
   localparam int REPLY_BOUND = 12;
   longint last_ready_low = 0;
   int reply_latency_max = 0;
@@ -396,7 +396,7 @@ module mfe_tb_vectors (
     end
   end
 
-  // Arm the priority check: the output stage may hold two words, then the replies
+  // Arm the priority check, allowing two words already in the output stage
   function automatic void check_priority();
     priority_skip = 2;
     priority_words = 2 * pending_definite() - (header_seen ? 1 : 0);
