@@ -134,6 +134,7 @@ module mfe_tb;
 
   // Supply that answers pwr_en
   real supply_delay_ns = 200.0;
+  bit supply_bounce = 1'b0;
   logic supply_up = 1'b0;
   bit supply_fault = 1'b0;
   assign pwr_ok = supply_up & ~supply_fault;
@@ -142,6 +143,16 @@ module mfe_tb;
     forever begin
       wait (pwr_en === 1'b1);
       #(supply_delay_ns);
+
+      // Bounce once between two edges while ramping
+      if (supply_bounce && pwr_en === 1'b1) begin
+        @(posedge clk_pix);
+        #1.0;
+        supply_up = 1'b1;
+        #2.0;
+        supply_up = 1'b0;
+        #30.0;
+      end
       if (pwr_en === 1'b1)
         supply_up = 1'b1;
       wait (pwr_en !== 1'b1);
@@ -841,10 +852,6 @@ module mfe_tb;
     if (value[15:0] == 0)
       fail("VEC_DROPPED is zero after vec_ready was held low over a matcher burst");
 
-    // Reads across the end of a window
-    phase("five reads a blanking across the window end");
-    bursts(1, 1000, 1023, 5);
-    bursts(2, 0, 30, 5);
     wait_row(2, 40);
     reg_read(REG_VEC_DROPPED, value);
     if (value[15:0] != u_vec.drops_total || u_vec.drops_total == 0)
@@ -854,6 +861,11 @@ module mfe_tb;
     phase("window limits");
     wait_row(2, 500);
     reg_write(REG_WIN_CTRL, {reg_value[REG_WIN_CTRL][31:16], 8'h80, reg_value[REG_WIN_CTRL][7:0]});
+
+    // Reads across the end of a window that must lose no vector
+    phase("five reads a blanking across the window end");
+    bursts(2, 1000, 1023, 5);
+    bursts(3, 0, 19, 5);
     wait_row(3, 22);
     reg_read(REG_WIN_STATUS, value);
     if (value[2:0] != 3'b001)
@@ -929,12 +941,13 @@ module mfe_tb;
     wait_replies();
   endtask
 
-  // Supply loss while the slices are on
+  // Supply loss while the slices are on, starting 1 ns ahead of an edge so that
+  // a short dip straddles it
   task automatic supply_loss(real width_ns);
     longint start;
     u_flags.cut_allowed = 1'b1;
-    @(posedge clk_pix);
-    #1.0;
+    @(negedge clk_pix);
+    #(period_ns / 2.0 - 1.0);
     supply_fault = 1'b1;
     if (width_ns < period_ns) begin
       #(width_ns);
@@ -960,7 +973,9 @@ module mfe_tb;
   task automatic power_up_abandoned();
     longint start;
     int openings;
+    int markers;
     openings = u_flags.openings;
+    markers = u_vec.markers_total;
     supply_delay_ns = 3000.0;
     reg_write(REG_CTRL, 32'd1);
     start = cycle;
@@ -978,8 +993,41 @@ module mfe_tb;
     cycles(5 * ROW_CYCLES);
     if (u_flags.openings != openings)
       fail("clamps opened after PWR_REQ was cleared during the power-up");
+    if (u_vec.markers_total != markers)
+      fail("a power-up cancelled before the clamps opened wrote a marker");
     reg_expect(REG_STATUS, status_word(0, 0, 0), 32'h7);
     wait_replies();
+  endtask
+
+  // A dip after the sequencer has taken pwr_ok, while the slice reset is held
+  task automatic dip_in_reset_hold();
+    longint start;
+    int openings;
+    int markers;
+    openings = u_flags.openings;
+    markers = u_vec.markers_total;
+    supply_delay_ns = 200.0;
+    reg_write(REG_CTRL, 32'd1);
+    start = cycle;
+    while (pwr_ok !== 1'b1 && cycle - start < 2000)
+      @(posedge clk_pix);
+    cycles(10);
+    #1.0;
+    supply_fault = 1'b1;
+    #2.0;
+    supply_fault = 1'b0;
+    start = cycle;
+    while (pwr_en !== 1'b0 && cycle - start < 2000)
+      @(posedge clk_pix);
+    if (pwr_en !== 1'b0)
+      fail("a pwr_ok dip in the slice reset hold did not end the power-up");
+    reg_expect(REG_STATUS, status_word(0, 1, 0), 32'h7);
+    wait_replies();
+    cycles(3 * ROW_CYCLES);
+    if (u_flags.openings != openings)
+      fail("clamps opened after a pwr_ok dip in the slice reset hold");
+    if (u_vec.markers_total != markers)
+      fail("a power-up ended before the clamps opened wrote a marker");
   endtask
 
   task automatic clear_fault_and_power_up(real delay_ns);
@@ -1058,6 +1106,7 @@ module mfe_tb;
   endtask
 
   task automatic test_power();
+    logic [33:0] status;
     watchdog_cycles = 7 * ROWS * ROW_CYCLES;
     load_stepzero(1'b1);
     apply_setup();
@@ -1083,6 +1132,19 @@ module mfe_tb;
     wait_row(3, 0);
     u_vec.vectors_forbidden = 1'b0;
 
+    phase("PWR_REQ set again before the row boundary");
+    wait_packets();
+    u_flags.continuous = 1'b1;
+    wait_row(3, 200);
+    reg_write(REG_CTRL, 32'd0);
+    reg_write(REG_CTRL, 32'd1);
+    cycles(4 * ROW_CYCLES);
+    if (pwr_en !== 1'b1)
+      fail("power-down taken although PWR_REQ was set again before the row boundary");
+    reg_expect(REG_STATUS, status_word(0, 0, 1), 32'h7);
+    wait_replies();
+    u_flags.continuous = 1'b0;
+
     phase("BIST in a matched window");
     wait_row(3, 300);
     reg_write(REG_WIN_CTRL, {reg_value[REG_WIN_CTRL][31:2], 2'd1});
@@ -1102,6 +1164,13 @@ module mfe_tb;
     cycles(37);
     supply_loss(300.0);
     wait_marker();
+
+    phase("BIST refused with the slices off keeps the last result");
+    u_tap.bist_start();
+    u_tap.idle(20);
+    u_tap.read_status(status);
+    if (status != 34'h1_4000_0000)
+      fail($sformatf("BIST status %09h after a refused start, expected refused with the earlier pass kept", status));
     cycles(2 * ROW_CYCLES);
     stop_stream();
     cycles(200);
@@ -1196,6 +1265,7 @@ module mfe_tb;
   task automatic test_resets();
     logic [33:0] status;
     logic [33:0] earlier;
+    logic [63:0] captured;
     logic [7:0] tag;
     int runs;
     int offsets [16];
@@ -1220,6 +1290,12 @@ module mfe_tb;
     u_tap.reset_by_tms();
     check_idcode("after Test-Logic-Reset through tms");
     check_status(34'd0, "after reset");
+    u_tap.load(IR_MBIST_CMD);
+    u_tap.dr_scan(1, 64'd0, captured);
+    if (captured[0] != 1'b0)
+      fail("MBIST_CMD captured 1, expected 0");
+    u_tap.idle(20);
+    check_status(34'd0, "after an MBIST_CMD update with 0");
 
     phase("BIST refused with the slices off");
     make_refused();
@@ -1375,7 +1451,17 @@ module mfe_tb;
     power_down_requested(row_now < ROWS - 2 ? frame_now : frame_now + 1, (row_now + 2) % ROWS);
     phase("PWR_REQ cleared during power-up");
     power_up_abandoned();
-    phase("power-up after the power-down");
+    phase("pwr_ok dip in the slice reset hold");
+    dip_in_reset_hold();
+    phase("power-up after the dip in the reset hold");
+    clear_fault_and_power_up(260.0);
+    phase("pwr_ok bounce while ramping");
+    power_down_requested(row_now < ROWS - 2 ? frame_now : frame_now + 1, (row_now + 2) % ROWS);
+    supply_bounce = 1'b1;
+    power_up_stream(300.0);
+    supply_bounce = 1'b0;
+    phase("power-down and power-up");
+    power_down_requested(row_now < ROWS - 2 ? frame_now : frame_now + 1, (row_now + 2) % ROWS);
     power_up_stream(380.0);
 
     // Each power-up lands the slice reset release at another row phase
@@ -1465,6 +1551,19 @@ module mfe_tb;
     stop_stream();
     cycles(200);
     wait_replies();
+
+    // test_mode forces the power-up controls on
+    phase("test_mode");
+    reg_write(REG_CTRL, 32'd0);
+    wait_replies();
+    cycles(300);
+    test_mode = 1'b1;
+    cycles(200);
+    if (pwr_en !== 1'b1)
+      fail("pwr_en low with test_mode high");
+    reg_expect(REG_STATUS, 32'h1, 32'h1);
+    wait_replies();
+    test_mode = 1'b0;
   endtask
 
   // ------------------------------------------------------------------

@@ -34,9 +34,12 @@ module mfe_tb_tap (
       mfe_tb_pkg::fail("tdo is unknown while sampled");
   endtask
 
+  // Outside Shift-IR and Shift-DR tdo is low
   task automatic go(input bit tms_value);
-    bit unused;
-    step(tms_value, 1'b0, unused);
+    bit tdo_value;
+    step(tms_value, 1'b0, tdo_value);
+    if (tdo_value !== 1'b0)
+      mfe_tb_pkg::fail("tdo high outside the shift states");
   endtask
 
   // Test-Logic-Reset through tms, then Run-Test/Idle
