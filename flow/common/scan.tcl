@@ -77,20 +77,92 @@ proc pin_y {name} {
     expr {([$box yMin] + [$box yMax]) / 2}
 }
 
-# Order scan flops into chains by place: equal bands from south to north, each run in
-# columns from west to east, up and down in turn
-proc scan_stitch {inputs outputs column_width driver} {
-    set block [ord::get_db_block]
-    set db [ord::get_db]
-    set chains [llength $inputs]
-    if {[llength $outputs] != $chains} { error "scan: [llength $inputs] inputs against [llength $outputs] outputs" }
-
+# Scan flops with their places, as {inst x y}
+proc scan_flops {} {
     set flops {}
-    foreach inst [$block getInsts] {
+    foreach inst [[ord::get_db_block] getInsts] {
         if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
         lassign [$inst getLocation] x y
         lappend flops [list $inst $x $y]
     }
+    return $flops
+}
+
+# Order flops in columns of the given width from west to east, up and down in turn
+proc scan_serpentine {flops column_width} {
+    set width [dbu $column_width]
+    set columns {}
+    foreach flop $flops {
+        dict lappend columns [expr {[lindex $flop 1] / $width}] $flop
+    }
+    set links {}
+    set upward 1
+    foreach column [lsort -integer [dict keys $columns]] {
+        set sorted [lsort -integer -index 2 [dict get $columns $column]]
+        if {!$upward} { set sorted [lreverse $sorted] }
+        lappend links {*}$sorted
+        set upward [expr {!$upward}]
+    }
+    return $links
+}
+
+# Link one chain from its scan input through the flops in order to its scan output, which
+# a new driver takes over from its tie cell. A flop that matches a pattern of not_last (a
+# synchronizer's first stage) never ends the chain. Returns the length of the links.
+proc scan_link {chain input output links driver {not_last {}}} {
+    set block [ord::get_db_block]
+
+    # End the chain on its last flop that may end one
+    set ending [llength $links]
+    while {[incr ending -1] >= 0 && [scan_excluded [[lindex $links $ending 0] getName] $not_last]} {}
+    if {$ending < 0} { error "scan: no flop of chain $chain may end it" }
+    set links [concat [lreplace $links $ending $ending] [list [lindex $links $ending]]]
+
+    # Link scan input, flops and scan output
+    set net [port_net $input]
+    set length 0
+    set previous {}
+    foreach flop $links {
+        lassign $flop inst x y
+        [$inst findITerm SCD] connect $net
+        set net [output_net $inst Q]
+        if {[llength $previous]} {
+            set length [expr {$length + abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1])}]
+        }
+        set previous [list $x $y]
+    }
+
+    # Drive the scan output from the last flop in place of its tie cell
+    set out_net [port_net $output]
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set tie [$iterm getInst]
+            if {![string match sg13g2_tie* [[$tie getMaster] getName]]} {
+                error "scan: $output is driven by [$tie getName], not by a tie cell"
+            }
+            odb::dbInst_destroy $tie
+        }
+    }
+    set master [[ord::get_db] findMaster $driver]
+    set name [string map {[ _ ] ""} $output]_driver
+    set drive [odb::dbInst_create $block $master $name]
+    [$drive findITerm A] connect $net
+    [$drive findITerm X] connect $out_net
+    $drive setLocation {*}$previous
+    $drive setPlacementStatus PLACED
+
+    puts [format "scan: chain %d from %s to %s, %d flops, %.0f um" \
+        $chain $input $output [llength $links] [microns $length]]
+    return $length
+}
+
+# Order scan flops into chains by place: equal bands from south to north, each run in
+# columns from west to east, up and down in turn
+proc scan_stitch {inputs outputs column_width driver {not_last {}}} {
+    set chains [llength $inputs]
+    if {[llength $outputs] != $chains} { error "scan: [llength $inputs] inputs against [llength $outputs] outputs" }
+
+    set flops [scan_flops]
     set count [llength $flops]
     if {$count < $chains} { error "scan: $count scan flops for $chains chains" }
     set flops [lsort -integer -index 2 $flops]
@@ -98,65 +170,14 @@ proc scan_stitch {inputs outputs column_width driver} {
     # Chain i runs from input i to output i, through the band nearest its input pin
     set order [lsort -integer -indices [lmap input $inputs { pin_y $input }]]
 
-    set width [dbu $column_width]
-    set buffer [$db findMaster $driver]
     set total_length 0
     for {set band_index 0} {$band_index < $chains} {incr band_index} {
         set chain [lindex $order $band_index]
         set first [expr {$band_index * $count / $chains}]
         set last [expr {($band_index + 1) * $count / $chains - 1}]
-        set band [lrange $flops $first $last]
-
-        set columns {}
-        foreach flop $band {
-            dict lappend columns [expr {[lindex $flop 1] / $width}] $flop
-        }
-        set links {}
-        set upward 1
-        foreach column [lsort -integer [dict keys $columns]] {
-            set sorted [lsort -integer -index 2 [dict get $columns $column]]
-            if {!$upward} { set sorted [lreverse $sorted] }
-            lappend links {*}$sorted
-            set upward [expr {!$upward}]
-        }
-
-        # Link scan input, flops and scan output
-        set input [lindex $inputs $chain]
-        set output [lindex $outputs $chain]
-        set net [port_net $input]
-        set length 0
-        set previous {}
-        foreach flop $links {
-            lassign $flop inst x y
-            [$inst findITerm SCD] connect $net
-            set net [output_net $inst Q]
-            if {[llength $previous]} {
-                set length [expr {$length + abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1])}]
-            }
-            set previous [list $x $y]
-        }
-
-        # Drive the scan output from the last flop in place of its tie cell
-        set out_net [port_net $output]
-        foreach iterm [$out_net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set tie [$iterm getInst]
-                if {![string match sg13g2_tie* [[$tie getMaster] getName]]} {
-                    error "scan: $output is driven by [$tie getName], not by a tie cell"
-                }
-                odb::dbInst_destroy $tie
-            }
-        }
-        set name [string map {[ _ ] ""} $output]_driver
-        set drive [odb::dbInst_create $block $buffer $name]
-        [$drive findITerm A] connect $net
-        [$drive findITerm X] connect $out_net
-        $drive setLocation {*}$previous
-        $drive setPlacementStatus PLACED
-
+        set links [scan_serpentine [lrange $flops $first $last] $column_width]
+        set length [scan_link $chain [lindex $inputs $chain] [lindex $outputs $chain] $links $driver $not_last]
         set total_length [expr {$total_length + $length}]
-        puts [format "scan: chain %d from %s to %s, %d flops, %.0f um" \
-            $chain $input $output [llength $links] [microns $length]]
     }
     puts [format "scan: %d flops in %d chains, %.0f um of links" $count $chains [microns $total_length]]
 }

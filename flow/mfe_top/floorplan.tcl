@@ -151,6 +151,33 @@ set_io_pin_constraint -pin_names $slice_scan_outputs \
     -region bottom:[expr {$die_width - $from_east}]-[expr {$die_width - $to_east}]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
+# Find the flops that tck clocks, through buffers and inverters
+proc clock_sinks {port} {
+    set sinks {}
+    set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+                lappend sinks [$inst getName]
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+            }
+        }
+    }
+    return $sinks
+}
+set tap_flops [clock_sinks tck]
+puts "scan: [llength $tap_flops] cells on tck"
+
+# Swap every flop but the TAP's for its scan twin, ahead of the grid
+source flow/common/scan.tcl
+scan_swap scan_en [lmap name $tap_flops { string map {\\ \\\\ * \\* ? \\? [ \\[ ] \\]} $name }]
+
 # Build the power grid
 source [file join $flow_dir grid.tcl]
 

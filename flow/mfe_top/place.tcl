@@ -20,6 +20,53 @@ foreach port {scan_en test_mode} {
 # Spread the cells
 global_placement -timing_driven -density $place_density
 
+# Stitch four chains by place: the west column in strips, the channels from north to
+# south, each run across in turn, then the east column in strips, cut into four equal
+# parts. A chain never ends on a synchronizer's first stage, whose output the crossing
+# checks take for a metastable one.
+source flow/common/stage.tcl
+source flow/common/scan.tcl
+set block [ord::get_db_block]
+set slice_boxes [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $slice_master_name} continue
+    $inst getBBox
+}]
+set slice_west [tcl::mathfunc::min {*}[lmap box $slice_boxes { $box xMin }]]
+set slice_east [tcl::mathfunc::max {*}[lmap box $slice_boxes { $box xMax }]]
+set west {}
+set east {}
+set channels {}
+foreach flop [scan_flops] {
+    lassign $flop inst x y
+    if {$x < $slice_west} {
+        lappend west $flop
+    } elseif {$x >= $slice_east} {
+        lappend east $flop
+    } else {
+        set below [llength [lmap box $slice_boxes { expr {[$box yMax] <= $y ? 1 : [continue]} }]]
+        dict lappend channels $below $flop
+    }
+}
+set order [scan_serpentine $west 40.0]
+set eastward 1
+foreach channel [lsort -integer -decreasing [dict keys $channels]] {
+    set run [lsort -integer -index 1 [dict get $channels $channel]]
+    if {!$eastward} { set run [lreverse $run] }
+    lappend order {*}$run
+    set eastward [expr {!$eastward}]
+}
+lappend order {*}[scan_serpentine $east 40.0]
+puts "scan: [llength $west] flops in the west column, [llength $east] in the east column,\
+      [expr {[llength $order] - [llength $west] - [llength $east]}] in the channels"
+set count [llength $order]
+set total_length 0
+for {set chain 0} {$chain < $top_scan_chains} {incr chain} {
+    set links [lrange $order [expr {$chain * $count / $top_scan_chains}] [expr {($chain + 1) * $count / $top_scan_chains - 1}]]
+    set length [scan_link $chain "scan_in\[$chain\]" "scan_out\[$chain\]" $links sg13g2_buf_2 {*_sync.meta*}]
+    set total_length [expr {$total_length + $length}]
+}
+puts [format "scan: %d flops in %d chains, %.0f um of links" $count $top_scan_chains [microns $total_length]]
+
 # Repair slew, load and fanout
 estimate_parasitics -placement
 repair_design -case_ports

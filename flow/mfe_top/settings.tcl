@@ -1,7 +1,7 @@
 # mfe_top flow settings
 
 # Run
-set thread_count 4
+set thread_count 6
 set flow_dir [file dirname [file normalize [info script]]]
 
 # Floorplan

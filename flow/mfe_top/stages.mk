@@ -22,7 +22,8 @@ SLICE_VIEWS ?= build/mfe_slice/views
 TOP_SLICE_VIEWS_DIR ?= $(SLICE_VIEWS)
 TOP_PLACE_SDC ?= constraints/mfe_top/func.sdc
 TOP_SLICE_VIEWS := $(TOP_SLICE_VIEWS_DIR)/mfe_slice.lef $(TOP_SLICE_VIEWS_DIR)/mfe_slice_slow.lib
-TOP_FLOW_COMMON := $(TOP_FLOW_DIR)/settings.tcl $(TOP_FLOW_DIR)/libraries.tcl $(TOP_SLICE_VIEWS) tools/tools.mk
+TOP_FLOW_COMMON := $(TOP_FLOW_DIR)/settings.tcl $(TOP_FLOW_DIR)/libraries.tcl $(TOP_SLICE_VIEWS) tools/tools.mk \
+                   $(wildcard flow/common/*.tcl)
 TOP_FLOORPLAN := $(TOP_STAGES)/floorplan/mfe_top.odb
 TOP_PLACE := $(TOP_STAGES)/place/mfe_top.odb
 
