@@ -30,15 +30,19 @@ is still to come.
      - High
      - A reversed slice exchanges the diagonal responses before the compare,
        negates dx when it ranks, and reports global column ``64q+63-i``.
-     - Bench ``diagonal`` (diagonal edges moving horizontally in every
-       quarter, ``T_45`` differs from ``T_135``), against the model. To run.
+     - Bench ``diagonal`` (diagonal edges in every quarter, ``T_45`` differs
+       from ``T_135``, flags against the model) and the direction of motion
+       in ``workload`` (rightward) and ``rows126`` (leftward), vectors of
+       all four slices against the model. The diagonal scene itself shows no
+       motion (every code is 4), so the two halves of the case are covered
+       by different runs.
    * - R2
      - Counting every nonzero shift code as moving counted still cells (code
        4), so a static scene kept N = 1.
      - Medium
      - Moving means a code other than 4, with code ``3(dy+1)+(dx+1)``.
-     - Bench ``static`` (must reach N = 8) and ``moving`` (must fall to
-       N = 1). To run.
+     - Bench ``static`` (reaches N = 8 in frame 8) and ``moving`` (falls
+       from 2 to 1).
    * - R3
      - Flags run one row behind the pixels, so cell row 127 of a last frame
        is written about 90 cycles into the next frame. Taking new roles at
@@ -47,7 +51,7 @@ is still to come.
      - The accumulator takes roles at the flag stream's frame start, and the
        matcher keeps its roles until its cell row 127 is done.
      - Bench ``rows126`` (three windows of N = 1, vectors of cell rows 126
-       and 127 checked). To run.
+       and 127 checked).
    * - R4
      - A loss of ``pwr_ok`` left the clamps open for up to three cycles, so
        unknown slice outputs reached the flags, FIFO pointers, histogram and
@@ -55,7 +59,7 @@ is still to come.
      - High
      - The clamp enable includes ``pwr_ok`` directly. On the synchronized
        loss the row's update and the window in flight are discarded.
-     - Bench power-cycle run with an unrequested loss. Power-cycle
+     - Bench ``power`` (unrequested loss) and ``resets``. Power-cycle
        simulation on the final netlist with slice nets forced unknown: to
        come with the first routed netlist.
    * - R5
@@ -66,7 +70,7 @@ is still to come.
      - Each reset reaches the other side as a peer reset, and the receiver's
        last-seen copy follows its synchronizer while either is asserted.
      - Bench ``resets`` (``rst_n`` alone and ``trst_n`` alone during and
-       after a BIST command). To run.
+       after a BIST command, and swept through the transfers).
    * - R6
      - Eleven reads in each blanking during a matcher burst need 66 to 88
        reply words, and the shared FIFO held 32, so replies or vectors were
@@ -74,23 +78,24 @@ is still to come.
      - Medium
      - Replies have their own 8-word queue with priority, and at most three
        reads a blanking are accepted, the rest refused and counted.
-     - Bench run with back-to-back reads in every blanking during a burst.
-       To run.
+     - Bench ``config`` (reads in every blanking during a burst, the fourth
+       refused).
    * - R7
      - A power-down in a window's last frame left its vectors with no
        window-end marker, so the host filed them under the next window.
      - Medium
      - The collector writes an aborted marker, and the next window is a
        first window.
-     - Bench power-cycle run in a last frame, checking the marker. To run.
+     - Bench ``power`` (power-down in a last frame, aborted marker, next
+       window first).
    * - R8
      - BIST during streaming left March data in the table and maps, and with
        the slices off it waited forever for ``bist_done``.
      - Medium
      - BIST is refused while the slices are off, stops flags, vectors and
        updates, has a time-out, and is followed by the reset rules.
-     - Bench BIST runs during streaming and with the slices off. BIST
-       through the TAP on the final netlist: to come.
+     - Bench ``power`` (BIST during streaming) and ``resets`` (refused with
+       the slices off). BIST through the TAP on the final netlist: to come.
    * - R9
      - With TopMetal1 alone in the columns, ``VDD_SW`` to slice 1 dropped
        about 1.1% against the top's 0.8% share.
@@ -127,8 +132,8 @@ is still to come.
      - Two line buffers face the lane band, the third the central band
        beside the lanes, with a second register stage at every line buffer
        output.
-     - Placed and routed slice with its congestion map, and the latency
-       figure of bench ``workload``. To run.
+     - Latency 13 cycles in bench ``workload``. Routed slice with its
+       congestion map: to come.
    * - S1
      - With ``vec_ready`` held low and three legal reads in every blanking,
        the 8-word reply queue overflowed after a few rows, losing replies or
@@ -137,8 +142,8 @@ is still to come.
      - A read is accepted only while the queue has room for its whole reply
        beyond the replies already accepted; otherwise it is refused and
        counted.
-     - Bench run with ``vec_ready`` low over many rows and three reads a
-       blanking. To run.
+     - Bench ``config`` (``vec_ready`` low over many rows, three reads a
+       blanking, every accepted read answered).
    * - S2
      - The top drove slice inputs (pixels, thresholds, the ``slice_id``
        straps) high into an unpowered slice, where a kit antenna diode on an
@@ -155,7 +160,8 @@ is still to come.
      - Medium
      - The vector FIFO holds 48 words: the backlog is at most 42 reply
        words plus one marker.
-     - Bench run with reads in every blanking across a window's end. To run.
+     - Bench ``config`` (reads in every blanking across window 2's end, no
+       vector lost).
    * - S4
      - A dip of ``pwr_ok`` around one clock edge reopened the clamps at once,
        because the registered enable was still high, and top flops captured
@@ -164,7 +170,7 @@ is still to come.
      - A low ``pwr_ok`` clears a hold flop asynchronously. The flop gates the
        clamps and feeds the loss synchronizer, and only a new power-up sets
        it again.
-     - Bench power-cycle run with a dip shorter than a cycle. To run.
+     - Bench ``resets`` (dips shorter than a cycle).
    * - S5
      - The slice reset could end inside a row, so the slice missed
        ``px_sol`` of the row whose flag row the clamps opened on, and the
@@ -173,7 +179,8 @@ is still to come.
      - The slice reset is released only in row blanking at the slice inputs,
        and the slice zeroes every flag whose window reaches an unreceived
        row.
-     - Bench power-up runs with the release at different row phases. To run.
+     - Bench ``resets`` (16 power-ups with ``pwr_ok`` rising 4 to 73 cycles
+       into a row; flags against the model from the third row).
    * - S6
      - With ``tck`` stopped, a ``rst_n`` pulse cleared the status toggle, and
        a plain synchronizer in the TAP released at the edge at which the
@@ -181,4 +188,4 @@ is still to come.
      - High
      - The peer reset is asserted asynchronously in the receiver and held
        for four receiver edges, two beyond the synchronizer.
-     - Bench ``resets`` with ``tck`` stopped through ``rst_n``. To run.
+     - Bench ``resets`` (``tck`` stopped through ``rst_n``).
