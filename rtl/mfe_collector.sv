@@ -43,7 +43,8 @@ module mfe_collector (
   input  logic         vec_ready
 );
 
-  localparam int FIFO_DEPTH  = 64;
+  localparam int FIFO_DEPTH  = 48;
+  localparam int FIFO_GROUPS = 6;
   localparam int REPLY_DEPTH = 4;
 
   // Flag stop around a BIST run
@@ -112,67 +113,57 @@ module mfe_collector (
     end
   end
 
-  // Histogram of shift codes
-  logic        vector_counted;
-  logic [3:0]  shift_code;
-  logic [15:0] code_count [9];
+  // Shift code counts
+  // The length decision reads only the total and the moving count of the
+  // nine-bin histogram, and these two are counted directly. A window has at
+  // most 32,768 vectors, so neither count wraps.
+  logic vector_counted;
+  logic vector_moving;
 
   assign vector_counted = vector_valid && vec_expect;
-  assign shift_code     = vector_word[9:6];
+  assign vector_moving  = vector_counted && vector_word[9:6] != 4'd4;
 
-  for (genvar code = 0; code < 9; code++) begin : g_bin
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        code_count[code] <= '0;
-      end else if (hist_clear) begin
-        code_count[code] <= '0;
-      end else if (vector_counted && shift_code == 4'(code)) begin
-        code_count[code] <= code_count[code] + 16'd1;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hist_total  <= '0;
+      hist_moving <= '0;
+    end else if (hist_clear) begin
+      hist_total  <= '0;
+      hist_moving <= '0;
+    end else begin
+      if (vector_counted) begin
+        hist_total <= hist_total + 16'd1;
+      end
+      if (vector_moving) begin
+        hist_moving <= hist_moving + 16'd1;
       end
     end
   end
 
-  // Histogram sums
-  logic [15:0] pair_sum [4];
-  logic [15:0] still_count;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pair_sum[0] <= '0;
-      pair_sum[1] <= '0;
-      pair_sum[2] <= '0;
-      pair_sum[3] <= '0;
-      still_count <= '0;
-      hist_moving <= '0;
-      hist_total  <= '0;
-    end else begin
-      pair_sum[0] <= code_count[0] + code_count[1];
-      pair_sum[1] <= code_count[2] + code_count[3];
-      pair_sum[2] <= code_count[5] + code_count[6];
-      pair_sum[3] <= code_count[7] + code_count[8];
-      still_count <= code_count[4];
-      hist_moving <= pair_sum[0] + pair_sum[1] + pair_sum[2] + pair_sum[3];
-      hist_total  <= hist_moving + still_count;
-    end
-  end
-
   // Vector and marker FIFO
-  // Words are stored one cycle after the room check, so the check counts
-  // reserved words and the output side counts stored ones.
-  logic [31:0] fifo_mem [FIFO_DEPTH];
+  // A word is stored one cycle after the room check, so the check counts
+  // reserved words and the read side counts stored ones. Reserved words are
+  // released only as they enter the output stage, so the words in the read
+  // pipeline count toward the 48.
+  // A stored word keeps a vector's 25 bits, or a marker's fields in bits
+  // 19:0 (aborted, first, log2 N and dropped) with bit 25 set.
+  logic [25:0] fifo_mem [FIFO_DEPTH];
   logic [5:0]  fifo_write_ptr;
   logic [5:0]  fifo_read_ptr;
-  logic [6:0]  fifo_reserved;
-  logic [6:0]  fifo_stored;
+  logic [5:0]  fifo_reserved;
+  logic [5:0]  fifo_reserved_next;
+  logic        fifo_room_vector;
+  logic        fifo_room_mark;
+  logic [5:0]  fifo_stored;
   logic        fifo_push;
   logic        fifo_pop;
-  logic [31:0] fifo_word;
+  logic [25:0] fifo_word;
   logic        store_valid;
   logic [5:0]  store_ptr;
-  logic [31:0] store_word;
+  logic [25:0] store_word;
 
   logic        mark_pending;
-  logic [31:0] mark_word;
+  logic [19:0] mark_fields;
   logic        mark_write;
   logic        vector_write;
   logic        vector_drop;
@@ -180,11 +171,12 @@ module mfe_collector (
 
   // A vector needs two free words so that a marker always finds one; a
   // marker that still finds none waits here and holds back later vectors.
-  assign mark_write   = mark_pending && fifo_reserved != 7'(FIFO_DEPTH);
-  assign vector_write = vector_counted && !mark_pending && fifo_reserved <= 7'(FIFO_DEPTH - 2);
+  // Both room checks are registered, from the count that the cycle leaves.
+  assign mark_write   = mark_pending && fifo_room_mark;
+  assign vector_write = vector_counted && !mark_pending && fifo_room_vector;
   assign vector_drop  = vector_counted && !vector_write;
   assign fifo_push    = mark_write || vector_write;
-  assign fifo_word    = mark_write ? mark_word : {7'd0, vector_word};
+  assign fifo_word    = mark_write ? {1'b1, 5'd0, mark_fields} : {1'b0, vector_word};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -200,31 +192,110 @@ module mfe_collector (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int index = 0; index < FIFO_DEPTH; index++) begin
-        fifo_mem[index] <= '0;
-      end
-    end else if (store_valid) begin
+  // Storage words
+  // The storage words have no reset, because a word is read only after it
+  // is written. This keeps the reset net off their 1,248 flops.
+  always_ff @(posedge clk) begin
+    if (store_valid) begin
       fifo_mem[store_ptr] <= store_word;
+    end
+  end
+
+  // Read pipeline
+  // The 48:1 read is split at a register. Each cycle every group of eight
+  // words copies its word at the read index into a lane register, and a word
+  // fetched in one cycle moves from its lane into the head pair in the next.
+  // A word is fetched only if the pair will have room for it, so the lanes
+  // never wait and one word can leave each cycle.
+  logic [25:0]            lane_word [FIFO_GROUPS];
+  logic [FIFO_GROUPS-1:0] lane_select;
+  logic                   lane_valid;
+  logic [25:0]            lane_chosen;
+  logic                   fetch;
+  logic                   head_advance;
+  logic [25:0]            head_word;
+  logic                   head_valid;
+  logic [25:0]            spare_word;
+  logic                   spare_valid;
+  logic [31:0]            head_expanded;
+
+  assign fetch        = fifo_stored != 6'd0 && (!(head_valid && (spare_valid || lane_valid)) || fifo_pop);
+  assign head_advance = fifo_pop || !head_valid;
+
+  // Copy every group's word
+  // Lane registers copy storage words without reset, and lane_valid marks
+  // the one that was fetched.
+  for (genvar group = 0; group < FIFO_GROUPS; group++) begin : g_lane
+    always_ff @(posedge clk) begin
+      lane_word[group] <= fifo_mem[{3'(group), fifo_read_ptr[2:0]}];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fifo_write_ptr <= '0;
-      fifo_read_ptr  <= '0;
-      fifo_reserved  <= '0;
-      fifo_stored    <= '0;
+      lane_valid  <= 1'b0;
+      lane_select <= '0;
+    end else begin
+      lane_valid  <= fetch;
+      lane_select <= FIFO_GROUPS'(1) << fifo_read_ptr[5:3];
+    end
+  end
+
+  // Select the fetched lane
+  always_comb begin
+    lane_chosen = '0;
+    for (int group = 0; group < FIFO_GROUPS; group++) begin
+      lane_chosen = lane_chosen | (lane_word[group] & {26{lane_select[group]}});
+    end
+  end
+
+  // Head pair
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid  <= 1'b0;
+      head_word   <= '0;
+      spare_valid <= 1'b0;
+      spare_word  <= '0;
+    end else begin
+      if (head_advance) begin
+        head_valid  <= spare_valid || lane_valid;
+        head_word   <= spare_valid ? spare_word : lane_chosen;
+        spare_valid <= 1'b0;
+      end else if (lane_valid) begin
+        spare_valid <= 1'b1;
+      end
+      if (lane_valid) begin
+        spare_word <= lane_chosen;
+      end
+    end
+  end
+
+  // Restore the stream format
+  assign head_expanded = head_word[25] ? {2'b01, head_word[19:18], 4'(1 << head_word[17:16]), 8'd0, head_word[15:0]}
+                                       : {7'd0, head_word[24:0]};
+
+  // Pointers and counts
+  assign fifo_reserved_next = fifo_reserved + 6'(fifo_push) - 6'(fifo_pop);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_write_ptr   <= '0;
+      fifo_read_ptr    <= '0;
+      fifo_reserved    <= '0;
+      fifo_room_vector <= 1'b1;
+      fifo_room_mark   <= 1'b1;
+      fifo_stored      <= '0;
     end else begin
       if (fifo_push) begin
-        fifo_write_ptr <= fifo_write_ptr + 6'd1;
+        fifo_write_ptr <= fifo_write_ptr == 6'(FIFO_DEPTH - 1) ? 6'd0 : fifo_write_ptr + 6'd1;
       end
-      if (fifo_pop) begin
-        fifo_read_ptr <= fifo_read_ptr + 6'd1;
+      if (fetch) begin
+        fifo_read_ptr <= fifo_read_ptr == 6'(FIFO_DEPTH - 1) ? 6'd0 : fifo_read_ptr + 6'd1;
       end
-      fifo_reserved <= fifo_reserved + 7'(fifo_push) - 7'(fifo_pop);
-      fifo_stored   <= fifo_stored + 7'(store_valid) - 7'(fifo_pop);
+      fifo_reserved    <= fifo_reserved_next;
+      fifo_room_vector <= fifo_reserved_next <= 6'(FIFO_DEPTH - 2);
+      fifo_room_mark   <= fifo_reserved_next != 6'(FIFO_DEPTH);
+      fifo_stored      <= fifo_stored + 6'(store_valid) - 6'(fetch);
     end
   end
 
@@ -232,13 +303,13 @@ module mfe_collector (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mark_pending   <= 1'b0;
-      mark_word      <= '0;
+      mark_fields    <= '0;
       window_dropped <= '0;
       vec_dropped    <= '0;
     end else begin
       if (mark) begin
         mark_pending   <= 1'b1;
-        mark_word      <= {2'b01, mark_aborted, mark_first, 4'(1 << mark_len), 8'd0, window_dropped};
+        mark_fields    <= {mark_aborted, mark_first, mark_len, window_dropped};
         window_dropped <= '0;
       end else begin
         if (mark_write) begin
@@ -312,8 +383,8 @@ module mfe_collector (
   logic        skid_valid;
   logic [31:0] skid_word;
 
-  assign source_valid = reply_ready || fifo_stored != 7'd0;
-  assign source_word  = reply_ready ? reply_word : fifo_mem[fifo_read_ptr];
+  assign source_valid = reply_ready || head_valid;
+  assign source_word  = reply_ready ? reply_word : head_expanded;
   assign source_take  = source_valid && !skid_valid;
   assign reply_take   = source_take && reply_ready;
   assign fifo_pop     = source_take && !reply_ready;
