@@ -107,27 +107,126 @@ place-slice: $(SLICE_PLACED) $(SLICE_REPORTS)/place_func.summary
 	@cat $(SLICE_REPORTS)/place_func.summary
 	@head -6 $(SLICE_REPORTS)/place_func.paths
 
-# Views of the placed slice for the top: an abstract LEF, and Liberty at each corner in a
-# session of its own. Their constraints are the flow's as read, without the top's port
-# drivers, which a timing model would count into every arc.
+# Clock tree and repair at both corners, global and detailed routing, then the final
+# database, DEF, netlist and SPEF with the routed checks and timing
+SLICE_CTS := $(SLICE_BUILD)/cts/1_cts.odb
+SLICE_ROUTE := $(SLICE_BUILD)/route
+SLICE_FINAL := $(SLICE_BUILD)/final
+SLICE_FINAL_ODB := $(SLICE_FINAL)/$(SLICE).odb
+
+$(eval $(call slice_stage,$(SLICE_CTS),$(SLICE_FLOW)/cts.tcl,$(SLICE_PLACED)))
+$(eval $(call slice_stage,$(SLICE_ROUTE)/1_global.odb,$(SLICE_FLOW)/global_route.tcl,$(SLICE_CTS)))
+$(eval $(call slice_stage,$(SLICE_ROUTE)/2_detail.odb,$(SLICE_FLOW)/detail_route.tcl,$(SLICE_ROUTE)/1_global.odb))
+$(eval $(call pnr_step,$(SLICE_FINAL_ODB),$(SLICE_FLOW)/final.tcl,$(SLICE_ROUTE)/2_detail.odb $(SLICE_SDC_FILES),\
+	$(SLICE_ENV) STAGE_INPUT=$(SLICE_ROUTE)/2_detail.odb FINAL_DIR=$(SLICE_FINAL)))
+
+# Constraint checks and setup slack of each mode, placed and routed:
+# $(call slice_mode_checks,stage,database,clock tree built,SPEF)
+SLICE_MODES := func shift mbist
+define slice_mode_checks
+$(foreach mode,$(SLICE_MODES),$(eval $(call pnr_step,$(SLICE_REPORTS)/modes_$(1)_$(mode).checks,flow/common/mode_checks.tcl,\
+	$(2) $(4) $(SLICE_SDC_FILES),\
+	$(SLICE_ENV) STAGE_INPUT=$(2) MODE=$(mode) MODE_SDC=constraints/$(SLICE)/$(mode).sdc CHECK_NAME=modes_$(1)_$(mode) \
+	CLOCK_TREE_BUILT=$(3) STAGE_SPEF=$(4))))
+endef
+$(call slice_mode_checks,place,$(SLICE_PLACED),0,)
+$(call slice_mode_checks,final,$(SLICE_FINAL_ODB),1,$(SLICE_FINAL)/$(SLICE)_slow.spef)
+
+# The flow's report gate: no unconstrained end, unmatched name, illegal macro, loose
+# supply pin, unrouted net, router violation or negative slack beyond signoff/pending
+FLOW_REPORT_CHECK := scripts/check_flow_reports.py
+SLICE_PLACED_CHECKS := $(SLICE_REPORTS)/place.checks $(SLICE_REPORTS)/cts.checks \
+	$(foreach mode,$(SLICE_MODES),$(SLICE_REPORTS)/modes_place_$(mode).checks)
+SLICE_ROUTED_CHECKS := $(SLICE_REPORTS)/global_route.checks $(SLICE_REPORTS)/final.checks \
+	$(foreach mode,$(SLICE_MODES),$(SLICE_REPORTS)/modes_final_$(mode).checks)
+
+$(SLICE_REPORTS)/place.checks $(SLICE_REPORTS)/cts.checks: $(SLICE_CTS)
+$(SLICE_REPORTS)/global_route.checks: $(SLICE_ROUTE)/1_global.odb
+$(SLICE_REPORTS)/final.checks: $(SLICE_FINAL_ODB)
+
+$(SLICE_REPORTS)/gate_%.txt: $(FLOW_REPORT_CHECK) signoff/pending FORCE
+	@mkdir -p $(@D)
+	python3 $(FLOW_REPORT_CHECK) --level $(SLICE) --pending signoff/pending \
+		$(if $(filter gate_placed.txt,$(@F)),$(SLICE_PLACED_CHECKS),$(SLICE_ROUTED_CHECKS)) | tee $@.new
+	@mv $@.new $@
+
+$(SLICE_REPORTS)/gate_placed.txt: $(SLICE_PLACED_CHECKS)
+$(SLICE_REPORTS)/gate_routed.txt: $(SLICE_ROUTED_CHECKS)
+
+# The gate must fail on each of its bad cases
+$(SLICE_REPORTS)/gate_cases.txt: $(FLOW_REPORT_CHECK) $(wildcard tests/cases/flow_reports_*/*) \
+		tests/cases/run_flow_report_cases.sh
+	@mkdir -p $(@D)
+	tests/cases/run_flow_report_cases.sh $(SLICE_BUILD)/checks/cases | tee $@.new
+	@mv $@.new $@
+
+# GDS: the DEF streamed with the kit's layer map and merged with the kit's cell and SRAM
+# layouts. The SRAMs' bit-cell kit holds a few empty cells.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(macro).gds)
+KIT_GDS_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+SLICE_GDS := $(SLICE_FINAL)/$(SLICE).gds
+
+$(SLICE_GDS): $(SLICE_FINAL_ODB) flow/common/def_to_gds.py
+	$(KLAYOUT_PYTHON) flow/common/def_to_gds.py --def $(SLICE_FINAL)/$(SLICE).def --lyt $(PLATFORM_DIR)/sg13g2.lyt \
+		$(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)) $(addprefix --gds ,$(KIT_GDS)) \
+		--allow-empty '$(KIT_GDS_EMPTY)' --out $@.new > $(SLICE_FINAL)/gds.log 2>&1 \
+		|| { cat $(SLICE_FINAL)/gds.log; exit 1; }
+	@mv $@.new $@
+	@tail -1 $(SLICE_FINAL)/gds.log
+
+.PHONY: cts-slice route-slice final-slice gds-slice check-slice-placed check-slice-routed test-check-flow-reports
+cts-slice: $(SLICE_CTS)
+	@cat $(SLICE_REPORTS)/cts.summary
+
+route-slice: $(SLICE_ROUTE)/2_detail.odb
+
+final-slice: $(SLICE_REPORTS)/gate_routed.txt
+	@cat $(SLICE_REPORTS)/final.summary
+
+gds-slice: $(SLICE_GDS) final-slice
+
+check-slice-placed: $(SLICE_REPORTS)/gate_placed.txt
+
+check-slice-routed: $(SLICE_REPORTS)/gate_routed.txt
+
+test-check-flow-reports: $(SLICE_REPORTS)/gate_cases.txt
+
+# Views of the slice for the top: an abstract LEF, Liberty at each corner in a session of
+# its own and, once routed, SPEF at each corner. They come from the routed database once
+# it exists (SLICE_VIEWS_FROM=routed), else from the placed one. Their constraints are the
+# flow's as read, without the top's port drivers, which a timing model would count into
+# every arc.
+SLICE_VIEWS_FROM ?= $(if $(wildcard $(SLICE_FINAL_ODB)),routed,placed)
+SLICE_VIEW_DB := $(if $(filter routed,$(SLICE_VIEWS_FROM)),$(SLICE_FINAL_ODB),$(SLICE_PLACED))
+view_spef = $(if $(filter routed,$(SLICE_VIEWS_FROM)),$(SLICE_FINAL)/$(SLICE)_$(1).spef)
 VIEW_CORNERS := slow fast typ
 SLICE_VIEWS_SDC := $(SLICE_VIEWS)/$(SLICE).sdc
 
-$(eval $(call pnr_step,$(SLICE_VIEWS)/flow_as_read.sdc,flow/common/views_sdc.tcl,$(SLICE_PLACED) $(SLICE_SDC_FILES),\
-	$(SLICE_ENV) STAGE_INPUT=$(SLICE_PLACED) VIEWS_OUTPUT=$(SLICE_VIEWS)/flow_as_read.sdc))
+$(eval $(call pnr_step,$(SLICE_VIEWS)/flow_as_read.sdc,flow/common/views_sdc.tcl,$(SLICE_VIEW_DB) $(SLICE_SDC_FILES),\
+	$(SLICE_ENV) STAGE_INPUT=$(SLICE_VIEW_DB) VIEWS_OUTPUT=$(SLICE_VIEWS)/flow_as_read.sdc))
 
 $(SLICE_VIEWS_SDC): $(SLICE_VIEWS)/flow_as_read.sdc
 	grep -v '^set_driving_cell' $< > $@
 
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call pnr_step,$(SLICE_VIEWS)/$(SLICE)_$(corner).lib,flow/common/timing_view.tcl,\
-	$(SLICE_PLACED) $(SLICE_VIEWS_SDC),\
-	$(SLICE_ENV) STAGE_INPUT=$(SLICE_PLACED) CORNER=$(corner) VIEWS_SDC=$(SLICE_VIEWS_SDC) VIEWS_OUTPUT=$(SLICE_VIEWS)/$(SLICE)_$(corner).lib)))
+	$(SLICE_VIEW_DB) $(SLICE_VIEWS_SDC) $(call view_spef,$(corner)),\
+	$(SLICE_ENV) STAGE_INPUT=$(SLICE_VIEW_DB) CORNER=$(corner) VIEWS_SDC=$(SLICE_VIEWS_SDC) \
+	VIEWS_SPEF=$(call view_spef,$(corner)) VIEWS_OUTPUT=$(SLICE_VIEWS)/$(SLICE)_$(corner).lib)))
 
-$(eval $(call pnr_step,$(SLICE_VIEWS)/$(SLICE).lef,flow/common/abstract.tcl,$(SLICE_PLACED),\
-	$(SLICE_ENV) STAGE_INPUT=$(SLICE_PLACED) VIEWS_OUTPUT=$(SLICE_VIEWS)/$(SLICE).lef))
+$(eval $(call pnr_step,$(SLICE_VIEWS)/$(SLICE).lef,flow/common/abstract.tcl,$(SLICE_VIEW_DB),\
+	$(SLICE_ENV) STAGE_INPUT=$(SLICE_VIEW_DB) VIEWS_OUTPUT=$(SLICE_VIEWS)/$(SLICE).lef))
+
+$(SLICE_VIEWS)/$(SLICE)_%.spef: $(SLICE_FINAL)/$(SLICE)_%.spef
+	cp $< $@
+
+SLICE_VIEW_FILES := $(SLICE_VIEWS)/$(SLICE).lef $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/$(SLICE)_$(corner).lib \
+	$(if $(call view_spef,$(corner)),$(SLICE_VIEWS)/$(SLICE)_$(corner).spef))
 
 .PHONY: abstract-slice
-abstract-slice: $(SLICE_VIEWS)/$(SLICE).lef $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/$(SLICE)_$(corner).lib)
+abstract-slice: $(SLICE_VIEW_FILES)
+	@echo "views from the $(SLICE_VIEWS_FROM) database"
 	@ls -l $^
 
 # The top's floorplan and placement steps, which add their targets to TOP_CI_TARGETS
@@ -136,4 +235,43 @@ TOP_CI_TARGETS :=
 
 # Everything that CI runs of the flow, as far as the levels go
 .PHONY: ci-flow
-ci-flow: place-slice abstract-slice synth-top $(TOP_CI_TARGETS)
+ci-flow: place-slice cts-slice check-slice-placed test-check-flow-reports abstract-slice synth-top $(TOP_CI_TARGETS)
+
+# Equivalence of each level's last netlist with the RTL
+include tools/eq.mk
+
+# Continuous integration. Every step runs, each with its log in build/ci, and the run
+# fails at the end if any step failed. A level's early sign-off reads its placed DEF, or
+# its synthesized netlist where placement did not finish.
+CI_BUILD := build/ci
+CI_STEPS := model slice-function top-function flow slice-early top-early eq-slice eq-top eq-cases
+CI_FUNCTION_CHECKS := lock,design,bench,mutants
+CI_SLICE_PLACED_DEF := $(SLICE_PLACE)/$(SLICE).def
+CI_TOP_PLACED_DEF := $(TOP_PLACED_DEF)
+
+# $(call ci_step,name,command)
+define ci_step
+	@echo "ci: $(1) started, log in $(CI_BUILD)/$(1).log"; start=$$(date +%s); \
+	if { $(2); } 2>&1 | tee $(CI_BUILD)/$(1).log; then result=pass; else result=fail; fi; \
+	seconds=$$(($$(date +%s) - start)); \
+	printf '%s\t%s\t%s\n' $(1) $$result $$seconds >> $(CI_BUILD)/steps.tsv; \
+	echo "ci: $(1) $$result in $$seconds s"
+endef
+
+# $(call ci_early,level,placed DEF)
+ci_early = input=$$(ls $(2) 2>/dev/null || echo build/$(1)/synth/$(1).v); echo "early input: $$input"; \
+	signoff run signoff/$(1).toml --early $$input --out $(CI_BUILD)/$(1)_early -j $(THREADS)
+
+.PHONY: ci
+ci:
+	@mkdir -p $(CI_BUILD) && rm -f $(CI_BUILD)/steps.tsv
+	$(call ci_step,model,python3 model/test_mfe_model.py)
+	$(call ci_step,slice-function,signoff run signoff/$(SLICE).toml --only $(CI_FUNCTION_CHECKS) --out $(CI_BUILD)/slice_function -j $(THREADS))
+	$(call ci_step,top-function,signoff run signoff/$(TOP).toml --only $(CI_FUNCTION_CHECKS) --out $(CI_BUILD)/top_function -j $(THREADS))
+	$(call ci_step,flow,$(MAKE) --no-print-directory ci-flow)
+	$(call ci_step,slice-early,$(call ci_early,$(SLICE),$(CI_SLICE_PLACED_DEF)))
+	$(call ci_step,top-early,$(call ci_early,$(TOP),$(CI_TOP_PLACED_DEF)))
+	$(call ci_step,eq-slice,$(MAKE) --no-print-directory eq-slice)
+	$(call ci_step,eq-top,$(MAKE) --no-print-directory eq-top)
+	$(call ci_step,eq-cases,$(MAKE) --no-print-directory test-eq)
+	@python3 scripts/ci_summary.py $(CI_BUILD)/steps.tsv $(CI_STEPS)

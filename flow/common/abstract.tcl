@@ -1,4 +1,4 @@
-# Abstract LEF of a placed block
+# Abstract LEF of a block
 
 source flow/common/stage.tcl
 read_db $::env(STAGE_INPUT)

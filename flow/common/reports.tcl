@@ -45,3 +45,38 @@ proc report_placed_timing {name} {
         -fields {slew cap fanout} -digits 3 > $directory/place_$name.rpt
     puts "reports: $name wns [format %.3f $wns] tns [format %.3f $tns] in $directory"
 }
+
+# Setup and hold of a stage at every corner, with utilization and the worst setup paths
+proc report_stage_timing {name} {
+    set directory $::env(REPORTS_DIR)
+    file mkdir $directory
+    set summary [open $directory/$name.summary w]
+    puts $summary "stage $name"
+    foreach scene [lmap scene [sta::scenes] { $scene name }] {
+        foreach {check side} {setup max hold min} {
+            set wns [worst_slack -$side -scene $scene]
+            set tns [total_negative_slack -$side -scene $scene]
+            puts $summary [format "%s_wns %s %.3f" $check $scene $wns]
+            puts $summary [format "%s_tns %s %.3f" $check $scene $tns]
+            puts [format "reports: %s %s %s wns %.3f tns %.3f" $name $scene $check $wns $tns]
+        }
+    }
+    puts $summary [format "utilization %.1f" [expr {100 * [placed_utilization]}]]
+    puts $summary [format "instances %d" [llength [[ord::get_db_block] getInsts]]]
+    close $summary
+
+    set report [open $directory/$name.paths w]
+    puts $report "   slack stages  start -> end"
+    foreach line [report_worst_paths 20] { puts $report $line }
+    close $report
+}
+
+# Worst setup and hold slack at every corner, as check values
+proc stage_slacks {} {
+    set values [dict create]
+    foreach scene [lmap scene [sta::scenes] { $scene name }] {
+        dict set values setup_wns_$scene [format %.3f [worst_slack -max -scene $scene]]
+        dict set values hold_wns_$scene [format %.3f [worst_slack -min -scene $scene]]
+    }
+    return $values
+}

@@ -1,4 +1,4 @@
-# Liberty view of a placed block at one corner
+# Liberty view of a block at one corner, placed or routed
 
 source flow/common/stage.tcl
 set corner $::env(CORNER)
@@ -7,6 +7,12 @@ read_db $::env(STAGE_INPUT)
 read_sdc $::env(VIEWS_SDC)
 source flow/common/routing.tcl
 
-estimate_parasitics -placement
+# A routed block brings its tree and its extracted wires at this corner
+if {[info exists ::env(VIEWS_SPEF)] && $::env(VIEWS_SPEF) ne ""} {
+    set_propagated_clock [all_clocks]
+    read_spef $::env(VIEWS_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 write_timing_model -library_name $::env(LEVEL)_$corner -cell_name $::env(LEVEL) $::env(VIEWS_OUTPUT)
 puts "views: wrote $::env(VIEWS_OUTPUT)"

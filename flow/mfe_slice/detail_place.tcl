@@ -3,6 +3,7 @@
 source flow/common/session.tcl
 source flow/common/reports.tcl
 source flow/common/spine.tcl
+source flow/common/flow_checks.tcl
 
 # Reset spine. rst_n is timed as recovery with 2.6 ns inside the slice and reaches every
 # register across 3 mm; generic repair chains buffers there, so it gets a trunk of
@@ -22,8 +23,16 @@ detailed_placement
 improve_placement
 check_placement
 
+# Tie the supplies of the cells added here, the spine's too
+global_connect
+
 # Report and save
 estimate_parasitics -placement
 report_placed_timing flow
+write_flow_checks place [dict create \
+    unplaced_instances [unplaced_instances] \
+    illegal_macros [illegal_macros] \
+    unconnected_supply_pins [unconnected_supply_pins] \
+    setup_wns_slow [format %.3f [worst_slack -max]]]
 save_stage
 write_def [file dirname $::env(STAGE_OUTPUT)]/$::env(LEVEL).def

@@ -14,6 +14,27 @@ puts [format "place: cells fill %.1f%% of the core beside the macros, target den
 # The SRAM read path leaves about 0.5 ns, so every read register stands at its data pin
 set read_registers [place_read_registers A_DOUT*]
 
+# Thin out the west mouth of each narrow channel (under 200 um) that two SRAMs face with
+# their pins. Their data buses all leave the channel there, and a full mouth overflows
+# in global routing.
+set block [ord::get_db_block]
+foreach upper [$block getInsts] {
+    if {![[$upper getMaster] isBlock] || [$upper getOrient] ne "R0"} continue
+    set upper_box [$upper getBBox]
+    foreach lower [$block getInsts] {
+        if {![[$lower getMaster] isBlock] || [$lower getOrient] ne "MX"} continue
+        set lower_box [$lower getBBox]
+        set gap [expr {[$upper_box yMin] - [$lower_box yMax]}]
+        if {[$lower_box xMin] != [$upper_box xMin] || $gap <= 0 || $gap >= [dbu 200.0]} continue
+        set mouth_x [microns [$upper_box xMin]]
+        set region [list [expr {$mouth_x - 100.0}] [microns [$lower_box yMax]] \
+            [expr {$mouth_x + 120.0}] [microns [$upper_box yMin]]]
+        create_blockage -region $region -max_density 30
+        puts [format "place: channel mouth between %s and %s held to 30%% density" \
+            [$lower getName] [$upper getName]]
+    }
+}
+
 global_placement -timing_driven -density $density
 foreach inst $read_registers { $inst setPlacementStatus PLACED }
 

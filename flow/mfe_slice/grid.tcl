@@ -16,7 +16,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -spacing 115.0 -pitch 250.0 -offset 60.0 \
     -starts_with POWER -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Keep the rail-to-strap via stacks to four cuts across the strap: a stack as wide as
+# the strap blocks every vertical track under it, and pins under the straps ran short.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 
 # Macro grid: Metal5 straps across the SRAMs' Metal4 supply pins, up to TopMetal1. The
 # straps start 6 um into each macro, so that none lands in the gap between its VDD! and
