@@ -259,8 +259,9 @@ first window: it accumulates but has no reference, so its matcher does not
 run and it emits no vectors. ``N`` is set from ``WIN_CTRL.LEN`` whenever a
 first window starts.
 
-The collector counts the shift codes of a window's vectors in a nine-bin
-histogram at its input, before the FIFO, so drops never change it. At the
+The collector counts a window's vectors, and those whose code is not 4, at
+its input, before the FIFO, so drops never change the counts. These two sums
+are all that the rule below reads of the window's histogram. At the
 start of output row 12 of a window's first frame, if the previous window ran
 its matcher to the end, the controller decides that window's length from the
 previous window's histogram. With ``total`` its vector count and ``moving``
@@ -349,8 +350,8 @@ blanking as seen at the slice inputs, so the first ``px_sol`` that the slice
 samples starts a whole row.
 
 Every control register has an asynchronous reset. SRAM contents and the
-storage words of the vector FIFO, which are never read before they are
-written, are not reset.
+storage words of the vector FIFO with their read-ahead copies, which are
+never used before they are written, are not reset.
 
 Crossings between ``tck`` and ``clk_pix``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
