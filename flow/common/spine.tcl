@@ -57,7 +57,7 @@ proc build_spine {port stretch bands trunk_cell branch_cell} {
         $trunk setLocation $x $trunk_y
         $trunk setPlacementStatus PLACED
         [$trunk findITerm A] connect $feed
-        set feed [odb::dbNet_create $block "${port}_trunk_$index"]
+        set feed [odb::dbNet_create $block "${port}_trunk_net_$index"]
         [$trunk findITerm X] connect $feed
 
         for {set band 0} {$band < $bands} {incr band} {
@@ -67,14 +67,15 @@ proc build_spine {port stretch bands trunk_cell branch_cell} {
             $branch setLocation $x [expr {$south + $band * $height + $height / 2}]
             $branch setPlacementStatus PLACED
             [$branch findITerm A] connect $feed
-            set branch_net [odb::dbNet_create $block $name]
+            set branch_net [odb::dbNet_create $block "${port}_branch_net_${index}_$band"]
             [$branch findITerm X] connect $branch_net
             foreach iterm [dict get $groups [list $index $band]] { $iterm connect $branch_net }
         }
     }
 
-    # Keep the trunk as built; the branches are left to repair
-    set_dont_touch [get_nets ${port}_trunk_*]
+    # Keep the trunk as built; the branches are left to repair. Nets and cells take
+    # different names, which a Verilog netlist needs.
+    set_dont_touch [get_nets ${port}_trunk_net_*]
     set_dont_touch [get_cells ${port}_trunk_*]
     puts [format "spine: %s to %d loads over %d stretches of %.0f um and %d bands" \
         $port [llength $loads] $stretches $stretch $bands]

@@ -26,6 +26,11 @@ write_db $final/$::env(LEVEL).odb
 write_def $final/$::env(LEVEL).def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $final/$::env(LEVEL).v
 
+# A Verilog netlist can't give a net and an instance one name
+set block [ord::get_db_block]
+set clashes [lmap net [$block getNets] { expr {[$block findInst [$net getName]] ne "NULL" ? [$net getName] : [continue]} }]
+if {[llength $clashes]} { error "final: [llength $clashes] nets share their names with instances: [lrange $clashes 0 4]" }
+
 # Parasitics at each corner. Sign-off takes the wire capacitance of the kit's extraction
 # rules 12% higher at the slow corner and 12% lower at the fast one.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
