@@ -300,6 +300,10 @@ module mfe_collector (
   end
 
   // Markers and drop counts
+  // A vector dropped in the marker's own cycle still belongs to the window that ends.
+  logic [15:0] window_dropped_now;
+  assign window_dropped_now = (vector_drop && window_dropped != 16'hFFFF) ? window_dropped + 16'd1 : window_dropped;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mark_pending   <= 1'b0;
@@ -309,15 +313,13 @@ module mfe_collector (
     end else begin
       if (mark) begin
         mark_pending   <= 1'b1;
-        mark_fields    <= {mark_aborted, mark_first, mark_len, window_dropped};
+        mark_fields    <= {mark_aborted, mark_first, mark_len, window_dropped_now};
         window_dropped <= '0;
       end else begin
         if (mark_write) begin
           mark_pending <= 1'b0;
         end
-        if (vector_drop && window_dropped != 16'hFFFF) begin
-          window_dropped <= window_dropped + 16'd1;
-        end
+        window_dropped <= window_dropped_now;
       end
       if (vector_drop && vec_dropped != 16'hFFFF) begin
         vec_dropped <= vec_dropped + 16'd1;
