@@ -12,6 +12,9 @@ LAYPNR ?= laypnr
 PNR = $(LAYPNR) -threads $(THREADS) -no_splash -exit
 PNR_LOG = -log
 
+# The layout's calls of the tool's own commands
+PNR_HOOKS := tools/layout_hooks.tcl
+
 # OpenROAD's Python, for scripts that read layouts as DEF
 PNR_PYTHON = openroad -python -no_splash -exit
 
@@ -45,4 +48,4 @@ SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
 # Folder of the sign-off helper that the SDC files source
 SIGNOFF_SDC_DIR ?= /opt/signoff
 
-export PLATFORM_DIR TECH_LEF CELL_LEF SRAM_LEFS LIBS_SLOW LIBS_FAST LIBS_TYP
+export PLATFORM_DIR TECH_LEF CELL_LEF SRAM_LEFS LIBS_SLOW LIBS_FAST LIBS_TYP PNR_HOOKS
