@@ -39,7 +39,7 @@ $(basename $(1)).sum: $(3) FORCE
 	$$(call inputs_sum,$(3) $(2) $$(FLOW_COMMON) tools/tools.mk,$$(PNR) $(4))
 endef
 
-FLOW_COMMON := $(wildcard flow/common/*.tcl)
+FLOW_COMMON := $(wildcard flow/common/*.tcl) $(PNR_HOOKS)
 
 # Synthesis: $(call synth_step,level,design file,constraints,sdc files,black boxes)
 define synth_step
@@ -192,6 +192,17 @@ check-slice-placed: $(SLICE_REPORTS)/gate_placed.txt
 check-slice-routed: $(SLICE_REPORTS)/gate_routed.txt
 
 test-check-flow-reports: $(SLICE_REPORTS)/gate_cases.txt
+
+# Picture of the routed slice, for the run records
+SLICE_PICTURE ?= runs/mfe_slice_layout.png
+LAYOUT_VIEWER ?= openroad -no_splash -exit
+
+.PHONY: picture-slice
+picture-slice: $(SLICE_FINAL_ODB) flow/common/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(SLICE_FINAL)/$(SLICE).def IMAGE_WIDTH=900 IMAGE_OUTPUT=$(SLICE_PICTURE) \
+		$(LAYOUT_VIEWER) flow/common/layout_image.tcl > $(SLICE_FINAL)/picture.log 2>&1 \
+		|| { tail -5 $(SLICE_FINAL)/picture.log; exit 1; }
+	@ls -l $(SLICE_PICTURE)
 
 # Views of the slice for the top: an abstract LEF, Liberty at each corner in a session of
 # its own and, once routed, SPEF at each corner. They come from the routed database once

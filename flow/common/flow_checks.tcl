@@ -75,9 +75,9 @@ proc unplaced_instances {} {
     return $faults
 }
 
-# Count the entries of a congestion or router report ("violation type" lines)
+# Count the entries of a router report ("violation type" lines)
 proc report_entries {path} {
-    if {![file exists $path]} { return 0 }
+    if {![file exists $path]} { error "checks: no report $path" }
     set file [open $path]
     set count [regexp -all -line {^violation type:} [read $file]]
     close $file

@@ -9,8 +9,7 @@ source flow/common/flow_checks.tcl
 # most 8 sinks. The skew bound keeps the tree from spending skew on data paths, which
 # would move the port registers away from the mean arrival that the budgets count from.
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.3 \
-    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+layout_clock_tree 0.3 {-sink_clustering_size 8 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}}
 
 # Every SRAM's clock must arrive ahead of the registers that capture its outputs: the read
 # path is the slice's longest, and the lead also eases hold into the SRAM

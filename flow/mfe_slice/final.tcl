@@ -11,7 +11,7 @@ file mkdir $reports $final
 
 # Checks of the routed layout
 check_placement
-detailed_route -check_only -output_drc $reports/final_drc.rpt
+layout_router_check $reports/final_drc.rpt
 set checks [dict create \
     unplaced_instances [unplaced_instances] \
     illegal_macros [illegal_macros] \
@@ -19,7 +19,7 @@ set checks [dict create \
     unrouted_nets [unrouted_nets] \
     router_violations [report_entries $reports/final_drc.rpt] \
     antenna_violations [check_antennas -report_file $reports/final_antennas.rpt] \
-    wiring_faults [check_wiring]]
+    wiring_faults [layout_wiring_faults]]
 
 # Write the database, DEF and netlist ahead of extraction, which drops the router's patches
 write_db $final/$::env(LEVEL).odb

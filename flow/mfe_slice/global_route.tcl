@@ -66,12 +66,7 @@ check_placement
 
 # Route the repaired netlist afresh for the guides of detailed routing, and count the
 # tracks that it leaves over capacity
-with_output_to_variable messages { global_route -congestion_report_file $reports/congestion.rpt }
-puts -nonewline $messages
-set overflow 0
-foreach {match tracks} [regexp -all -inline -line {GRT-9010\] [0-9]+ gcell edges exceed the adjusted capacity by ([0-9]+) tracks} $messages] {
-    set overflow $tracks
-}
+set overflow [layout_global_route $reports/congestion.rpt]
 
 estimate_parasitics -global_routing
 report_sram_clocks slow
