@@ -5,12 +5,9 @@ EQ_PROVE := python3 tools/eq/prove.py
 
 # Netlists and databases of each level, latest flow stage first; the first one that
 # exists and is no older than the stages before it is proved
-EQ_SLICE_NETLISTS ?= build/mfe_slice/final/mfe_slice.v build/mfe_slice/route/2_detail.odb \
-                     build/mfe_slice/cts/1_cts.odb build/mfe_slice/place/2_detail.odb \
-                     build/mfe_slice/synth/mfe_slice.v
-EQ_TOP_NETLISTS ?= build/mfe_top/final/mfe_top.v build/mfe_top/route/mfe_top.odb \
-                   build/mfe_top/cts/mfe_top.odb build/mfe_top/place/mfe_top.odb \
-                   build/mfe_top/synth/mfe_top.v
+EQ_SLICE_NETLISTS ?= $(SLICE_FINAL)/$(SLICE).v $(SLICE_ROUTE)/2_detail.odb $(SLICE_CTS) \
+                     $(SLICE_PLACED) $(SLICE_NETLIST)
+EQ_TOP_NETLISTS ?= $(TOP_STAGES)/final/$(TOP).v $(TOP_PLACE) $(TOP_NETLIST)
 
 # A bad case patches the netlist copy and works in a folder of its own
 EQ_PATCH ?=
