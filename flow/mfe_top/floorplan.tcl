@@ -87,6 +87,14 @@ foreach name [lreverse $slices] y $slice_rows {
     set slice_bottom($name) $y
 }
 
+# Keep the edge channels above and below the slices clear of cells
+set slice_south [tcl::mathfunc::min {*}[lmap name $slices { set slice_bottom($name) }]]
+set slice_north [expr {[tcl::mathfunc::max {*}[lmap name $slices { set slice_bottom($name) }]] + $slice_height}]
+foreach {low high} [list $core_bottom $slice_south $slice_north $core_top] {
+    odb::dbBlockage_create $block [expr {round($slice_x * $units)}] [expr {round($low * $units)}] \
+        [expr {round(($slice_x + $slice_width) * $units)}] [expr {round($high * $units)}]
+}
+
 # Place the table SRAMs at both ends of the west column
 foreach name $table_names {
     set found {}

@@ -18,11 +18,30 @@ set_voltage_domain -name CORE -power VDD_AON -ground VSS
 # Lay the rails, the column straps and the channel straps
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins -nets {VDD_AON VSS}
+# Cover each column with TopMetal2 bars, VDD_AON and VSS in turn, each over TopMetal1
+# straps of its net. A TopMetal1 strap lies midway between two Metal4 stitches, since
+# pdngen stacks no vias from a strap down to the rails where a stitch runs under it.
 set east_left [expr {$die_width - $east_column}]
-set column_centers $west_column_straps
-foreach {net_name x} $east_column_straps {
-    lappend column_centers $net_name [expr {$east_left + $x}]
+set column_bars {}
+foreach {left bars} [list $core_left $west_column_bars $east_left $east_column_bars] {
+    foreach {net_name span} $bars {
+        lassign $span from to
+        lappend column_bars [list $net_name [expr {$left + $from}] [expr {$left + $to}]]
+    }
 }
+set step [expr {$stitch_pitch / 2.0}]
+set column_centers {}
+foreach bar $column_bars {
+    lassign $bar net_name x1 x2
+    set found 0
+    for {set x [expr {$core_left + $step / 2.0}]} {$x + $column_strap_width / 2.0 <= $x2} {set x [expr {$x + $step}]} {
+        if {$x - $column_strap_width / 2.0 < $x1} continue
+        lappend column_centers $net_name $x
+        incr found
+    }
+    if {!$found} { error "no TopMetal1 strap fits under the $net_name bar from $x1 to $x2" }
+}
+puts "column straps at [join [lmap {net_name x} $column_centers { format "%s %.2f" $net_name $x }] {, }]"
 foreach {net_name center} $column_centers {
     add_pdn_stripe -grid core -layer TopMetal1 -width $column_strap_width -pitch $die_width \
         -offset [expr {$center - $core_left}] -number_of_straps 1 -nets $net_name -extend_to_boundary
@@ -77,9 +96,7 @@ proc draw {layer net_name x1 y1 x2 y2} {
     odb::dbSBox_create [supply_wire $net_name] $layer [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2] STRIPE
 }
 
-# Lay a via array over an overlap, in pieces of at most 50 um
-# Each kind gives its layers, cut size and spacing, and the enclosures below and above, the
-# larger of those of the kit's layers and of the platform's via rules.
+# Lay a via array over an overlap, in pieces of at most 50 um along its longer side
 set via_kinds {
     top2 {TopMetal1 TopVia2 TopMetal2 0.9 1.06 0.5 0.55}
     top1 {Metal5 TopVia1 TopMetal1 0.42 0.42 0.1 0.61}
@@ -96,10 +113,12 @@ set via_count 0
 proc via_array {net_name x1 y1 x2 y2 {kind top2}} {
     lassign [dict get $::via_kinds $kind] bottom cut_layer top cut space below above
     set enclosure [expr {max($below, $above)}]
-    set columns [expr {int(($x2 - $x1 - 2 * $enclosure + $space) / ($cut + $space))}]
-    set pieces [expr {int(ceil(($y2 - $y1) / 50.0))}]
-    set step [expr {($y2 - $y1) / $pieces}]
-    set rows [expr {int(($step - 2 * $enclosure + $space) / ($cut + $space))}]
+    set along_x [expr {$x2 - $x1 > $y2 - $y1}]
+    set pieces [expr {int(ceil(max($x2 - $x1, $y2 - $y1) / 50.0))}]
+    set width [expr {$along_x ? ($x2 - $x1) / $pieces : $x2 - $x1}]
+    set height [expr {$along_x ? $y2 - $y1 : ($y2 - $y1) / $pieces}]
+    set columns [expr {int(($width - 2 * $enclosure + $space) / ($cut + $space))}]
+    set rows [expr {int(($height - 2 * $enclosure + $space) / ($cut + $space))}]
     if {$rows < 1 || $columns < 1} { return }
     for {set piece 0} {$piece < $pieces} {incr piece} {
         set params [odb::new_dbViaParams]
@@ -119,8 +138,9 @@ proc via_array {net_name x1 y1 x2 y2 {kind top2}} {
         set via [odb::dbVia_create $::block "supply_via_[incr ::via_count]"]
         $via setViaGenerateRule [via_rule $cut_layer]
         $via setViaParams $params
-        odb::dbSBox_create [supply_wire $net_name] $via [dbu [expr {($x1 + $x2) / 2.0}]] \
-            [dbu [expr {$y1 + ($piece + 0.5) * $step}]] STRIPE
+        set x [expr {$along_x ? $x1 + ($piece + 0.5) * $width : ($x1 + $x2) / 2.0}]
+        set y [expr {$along_x ? ($y1 + $y2) / 2.0 : $y1 + ($piece + 0.5) * $height}]
+        odb::dbSBox_create [supply_wire $net_name] $via [dbu $x] [dbu $y] STRIPE
     }
 }
 
@@ -157,135 +177,182 @@ foreach name $slices {
 }
 puts "slice supply pins: [llength $pin_columns] TopMetal1 straps a slice"
 
-# Set out the bus tracks in the edge channels
-# The outer track carries VDD_SW over the slices and VDD_AON over the columns, the inner one VSS.
-# The straps stop short of the buses and reach them on TopMetal1, outside the slices.
+# Set out the buses at each edge, from the die edge inward: VDD_SW over the slices' span,
+# then VSS and VDD_AON across the die. The buses lie over the slices' outer rows, where
+# TopMetal2 is free. VDD_AON comes last, so that its straps join it on TopMetal2. The other
+# straps end short of it and cross under it on TopMetal1 stubs, which over a slice lie on
+# the slice's own pin of their net.
 set slice_tops [lmap name $slices { expr {$slice_bottom($name) + $slice_height} }]
 set south_edge [tcl::mathfunc::min {*}$slice_bottoms]
 set north_edge [tcl::mathfunc::max {*}$slice_tops]
-set outer_track [list $bus_inset [expr {$bus_inset + $bus_width}]]
-set inner_track [list [expr {$bus_inset + $bus_width + $bus_spacing}] [expr {$bus_inset + 2 * $bus_width + $bus_spacing}]]
-set strap_bottom [expr {[lindex $inner_track 1] + $strap_gap}]
-set strap_top [expr {$die_height - $strap_bottom}]
-if {$strap_bottom + 2.0 > $south_edge || $strap_top - 2.0 < $north_edge} {
-    error "the edge channels are too narrow for the buses"
-}
-set bus_left $bus_inset
-set bus_right [expr {$die_width - $bus_inset}]
 set straps_left [tcl::mathfunc::min {*}[lmap column $pin_columns { lindex $column 1 }]]
 set straps_right [tcl::mathfunc::max {*}[lmap column $pin_columns { lindex $column 2 }]]
-set sw_left [expr {$straps_left - $bus_spacing}]
-set sw_right [expr {$straps_right + $bus_spacing}]
+set sw_left [expr {$straps_left - $strap_spacing}]
+set sw_right [expr {$straps_right + $strap_spacing}]
+set bus_left $bus_inset
+set bus_right [expr {$die_width - $bus_inset}]
+set low $bus_inset
+foreach {net_name width} $bus_widths {
+    set track($net_name) [list $low [expr {$low + $width}]]
+    set low [expr {$low + $width + $strap_spacing}]
+}
+set strap_bottom $low
+set strap_top [expr {$die_height - $strap_bottom}]
+if {$strap_bottom > $south_edge + $slice_height / 4} { error "the buses reach too far over the slices" }
 set buses {}
 foreach side {south north} {
-    foreach {net_name track left right} [list \
-        VDD_AON $outer_track $bus_left [expr {$sw_left - $bus_spacing}] \
-        VDD_SW $outer_track $sw_left $sw_right \
-        VDD_AON $outer_track [expr {$sw_right + $bus_spacing}] $bus_right \
-        VSS $inner_track $bus_left $bus_right] {
-        lassign $track low high
+    foreach net_name [dict keys $bus_widths] {
+        lassign $track($net_name) low high
         if {$side eq "north"} {
             lassign [list [expr {$die_height - $high}] [expr {$die_height - $low}]] low high
         }
-        lappend buses [list $net_name $side $left $low $right $high]
-    }
-}
-
-# Cover the column straps with TopMetal2
-set column_straps {}
-foreach net_name {VDD_AON VSS} {
-    foreach wire [[$block findNet $net_name] getSWires] {
-        foreach box [$wire getWires] {
-            if {[$box isVia] || [$box getTechLayer] ne $tm1} continue
-            lappend column_straps [list $net_name [expr {[$box xMin] / double($units)}] [expr {[$box xMax] / double($units)}]]
+        if {$net_name eq "VDD_SW"} {
+            lappend buses [list $net_name $side $sw_left $low $sw_right $high]
+        } else {
+            lappend buses [list $net_name $side $bus_left $low $bus_right $high]
         }
     }
 }
-foreach strap $column_straps {
-    lassign $strap net_name x1 x2
-    draw $tm2 $net_name $x1 $strap_bottom $x2 $strap_top
-    via_array $net_name $x1 $strap_bottom $x2 $strap_top
-}
-puts "column straps: [llength $column_straps] on TopMetal1 and TopMetal2"
-
-# Draw the slice straps on TopMetal2 over the slices' pins, with TopMetal1 stubs to the buses
-foreach column $pin_columns {
-    lassign $column net_name x1 x2
-    draw $tm2 $net_name $x1 $strap_bottom $x2 $strap_top
-    draw $tm1 $net_name $x1 $bus_inset $x2 $south_edge
-    draw $tm1 $net_name $x1 $north_edge $x2 [expr {$die_height - $bus_inset}]
-    via_array $net_name $x1 $strap_bottom $x2 $south_edge
-    via_array $net_name $x1 $north_edge $x2 $strap_top
-    foreach pin $slice_pins {
-        lassign $pin pin_net pin_x1 pin_y1 pin_x2 pin_y2
-        if {$pin_net eq $net_name && $pin_x1 == $x1 && $pin_x2 == $x2} {
-            via_array $net_name $x1 $pin_y1 $x2 $pin_y2
-        }
+proc bus_span {net_name side} {
+    foreach bus $::buses {
+        if {[lindex $bus 0] eq $net_name && [lindex $bus 1] eq $side} { return [list [lindex $bus 3] [lindex $bus 5]] }
     }
 }
-
-# Join the channels' VSS straps to the TopMetal2 straps that cross them
-set landings 0
-foreach wire [[$block findNet VSS] getSWires] {
-    foreach box [$wire getWires] {
-        if {[$box isVia] || [$box getTechLayer] ne $metal5 || [$box dx] < [$box dy]} continue
-        set y1 [expr {[$box yMin] / double($units)}]
-        set y2 [expr {[$box yMax] / double($units)}]
-        if {$y2 - $y1 < $vss_width - 0.01} continue
-        if {![llength [lmap middle $channel_middles { if {abs($middle - ($y1 + $y2) / 2.0) > $channel} continue; set middle }]]} continue
-        foreach column $pin_columns {
-            lassign $column net_name x1 x2
-            if {$net_name ne "VSS" || [$box xMin] > [dbu $x1] || [$box xMax] < [dbu $x2]} continue
-            draw $tm1 VSS $x1 [expr {$y1 - 0.5}] $x2 [expr {$y2 + 0.5}]
-            via_array VSS $x1 $y1 $x2 $y2 top1
-            via_array VSS $x1 [expr {$y1 - 0.5}] $x2 [expr {$y2 + 0.5}]
-            incr landings
-        }
-    }
-}
-puts "channel landings: $landings on VSS"
-
-# Draw the buses and join them to every TopMetal1 line of their net
-set lines [concat $column_straps $pin_columns]
 foreach bus $buses {
     lassign $bus net_name side left low right high
     draw $tm2 $net_name $left $low $right $high
-    foreach line $lines {
-        lassign $line line_net x1 x2
-        if {$line_net eq $net_name && $x1 >= $left && $x2 <= $right} { via_array $net_name $x1 $low $x2 $high }
+}
+
+# Widen each TopMetal2 strap about its line, and keep every two lines wider than 5 um
+# at least 5 um apart, since they run side by side over the whole die (TM2.bR)
+proc strap_box {center width} {
+    list [expr {$center - $width / 2.0}] [expr {$center + $width / 2.0}]
+}
+
+# Join a slice strap to its buses by TopMetal1 stubs on its pin, under the VDD_AON bus
+# (and the VSS bus, for VDD_SW). The vias between strap and pin reach the stubs.
+proc join_buses {net_name stub_x1 stub_x2} {
+    global strap_bottom strap_top tm1
+    foreach side {south north} {
+        lassign [bus_span $net_name $side] low high
+        if {$side eq "south"} {
+            draw $tm1 $net_name $stub_x1 $low $stub_x2 [expr {$strap_bottom + 10.0}]
+        } else {
+            draw $tm1 $net_name $stub_x1 [expr {$strap_top - 10.0}] $stub_x2 $high
+        }
+        via_array $net_name $stub_x1 $low $stub_x2 $high
     }
 }
 
-# Put the taps of each rail evenly along its buses on each edge
+# Draw the column bars on TopMetal2, VDD_AON from bus to bus and VSS between the VDD_AON
+# buses, with vias to the TopMetal1 straps under them and from these to their buses
+foreach bar $column_bars {
+    lassign $bar net_name x1 x2
+    if {$net_name eq "VDD_AON"} {
+        lassign [bus_span VDD_AON south] bottom -
+        lassign [bus_span VDD_AON north] - top
+    } else {
+        lassign [list $strap_bottom $strap_top] bottom top
+    }
+    draw $tm2 $net_name $x1 $bottom $x2 $top
+}
+set column_straps 0
+foreach {net_name center} $column_centers {
+    lassign [strap_box $center $column_strap_width] x1 x2
+    via_array $net_name $x1 $strap_bottom $x2 $strap_top
+    foreach side {south north} {
+        lassign [bus_span $net_name $side] low high
+        via_array $net_name $x1 $low $x2 $high
+    }
+    incr column_straps
+}
+puts "column straps: $column_straps on TopMetal1 under [llength $column_bars] TopMetal2 bars"
+
+# Draw the slice straps on TopMetal2 over the slices' pins
+set slice_straps {}
+foreach column $pin_columns {
+    lassign $column net_name x1 x2
+    lassign [strap_box [expr {($x1 + $x2) / 2.0}] [dict get $slice_strap_widths $net_name]] left right
+    draw $tm2 $net_name $left $strap_bottom $right $strap_top
+    join_buses $net_name $x1 $x2
+    foreach pin $slice_pins {
+        lassign $pin pin_net pin_x1 pin_y1 pin_x2 pin_y2
+        if {$pin_net eq $net_name && $pin_x1 == $x1 && $pin_x2 == $x2} {
+            via_array $net_name $x1 [expr {max($pin_y1, $strap_bottom)}] $x2 [expr {min($pin_y2, $strap_top)}]
+        }
+    }
+    lappend slice_straps [list $net_name $left $right]
+}
+
+# Lay VDD_AON ladders on TopMetal2 midway between the slice straps, from bus to bus
+set pin_centers [lsort -real [lmap column $pin_columns { expr {([lindex $column 1] + [lindex $column 2]) / 2.0} }]]
+lassign [bus_span VDD_AON south] ladder_bottom -
+lassign [bus_span VDD_AON north] - ladder_top
+foreach left_center [lrange $pin_centers 0 end-1] right_center [lrange $pin_centers 1 end] {
+    lassign [strap_box [expr {($left_center + $right_center) / 2.0}] $ladder_width] left right
+    draw $tm2 VDD_AON $left $ladder_bottom $right $ladder_top
+    lappend slice_straps [list VDD_AON $left $right]
+}
+set strap_list [lsort -real -index 1 $slice_straps]
+foreach first [lrange $strap_list 0 end-1] second [lrange $strap_list 1 end] {
+    if {[lindex $second 1] - [lindex $first 2] < $strap_spacing - 1e-6} {
+        error "TopMetal2 straps at [lindex $first 2] and [lindex $second 1] are closer than $strap_spacing um"
+    }
+}
+puts "slice straps: [llength $slice_straps] on TopMetal2, VDD_AON ladders among them"
+
+# Double the channels' Metal5 straps with TopMetal1 over the slices' span, where no
+# signal crosses a channel on TopMetal1, and land the TopMetal2 straps of their net on them
+set slice_left $slice_x
+set slice_right [expr {$slice_x + $slice_width}]
+set landings 0
+set channel_straps {}
+foreach net_name {VDD_AON VSS} {
+    foreach wire [[$block findNet $net_name] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $metal5 || [$box dx] < [dbu [expr {$die_width / 2.0}]]} continue
+            set y1 [expr {[$box yMin] / double($units)}]
+            set y2 [expr {[$box yMax] / double($units)}]
+            lappend channel_straps [list $net_name $y1 $y2]
+        }
+    }
+}
+foreach strap $channel_straps {
+    lassign $strap net_name y1 y2
+    draw $tm1 $net_name $slice_left [expr {$y1 - 0.5}] $slice_right [expr {$y2 + 0.5}]
+    via_array $net_name $slice_left $y1 $slice_right $y2 top1
+    foreach slice_strap $slice_straps {
+        lassign $slice_strap strap_net x1 x2
+        if {$strap_net ne $net_name} continue
+        via_array $net_name $x1 [expr {$y1 - 0.5}] $x2 [expr {$y2 + 0.5}]
+        incr landings
+    }
+}
+puts "channel straps: [llength $channel_straps] on Metal5 and TopMetal1, $landings landings from TopMetal2"
+
+# Put the taps of each rail along its buses on each edge, evenly or from end to end. The
+# columns at the die's corners draw VDD_AON from taps at the ends.
 lassign $tap_size tap_width tap_height
-foreach {net_name counts} $taps {
+foreach {net_name counts spread} $taps {
     set net [$block findNet $net_name]
     set bterm [$block findBTerm $net_name]
     if {$bterm eq "NULL"} { set bterm [odb::dbBTerm_create $net $net_name] }
     $bterm setIoType INOUT
     $bterm setSigType [expr {$net_name eq "VSS" ? "GROUND" : "POWER"}]
     foreach side {north south} count $counts {
-        set pieces [lsort -real -index 2 [lmap bus $buses {
-            if {[lindex $bus 0] ne $net_name || [lindex $bus 1] ne $side} continue
-            set bus
-        }]]
-        set length [tcl::mathop::+ {*}[lmap bus $pieces { expr {[lindex $bus 4] - [lindex $bus 2]} }]]
+        lassign [lindex [lmap bus $buses { expr {[lindex $bus 0] eq $net_name && [lindex $bus 1] eq $side ? $bus : [continue]} }] 0] \
+            - - left low right high
         for {set index 0} {$index < $count} {incr index} {
-            set along [expr {($index + 0.5) * $length / $count}]
-            foreach bus $pieces {
-                lassign $bus - - left low right high
-                if {$along > $right - $left} {
-                    set along [expr {$along - ($right - $left)}]
-                    continue
-                }
-                set center [expr {$left + $along}]
-                set tap_left [expr {max($left, min($center - $tap_width / 2.0, $right - $tap_width))}]
-                set bpin [odb::dbBPin_create $bterm]
-                odb::dbBox_create $bpin $tm2 [dbu $tap_left] [dbu $low] [dbu [expr {$tap_left + $tap_width}]] \
-                    [dbu [expr {$low + $tap_height}]]
-                $bpin setPlacementStatus FIRM
-                break
+            if {$spread eq "ends"} {
+                set center [expr {$left + $tap_width / 2.0 + $index * ($right - $left - $tap_width) / max(1, $count - 1)}]
+            } else {
+                set center [expr {$left + ($index + 0.5) * ($right - $left) / $count}]
             }
+            set tap_bottom [expr {($low + $high - $tap_height) / 2.0}]
+            set bpin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $bpin $tm2 [dbu [expr {$center - $tap_width / 2.0}]] [dbu $tap_bottom] \
+                [dbu [expr {$center + $tap_width / 2.0}]] [dbu [expr {$tap_bottom + $tap_height}]]
+            $bpin setPlacementStatus FIRM
         }
     }
     puts "taps: $net_name [llength [$bterm getBPins]]"

@@ -4,18 +4,37 @@ source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $thread_count
 source [file join $flow_dir libraries.tcl]
 
-# Load the floorplan and the functional constraints
+# Load the floorplan and the flow's constraints
 read_db $::env(FLOORPLAN_DB)
 read_sdc $::env(TOP_SDC)
 source [file join $::env(PLATFORM_DIR) setRC.tcl]
 set_routing_layers -signal [join $signal_layers -]
 set_dont_use $dont_use_cells
 
-# Buffer the ports, the test controls too, which are held by case analysis
+# Buffer the ports
 buffer_ports
-foreach port {scan_en test_mode} {
-    insert_buffer -buffer_cell sg13g2_buf_4 -net $port -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+source flow/common/stage.tcl
+set block [ord::get_db_block]
+
+# Find the functional reset's driver, whose net reaches most reset pins
+set reset_loads [dict create]
+foreach inst [$block getInsts] {
+    set iterm [$inst findITerm RESET_B]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    dict incr reset_loads [[$iterm getNet] getName]
 }
+set reset_driver ""
+foreach {name count} [lsort -stride 2 -index 1 -integer -decreasing $reset_loads] {
+    foreach iterm [[$block findNet $name] getITerms] {
+        if {[$iterm isOutputSignal] && ![string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+            set reset_driver $iterm
+        }
+    }
+    if {$reset_driver ne ""} break
+}
+if {$reset_driver eq ""} { error "place: no driver of the reset net" }
+set reset_driver_name "[[$reset_driver getInst] getName]/[[$reset_driver getMTerm] getName]"
+puts "place: reset driven by $reset_driver_name to [dict get $reset_loads [[$reset_driver getNet] getName]] reset pins"
 
 # Spread the cells
 global_placement -timing_driven -density $place_density
@@ -24,9 +43,7 @@ global_placement -timing_driven -density $place_density
 # south, each run across in turn, then the east column in strips, cut into four equal
 # parts. A chain never ends on a synchronizer's first stage, whose output the crossing
 # checks take for a metastable one.
-source flow/common/stage.tcl
 source flow/common/scan.tcl
-set block [ord::get_db_block]
 set slice_boxes [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $slice_master_name} continue
     $inst getBBox
@@ -67,9 +84,19 @@ for {set chain 0} {$chain < $top_scan_chains} {incr chain} {
 }
 puts [format "scan: %d flops in %d chains, %.0f um of links" $count $top_scan_chains [microns $total_length]]
 
+# Reset tree. The reset leaves the west column for registers across the whole die, and
+# generic repair strings forty small buffers along it, so it gets a kept trunk of 400 um
+# stretches in the rows, since no wire can cross a slice.
+source [file join $flow_dir reset_tree.tcl]
+lassign [split $reset_driver_name /] driver_inst driver_pin
+set reset_net [[[[$block findInst $driver_inst] findITerm $driver_pin] getNet] getName]
+set trunk [build_reset_tree $reset_net pix_reset 400.0 sg13g2_buf_16 sg13g2_buf_8 $slice_master_name]
+detailed_placement
+foreach inst $trunk { $inst setPlacementStatus FIRM }
+
 # Repair slew, load and fanout
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design
 
 # Legalize and repair setup
 detailed_placement

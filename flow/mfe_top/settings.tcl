@@ -11,7 +11,9 @@ set slice_count 4
 set west_column 170.0
 set east_column 60.0
 set channel 25.0
-set edge_channel $channel
+# The edge channels carry the routes of the edge pins and no cells, since no strap
+# reaches their rails
+set edge_channel 11.34
 set site_name CoreSite
 set slice_halo 2.0
 set table_master_name RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -34,20 +36,23 @@ set supply_top_layer TopMetal2
 # Power grid
 set rail_width 0.44
 set column_strap_width 8.0
-set west_column_straps {VDD_AON 18.0 VSS 34.0 VDD_AON 66.0 VSS 82.0 VDD_AON 130.0 VSS 150.0}
-set east_column_straps {VDD_AON 18.0 VSS 38.0}
-set channel_strap_widths {VDD_AON 8.0 VSS 4.0}
+set west_column_bars {VSS {1.0 17.5} VDD_AON {22.5 37.5} VSS {42.5 57.5} VDD_AON {62.5 77.5} VSS {82.5 97.5}
+    VDD_AON {102.5 117.5} VSS {122.5 137.5} VDD_AON {142.5 169.0}}
+set east_column_bars {VDD_AON {1.0 28.0} VSS {33.0 59.0}}
+set channel_strap_widths {VDD_AON 8.0 VSS 6.0}
 set channel_strap_gap 3.0
 set stitch_width 1.2
 set stitch_pitch 40.0
-set bus_width 8.0
-set bus_spacing 5.0
+set bus_widths {VDD_SW 24.0 VSS 36.0 VDD_AON 36.0}
 set bus_inset 1.0
-set strap_gap 2.0
+set strap_spacing 5.0
+set slice_strap_widths {VDD_SW 60.0 VSS 70.0}
+set ladder_width 20.0
 set tap_size {30.0 8.0}
-set taps {VDD_AON {3 2} VDD_SW {2 3} VSS {3 2}}
+set taps {VDD_AON {3 2} ends VDD_SW {2 3} even VSS {3 2} ends}
 
 # Placement
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set place_density 0.72
+set collector_channel_reach 1200.0
 set utilization_target 64.0

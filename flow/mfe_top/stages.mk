@@ -20,7 +20,7 @@ TOP_STAGES := build/mfe_top
 TOP_NETLIST ?= $(TOP_STAGES)/synth/mfe_top.v
 SLICE_VIEWS ?= build/mfe_slice/views
 TOP_SLICE_VIEWS_DIR ?= $(SLICE_VIEWS)
-TOP_PLACE_SDC ?= constraints/mfe_top/func.sdc
+TOP_PLACE_SDC ?= constraints/mfe_top/flow.sdc
 TOP_SLICE_VIEWS := $(TOP_SLICE_VIEWS_DIR)/mfe_slice.lef $(TOP_SLICE_VIEWS_DIR)/mfe_slice_slow.lib
 TOP_FLOW_COMMON := $(TOP_FLOW_DIR)/settings.tcl $(TOP_FLOW_DIR)/libraries.tcl $(TOP_SLICE_VIEWS) tools/tools.mk \
                    $(wildcard flow/common/*.tcl)
@@ -81,14 +81,26 @@ $(TOP_STAGES)/checks/cases.txt: $(FLOORPLAN_CHECK) $(wildcard tests/cases/floorp
 	PNR_PYTHON="$(PNR_PYTHON)" tests/cases/run_floorplan_cases.sh $(TOP_STAGES)/checks/cases | tee $@.new
 	@mv $@.new $@
 
+# Placed timing in functional mode at the slow corner, with the slice's view
+TOP_REPORTS := $(TOP_STAGES)/reports
+TOP_PLACE_FUNC := $(TOP_REPORTS)/place_func.summary
+
+$(TOP_PLACE_FUNC): $(TOP_PLACE) constraints/mfe_top/func.sdc constraints/mfe_top/interfaces.sdc
+	@mkdir -p $(@D)
+	@STAGE_INPUT=$(TOP_PLACE) MODE=func MODE_SDC=constraints/mfe_top/func.sdc REPORTS_DIR=$(TOP_REPORTS) \
+	ROUTING_LAYERS=Metal2-TopMetal1 LIBS_SLOW="$(LIBS_SLOW) $(TOP_SLICE_VIEWS_DIR)/mfe_slice_slow.lib" \
+	$(PNR) $(PNR_LOG) $(TOP_REPORTS)/place_func.log flow/common/report_timing.tcl > /dev/null \
+		|| { tail -20 $(TOP_REPORTS)/place_func.log; exit 1; }
+
 .PHONY: floorplan-top place-top check-floorplan-top test-check-floorplan
 floorplan-top: $(TOP_FLOORPLAN)
 
-place-top: $(TOP_PLACE)
-	@cat $(TOP_STAGES)/place/timing.txt
+place-top: $(TOP_PLACE) $(TOP_PLACE_FUNC)
+	@cat $(TOP_STAGES)/place/timing.txt $(TOP_PLACE_FUNC)
+	@head -6 $(TOP_REPORTS)/place_func.paths
 
 check-floorplan-top: $(TOP_STAGES)/checks/floorplan_top.pass
 
 test-check-floorplan: $(TOP_STAGES)/checks/cases.txt
 
-TOP_CI_TARGETS += test-check-floorplan place-top
+TOP_CI_TARGETS += test-check-floorplan place-top check-floorplan-top
