@@ -56,33 +56,84 @@ proc sram_read_margin {inst scenes} {
     return $least
 }
 
-# Move each SRAM's clock pin up its branch of the tree, a buffer at a time, until it
-# leads its read registers by the margin at every corner. A net takes the pin only while
-# it drives fewer than eight pins, the fanout limit of clock nets too.
-proc clock_srams_ahead {margin scenes} {
-    set srams [lmap inst [[ord::get_db_block] getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
-    foreach inst $srams {
-        set clock [$inst findITerm A_CLK]
-        while {[set lead [sram_read_margin $inst $scenes]] < $margin} {
-            set net [$clock getNet]
-            set driver [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
-            if {[llength $driver] != 1 || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-                error "clocks: [$inst getName] leads its read registers by [format %.3f $lead] ns at the root of the tree"
+# Input loads of a net
+proc net_loads {net} {
+    lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }
+}
+
+# The buffer that drives a clock net, or an error for an SRAM that can go no higher
+proc clock_driver {net sram lead} {
+    set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+    if {[llength $drivers] != 1 || ![string match sg13g2_buf_* [[[$drivers getInst] getMaster] getName]]} {
+        error [format "clocks: %s leads its read registers by %.3f ns at the root of the tree" [$sram getName] $lead]
+    }
+    return [$drivers getInst]
+}
+
+# The nearest net up the tree from this one that drives fewer than eight pins, the
+# fanout limit of clock nets too
+proc clock_net_with_room {net sram lead} {
+    while {[llength [net_loads $net]] >= 8} {
+        set net [[[clock_driver $net $sram $lead] findITerm A] getNet]
+    }
+    return $net
+}
+
+# Remove a clock buffer and its net once the net drives nothing
+proc remove_idle_clock_buffer {buffer} {
+    set net [[$buffer findITerm X] getNet]
+    if {[llength [net_loads $net]]} return
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+}
+
+# Give each SRAM that does not lead its read registers by the margin at every corner a
+# clock buffer of its own in front of its clock pin, fed from the net above its leaf, and
+# move that buffer's input up the tree a level at a time until the SRAM leads
+proc clock_srams_ahead {margin scenes buffer_cell} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer_cell]
+    set srams [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+    set count 0
+    foreach sram $srams {
+        set clock [$sram findITerm A_CLK]
+        set own ""
+        while {[set lead [sram_read_margin $sram $scenes]] < $margin} {
+            if {$own eq ""} {
+                set leaf [clock_driver [$clock getNet] $sram $lead]
+                set feed [clock_net_with_room [[$leaf findITerm A] getNet] $sram $lead]
+                set own [odb::dbInst_create $block $master "clkbuf_sram_$count"]
+                set net [odb::dbNet_create $block "clknet_sram_$count"]
+                incr count
+
+                # Stand the buffer in the rows in front of the pin
+                set pin [$clock getBBox]
+                set box [$sram getBBox]
+                set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+                if {[$pin yMin] < ([$box yMin] + [$box yMax]) / 2} {
+                    set y [expr {[$box yMin] - [dbu 7.56]}]
+                } else {
+                    set y [expr {[$box yMax] + [dbu 3.78]}]
+                }
+                $own setLocation $x $y
+                $own setPlacementStatus PLACED
+
+                $clock disconnect
+                $clock connect $net
+                [$own findITerm X] connect $net
+                [$own findITerm A] connect $feed
+                remove_idle_clock_buffer $leaf
+                set step "a buffer of its own on [$feed getName]"
+            } else {
+                set feed [[$own findITerm A] getNet]
+                set upper [clock_driver $feed $sram $lead]
+                set higher [clock_net_with_room [[$upper findITerm A] getNet] $sram $lead]
+                [$own findITerm A] disconnect
+                [$own findITerm A] connect $higher
+                remove_idle_clock_buffer $upper
+                set step "its buffer moved up to [$higher getName]"
             }
-            set buffer [$driver getInst]
-            set parent [[$buffer findITerm A] getNet]
-            set loads [llength [lmap iterm [$parent getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]
-            if {$loads >= 8} {
-                error "clocks: [$inst getName] leads by [format %.3f $lead] ns, and [$parent getName] has no room for its clock pin"
-            }
-            puts [format "clocks: %s moved from %s to %s, where it led by %.3f ns" \
-                [$inst getName] [$net getName] [$parent getName] $lead]
-            $clock disconnect
-            $clock connect $parent
-            if {![llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]} {
-                odb::dbInst_destroy $buffer
-                odb::dbNet_destroy $net
-            }
+            puts [format "clocks: %s led by %.3f ns, now has %s" [$sram getName] $lead $step]
             estimate_parasitics -placement
         }
     }

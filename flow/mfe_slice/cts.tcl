@@ -14,7 +14,7 @@ layout_clock_tree 0.3 {-sink_clustering_size 8 -buf_list {sg13g2_buf_2 sg13g2_bu
 # Every SRAM's clock must arrive ahead of the registers that capture its outputs: the read
 # path is the slice's longest, and the lead also eases hold into the SRAM
 estimate_parasitics -placement
-clock_srams_ahead 0.05 {slow fast}
+clock_srams_ahead 0.05 {slow fast} sg13g2_buf_4
 
 # Read the constraints again, so that port budgets follow the tree
 set ::clock_tree_built 1

@@ -25,8 +25,9 @@ foreach upper [$block getInsts] {
         if {![[$lower getMaster] isBlock] || [$lower getOrient] ne "MX"} continue
         set lower_box [$lower getBBox]
         set gap [expr {[$upper_box yMin] - [$lower_box yMax]}]
-        if {[$lower_box xMin] != [$upper_box xMin] || $gap <= 0 || $gap >= [dbu 200.0]} continue
-        set mouth_x [microns [$upper_box xMin]]
+        set overlap [expr {min([$lower_box xMax], [$upper_box xMax]) - max([$lower_box xMin], [$upper_box xMin])}]
+        if {$overlap <= 0 || $gap <= 0 || $gap >= [dbu 200.0]} continue
+        set mouth_x [microns [expr {max([$lower_box xMin], [$upper_box xMin])}]]
         set region [list [expr {$mouth_x - 100.0}] [microns [$lower_box yMax]] \
             [expr {$mouth_x + 120.0}] [microns [$upper_box yMin]]]
         create_blockage -region $region -max_density 30

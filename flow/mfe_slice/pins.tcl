@@ -73,4 +73,27 @@ foreach span $west_spans { lappend excluded -exclude left:$span }
 foreach span $east_spans { lappend excluded -exclude right:$span }
 place_pins -hor_layers Metal3 -ver_layers Metal2 {*}$excluded
 
+# The pins stand where the floorplan of the RTL freeze put them, and the two changes below
+# come after them, so that they keep their places.
+
+# Move the middle macro of the east column 25.44 um off the east edge. Its two channels
+# share clock and write-data nets, and routes between them that had only the west side
+# went round a macro width. The distance puts the macro's west edge on a line of the
+# 7.2 um global routing grid: a corner inside a grid cell left that cell too few tracks.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match *u_map1_lo* [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    set x [expr {$x - [dbu 25.44]}]
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    puts [format "pins: %s moved to %.2f %.2f, 25.44 um off the east edge" [$inst getName] [microns $x] [microns $y]]
+}
+
+# Cut the rows nine sites and a row clear of the macros; the channel east of the moved
+# macro is left with no rows, so it carries routes alone. The SRAMs' wells and buried
+# layer reach their side edges, and the kit's well rules (NW.b1, NBL.c, NBL.d) want up to
+# 3.2 um of p-well to the cells' n-wells, which overhang the cells by 0.24 um.
+cut_rows -halo_width_x 4.32 -halo_width_y 3.78
+
 save_stage
