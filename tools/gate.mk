@@ -1,0 +1,124 @@
+# Gate-level checks of the slice and top netlists
+
+THREADS ?= 4
+PDK_ROOT ?= /opt/pdk
+GATE_BUILD := build/gate
+GATE_OUT ?= $(GATE_BUILD)
+GATE_SEED ?= 1
+GATE_TIME_LIMIT ?= 1800
+GATE_ENV = GATE_THREADS=$(THREADS) GATE_SEED=$(GATE_SEED) GATE_TIME_LIMIT=$(GATE_TIME_LIMIT)
+
+# Kit models for the simulator, and Liberty for the cells' pins and functions
+GATE_KIT ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+GATE_MODELS = $(GATE_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(GATE_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+              $(GATE_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+              $(foreach macro,$(SRAM_MACROS),$(GATE_KIT)/sg13g2_sram/verilog/$(macro).v)
+GATE_LIBERTY = $(addprefix --liberty ,$(LIBS_TYP))
+
+# Netlists: the final ones once routing writes them, else written from the placed databases
+GATE_SLICE_FINAL ?= build/mfe_slice/final/mfe_slice.v
+GATE_TOP_FINAL ?= build/mfe_top/final/mfe_top.v
+GATE_SLICE_DB ?= build/mfe_slice/place/2_detail.odb
+GATE_TOP_DB ?= build/mfe_top/place/mfe_top.odb
+GATE_NETLISTS ?= $(GATE_BUILD)/netlists/mfe_slice.v $(GATE_BUILD)/netlists/mfe_top.v
+GATE_WRITE_NETLISTS ?= yes
+
+define gate_netlists
+	@mkdir -p $(GATE_OUT)
+	@$(if $(GATE_WRITE_NETLISTS),\
+		tools/gate/netlists.sh mfe_slice $(GATE_SLICE_FINAL) $(GATE_SLICE_DB) $(GATE_BUILD)/netlists/mfe_slice.v $(PNR) \
+		&& tools/gate/netlists.sh mfe_top $(GATE_TOP_FINAL) $(GATE_TOP_DB) $(GATE_BUILD)/netlists/mfe_top.v $(PNR) \
+		|| { echo "$@: FAIL (no netlists)"; exit 1; },\
+		echo "netlists: $(GATE_NETLISTS)")
+endef
+
+# $(call gate_files,list,bench files): simulator file list of a bench on the netlists
+define gate_files
+	@mkdir -p $(dir $(1))
+	@printf '%s\n' +incdir+tests/gate $(GATE_MODELS) $(GATE_NETLISTS) tb/mfe_tb_pkg.sv tb/mfe_tb_tap.sv $(2) > $(1)
+endef
+
+.PHONY: gate-netlists check-slice-inputs sim-scan sim-xreset sim-powercycle sim-bist-tap gate-checks test-gate-checks
+
+gate-netlists:
+	$(gate_netlists)
+
+# S2: slice inputs gated by the input enable, clocks from the clock gates
+check-slice-inputs:
+	$(gate_netlists)
+	@python3 scripts/check_slice_inputs.py $(addprefix --netlist ,$(GATE_NETLISTS)) $(GATE_LIBERTY) \
+		| tee $(GATE_OUT)/check_slice_inputs.log
+
+# Every scan chain traced in the netlists, then shifted in simulation
+sim-scan:
+	$(gate_netlists)
+	$(call gate_files,$(GATE_OUT)/scan/files.f,tests/gate/scan_tb.sv)
+	@rm -f $(GATE_OUT)/scan/lengths.txt
+	@python3 scripts/scan_chains.py $(addprefix --netlist ,$(GATE_NETLISTS)) $(GATE_LIBERTY) \
+		--lengths $(GATE_OUT)/scan/lengths.txt | tee $(GATE_OUT)/scan/trace.log; \
+	trace=$$?; \
+	$(GATE_ENV) tools/gate/sim.sh "scan simulation" scan_tb $(GATE_OUT)/scan/files.f $(GATE_OUT)/scan/sim.log \
+		+lengths=$(GATE_OUT)/scan/lengths.txt; \
+	sim=$$?; \
+	if [ $$trace -eq 0 ] && [ $$sim -eq 0 ]; then echo "sim-scan: PASS"; \
+	else echo "sim-scan: FAIL (trace exit $$trace, simulation exit $$sim)"; exit 1; fi
+
+# Reset from unknown state
+sim-xreset:
+	$(gate_netlists)
+	$(call gate_files,$(GATE_OUT)/xreset/files.f,tests/gate/xreset_tb.sv)
+	@$(GATE_ENV) tools/gate/sim.sh sim-xreset xreset_tb $(GATE_OUT)/xreset/files.f $(GATE_OUT)/xreset/sim.log
+
+# R4, R7, S4: power cycles with the slices unknown while off. The top's flops start at
+# zero, so that every unknown in the top comes from the slices (the FIFO and reply storage
+# is never reset and is copied while empty). GATE_POWER_FLOPS=check leaves the slice flops
+# unforced and only checks their reset at power-up, which runs about twenty times faster.
+GATE_POWER_FLOPS ?= force
+GATE_VECTORS ?= tb/vectors/stepzero
+
+sim-powercycle:
+	$(gate_netlists)
+	@mkdir -p $(GATE_OUT)/powercycle/probes
+	@python3 scripts/gate_probes.py $(addprefix --netlist ,$(GATE_NETLISTS)) $(GATE_LIBERTY) \
+		--flops $(GATE_POWER_FLOPS) --out $(GATE_OUT)/powercycle/probes \
+		|| { echo "sim-powercycle: FAIL (no probes)"; exit 1; }
+	$(call gate_files,$(GATE_OUT)/powercycle/files.f,+incdir+$(GATE_OUT)/powercycle/probes tests/gate/powercycle_tb.sv)
+	@$(GATE_ENV) tools/gate/sim.sh sim-powercycle powercycle_tb $(GATE_OUT)/powercycle/files.f \
+		$(GATE_OUT)/powercycle/sim.log -initreg 0 +vectors=$(GATE_VECTORS)
+
+# R8: BIST through the TAP, clean and with one data-out bit stuck in each SRAM named by
+# its fail bit
+GATE_BIST_FAULTS ?= 1 17
+
+sim-bist-tap:
+	$(gate_netlists)
+	$(call gate_files,$(GATE_OUT)/bist/files.f,tests/gate/bist_tb.sv)
+	@status=0; \
+	$(GATE_ENV) tools/gate/sim.sh "BIST without fault" bist_tb $(GATE_OUT)/bist/files.f $(GATE_OUT)/bist/clean.log \
+		|| status=1; \
+	for fault in $(GATE_BIST_FAULTS); do \
+		$(GATE_ENV) tools/gate/sim.sh "BIST with fail bit $$fault stuck" bist_tb $(GATE_OUT)/bist/files.f \
+			$(GATE_OUT)/bist/fault_$$fault.log +fault=$$fault || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "sim-bist-tap: PASS"; else echo "sim-bist-tap: FAIL"; exit 1; fi
+
+# All five with their times
+GATE_CHECKS := check-slice-inputs sim-scan sim-xreset sim-powercycle sim-bist-tap
+
+gate-checks:
+	$(gate_netlists)
+	@mkdir -p $(GATE_OUT)/logs
+	@failed=0; \
+	for check in $(GATE_CHECKS); do \
+		start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$check GATE_WRITE_NETLISTS= > $(GATE_OUT)/logs/$$check.log 2>&1; \
+		then verdict=PASS; else verdict=FAIL; failed=$$((failed + 1)); fi; \
+		echo "$$check: $$verdict in $$(( $$(date +%s) - start )) s, log $(GATE_OUT)/logs/$$check.log"; \
+	done; \
+	echo "gate-checks: $$(( $(words $(GATE_CHECKS)) - failed )) passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Each check must fail on its bad cases
+test-gate-checks:
+	$(gate_netlists)
+	@MAKE="$(MAKE)" tests/cases/run_gate_cases.sh $(GATE_BUILD)/cases

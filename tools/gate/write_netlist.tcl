@@ -1,0 +1,4 @@
+# Netlist of a layout database
+
+read_db $::env(GATE_DB)
+write_verilog $::env(GATE_NETLIST)
