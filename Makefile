@@ -251,6 +251,9 @@ ci-flow: place-slice cts-slice check-slice-placed test-check-flow-reports abstra
 # Equivalence of each level's last netlist with the RTL
 include tools/eq.mk
 
+# Gate-level checks of the netlists
+include tools/gate.mk
+
 # Continuous integration. Every step runs, each with its log in build/ci, and the run
 # fails at the end if any step failed. A level's early sign-off reads its placed DEF, or
 # its synthesized netlist where placement did not finish.
