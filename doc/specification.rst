@@ -300,7 +300,9 @@ Vector stream
 The east vector stream carries four word types: vectors, window-end markers,
 reply headers and reply data (formats in the interface description). A word
 moves when ``vec_valid`` and ``vec_ready`` are both high at a rising edge, and
-``vec_valid`` and ``vec_data`` hold while ``vec_ready`` is low. The order of
+``vec_valid`` and ``vec_data`` hold while ``vec_ready`` is low.
+``vec_data`` is zero after reset and then keeps the last word offered while
+``vec_valid`` is low. The order of
 vectors within a window is free, because each word carries its cell address.
 A window's marker follows all its vectors and precedes every vector of the
 next window.

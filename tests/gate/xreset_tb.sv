@@ -17,7 +17,7 @@ module xreset_tb;
       $display("ERROR cycle %0d: %s", cycle, what);
   endfunction
 
-  // Control outputs known and data zero while not valid, mid-cycle
+  // Control outputs known, flag data zero while not valid, mid-cycle
   always @(negedge clk_pix) begin
     if (armed) begin
       samples++;
@@ -30,8 +30,9 @@ module xreset_tb;
         report($sformatf("flag_data %032h while flag_valid is %b", flag_data, flag_valid));
         flag_not_zero++;
       end
-      if (vec_valid !== 1'b1 && vec_data !== '0) begin
-        report($sformatf("vec_data %08h while vec_valid is %b", vec_data, vec_valid));
+      // vec_data may hold the last word offered, but is never unknown
+      if ($isunknown(vec_data)) begin
+        report($sformatf("vec_data %08h unknown while vec_valid is %b", vec_data, vec_valid));
         vec_not_zero++;
       end
     end
@@ -77,7 +78,7 @@ module xreset_tb;
     cycles(100);
     armed = 1'b0;
 
-    $display("xreset: %0d samples: %0d with an unknown control output, %0d with flag_data and %0d with vec_data not zero while not valid",
+    $display("xreset: %0d samples: %0d with an unknown control output, %0d with flag_data not zero while not valid and %0d with vec_data unknown",
              samples, control_x, flag_not_zero, vec_not_zero);
     failures = control_x + flag_not_zero + vec_not_zero + errors;
     if (failures > 0)
