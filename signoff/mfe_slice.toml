@@ -39,6 +39,17 @@ modes = ["shift"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 
+# Inputs on the interface that the slice leaves unread
+[[allow]]
+what = "unread_input"
+names = ["nb_n_in[16]", "nb_s_in[16]"]
+reason = "bit 16 of a border link marks a packet's first beat; the slice takes its neighbours' four beats on its own beat count, two cycles after it sends, and reads bits 15:0 alone"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice has no clock gate or test bypass, and its scan multiplexers follow scan_en alone; test_mode stays on the port list that the interface gives every slice"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
