@@ -41,3 +41,19 @@ proc layout_global_route {report} {
     foreach {match tracks} $found { set overflow $tracks }
     return $overflow
 }
+
+# Global route that may end over capacity, with a congestion report; returns the gcell
+# edges that carry more wires than free tracks
+proc layout_global_route_congested {report} {
+    with_output_to_variable messages { global_route -allow_congestion -congestion_report_file $report }
+    puts -nonewline $messages
+    set count 0
+    if {[regexp -all -line {exceed|more wires than free tracks|short of free tracks} $messages]} {
+        if {![regexp {GRT-9014\] ([0-9]+) gcell edges have more wires} $messages -> count]
+                && ![regexp {GRT-9012\].* and ([0-9]+) gcell edges short} $messages -> count]
+                && ![regexp {GRT-9010\] ([0-9]+) gcell edges exceed} $messages -> count]} {
+            error "layout_global_route_congested: an overflow message that this hook does not read"
+        }
+    }
+    return $count
+}
