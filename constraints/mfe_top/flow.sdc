@@ -21,3 +21,6 @@ set_output_delay {*}$pixel_clock -min 0.0 [get_ports {scan_out[*]}]
 # scan_en and test_mode are static in every mode, where sign-off holds them by case
 # analysis. Here both of their settings are timed at once, and their own edges are not.
 set_false_path -from [get_ports {scan_en test_mode}]
+# The slices' scan enables are constant in every mode: scan_en is held low outside shift,
+# and test_mode opens the input gates in shift.
+set_false_path -through [get_pins {u_slice*/scan_en}]

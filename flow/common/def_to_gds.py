@@ -19,6 +19,8 @@ def main():
     parser.add_argument("--lyt", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--gds", action="append", required=True)
+    parser.add_argument("--block", action="append", default=[],
+                        help="NAME=GDS: a hardened block whose cell takes its own GDS's tree")
     parser.add_argument("--allow-empty", default="^$", help="cells that may have no layout")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -45,6 +47,18 @@ def main():
     for path in args.gds:
         print(f"gds: merging {path}")
         layout.read(path)
+
+    # Fill each hardened block from its own GDS. Its tree is copied whole, so that the
+    # block's copies of the kit's cells stay its own.
+    for block in args.block:
+        name, path = block.split("=", 1)
+        print(f"gds: block {name} from {path}")
+        source = db.Layout()
+        source.read(path)
+        if not source.has_cell(name) or not layout.has_cell(name):
+            print(f"gds: no cell {name} in {path} or in the DEF")
+            return 1
+        layout.cell(name).copy_tree(source.cell(name))
 
     # Copy the tree under the top cell alone, so that unused kit cells stay out
     merged = db.Layout()

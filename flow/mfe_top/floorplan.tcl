@@ -87,12 +87,16 @@ foreach name [lreverse $slices] y $slice_rows {
     set slice_bottom($name) $y
 }
 
-# Keep the edge channels above and below the slices clear of cells
+# Keep the edge channels above and below the slices clear of cells, and the die's first
+# and last rows too, where the grid's via stacks leave a cell's pins no way in
 set slice_south [tcl::mathfunc::min {*}[lmap name $slices { set slice_bottom($name) }]]
 set slice_north [expr {[tcl::mathfunc::max {*}[lmap name $slices { set slice_bottom($name) }]] + $slice_height}]
-foreach {low high} [list $core_bottom $slice_south $slice_north $core_top] {
-    odb::dbBlockage_create $block [expr {round($slice_x * $units)}] [expr {round($low * $units)}] \
-        [expr {round(($slice_x + $slice_width) * $units)}] [expr {round($high * $units)}]
+foreach {left low right high} [list $slice_x $core_bottom [expr {$slice_x + $slice_width}] $slice_south \
+        $slice_x $slice_north [expr {$slice_x + $slice_width}] $core_top \
+        $core_left $core_bottom $core_right [expr {$core_bottom + $row_height}] \
+        $core_left [expr {$core_top - $row_height}] $core_right $core_top] {
+    odb::dbBlockage_create $block [expr {round($left * $units)}] [expr {round($low * $units)}] \
+        [expr {round($right * $units)}] [expr {round($high * $units)}]
 }
 
 # Place the table SRAMs at both ends of the west column

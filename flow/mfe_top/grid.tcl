@@ -301,34 +301,28 @@ foreach first [lrange $strap_list 0 end-1] second [lrange $strap_list 1 end] {
 }
 puts "slice straps: [llength $slice_straps] on TopMetal2, VDD_AON ladders among them"
 
-# Double the channels' Metal5 straps with TopMetal1 over the slices' span, where no
-# signal crosses a channel on TopMetal1, and land the TopMetal2 straps of their net on them
-set slice_left $slice_x
-set slice_right [expr {$slice_x + $slice_width}]
+# Land the TopMetal2 straps of each net on the channels' Metal5 straps through narrow
+# TopMetal1 pads, which leave the channels' TopMetal1 tracks to signals that cross them
 set landings 0
-set channel_straps {}
 foreach net_name {VDD_AON VSS} {
     foreach wire [[$block findNet $net_name] getSWires] {
         foreach box [$wire getWires] {
             if {[$box isVia] || [$box getTechLayer] ne $metal5 || [$box dx] < [dbu [expr {$die_width / 2.0}]]} continue
             set y1 [expr {[$box yMin] / double($units)}]
             set y2 [expr {[$box yMax] / double($units)}]
-            lappend channel_straps [list $net_name $y1 $y2]
+            foreach strap $slice_straps {
+                lassign $strap strap_net left right
+                if {$strap_net ne $net_name} continue
+                lassign [strap_box [expr {($left + $right) / 2.0}] $landing_width] x1 x2
+                draw $tm1 $net_name $x1 [expr {$y1 - $channel_cover}] $x2 [expr {$y2 + $channel_cover}]
+                via_array $net_name $x1 $y1 $x2 $y2 top1
+                via_array $net_name $x1 [expr {$y1 - $channel_cover}] $x2 [expr {$y2 + $channel_cover}]
+                incr landings
+            }
         }
     }
 }
-foreach strap $channel_straps {
-    lassign $strap net_name y1 y2
-    draw $tm1 $net_name $slice_left [expr {$y1 - 0.5}] $slice_right [expr {$y2 + 0.5}]
-    via_array $net_name $slice_left $y1 $slice_right $y2 top1
-    foreach slice_strap $slice_straps {
-        lassign $slice_strap strap_net x1 x2
-        if {$strap_net ne $net_name} continue
-        via_array $net_name $x1 [expr {$y1 - 0.5}] $x2 [expr {$y2 + 0.5}]
-        incr landings
-    }
-}
-puts "channel straps: [llength $channel_straps] on Metal5 and TopMetal1, $landings landings from TopMetal2"
+puts "channel landings: $landings"
 
 # Put the taps of each rail along its buses on each edge, evenly or from end to end. The
 # columns at the die's corners draw VDD_AON from taps at the ends.

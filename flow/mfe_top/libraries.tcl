@@ -6,8 +6,8 @@ read_lef $::env(CELL_LEF)
 foreach lef $::env(SRAM_LEFS) { read_lef $lef }
 foreach lib $::env(LIBS_SLOW) { read_liberty $lib }
 
-# Read the slice's views
-set slice_lef [file join $::env(SLICE_VIEWS) mfe_slice.lef]
+# Read the slice's views: the top's copy of its abstract, else the slice's own
+set slice_lef [expr {[info exists ::env(SLICE_LEF)] ? $::env(SLICE_LEF) : [file join $::env(SLICE_VIEWS) mfe_slice.lef]}]
 set slice_lib [file join $::env(SLICE_VIEWS) mfe_slice_slow.lib]
 if {[file exists $slice_lef]} {
     read_lef $slice_lef

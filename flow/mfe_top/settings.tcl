@@ -39,8 +39,10 @@ set column_strap_width 8.0
 set west_column_bars {VSS {1.0 17.5} VDD_AON {22.5 37.5} VSS {42.5 57.5} VDD_AON {62.5 77.5} VSS {82.5 97.5}
     VDD_AON {102.5 117.5} VSS {122.5 137.5} VDD_AON {142.5 169.0}}
 set east_column_bars {VDD_AON {1.0 28.0} VSS {33.0 59.0}}
-set channel_strap_widths {VDD_AON 8.0 VSS 6.0}
+set channel_strap_widths {VDD_AON 6.0 VSS 5.0}
 set channel_strap_gap 3.0
+set channel_cover 0.5
+set landing_width 10.0
 set stitch_width 1.2
 set stitch_pitch 40.0
 set bus_widths {VDD_SW 24.0 VSS 36.0 VDD_AON 36.0}
@@ -54,5 +56,4 @@ set taps {VDD_AON {3 2} ends VDD_SW {2 3} even VSS {3 2} ends}
 # Placement
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set place_density 0.72
-set collector_channel_reach 1200.0
 set utilization_target 64.0

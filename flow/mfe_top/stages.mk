@@ -21,11 +21,18 @@ TOP_NETLIST ?= $(TOP_STAGES)/synth/mfe_top.v
 SLICE_VIEWS ?= build/mfe_slice/views
 TOP_SLICE_VIEWS_DIR ?= $(SLICE_VIEWS)
 TOP_PLACE_SDC ?= constraints/mfe_top/flow.sdc
-TOP_SLICE_VIEWS := $(TOP_SLICE_VIEWS_DIR)/mfe_slice.lef $(TOP_SLICE_VIEWS_DIR)/mfe_slice_slow.lib
+# The top's copy of the slice's abstract, open on TopMetal1 between the slice's straps
+TOP_SLICE_LEF := $(TOP_STAGES)/slice_view/mfe_slice.lef
+TOP_SLICE_VIEWS := $(TOP_SLICE_LEF) $(TOP_SLICE_VIEWS_DIR)/mfe_slice_slow.lib
 TOP_FLOW_COMMON := $(TOP_FLOW_DIR)/settings.tcl $(TOP_FLOW_DIR)/libraries.tcl $(TOP_SLICE_VIEWS) tools/tools.mk \
                    $(wildcard flow/common/*.tcl)
 TOP_FLOORPLAN := $(TOP_STAGES)/floorplan/mfe_top.odb
 TOP_PLACE := $(TOP_STAGES)/place/mfe_top.odb
+TOP_REPORTS := $(TOP_STAGES)/reports
+
+$(TOP_SLICE_LEF): $(TOP_SLICE_VIEWS_DIR)/mfe_slice.lef $(TOP_FLOW_DIR)/slice_view.py
+	@mkdir -p $(@D)
+	python3 $(TOP_FLOW_DIR)/slice_view.py $< $@
 
 # Rewrite a stage's digest only when the content of its inputs changes, so that the
 # stage runs again on new content and not on a new file date
@@ -39,7 +46,7 @@ endef
 define top_stage
 	@mkdir -p $(@D)
 	@echo "$(@F): log in $(@D)/$(1).log"
-	@RESULTS_DIR=$(@D) TOP_NETLIST=$(TOP_NETLIST) SLICE_VIEWS=$(TOP_SLICE_VIEWS_DIR) FLOORPLAN_DB=$(TOP_FLOORPLAN) \
+	@RESULTS_DIR=$(@D) TOP_NETLIST=$(TOP_NETLIST) SLICE_VIEWS=$(TOP_SLICE_VIEWS_DIR) SLICE_LEF=$(TOP_SLICE_LEF) FLOORPLAN_DB=$(TOP_FLOORPLAN) \
 	TOP_SDC=$(TOP_PLACE_SDC) $(PNR) $(PNR_LOG) $(@D)/$(1).log $(TOP_FLOW_DIR)/$(1).tcl > /dev/null \
 		|| { tail -20 $(@D)/$(1).log; exit 1; }
 endef
@@ -63,10 +70,79 @@ $(TOP_STAGES)/place/inputs.sum: $(TOP_PLACE_INPUTS) FORCE
 $(TOP_PLACE): $(TOP_STAGES)/place/inputs.sum
 	$(call top_stage,place)
 
+# Later stages, each in a session at the slow and fast corners on the database of the one
+# before: $(call top_layout_stage,name,input)
+TOP_SESSION_VIEWS := $(foreach corner,slow fast,$(TOP_SLICE_VIEWS_DIR)/mfe_slice_$(corner).lib)
+define top_layout_stage
+$(TOP_STAGES)/$(1)/inputs.sum: $(TOP_FLOW_COMMON) $(TOP_FLOW_DIR)/session.tcl $(TOP_FLOW_DIR)/$(1).tcl $(2) \
+		$(TOP_SESSION_VIEWS) $(wildcard constraints/mfe_top/*.sdc) FORCE
+	$$(call top_digest,$(TOP_FLOW_COMMON) $(TOP_FLOW_DIR)/session.tcl $(TOP_FLOW_DIR)/$(1).tcl $(2) \
+		$(TOP_SESSION_VIEWS) $(wildcard constraints/mfe_top/*.sdc),$$(PNR))
+
+$(TOP_STAGES)/$(1)/mfe_top.odb: $(TOP_STAGES)/$(1)/inputs.sum
+	@mkdir -p $$(@D)
+	@echo "$(1): log in $$(@D)/$(1).log"
+	@STAGE_INPUT=$(2) STAGE_OUTPUT=$$@ REPORTS_DIR=$(TOP_REPORTS) FLOW_SDC=constraints/mfe_top/flow.sdc \
+	SLICE_VIEWS=$(TOP_SLICE_VIEWS_DIR) SLICE_LEF=$(TOP_SLICE_LEF) $$(PNR) $$(PNR_LOG) $$(@D)/$(1).log $(TOP_FLOW_DIR)/$(1).tcl > /dev/null \
+		|| { tail -20 $$(@D)/$(1).log; exit 1; }
+endef
+
+TOP_CTS := $(TOP_STAGES)/cts/mfe_top.odb
+$(eval $(call top_layout_stage,cts,$(TOP_PLACE)))
+
+# Timing of every mode after a stage: $(call top_modes,stage,database)
+define top_modes
+$(TOP_REPORTS)/$(1)_modes.txt: $(2) $(TOP_FLOW_DIR)/report_modes.tcl $(wildcard constraints/mfe_top/*.sdc)
+	@mkdir -p $$(@D)
+	@STAGE_INPUT=$(2) STAGE_NAME=$(1) REPORTS_DIR=$(TOP_REPORTS) FLOW_SDC=constraints/mfe_top/flow.sdc \
+	SLICE_VIEWS=$(TOP_SLICE_VIEWS_DIR) SLICE_LEF=$(TOP_SLICE_LEF) $$(PNR) $$(PNR_LOG) $(TOP_REPORTS)/$(1)_modes.log $(TOP_FLOW_DIR)/report_modes.tcl \
+		> /dev/null || { tail -20 $(TOP_REPORTS)/$(1)_modes.log; exit 1; }
+endef
+$(eval $(call top_modes,cts,$(TOP_CTS)))
+
+TOP_GLOBAL_ROUTE := $(TOP_STAGES)/global_route/mfe_top.odb
+$(eval $(call top_layout_stage,global_route,$(TOP_CTS)))
+$(eval $(call top_modes,global_route,$(TOP_GLOBAL_ROUTE)))
+
+TOP_DETAIL_ROUTE := $(TOP_STAGES)/detail_route/mfe_top.odb
+$(eval $(call top_layout_stage,detail_route,$(TOP_GLOBAL_ROUTE)))
+
+# Final database, DEF and netlist, and the GDS merged with the slice's and the kit's
+TOP_FINAL := $(TOP_STAGES)/final
+$(TOP_FINAL)/mfe_top.def: $(TOP_DETAIL_ROUTE) $(TOP_FLOW_DIR)/final.tcl
+	@mkdir -p $(@D)
+	@STAGE_INPUT=$(TOP_DETAIL_ROUTE) FINAL_DIR=$(TOP_FINAL) REPORTS_DIR=$(TOP_REPORTS) FLOW_SDC=constraints/mfe_top/flow.sdc \
+	SLICE_VIEWS=$(TOP_SLICE_VIEWS_DIR) SLICE_LEF=$(TOP_SLICE_LEF) $(PNR) $(PNR_LOG) $(TOP_FINAL)/final.log \
+		$(TOP_FLOW_DIR)/final.tcl > /dev/null || { tail -20 $(TOP_FINAL)/final.log; exit 1; }
+
+SLICE_FINAL_GDS ?= build/mfe_slice/final/mfe_slice.gds
+$(TOP_FINAL)/mfe_top.gds: $(TOP_FINAL)/mfe_top.def $(SLICE_FINAL_GDS) flow/common/def_to_gds.py
+	$(KLAYOUT_PYTHON) flow/common/def_to_gds.py --def $< --lyt $(PLATFORM_DIR)/sg13g2.lyt \
+		$(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(TOP_SLICE_LEF)) $(addprefix --gds ,$(KIT_GDS)) \
+		--block mfe_slice=$(SLICE_FINAL_GDS) --allow-empty '$(KIT_GDS_EMPTY)' --out $@.new > $(TOP_FINAL)/gds.log 2>&1 \
+		|| { cat $(TOP_FINAL)/gds.log; exit 1; }
+	@mv $@.new $@
+	@tail -1 $(TOP_FINAL)/gds.log
+
+.PHONY: cts-top global-route-top detail-route-top final-top gds-top
+detail-route-top: $(TOP_DETAIL_ROUTE)
+	@grep -h "route:" $(TOP_STAGES)/detail_route/detail_route.log
+
+final-top: $(TOP_FINAL)/mfe_top.def
+	@cat $(TOP_REPORTS)/final.summary
+
+gds-top: $(TOP_FINAL)/mfe_top.gds final-top
+
+global-route-top: $(TOP_GLOBAL_ROUTE) $(TOP_REPORTS)/global_route_modes.txt
+	@cat $(TOP_REPORTS)/global_route.summary $(TOP_REPORTS)/global_route_modes.txt
+
+cts-top: $(TOP_CTS) $(TOP_REPORTS)/cts_modes.txt
+	@cat $(TOP_REPORTS)/cts.summary $(TOP_REPORTS)/cts_modes.txt
+
 # Floorplan and scan targets of each level, held against the placed designs
 FLOORPLAN_CHECK := scripts/check_floorplan.py
 TOP_PLACED_DEF := $(TOP_STAGES)/place/mfe_top.def
-TOP_CHECK_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(TOP_SLICE_VIEWS_DIR)/mfe_slice.lef
+TOP_CHECK_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(TOP_SLICE_LEF)
 
 $(TOP_STAGES)/checks/floorplan_top.pass: $(TOP_PLACE) $(FLOORPLAN_CHECK)
 	@mkdir -p $(@D)
@@ -82,7 +158,6 @@ $(TOP_STAGES)/checks/cases.txt: $(FLOORPLAN_CHECK) $(wildcard tests/cases/floorp
 	@mv $@.new $@
 
 # Placed timing in functional mode at the slow corner, with the slice's view
-TOP_REPORTS := $(TOP_STAGES)/reports
 TOP_PLACE_FUNC := $(TOP_REPORTS)/place_func.summary
 
 $(TOP_PLACE_FUNC): $(TOP_PLACE) constraints/mfe_top/func.sdc constraints/mfe_top/interfaces.sdc

@@ -1,0 +1,20 @@
+# mfe_top detailed route
+
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] session.tcl]
+set reports $::env(REPORTS_DIR)
+
+# Route only on a global route without overflow
+set summary [open [file join $reports global_route.summary]]
+regexp {overflow_edges (\d+)} [read $summary] -> overflow
+close $summary
+if {$overflow > 0 && ![info exists ::env(ROUTE_ANYWAY)]} {
+    error "route: the global route left $overflow gcell edges over capacity"
+}
+
+# Signals on Metal2 to TopMetal1; the router mends antennas with bridges and diodes at the end
+set limit [expr {[info exists ::env(ROUTE_TIME_LIMIT)] ? [list -droute_time_limit $::env(ROUTE_TIME_LIMIT)] : {}}]
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 -verbose 1 {*}$limit
+puts "route: [check_antennas -report_file $reports/antennas.rpt] antenna violations after detailed routing"
+puts "route: [layout_wiring_faults] wiring faults"
+save_stage

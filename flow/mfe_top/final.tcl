@@ -1,0 +1,37 @@
+# mfe_top final checks and outputs
+
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] session.tcl]
+source flow/common/reports.tcl
+set reports $::env(REPORTS_DIR)
+set final $::env(FINAL_DIR)
+file mkdir $reports $final
+
+# Checks of the routed layout
+check_placement
+layout_router_check $reports/final_drc.rpt
+set antennas [check_antennas -report_file $reports/final_antennas.rpt]
+set faults [layout_wiring_faults]
+
+# Write the database, DEF and netlist ahead of any extraction, which drops the router's patches
+write_db $final/mfe_top.odb
+write_def $final/mfe_top.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $final/mfe_top.v
+
+# A Verilog netlist can't give a net and an instance one name
+set block [ord::get_db_block]
+set clashes [lmap net [$block getNets] { expr {[$block findInst [$net getName]] ne "NULL" ? [$net getName] : [continue]} }]
+if {[llength $clashes]} { error "final: [llength $clashes] nets share their names with instances: [lrange $clashes 0 4]" }
+
+# Routed timing on extracted wires at both corners
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+report_stage_timing final
+set file [open $reports/final_drc.rpt]
+set markers [regexp -all -line {^violation type} [read $file]]
+close $file
+set summary [open [file join $reports final.summary] a]
+puts $summary "router_violations $markers"
+puts $summary "antenna_violations $antennas"
+puts $summary "wiring_faults $faults"
+close $summary
+puts "final: $markers router markers, $antennas antenna violations, $faults wiring faults"
