@@ -24,13 +24,13 @@ sdc = ["constraints/mfe_top/shift.sdc"]
 name = "mbist"
 sdc = ["constraints/mfe_top/mbist.sdc"]
 
-# Scan ports carry no data outside shift: scan_en and test_mode are held at 0 there,
-# so their paths are case-analysed away and no budget applies.
+# Scan ports carry no data outside shift, where scan_en and test_mode are held at 0.
+# They keep a nominal 1 ns budget so that every port has a clock.
 [[timing.port]]
 name = ["scan_*", "test_mode"]
 modes = ["func", "sw_off", "mbist"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -38,9 +38,10 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+# The top's copy of the slice's abstract, open on TopMetal1 between the slice's straps
 [[macro]]
 name = "mfe_slice"
-lef = "build/mfe_slice/views/mfe_slice.lef"
+lef = "build/mfe_top/slice_view/mfe_slice.lef"
 gds = "build/mfe_slice/final/mfe_slice.gds"
 lib = { slow = "build/mfe_slice/views/mfe_slice_slow.lib", typical = "build/mfe_slice/views/mfe_slice_typ.lib", fast = "build/mfe_slice/views/mfe_slice_fast.lib" }
 
@@ -52,3 +53,7 @@ reason = "scan chains are stitched by the layout flow after the first global pla
 
 [power]
 workload = "test=workload"
+# Five TopMetal2 taps a rail on the buses along the north and south edges
+sources.VDD_AON = [["TopMetal2", 16.00, 2734.66], ["TopMetal2", 1581.12, 2734.66], ["TopMetal2", 3146.24, 2734.66], ["TopMetal2", 16.00, 89.00], ["TopMetal2", 3146.24, 89.00]]
+sources.VDD_SW = [["TopMetal2", 917.70, 2810.66], ["TopMetal2", 2302.70, 2810.66], ["TopMetal2", 686.87, 13.00], ["TopMetal2", 1610.20, 13.00], ["TopMetal2", 2533.53, 13.00]]
+sources.VSS = [["TopMetal2", 16.00, 2775.66], ["TopMetal2", 1581.12, 2775.66], ["TopMetal2", 3146.24, 2775.66], ["TopMetal2", 16.00, 48.00], ["TopMetal2", 3146.24, 48.00]]

@@ -21,9 +21,9 @@ set_case_analysis 0 [get_pins {u_power.iso_q*/Q}]
 source [file join [file dirname [info script]] interfaces.sdc]
 
 # Scan ports, south edge
-# The chains are idle outside shift. Their ports are timed against the period alone, so
-# that no port is left without a clock.
-set_input_delay {*}$pixel_clock -max 0.0 [get_ports {scan_in[*]}]
+# The chains are idle outside shift. Their ports keep a nominal 1 ns budget, so that
+# no port is left without a clock and the last flop of each chain stays near its pin.
+set_input_delay {*}$pixel_clock -max 1.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$pixel_clock -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$pixel_clock -max 0.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$pixel_clock -max 1.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$pixel_clock -min 0.0 [get_ports {scan_out[*]}]
