@@ -1107,7 +1107,7 @@ module mfe_tb;
 
   task automatic test_power();
     logic [33:0] status;
-    watchdog_cycles = 7 * ROWS * ROW_CYCLES;
+    watchdog_cycles = 9 * ROWS * ROW_CYCLES;
     load_stepzero(1'b1);
     apply_setup();
     wait_replies();
@@ -1158,9 +1158,22 @@ module mfe_tb;
     phase("first window after BIST takes LEN");
     expect_length(4, 1, 2);
 
-    phase("pwr_ok lost in a first window");
+    // The run spans the start of frame 5, so no window starts there and the
+    // flags and the next first window wait for frame 6. With N = 1 a window
+    // started in frame 5 would show as a second window in frame 6.
+    phase("BIST across a frame start in a first window");
+    wait_row(4, 500);
+    reg_write(REG_WIN_CTRL, {reg_value[REG_WIN_CTRL][31:2], 2'd0});
     u_vec.expect_marker(marker(1, 1, 2, 0), 32'hFFFF_FFFF, -1, 1'b1);
-    wait_row(4, 300);
+    wait_row(4, 1010);
+    bist_streaming();
+    if (u_vec.markers.size() != 0)
+      fail("no aborted marker after BIST in a first window");
+    expect_length(6, 1, 1);
+
+    phase("pwr_ok lost in a first window");
+    u_vec.expect_marker(marker(1, 1, 1, 0), 32'hFFFF_FFFF, -1, 1'b1);
+    wait_row(6, 300);
     cycles(37);
     supply_loss(300.0);
     wait_marker();
@@ -1333,6 +1346,25 @@ module mfe_tb;
     check_bypass(1'b0, 4'h0, "after rst_n with tck stopped");
     check_status(34'd0, "after rst_n with tck stopped");
     check_reset_values();
+
+    // Capture-DR falls on the fourth tck edge after the restart, inside the
+    // TAP's peer reset, so it must still show the word taken before rst_n.
+    // The idle count moves the stop through the phases of the status transfer.
+    phase("status capture as tck restarts after rst_n");
+    for (int k = 0; k < 8; k++) begin
+      make_refused();
+      u_tap.idle(k);
+      tck_run = 1'b0;
+      pulse_rst(2);
+      cycles(50);
+      tck_run = 1'b1;
+      u_tap.dr_scan(34, 64'd0, captured);
+      if (captured[33:0] != STATUS_REFUSED)
+        fail($sformatf("MBIST_STATUS %09h captured 4 tck edges after rst_n with tck stopped (%0d idle cycles), expected the earlier %09h",
+                       captured[33:0], k, STATUS_REFUSED));
+      u_tap.idle(20);
+      check_status(34'd0, $sformatf("after rst_n with tck stopped (%0d idle cycles)", k));
+    end
 
     phase("trst_n while tck is stopped");
     make_refused();
