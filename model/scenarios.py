@@ -8,8 +8,12 @@ SCENARIOS = [
      "frames": 3, "lengths": (1, 1, 1)},
 
     # different factors for 45 and 135 degrees, so a slice that compares a
-    # response against the other diagonal's threshold changes the flags
-    {"name": "diagonal", "scene": "1,8,0,3",
+    # response against the other diagonal's threshold changes the flags. The
+    # bands also move down a cell row a frame, so the cells along their edges
+    # move with dy = -1. Their dx ties everywhere but at the frame's side
+    # edges, and a reversed slice that ranks or evaluates dx in arrival order
+    # picks other codes.
+    {"name": "diagonal", "scene": "1,8,8,3",
      "registers": {"THR_INIT": 0x78201420, "WIN_CTRL": 0x00400800},
      "frames": 2, "lengths": (1, 1)},
 
