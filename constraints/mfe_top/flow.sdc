@@ -11,12 +11,12 @@ source [file join [file dirname [info script]] interfaces.sdc]
 
 # Scan, south edge
 # The scan controls are left free, so that the layout times and repairs functional and
-# shift paths together, the scan_en tree included. They settle half a shift cycle ahead
-# (20 ns of 40), so here they take no outside delay and get the functional period in full.
+# shift paths together, the scan_en tree included. The scan ports take the nominal 1 ns
+# of the functional modes, which is tighter than shift's 20 ns of 40.
 set scan_inputs [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$pixel_clock -max 0.0 $scan_inputs
+set_input_delay {*}$pixel_clock -max 1.0 $scan_inputs
 set_input_delay {*}$pixel_clock -min 0.0 $scan_inputs
-set_output_delay {*}$pixel_clock -max 0.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$pixel_clock -max 1.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$pixel_clock -min 0.0 [get_ports {scan_out[*]}]
 # scan_en and test_mode are static in every mode, where sign-off holds them by case
 # analysis. Here both of their settings are timed at once, and their own edges are not.

@@ -76,10 +76,36 @@ lappend order {*}[scan_serpentine $east 40.0]
 puts "scan: [llength $west] flops in the west column, [llength $east] in the east column,\
       [expr {[llength $order] - [llength $west] - [llength $east]}] in the channels"
 set count [llength $order]
+set parts {}
+for {set chain 0} {$chain < $top_scan_chains} {incr chain} {
+    lappend parts [lrange $order [expr {$chain * $count / $top_scan_chains}] [expr {($chain + 1) * $count / $top_scan_chains - 1}]]
+}
+
+# End each chain on the flop nearest its scan output, taken from whichever part holds it,
+# since the output's budget in functional mode times the last flop's path to the pin
+for {set chain 0} {$chain < $top_scan_chains} {incr chain} {
+    set box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+    set best {}
+    for {set part 0} {$part < $top_scan_chains} {incr part} {
+        set index 0
+        foreach flop [lindex $parts $part] {
+            lassign $flop inst x y
+            set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+            if {![scan_excluded [$inst getName] {*_sync.meta*}] && ($best eq "" || $distance < [lindex $best 0])} {
+                set best [list $distance $part $index]
+            }
+            incr index
+        }
+    }
+    lassign $best - part index
+    set flop [lindex $parts $part $index]
+    lset parts $part [lreplace [lindex $parts $part] $index $index]
+    lset parts $chain [concat [lindex $parts $chain] [list $flop]]
+}
+
 set total_length 0
 for {set chain 0} {$chain < $top_scan_chains} {incr chain} {
-    set links [lrange $order [expr {$chain * $count / $top_scan_chains}] [expr {($chain + 1) * $count / $top_scan_chains - 1}]]
-    set length [scan_link $chain "scan_in\[$chain\]" "scan_out\[$chain\]" $links sg13g2_buf_2 {*_sync.meta*}]
+    set length [scan_link $chain "scan_in\[$chain\]" "scan_out\[$chain\]" [lindex $parts $chain] sg13g2_buf_2 {*_sync.meta*}]
     set total_length [expr {$total_length + $length}]
 }
 puts [format "scan: %d flops in %d chains, %.0f um of links" $count $top_scan_chains [microns $total_length]]

@@ -124,6 +124,17 @@ $(TOP_FINAL)/mfe_top.gds: $(TOP_FINAL)/mfe_top.def $(SLICE_FINAL_GDS) flow/commo
 	@mv $@.new $@
 	@tail -1 $(TOP_FINAL)/gds.log
 
+# Picture of the top for the run records, from the latest stage's DEF
+TOP_PICTURE ?= runs/mfe_top_layout.png
+TOP_PICTURE_DEF ?= $(TOP_STAGES)/cts/mfe_top.def
+
+.PHONY: picture-top
+picture-top: $(TOP_SLICE_LEF) $(TOP_FLOW_DIR)/picture.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP_PICTURE_DEF) IMAGE_WIDTH=800 IMAGE_OUTPUT=$(TOP_PICTURE) \
+	SLICE_LEF=$(TOP_SLICE_LEF) openroad -no_splash -exit $(TOP_FLOW_DIR)/picture.tcl > $(TOP_STAGES)/picture.log 2>&1 \
+		|| { tail -5 $(TOP_STAGES)/picture.log; exit 1; }
+	@ls -l $(TOP_PICTURE)
+
 .PHONY: cts-top global-route-top detail-route-top final-top gds-top
 detail-route-top: $(TOP_DETAIL_ROUTE)
 	@grep -h "route:" $(TOP_STAGES)/detail_route/detail_route.log
