@@ -32,3 +32,4 @@ if {$margin < 0} { error [format "clocks: a table SRAM is clocked %.3f ns after 
 
 report_stage_timing cts
 save_stage
+write_def [file rootname $::env(STAGE_OUTPUT)].def
