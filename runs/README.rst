@@ -13,7 +13,7 @@ outside the slices. Overflow is in gcell edges over capacity.
 ===  =====================  ==========  ========  ==========  ===============  ===========================  ======
 Run  Stage reached          WNS (ns)    TNS (ns)  Hold (ns)   Overflow         DRC                          Util.
 ===  =====================  ==========  ========  ==========  ===============  ===========================  ======
-1    global route           +0.003      0         +0.069      44,188 edges     not routed                   63.8%
+1    global route           -0.117      -0.237    +0.069      40,932 edges     not routed                   64.1%
 ===  =====================  ==========  ========  ==========  ===============  ===========================  ======
 
 1. ``mfe_top_1_floorplan_to_global_route.rst``: the floorplan on the routed slice, scan,

@@ -36,9 +36,9 @@ Two causes set the placed timing, as the worst paths showed:
 Stage (slow setup, fast hold)     WNS (ns)    TNS (ns)    Hold (ns)
 ================================  ==========  ==========  ==========
 Placed, func, before the fixes    -1.570      n/a         n/a
-Placed, func                      +0.249      0           n/a
-Clock tree, every mode            +0.469      0           +0.097
-Global route, every mode          +0.003      0           +0.069
+Placed, func                      +0.057      0           n/a
+Clock tree, every mode            +0.329      0           +0.093
+Global route, every mode          -0.117      -0.237      +0.069
 ================================  ==========  ==========  ==========
 
 The tree balances the slices' clock pins against their views' insertion delay (0.82 to
@@ -83,10 +83,13 @@ could cross no slice, and TopMetal1 was asked for 5.5 times its tracks:
 A detailed route started on it anyway left 299,199 violations after its first pass. The
 slice has nothing on TopMetal1 but its supply straps, so the top now reads a copy of its
 abstract without the TopMetal1 obstruction (``flow/mfe_top/slice_view.py``). That halved
-the gcell edges over capacity, to 44,188 after repair, still 16% of the die. The
-congestion lies in the west column (55%, vertical, over a third of it beside and over the
-table SRAMs, whose pins all face a strip of 47 um), in the channels (35%) and in the east
-column (9%). Columns of 230 and 120 um, at 46.3% of the own area, still left 6% of the
+the gcell edges over capacity, to 44,188 after repair, still 16% of the die. Fixing the
+pixel input registers behind their pins took it to 40,932. The congestion lies in the west
+column (55%, vertical, over a third of it beside and over the table SRAMs, whose pins all
+face a strip of 47 um), in the channels (35%) and in the east column (9%). Of the nets
+that cross the west column at 1100 um, 473 in all, the threshold's shared table port
+(``port_din``, ``port_bm``, ``port_addr``) and its count registers make about 200: one
+register bank drives both tables, at the two ends of the column, 2 mm apart. Columns of 230 and 120 um, at 46.3% of the own area, still left 6% of the
 die over capacity, with the same spot at the south table's top edge. Detailed routing is
 not started: the stage refuses a global route with overflow.
 
@@ -98,4 +101,6 @@ What failed or went unchecked
   constrained and exceptions.
 - ``VSS`` drop of the trial is 1.20%, and sign-off's ir check was not run.
 - The floorplan needs a decision beyond this record: wider columns cost the own-area
-  utilization of 64%, and even at 46% the table SRAMs' pin strips overflow.
+  utilization of 64%, and even at 46% the table SRAMs' pin strips overflow. A port of
+  its own at each table would take most of the west column's vertical load; stacking both
+  tables at one end is not possible, since the pixel pins need the middle of the edge.

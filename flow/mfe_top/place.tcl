@@ -16,6 +16,49 @@ buffer_ports
 source flow/common/stage.tcl
 set block [ord::get_db_block]
 
+# Fix each pixel input register behind its pin, at the pin's height in the rows along the
+# west edge. Left free, they spread over the column, and the pixel bus runs 600 um up and
+# down it before it reaches them.
+set next_x [dict create]
+set fixed 0
+foreach bterm [$block getBTerms] {
+    if {![string match pix_* [$bterm getName]]} continue
+    set nets [list [$bterm getNet]]
+    set registers {}
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm X] getNet]
+            } elseif {[[$iterm getMTerm] getName] eq "D"} {
+                lappend registers $inst
+            }
+        }
+    }
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    foreach inst $registers {
+        set best {}
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {[$box xMin] > [$pin xMax]} continue
+            set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+            if {$best eq "" || $distance < [lindex $best 1]} { set best [list $row $distance] }
+        }
+        set row [lindex $best 0]
+        set box [$row getBBox]
+        set x [expr {[dict exists $next_x $row] ? [dict get $next_x $row] : [$box xMin]}]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x [$box yMin]
+        $inst setPlacementStatus FIRM
+        dict set next_x $row [expr {$x + [[$inst getMaster] getWidth]}]
+        incr fixed
+    }
+}
+puts "place: $fixed pixel input registers fixed behind their pins"
+
 # Find the functional reset's driver, whose net reaches most reset pins
 set reset_loads [dict create]
 foreach inst [$block getInsts] {
