@@ -72,13 +72,12 @@ module mfe_threshold (
   end
 
   // Table port
-  logic        port_men0;
-  logic        port_men1;
-  logic        port_wen;
-  logic        port_ren;
-  logic [7:0]  port_addr;
-  logic [63:0] port_din;
-  logic [63:0] port_bm;
+  logic [1:0]  port_men;
+  logic [1:0]  port_wen;
+  logic [1:0]  port_ren;
+  logic [7:0]  port_addr [2];
+  logic [63:0] port_din [2];
+  logic [63:0] port_bm [2];
 
   // Row whose thresholds were sent last
   logic [9:0]  read_row;
@@ -232,34 +231,38 @@ module mfe_threshold (
   end
 
   // Port requests
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      port_men0 <= 1'b0;
-      port_men1 <= 1'b0;
-      port_wen  <= 1'b0;
-      port_ren  <= 1'b0;
-      port_addr <= '0;
-      port_din  <= '0;
-      port_bm   <= '0;
-    end else if (update_now) begin
-      port_men0 <= write_row && !flag_row[9];
-      port_men1 <= write_row && flag_row[9];
-      port_wen  <= 1'b1;
-      port_ren  <= 1'b0;
-      port_addr <= flag_row[8:1];
-      port_din  <= flag_initial ? {flag_thr, flag_thr} : {updated_thr, updated_thr};
-      port_bm   <= flag_row[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
-    end else if (read_now) begin
-      port_men0 <= use_table && !in_row[9];
-      port_men1 <= use_table && in_row[9];
-      port_wen  <= 1'b0;
-      port_ren  <= 1'b1;
-      port_addr <= in_row[8:1];
-    end else begin
-      port_men0 <= 1'b0;
-      port_men1 <= 1'b0;
-      port_wen  <= 1'b0;
-      port_ren  <= 1'b0;
+  // Each table SRAM has a request bank of its own, placed at its pins at one end of
+  // the west column, so that only the row's thresholds and address run between them.
+  logic [31:0] write_thr;
+
+  assign write_thr = flag_initial ? flag_thr : updated_thr;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_port
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        port_men[bank]  <= 1'b0;
+        port_wen[bank]  <= 1'b0;
+        port_ren[bank]  <= 1'b0;
+        port_addr[bank] <= '0;
+        port_din[bank]  <= '0;
+        port_bm[bank]   <= '0;
+      end else if (update_now) begin
+        port_men[bank]  <= write_row && flag_row[9] == 1'(bank);
+        port_wen[bank]  <= 1'b1;
+        port_ren[bank]  <= 1'b0;
+        port_addr[bank] <= flag_row[8:1];
+        port_din[bank]  <= {write_thr, write_thr};
+        port_bm[bank]   <= flag_row[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+      end else if (read_now) begin
+        port_men[bank]  <= use_table && in_row[9] == 1'(bank);
+        port_wen[bank]  <= 1'b0;
+        port_ren[bank]  <= 1'b1;
+        port_addr[bank] <= in_row[8:1];
+      end else begin
+        port_men[bank]  <= 1'b0;
+        port_wen[bank]  <= 1'b0;
+        port_ren[bank]  <= 1'b0;
+      end
     end
   end
 
@@ -335,12 +338,12 @@ module mfe_threshold (
   mfe_sram_256x64 u_table0 (
     .clk      (clk),
     .rst_n    (rst_n),
-    .men      (port_men0),
-    .wen      (port_wen),
-    .ren      (port_ren),
-    .addr     (port_addr),
-    .din      (port_din),
-    .bm       (port_bm),
+    .men      (port_men[0]),
+    .wen      (port_wen[0]),
+    .ren      (port_ren[0]),
+    .addr     (port_addr[0]),
+    .din      (port_din[0]),
+    .bm       (port_bm[0]),
     .rdata    (tbl_rdata0),
     .bist_en  (tbl_bist_en),
     .bist_men (tbl_bist_men),
@@ -354,12 +357,12 @@ module mfe_threshold (
   mfe_sram_256x64 u_table1 (
     .clk      (clk),
     .rst_n    (rst_n),
-    .men      (port_men1),
-    .wen      (port_wen),
-    .ren      (port_ren),
-    .addr     (port_addr),
-    .din      (port_din),
-    .bm       (port_bm),
+    .men      (port_men[1]),
+    .wen      (port_wen[1]),
+    .ren      (port_ren[1]),
+    .addr     (port_addr[1]),
+    .din      (port_din[1]),
+    .bm       (port_bm[1]),
     .rdata    (tbl_rdata1),
     .bist_en  (tbl_bist_en),
     .bist_men (tbl_bist_men),
