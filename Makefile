@@ -289,3 +289,32 @@ ci:
 	$(call ci_step,eq-top,$(MAKE) --no-print-directory eq-top)
 	$(call ci_step,eq-cases,$(MAKE) --no-print-directory test-eq)
 	@python3 scripts/ci_summary.py $(CI_BUILD)/steps.tsv $(CI_STEPS)
+
+# Testbench runs on RTL
+include tools/sim.mk
+
+# Sign-off of every level from a clean checkout: the slice to GDS and its whole run,
+# then the top on the slice's views, then the project's own netlist checks. The top's
+# run needs the slice's to have passed, which its levels check reads.
+SIGNOFF_BUILD := build/signoff
+
+.PHONY: signoff signoff-slice signoff-top
+signoff-slice: gds-slice abstract-slice
+	signoff run signoff/$(SLICE).toml --out $(SIGNOFF_BUILD)/$(SLICE) -j $(THREADS)
+
+signoff-top: signoff-slice gds-top
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_BUILD)/$(TOP) -j $(THREADS)
+
+signoff: signoff-top gate-checks
+
+# Hand-off views of both levels, gathered in one folder
+HANDOFF := build/handoff
+
+.PHONY: handoff
+handoff: gds-slice abstract-slice gds-top
+	@mkdir -p $(HANDOFF)
+	cp $(SLICE_FINAL)/$(SLICE).gds $(SLICE_FINAL)/$(SLICE).v $(SLICE_FINAL)/*.spef $(HANDOFF)/
+	cp $(SLICE_VIEWS)/$(SLICE).lef $(SLICE_VIEWS)/$(SLICE)_*.lib $(HANDOFF)/
+	cp $(TOP_BUILD)/final/$(TOP).gds $(TOP_BUILD)/final/$(TOP).v $(HANDOFF)/
+	cp upf/$(TOP).upf $(HANDOFF)/
+	@ls -l $(HANDOFF)

@@ -1,0 +1,67 @@
+# Ayutthaya-MFE
+
+Ayutthaya-MFE is the motion feature extraction engine of a stacked sensor's logic
+die, in IHP SG13G2 at 155 MHz. It takes a 2048 x 1024, 8-bit pixel stream at 32
+pixels a cycle, flags edges in four orientations against a per-row adaptive
+threshold, and turns the edge maps of a window of 1 to 8 frames into one motion
+vector for every 8 x 8 cell. Four hardened slices (`mfe_slice`) sit on the
+switched supply `VDD_SW` under an always-on top (`mfe_top`) on `VDD_AON`.
+
+![The top level, placed: four slices stacked north to south, the top's logic in the west and east columns](runs/mfe_top_layout.png)
+
+## Status
+
+The slice is routed to GDS and its whole sign-off run is open on one item, the
+mutant score. The top is placed with its clock tree built, and does not route
+yet: its global route overflows in the west column. The design is not signed
+off. Open items stand in `signoff/pending`, and run records in `runs/`.
+
+## Targets and results
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Throughput | 2,000 fps, 250 fps a lane | 2,018 fps, 8 lanes | bench `workload`, sign-off run `mfe_slice_r3` |
+| Pixel-to-flag latency | at most 16 cycles | 13 cycles | bench `workload` |
+| Slice setup at slow, every mode | no negative slack | +0.032 ns | sign-off run `mfe_slice_r3` |
+| Slice hold at slow and fast | no negative slack | +0.115 ns | sign-off run `mfe_slice_r3` |
+| Slice router, DRC and LVS | clean | 0 violations, DRC and LVS pass | sign-off run `mfe_slice_r3` |
+| Slice static IR drop | at most 0.8% a rail | 0.44% (81.4 mW) | sign-off run `mfe_slice_r3` |
+| Slice utilization | 62% | 61.9% | sign-off run `mfe_slice_r3` |
+| Slice cells | 54,000 planned | 38,126 synthesized, 45,326 placed | sign-off run `mfe_slice_r3` |
+| Top cells | 34,000 planned | 20,399 synthesized | `make synth-top` |
+| Top utilization | 64% | 64.1% of its own area | `make check-floorplan-top`, run record `mfe_top_1` |
+| Top setup at slow, every mode | no negative slack | +0.469 ns after the clock tree, not routed | run record `mfe_top_1` |
+| Top static IR drop | at most 0.8% a rail | trial only: `VDD_AON` 0.35%, `VDD_SW` 0.75%, `VSS` 1.20% | run record `mfe_top_1` |
+| Mutants caught | 85% of 30, 70% of 20 in control | slice 77% and 95% | sign-off run `mfe_slice_r3` |
+| Coverage | 90% of lines and branches | pass | sign-off run `top_mutants` |
+
+## Use
+
+The test command is `make ci`. It runs the model's self-test, sign-off's
+function checks with mutants on both levels, the layout flow as far as each
+level goes with its report and floorplan gates, the early sign-off run on each
+placed level, and the equivalence proofs of each level's last netlist against
+the RTL. `.ci/run` installs what it needs and calls it.
+
+| Target | What it does |
+|---|---|
+| `make synth-slice`, `make synth-top` | Synthesis of one level |
+| `make place-slice`, `make cts-slice`, `make route-slice`, `make gds-slice` | Slice layout stages |
+| `make abstract-slice` | Slice views for the top (LEF, Liberty at three corners) |
+| `make place-top`, `make cts-top`, `make global-route-top` | Top layout stages |
+| `make bench`, `make bench-verilator` | The top-level testbench on RTL |
+| `make eq-slice`, `make eq-top` | Equivalence of the last netlist and the RTL |
+| `make gate-checks` | The project's own netlist checks: input gates, scan, reset from unknown state, power cycles, BIST through the TAP |
+| `make signoff` | Every level from a clean checkout, then the sign-off command on each |
+
+Sign-off is the installed `signoff` command, configured in `signoff/`; the
+project needs it. The tools that synthesize, place and route, simulate and
+prove equivalence are named, with their versions and steps, in
+[tools/README.rst](tools/README.rst).
+
+## Documents
+
+- [Specification](doc/specification.rst), [interface](doc/interface.rst) and
+  [integration notes](doc/integration.rst)
+- [Design review](doc/design_review.rst) and [verification plan](doc/verification.rst)
+- [Runs](runs/README.rst), power intent in [upf/mfe_top.upf](upf/mfe_top.upf)
