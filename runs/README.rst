@@ -1,6 +1,48 @@
 Layout runs
 ===========
 
+The slice ``mfe_slice`` is laid out by the make targets ``place-slice``, ``cts-slice``,
+``final-slice`` and ``gds-slice``, which run from the synthesized netlist to the GDS in
+about a minute on eight threads. Each run below changed the flow; its record gives the
+failing report lines, the cause, the fix and the figures before and after. Lines quoted
+from the place-and-route tool's own logs are kept in ``tools/logs/``.
+
+Slice runs
+----------
+
+Slack is at the slow corner for setup and at the fast corner for hold. It is sign-off's
+where a sign-off run was made, else the flow's on extracted wires with the capacitance
+that sign-off uses (12% over nominal at slow, 12% under at fast), or on estimates where
+the run ended before routing. Overflow is that of the global route that the detailed
+router starts from. DRC counts the router's markers and the sign-off deck's. Utilization
+is cells and SRAMs over the core, fill aside.
+
+===  =====================  ==========  ========  ==========  ===============  ===========================  ======
+Run  Stage reached          WNS (ns)    TNS (ns)  Hold (ns)   Overflow         DRC                          Util.
+===  =====================  ==========  ========  ==========  ===============  ===========================  ======
+1    global route           -0.519      -0.862    +0.073      720 tracks       not routed                   62.4%
+2    routed, extracted      -0.347      -3.746    +0.053      21 tracks (1)    0 router                     62.3%
+3    sign-off (first)       +0.096      0         +0.102      0                0 router, 245 deck (wells)   62.2%
+4    sign-off (second)      +0.032      0         +0.115      0                0 router, 0 deck             61.9%
+===  =====================  ==========  ========  ==========  ===============  ===========================  ======
+
+(1) As an incremental route after repair reported it; a fresh route showed 32 tracks
+(record 1).
+
+Records
+-------
+
+1. ``mfe_slice_1_global_route.rst``: overflow at the mouth of the east column's lower
+   channel and beside its middle SRAM, and the skew bound of the clock tree.
+2. ``mfe_slice_2_routed_timing.rst``: slack on extracted wires at sign-off's slow
+   capacitance, and the margins of repair after routing.
+3. ``mfe_slice_3_signoff.rst``: the first sign-off run; netlist names, clock detours round
+   the middle SRAM and the wells at the SRAMs' sides.
+4. ``mfe_slice_4_signoff.rst``: the second sign-off run, which leaves only the mutant
+   score open, and the figures that ``runs/signoff.csv`` records.
+
+``mfe_slice_layout.png`` shows the routed slice of run 4 (``make picture-slice``).
+
 Top runs
 --------
 
