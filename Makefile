@@ -247,7 +247,7 @@ TOP_CI_TARGETS :=
 
 # Everything that CI runs of the flow, as far as the levels go
 .PHONY: ci-flow
-ci-flow: place-slice cts-slice check-slice-placed test-check-flow-reports abstract-slice synth-top $(TOP_CI_TARGETS)
+ci-flow: place-slice cts-slice check-slice-placed test-check-flow-reports final-slice gds-slice abstract-slice synth-top $(TOP_CI_TARGETS)
 
 # Equivalence of each level's last netlist with the RTL
 include tools/eq.mk
