@@ -16,7 +16,11 @@ proc add_diode {net x y} {
     set inst [odb::dbInst_create [ord::get_db_block] $::diode_master "slice_diode_[incr ::diodes]"]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    # A kept slice net takes its diode, then stays kept
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     [$inst findITerm A] connect $net
+    $net setDoNotTouch $kept
 }
 foreach slice [$block getInsts] {
     if {[[$slice getMaster] getName] ne $slice_master_name} continue
@@ -39,10 +43,12 @@ global_connect
 detailed_placement
 puts "route: $diodes diodes at the slices' edges"
 
-# Leave Metal2 and Metal3 room for pin access
-set_global_routing_layer_adjustment Metal2 0.4
-set_global_routing_layer_adjustment Metal3 0.35
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.1
+# Leave Metal2 and Metal3 a quarter of their tracks for pin access. The columns are short of
+# vertical tracks, not of pin access, and above Metal3 the straps already take their own
+# share of the capacity, so the upper layers get no further derate.
+set_global_routing_layer_adjustment Metal2 0.25
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.0
 
 set overflow [layout_global_route_congested $reports/congestion_first.rpt]
 puts "route: first global route, $overflow gcell edges over capacity"

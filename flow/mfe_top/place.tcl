@@ -16,6 +16,30 @@ buffer_ports
 source flow/common/stage.tcl
 set block [ord::get_db_block]
 
+# Keep the clamps and input gates and their nets to the slice pins. Every slice input must
+# be driven straight by its AND gate, so no later repair may buffer, resize or remove them.
+set kept_gates 0
+set kept_nets 0
+foreach inst [$block getInsts] {
+    if {![regexp {^(u_clamp_out|u_iso_in)[0-9]+\.} [$inst getName]]} continue
+    if {[[$inst getMaster] getName] ne "sg13g2_and2_1"} { error "place: [$inst getName] is no sg13g2_and2_1" }
+    $inst setDoNotTouch 1
+    incr kept_gates
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch]} continue
+        foreach other [$net getITerms] {
+            if {[[[$other getInst] getMaster] getName] eq $slice_master_name} {
+                $net setDoNotTouch 1
+                incr kept_nets
+                break
+            }
+        }
+    }
+}
+if {$kept_gates == 0} { error "place: no clamp or input gate found" }
+puts "place: $kept_gates clamp and input gates and $kept_nets slice nets kept from repair"
+
 # Fix each pixel input register behind its pin, at the pin's height in the rows along the
 # west edge. Left free, they spread over the column, and the pixel bus runs 600 um up and
 # down it before it reaches them.
@@ -79,8 +103,11 @@ if {$reset_driver eq ""} { error "place: no driver of the reset net" }
 set reset_driver_name "[[$reset_driver getInst] getName]/[[$reset_driver getMTerm] getName]"
 puts "place: reset driven by $reset_driver_name to [dict get $reset_loads [[$reset_driver getNet] getName]] reset pins"
 
-# Spread the cells
+# Spread the cells, then legalize them ahead of the scan stitch. The legalizer moves a few
+# cells by up to 700 um, from one channel across a slice to the next, and a chain stitched
+# on the global places follows them over the slices.
 global_placement -timing_driven -density $place_density
+detailed_placement
 
 # Stitch four chains by place: the west column in strips, the channels from north to
 # south, each run across in turn, then the east column in strips, cut into four equal
