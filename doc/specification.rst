@@ -470,3 +470,58 @@ on a synchronizer's first stage. ``test_mode`` forces the sequencer's outputs
 to the powered state (clamps and input gates open, slice clocks enabled) and
 bypasses the reset synchronizers, so that scan reaches every slice. TAP
 registers on ``tck`` are not scanned. Chains are inserted by the layout flow.
+
+Floorplan and clocking
+----------------------
+
+The block is a rectangle of 3162.24 x 2823.66 um (1.12:1). The four slices are
+strips of 2931.84 x 680.40 um, stacked from ``u_slice0`` in the north to
+``u_slice3`` in the south with channels of 26.46 um. The top's logic fills a
+west column of 170 um and an east column of 60 um. Pixel pins and ``clk_pix``
+are in the middle of the west edge, the flag and vector pins on the east edge,
+and the TAP, scan and power pins on the south edge. Supply enters at five
+TopMetal2 taps per rail along the north and south edges.
+
+The slice's outline follows from its cells. Synthesis gives 0.558 mm2 of cells
+at ``LANES`` = 8, the scan flops add 0.073 mm2, and the clock tree and repair
+are allowed 10%, which makes 0.695 mm2. With 0.524 mm2 of SRAM at 62% the core
+is 1.966 mm2. Its height of 178 rows (680.40 um with the margins) gives the
+top its 1.1:1 outline: with the slice at W x H, the top is about
+(W + 230) x (4H + 100) um, and W x H = 1.97 mm2 gives H = 0.68 mm. The slice's
+seven SRAMs stand in three columns of 784 um. Line buffers 0 and 1 are at the
+north (R0) and south (MX) edges of the west column, facing the lane band
+between them, and line buffer 2 faces the central band beside the lanes. The
+four map SRAMs fill the other slots, one of them in the middle of the east
+column, 25 um off its edge so that clock and signal routes pass beside it.
+
+The top's two table SRAMs are turned R90 at the north and south ends of the
+west column with their pins facing east, each with its own request registers.
+The top's own area outside the slices is 0.95 mm2, which its cells fill to
+64%.
+
+``clk_pix`` enters on the west edge. The slice clock gates sit in the west
+column, and the top's tree is balanced against the slices' insertion delay as
+their timing views give it. Every SRAM's clock pins are reached ahead of the
+registers that capture its outputs, by 0.2 to 0.4 ns at the slow corner.
+
+Main margins
+~~~~~~~~~~~~
+
+===========================  ==========================================================
+Item                         Derivation
+===========================  ==========================================================
+SRAM read                    6.45 ns less 5.2 ns clock-to-output, 0.2 ns uncertainty,
+                             setup and derate leaves about 0.5 ns, so every SRAM output
+                             goes straight into a register at the macro
+Slice port budget            3.85 ns outside, so 2.6 ns inside on each side; a border
+                             link from one slice to the next leaves the top 1.25 ns
+Latency                      13 register stages from the input pins to the flag pins
+                             against the bound of 16
+Vector FIFO                  48 words: rows 126 and 127 send 512 vectors at one a cycle
+                             while seven blankings add at most 42 reply words ahead of
+                             them, and a marker needs one more
+Static IR drop               2% at 1.25 times the peak power is 1.6% at the peak, shared
+                             equally by the top and the slice: 0.8% a level on each rail
+Slice cells                  38,126 synthesized against the 54,000 planned
+Top cells                    20,399 synthesized, the slices apart, against 34,000
+===========================  ==========================================================
