@@ -56,9 +56,14 @@ outside the slices. Overflow is in gcell edges over capacity.
 Run  Stage reached          WNS (ns)    TNS (ns)  Hold (ns)   Overflow         DRC                          Util.
 ===  =====================  ==========  ========  ==========  ===============  ===========================  ======
 1    global route           -0.117      -0.237    +0.069      40,932 edges     not routed                   64.1%
+2    global route           -0.046      -0.073    +0.025      33,843 edges     not routed                   65.3%
 ===  =====================  ==========  ========  ==========  ===============  ===========================  ======
 
 1. ``mfe_top_1_floorplan_to_global_route.rst``: the floorplan on the routed slice, scan,
    the reset tree, the supply trial and the global route that does not close.
+2. ``mfe_top_2_global_route.rst``: a request bank at each table, kept clamps and input
+   gates, the layer derates, the scan stitch on legal places, and what each is worth at
+   global route; the 64% floorplan does not close.
 
-``mfe_top_layout.png`` shows the top's grid after the clock tree (``make picture-top``).
+``mfe_top_layout.png`` shows the top's grid after the clock tree of run 2
+(``make picture-top``).
