@@ -79,6 +79,7 @@ Scan chains stitched on legal places (flow)         36,208            33,843 (3)
 No derate on any layer (2), trial only              33,928            29,326
 West column of 230 um, 56.4% (flow), trial only     33,843            19,143
 Channels of 50 um, 50.1% (flow), trial only         33,843            21,593
+Both, 43.6% (flow), trial only                      33,843            469
 ==================================================  ================  ===============
 
 (2) First route on one tree, without the slice-edge diodes. (3) Together with the derate
@@ -145,8 +146,10 @@ What failed or went unchecked
   repair, fill, the final DEF, netlist and SPEF and the GDS merge are not done. The
   detailed route stage refuses a global route with overflow.
 - A west column of 230 um or channels of 50 um each take the overflow to about 20,000
-  edges, and the wider column costs 1.9 ns of setup. Closing needs both, or more room
-  beside the tables, which moves the top well below 64% of its own area. That is a
+  edges. Both together leave 469 edges on a die of 3222.24 x 2903.04 um at 43.6% of the
+  top's own area, with func at -1.25 ns on estimated wires, on paths into the collector
+  from the power controller's hold register and the FIFO's read pointer. Closing needs
+  room in both directions and takes the top well below 64% of its own area. That is a
   floorplan decision.
 - The upper layers have no derate now. Whether the detailed router finds the tracks that
   the global router counts there is unproven.
