@@ -30,12 +30,10 @@ is still to come.
      - High
      - A reversed slice exchanges the diagonal responses before the compare,
        negates dx when it ranks, and reports global column ``64q+63-i``.
-     - Bench ``diagonal`` (diagonal edges in every quarter, ``T_45`` differs
-       from ``T_135``, flags against the model) and the direction of motion
-       in ``workload`` (rightward) and ``rows126`` (leftward), vectors of
-       all four slices against the model. The diagonal scene itself shows no
-       motion (every code is 4), so the two halves of the case are covered
-       by different runs.
+     - Bench ``diagonal``: diagonal edges in every quarter moving a cell row
+       a frame, with ``T_45`` different from ``T_135``, flags and vectors of
+       all four slices against the model. Horizontal direction also in
+       ``workload`` (rightward) and ``rows126`` (leftward).
    * - R2
      - Counting every nonzero shift code as moving counted still cells (code
        4), so a static scene kept N = 1.
