@@ -17,7 +17,32 @@ export PLATFORM_DIR TECH_LEF CELL_LEF SRAM_LEFS LIBS_SLOW
 # Inputs and folders
 TOP_FLOW_DIR := flow/mfe_top
 TOP_STAGES := build/mfe_top
-TOP_NETLIST ?= $(TOP_STAGES)/synth/mfe_top.v
+TOP_NETLIST ?= build/mfe_top/synth/mfe_top.v
+
+# Floorplan variant. TOP_VARIANT=wide builds in build/mfe_top_wide with a wider west column
+# and wider channels (um), from a copy of the stage scripts whose settings end with the
+# variant's values. The plan's floorplan is the default and keeps its own folder.
+TOP_VARIANT ?=
+ifneq ($(TOP_VARIANT),)
+TOP_WEST_COLUMN ?= 230.0
+TOP_CHANNEL ?= 50.0
+TOP_VARIANT_SETTINGS := $(wildcard flow/mfe_top/variant_$(TOP_VARIANT).tcl)
+TOP_STAGES := build/mfe_top_$(TOP_VARIANT)
+TOP_FLOW_DIR := $(TOP_STAGES)/flow
+
+$(TOP_FLOW_DIR)/settings.tcl: flow/mfe_top/settings.tcl $(TOP_VARIANT_SETTINGS) FORCE
+	@mkdir -p $(@D)
+	@{ cat $< $(TOP_VARIANT_SETTINGS); echo; echo '# Variant $(TOP_VARIANT)'; \
+	   echo 'set west_column $(TOP_WEST_COLUMN)'; echo 'set channel $(TOP_CHANNEL)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: variant $(TOP_VARIANT) settings"; fi
+
+$(TOP_FLOW_DIR)/%: flow/mfe_top/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Scripts that the stages source by their own folder
+TOP_VARIANT_SCRIPTS := $(addprefix $(TOP_FLOW_DIR)/,grid.tcl libraries.tcl reset_tree.tcl session.tcl)
+endif
 SLICE_VIEWS ?= build/mfe_slice/views
 TOP_SLICE_VIEWS_DIR ?= $(SLICE_VIEWS)
 TOP_PLACE_SDC ?= constraints/mfe_top/flow.sdc
@@ -25,7 +50,7 @@ TOP_PLACE_SDC ?= constraints/mfe_top/flow.sdc
 TOP_SLICE_LEF := $(TOP_STAGES)/slice_view/mfe_slice.lef
 TOP_SLICE_VIEWS := $(TOP_SLICE_LEF) $(TOP_SLICE_VIEWS_DIR)/mfe_slice_slow.lib
 TOP_FLOW_COMMON := $(TOP_FLOW_DIR)/settings.tcl $(TOP_FLOW_DIR)/libraries.tcl $(TOP_SLICE_VIEWS) tools/tools.mk \
-                   $(wildcard flow/common/*.tcl)
+                   $(wildcard flow/common/*.tcl) $(TOP_VARIANT_SCRIPTS)
 TOP_FLOORPLAN := $(TOP_STAGES)/floorplan/mfe_top.odb
 TOP_PLACE := $(TOP_STAGES)/place/mfe_top.odb
 TOP_REPORTS := $(TOP_STAGES)/reports
