@@ -43,12 +43,10 @@ global_connect
 detailed_placement
 puts "route: $diodes diodes at the slices' edges"
 
-# Leave Metal2 and Metal3 a quarter of their tracks for pin access. The columns are short of
-# vertical tracks, not of pin access, and above Metal3 the straps already take their own
-# share of the capacity, so the upper layers get no further derate.
-set_global_routing_layer_adjustment Metal2 0.25
-set_global_routing_layer_adjustment Metal3 0.25
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.0
+# Derate the layers for pin access
+foreach {layers derate} $route_derates {
+    set_global_routing_layer_adjustment $layers $derate
+}
 
 set overflow [layout_global_route_congested $reports/congestion_first.rpt]
 puts "route: first global route, $overflow gcell edges over capacity"

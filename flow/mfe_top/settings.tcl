@@ -32,6 +32,10 @@ set top_scan_chains 4
 # Routing
 set signal_layers {Metal2 TopMetal1}
 set supply_top_layer TopMetal2
+# Leave Metal2 and Metal3 a quarter of their tracks for pin access. The columns are short of
+# vertical tracks, not of pin access, and above Metal3 the straps already take their own
+# share of the capacity, so the upper layers get no further derate.
+set route_derates {Metal2 0.25 Metal3 0.25 Metal4-TopMetal1 0.0}
 
 # Power grid
 set rail_width 0.44

@@ -19,21 +19,24 @@ TOP_FLOW_DIR := flow/mfe_top
 TOP_STAGES := build/mfe_top
 TOP_NETLIST ?= build/mfe_top/synth/mfe_top.v
 
-# Floorplan variant. TOP_VARIANT=wide builds in build/mfe_top_wide with a wider west column
-# and wider channels (um), from a copy of the stage scripts whose settings end with the
-# variant's values. The plan's floorplan is the default and keeps its own folder.
+# Floorplan variant. TOP_VARIANT=wide builds in build/mfe_top_wide with the column and
+# channel widths below (um), from a copy of the stage scripts whose settings end with
+# flow/mfe_top/variant_wide.tcl and these widths. The plan's floorplan stays the default.
 TOP_VARIANT ?=
 ifneq ($(TOP_VARIANT),)
 TOP_WEST_COLUMN ?= 230.0
 TOP_CHANNEL ?= 50.0
-TOP_VARIANT_SETTINGS := $(wildcard flow/mfe_top/variant_$(TOP_VARIANT).tcl)
-TOP_STAGES := build/mfe_top_$(TOP_VARIANT)
+TOP_EAST_COLUMN ?= 120.0
+TOP_VARIANT_SETTINGS ?= $(wildcard flow/mfe_top/variant_$(TOP_VARIANT).tcl)
+TOP_VARIANT_DIR ?= build/mfe_top_$(TOP_VARIANT)
+TOP_STAGES := $(TOP_VARIANT_DIR)
 TOP_FLOW_DIR := $(TOP_STAGES)/flow
 
 $(TOP_FLOW_DIR)/settings.tcl: flow/mfe_top/settings.tcl $(TOP_VARIANT_SETTINGS) FORCE
 	@mkdir -p $(@D)
 	@{ cat $< $(TOP_VARIANT_SETTINGS); echo; echo '# Variant $(TOP_VARIANT)'; \
-	   echo 'set west_column $(TOP_WEST_COLUMN)'; echo 'set channel $(TOP_CHANNEL)'; } > $@.new
+	   echo 'set west_column $(TOP_WEST_COLUMN)'; echo 'set channel $(TOP_CHANNEL)'; \
+	   echo 'set east_column $(TOP_EAST_COLUMN)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: variant $(TOP_VARIANT) settings"; fi
 
 $(TOP_FLOW_DIR)/%: flow/mfe_top/%
@@ -43,6 +46,7 @@ $(TOP_FLOW_DIR)/%: flow/mfe_top/%
 # Scripts that the stages source by their own folder
 TOP_VARIANT_SCRIPTS := $(addprefix $(TOP_FLOW_DIR)/,grid.tcl libraries.tcl reset_tree.tcl session.tcl)
 endif
+
 SLICE_VIEWS ?= build/mfe_slice/views
 TOP_SLICE_VIEWS_DIR ?= $(SLICE_VIEWS)
 TOP_PLACE_SDC ?= constraints/mfe_top/flow.sdc
