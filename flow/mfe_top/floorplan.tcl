@@ -161,7 +161,9 @@ set_io_pin_constraint -pin_names $test_pins -region bottom:[join $south_west_pin
 lassign $south_east_pins from_east to_east
 set_io_pin_constraint -pin_names $slice_scan_outputs \
     -region bottom:[expr {$die_width - $from_east}]-[expr {$die_width - $to_east}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+set excludes {}
+foreach region $pin_excludes { lappend excludes -exclude $region }
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$excludes
 
 # Find the flops that tck clocks, through buffers and inverters
 proc clock_sinks {port} {

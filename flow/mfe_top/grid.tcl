@@ -96,7 +96,9 @@ proc draw {layer net_name x1 y1 x2 y2} {
     odb::dbSBox_create [supply_wire $net_name] $layer [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2] STRIPE
 }
 
-# Lay a via array over an overlap, in pieces of at most 50 um along its longer side
+# Lay a via array over an overlap, in pieces of at most 50 um along its longer side, and
+# with snap_supply_vias centre it on the manufacturing grid, on which the cuts' sizes and
+# spaces lie too
 set via_kinds {
     top2 {TopMetal1 TopVia2 TopMetal2 0.9 1.06 0.5 0.55}
     top1 {Metal5 TopVia1 TopMetal1 0.42 0.42 0.1 0.61}
@@ -140,7 +142,14 @@ proc via_array {net_name x1 y1 x2 y2 {kind top2}} {
         $via setViaParams $params
         set x [expr {$along_x ? $x1 + ($piece + 0.5) * $width : ($x1 + $x2) / 2.0}]
         set y [expr {$along_x ? ($y1 + $y2) / 2.0 : $y1 + ($piece + 0.5) * $height}]
-        odb::dbSBox_create [supply_wire $net_name] $via [dbu $x] [dbu $y] STRIPE
+        set x [dbu $x]
+        set y [dbu $y]
+        if {$::snap_supply_vias} {
+            set grid [$::tech getManufacturingGrid]
+            set x [expr {round($x / double($grid)) * $grid}]
+            set y [expr {round($y / double($grid)) * $grid}]
+        }
+        odb::dbSBox_create [supply_wire $net_name] $via $x $y STRIPE
     }
 }
 

@@ -28,6 +28,7 @@ set pixel_pin_span 660.0
 set south_west_pins {130.0 560.0}
 set south_east_pins {420.0 20.0}
 set top_scan_chains 4
+set pin_excludes {}
 
 # Routing
 set signal_layers {Metal2 TopMetal1}
@@ -53,6 +54,7 @@ set stitch_pitch 40.0
 set bus_widths {VDD_SW 24.0 VSS 36.0 VDD_AON 36.0}
 set bus_inset 1.0
 set strap_spacing 5.0
+set snap_supply_vias 0
 set slice_strap_widths {VDD_SW 60.0 VSS 70.0}
 set ladder_width 20.0
 set tap_size {30.0 8.0}

@@ -144,6 +144,13 @@ $(TOP_FINAL)/mfe_top.def: $(TOP_DETAIL_ROUTE) $(TOP_FLOW_DIR)/final.tcl
 	SLICE_VIEWS=$(TOP_SLICE_VIEWS_DIR) SLICE_LEF=$(TOP_SLICE_LEF) $(PNR) $(PNR_LOG) $(TOP_FINAL)/final.log \
 		$(TOP_FLOW_DIR)/final.tcl > /dev/null || { tail -20 $(TOP_FINAL)/final.log; exit 1; }
 
+# Timing of every mode on the final parasitics
+$(TOP_REPORTS)/final_modes.txt: $(TOP_FINAL)/mfe_top.def $(TOP_FLOW_DIR)/report_modes.tcl $(wildcard constraints/mfe_top/*.sdc)
+	@STAGE_INPUT=$(TOP_FINAL)/mfe_top.odb STAGE_NAME=final SPEF_DIR=$(TOP_FINAL) REPORTS_DIR=$(TOP_REPORTS) \
+	FLOW_SDC=constraints/mfe_top/flow.sdc SLICE_VIEWS=$(TOP_SLICE_VIEWS_DIR) SLICE_LEF=$(TOP_SLICE_LEF) \
+	$(PNR) $(PNR_LOG) $(TOP_REPORTS)/final_modes.log $(TOP_FLOW_DIR)/report_modes.tcl > /dev/null \
+		|| { tail -20 $(TOP_REPORTS)/final_modes.log; exit 1; }
+
 SLICE_FINAL_GDS ?= build/mfe_slice/final/mfe_slice.gds
 $(TOP_FINAL)/mfe_top.gds: $(TOP_FINAL)/mfe_top.def $(SLICE_FINAL_GDS) flow/common/def_to_gds.py
 	$(KLAYOUT_PYTHON) flow/common/def_to_gds.py --def $< --lyt $(PLATFORM_DIR)/sg13g2.lyt \
@@ -168,8 +175,8 @@ picture-top: $(TOP_SLICE_LEF) $(TOP_FLOW_DIR)/picture.tcl
 detail-route-top: $(TOP_DETAIL_ROUTE)
 	@grep -h "route:" $(TOP_STAGES)/detail_route/detail_route.log
 
-final-top: $(TOP_FINAL)/mfe_top.def
-	@cat $(TOP_REPORTS)/final.summary
+final-top: $(TOP_FINAL)/mfe_top.def $(TOP_REPORTS)/final_modes.txt
+	@cat $(TOP_REPORTS)/final.summary $(TOP_REPORTS)/final_modes.txt
 
 gds-top: $(TOP_FINAL)/mfe_top.gds final-top
 

@@ -4,8 +4,17 @@
 # Spread the cells further, since the collector fills the middle channel's east end
 set place_density 0.60
 
+# Pins
+# Keep the south edge's pins off the VSS via stacks that land on the die's first rail, a
+# TopMetal1 strap at 130 um and Metal4 stitches at 160 and 200 um. Packed from the span's
+# west end, four pins sat on the strap's stack and the router shorted them to VSS.
+set pin_excludes {bottom:124-136 bottom:158-162 bottom:198-202}
+
 # Power grid
 set east_column_bars {VDD_AON {1.0 58.0} VSS {63.0 119.0}}
+# Centre the supply via arrays on the manufacturing grid, off which the router marks every
+# TopVia2 cut
+set snap_supply_vias 1
 
 # Routing
 # Give the global route every track of Metal2 and Metal3. At under 40% of its own area the
