@@ -14,7 +14,14 @@ if {$overflow > 0 && ![info exists ::env(ROUTE_ANYWAY)]} {
 
 # Signals on Metal2 to TopMetal1; the router mends antennas with bridges and diodes at the end
 set limit [expr {[info exists ::env(ROUTE_TIME_LIMIT)] ? [list -droute_time_limit $::env(ROUTE_TIME_LIMIT)] : {}}]
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 -verbose 1 {*}$limit
+set route_args [list -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 {*}$limit]
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1 {*}$route_args
+
+# Repair on extracted wires and route again. The extraction is nominal, and sign-off takes
+# wire capacitance 12% higher at the slow corner, so setup is repaired to 0.4 ns.
+if {$repair_routed} {
+    layout_routed_repair 0.4 0.1 $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules {-slew_margin 40 -cap_margin 30} $route_args
+}
 puts "route: [check_antennas -report_file $reports/antennas.rpt] antenna violations after detailed routing"
 puts "route: [layout_wiring_faults] wiring faults"
 save_stage

@@ -38,6 +38,7 @@ set supply_top_layer TopMetal2
 # share of the capacity, so the upper layers get no further derate.
 set route_derates {Metal2 0.25 Metal3 0.25 Metal4-TopMetal1 0.0}
 set repair_final_routes 0
+set repair_routed 0
 
 # Power grid
 set rail_width 0.44

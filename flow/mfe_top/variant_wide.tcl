@@ -21,3 +21,4 @@ set snap_supply_vias 1
 # top leaves room for pin access, and any derate leaves Metal2 short beside the tables.
 set route_derates {Metal2 0.0 Metal3 0.0 Metal4-TopMetal1 0.0}
 set repair_final_routes 1
+set repair_routed 1
