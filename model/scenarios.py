@@ -29,6 +29,14 @@ SCENARIOS = [
     {"name": "rows126", "scene": "0,-8,0,9", "registers": {"WIN_CTRL": 0x00400800},
      "frames": 3, "lengths": (1, 1, 1)},
 
+    # moves up and left a cell a frame, so rows 126 and 127 mostly win
+    # shifts with dy = 1, whose reference blocks reach row 128 below the
+    # frame. The border packets of row 126 must carry that row as zeros.
+    # THR_INIT is raised as in the moving scene.
+    {"name": "rows126up", "scene": "0,-8,-8,13",
+     "registers": {"THR_INIT": 0x40404040, "WIN_CTRL": 0x00400800},
+     "frames": 2, "lengths": (1, 1)},
+
     {"name": "stepzero", "scene": "0,8,0,7", "registers": {"THR_STEP": 0x00000000},
      "frames": 4, "lengths": (1, 1, 1, 1)},
 ]

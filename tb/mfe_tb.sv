@@ -652,7 +652,7 @@ module mfe_tb;
     directory = {vectors_root, "/", name};
     phase($sformatf("scenario %s", name));
     read_summary(directory);
-    watchdog_cycles = (frames + 3) * ROWS * ROW_CYCLES;
+    watchdog_cycles = cycle + (frames + 3) * ROWS * ROW_CYCLES;
     u_flags.load(directory);
     u_vec.load(directory, 1'b1);
     if (u_flags.expected_frames != frames)
@@ -706,6 +706,26 @@ module mfe_tb;
       fail($sformatf("%0d flag rows compared, the model has %0d", u_flags.rows_checked, frames * ROWS));
     if (u_vec.windows_compared != u_vec.blocks)
       fail($sformatf("%0d windows of vectors compared, the model has %0d", u_vec.windows_compared, u_vec.blocks));
+  endtask
+
+  // Reset the design and the checkers for a second scenario in one run
+  task automatic restart_scenario();
+    phase("rst_n before the next scenario");
+    u_vec.close();
+    u_vec.markers.delete();
+    pulse_rst(2);
+    cycles(20);
+    frame_now = -1;
+    row_now = -1;
+    u_flags.cut_allowed = 1'b0;
+    u_flags.in_row = 1'b0;
+    u_flags.have_previous = 1'b0;
+    u_flags.zero_pending = 0;
+    u_flags.rows_checked = 0;
+    u_vec.windows_compared = 0;
+    u_vec.drops_total = 0;
+    u_vec.refused_expected = 0;
+    u_vec.refused_resolved = 0;
   endtask
 
   // ------------------------------------------------------------------
@@ -1667,6 +1687,11 @@ module mfe_tb;
       "config": test_config();
       "power": test_power();
       "resets": test_resets();
+      "rows126": begin
+        run_model("rows126", 1'b0);
+        restart_scenario();
+        run_model("rows126up", 1'b0);
+      end
       default: begin
         watchdog_cycles = 40 * ROWS * ROW_CYCLES;
         run_model(test_name, 1'b0);
