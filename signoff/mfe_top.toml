@@ -3,10 +3,15 @@ include = "signoff/mfe_top.limits.toml"
 design = "designs/mfe_top.json"
 patience = 3
 
+# The layout's build folder: build/mfe_top for the plan's floorplan, or a variant's
+# folder (-D top_build=build/mfe_top_wide)
+[vars]
+top_build = "build/mfe_top"
+
 [files]
 synth = "build/mfe_top/synth/mfe_top.v"
-def = "build/mfe_top/final/mfe_top.def"
-gds = "build/mfe_top/final/mfe_top.gds"
+def = "$top_build/final/mfe_top.def"
+gds = "$top_build/final/mfe_top.gds"
 
 [[mode]]
 name = "func"
@@ -41,7 +46,7 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 # The top's copy of the slice's abstract, open on TopMetal1 between the slice's straps
 [[macro]]
 name = "mfe_slice"
-lef = "build/mfe_top/slice_view/mfe_slice.lef"
+lef = "$top_build/slice_view/mfe_slice.lef"
 gds = "build/mfe_slice/final/mfe_slice.gds"
 lib = { slow = "build/mfe_slice/views/mfe_slice_slow.lib", typical = "build/mfe_slice/views/mfe_slice_typ.lib", fast = "build/mfe_slice/views/mfe_slice_fast.lib" }
 
