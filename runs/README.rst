@@ -57,13 +57,20 @@ Run  Stage reached          WNS (ns)    TNS (ns)  Hold (ns)   Overflow         D
 ===  =====================  ==========  ========  ==========  ===============  ===========================  ======
 1    global route           -0.117      -0.237    +0.069      40,932 edges     not routed                   64.1%
 2    global route           -0.046      -0.073    +0.025      33,843 edges     not routed                   65.3%
+3    routed, extracted (1)  +0.238      0         +0.094      0                0 router                     39.2%
 ===  =====================  ==========  ========  ==========  ===============  ===========================  ======
+
+(1) The wide floorplan (``TOP_VARIANT=wide``): west column 230 um, channels 50 um, east
+column 120 um, die 3282.24 x 2903.04 um. Slack is on the final SPEF at sign-off's
+capacitance.
 
 1. ``mfe_top_1_floorplan_to_global_route.rst``: the floorplan on the routed slice, scan,
    the reset tree, the supply trial and the global route that does not close.
 2. ``mfe_top_2_global_route.rst``: a request bank at each table, kept clamps and input
    gates, the layer derates, the scan stitch on legal places, and what each is worth at
    global route; the 64% floorplan does not close.
+3. ``mfe_top_3_wide_floorplan.rst``: the wide floorplan variant, where its last 469 edges
+   were, the detours behind -1.25 ns at global route, and the route to a merged GDS.
 
 ``mfe_top_layout.png`` shows the top's grid after the clock tree of run 2
 (``make picture-top``).
