@@ -56,6 +56,55 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the layout flow after the first global placement"
 
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["pwr_ok"]
+to = ["u_power.u_ok_sync.meta"]
+reason = "power-good of the board's load switch, asynchronous to clk_pix"
+
+[[crossing]]
+scheme = "other"
+from = ["pwr_ok"]
+to = ["u_power.hold"]
+reason = "a low pwr_ok clears the clamp hold flop at once, so the clamps close before a failing supply can reach the top (review S4); the flop is set again only in a power-up, after the synchronized pwr_ok, so its release is synchronous"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.cmd_seen", "u_mbist.status_req_q", "u_tap.cmd_req_q", "u_tap.status_seen"]
+reason = "request and acknowledge toggles of the handshakes between tck and clk_pix"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.status_word_q"]
+to = ["u_tap.status_copy"]
+reason = "the BIST status word is held from its request toggle until the acknowledge, and the TAP takes it when its synchronized request changes"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.meta", "u_reset_sync.q"]
+modes = ["func", "sw_off", "mbist"]
+reason = "clk_pix reset, asserted asynchronously and released through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+to = ["u_mbist.peer_release"]
+reason = "the TAP reset reaches the clk_pix side as a peer reset, asserted at once and released after four clk_pix edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync.q"]
+to = ["u_tap.peer_release"]
+reason = "the clk_pix reset reaches the TAP as a peer reset, asserted at once and released after four tck edges, so the TAP's last-seen copies settle even when tck was stopped (review S6)"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["u_tap.*"]
+reason = "IEEE 1149.1 TAP reset: it acts directly on the TAP, and the TAP leaves Test-Logic-Reset only on tck edges with tms low, so its release while tck is idle is safe"
+
 [power]
 workload = "test=workload"
 # Five TopMetal2 taps a rail on the buses along the north and south edges
