@@ -304,11 +304,12 @@ signoff-slice: gds-slice abstract-slice
 	signoff run signoff/$(SLICE).toml --out $(SIGNOFF_BUILD)/$(SLICE) -j $(THREADS)
 
 signoff-top: signoff-slice gds-top
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_BUILD)/$(TOP) -j $(THREADS)
+	signoff run signoff/$(TOP).toml -D top_build=$(TOP_STAGES) --out $(SIGNOFF_BUILD)/$(TOP) -j $(THREADS)
 
 signoff: signoff-top gate-checks
 
-# Hand-off views of both levels, gathered in one folder
+# Hand-off views of both levels, gathered in one folder. TOP_VARIANT picks the top's
+# floorplan, as for its layout stages (make handoff TOP_VARIANT=wide).
 HANDOFF := build/handoff
 
 .PHONY: handoff
@@ -316,6 +317,6 @@ handoff: gds-slice abstract-slice gds-top
 	@mkdir -p $(HANDOFF)
 	cp $(SLICE_FINAL)/$(SLICE).gds $(SLICE_FINAL)/$(SLICE).v $(SLICE_FINAL)/*.spef $(HANDOFF)/
 	cp $(SLICE_VIEWS)/$(SLICE).lef $(SLICE_VIEWS)/$(SLICE)_*.lib $(HANDOFF)/
-	cp $(TOP_BUILD)/final/$(TOP).gds $(TOP_BUILD)/final/$(TOP).v $(HANDOFF)/
+	cp $(TOP_STAGES)/final/$(TOP).gds $(TOP_STAGES)/final/$(TOP).v $(TOP_STAGES)/final/$(TOP)_*.spef $(HANDOFF)/
 	cp upf/$(TOP).upf $(HANDOFF)/
 	@ls -l $(HANDOFF)
