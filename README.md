@@ -7,14 +7,18 @@ threshold, and turns the edge maps of a window of 1 to 8 frames into one motion
 vector for every 8 x 8 cell. Four hardened slices (`mfe_slice`) sit on the
 switched supply `VDD_SW` under an always-on top (`mfe_top`) on `VDD_AON`.
 
-![The top level, placed: four slices stacked north to south, the top's logic in the west and east columns](runs/mfe_top_layout.png)
+![The top level after its clock tree: four slices stacked north to south, the top's logic in the west and east columns](runs/mfe_top_layout.png)
 
 ## Status
 
-The slice is routed to GDS and its whole sign-off run is open on one item, the
-mutant score. The top is placed with its clock tree built, and does not route
-yet: its global route overflows in the west column. The design is not signed
-off. Open items stand in `signoff/pending`, and run records in `runs/`.
+The design is not signed off. The slice is routed to GDS, and its whole
+sign-off run (`mfe_slice_r3`) is open on one item, the mutant score. The top
+at the plan's floorplan (64% of its own area) is placed with its clock tree
+built, and its global route still overflows (33,843 gcell edges, run record
+`mfe_top_2`). A wider variant of the top's floorplan (`TOP_VARIANT=wide`, 39%)
+routes with no router marker, meets every mode on extracted wires, and reaches
+a merged GDS (run record `mfe_top_3`); its first sign-off run is partial.
+Open items stand in `signoff/pending`, and run records in `runs/`.
 
 ## Targets and results
 
@@ -28,12 +32,14 @@ off. Open items stand in `signoff/pending`, and run records in `runs/`.
 | Slice static IR drop | at most 0.8% a rail | 0.44% (81.4 mW) | sign-off run `mfe_slice_r3` |
 | Slice utilization | 62% | 61.9% | sign-off run `mfe_slice_r3` |
 | Slice cells | 54,000 planned | 38,126 synthesized, 45,326 placed | sign-off run `mfe_slice_r3` |
-| Top cells | 34,000 planned | 20,399 synthesized | `make synth-top` |
-| Top utilization | 64% | 64.1% of its own area | `make check-floorplan-top`, run record `mfe_top_1` |
-| Top setup at slow, every mode | no negative slack | +0.469 ns after the clock tree, not routed | run record `mfe_top_1` |
+| Top cells | 34,000 planned | 16,349 synthesized, the slices apart | `make synth-top`, run record `mfe_top_2` |
+| Top utilization | 64% | 65.3% placed, does not route; 39.2% routed (wide variant) | run records `mfe_top_2`, `mfe_top_3` |
+| Top setup at slow, every mode | no negative slack | wide variant routed: +0.238 ns (func), sign-off slack pass | run record `mfe_top_3`, sign-off run `mfe_top_wide` |
+| Top hold at fast | no negative slack | wide variant routed: +0.094 ns | run record `mfe_top_3` |
 | Top static IR drop | at most 0.8% a rail | trial only: `VDD_AON` 0.35%, `VDD_SW` 0.75%, `VSS` 1.20% | run record `mfe_top_1` |
-| Mutants caught | 85% of 30, 70% of 20 in control | slice 77% and 95% | sign-off run `mfe_slice_r3` |
+| Mutants caught | 85% of 30, 70% of 20 in control | slice 77% and 95%, top 83% and 75% | sign-off runs `mfe_slice_r3`, `top_mutants` |
 | Coverage | 90% of lines and branches | pass | sign-off run `top_mutants` |
+| CI | green, about 30 minutes | 9 steps pass in 30 minutes at 4 threads | `.ci/run` from a clean clone |
 
 ## Use
 
@@ -48,7 +54,7 @@ the RTL. `.ci/run` installs what it needs and calls it.
 | `make synth-slice`, `make synth-top` | Synthesis of one level |
 | `make place-slice`, `make cts-slice`, `make route-slice`, `make gds-slice` | Slice layout stages |
 | `make abstract-slice` | Slice views for the top (LEF, Liberty at three corners) |
-| `make place-top`, `make cts-top`, `make global-route-top` | Top layout stages |
+| `make place-top`, `make cts-top`, `make global-route-top`, `make gds-top` | Top layout stages; `TOP_VARIANT=wide` picks the wide floorplan |
 | `make bench`, `make bench-verilator` | The top-level testbench on RTL |
 | `make eq-slice`, `make eq-top` | Equivalence of the last netlist and the RTL |
 | `make gate-checks` | The project's own netlist checks: input gates, scan, reset from unknown state, power cycles, BIST through the TAP |
