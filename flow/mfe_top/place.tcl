@@ -109,6 +109,28 @@ puts "place: reset driven by $reset_driver_name to [dict get $reset_loads [[$res
 global_placement -timing_driven -density $place_density
 detailed_placement
 
+# Move each clamp and input gate to its slice pin and legalize it there. Repair may not
+# buffer their slice nets, and the placer pulls the clamps towards their loads, up to 1 mm
+# from the pin, past the slice pins' capacitance and slew limits.
+if {$gates_at_pins} {
+    foreach inst [$block getInsts] {
+        if {![regexp {^(u_clamp_out|u_iso_in)[0-9]+\.} [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$net isDoNotTouch]} continue
+            foreach other [$net getITerms] {
+                if {[[[$other getInst] getMaster] getName] ne $slice_master_name} continue
+                set box [$other getBBox]
+                $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[regexp {^(u_clamp_out|u_iso_in)[0-9]+\.} [$inst getName]]} { $inst setPlacementStatus FIRM }
+    }
+}
+
 # Stitch four chains by place: the west column in strips, the channels from north to
 # south, each run across in turn, then the east column in strips, cut into four equal
 # parts. A chain never ends on a synchronizer's first stage, whose output the crossing

@@ -65,3 +65,4 @@ set taps {VDD_AON {3 2} ends VDD_SW {2 3} even VSS {3 2} ends}
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set place_density 0.72
 set utilization_target 64.0
+set gates_at_pins 0

@@ -3,6 +3,7 @@
 # Placement
 # Spread the cells further, since the collector fills the middle channel's east end
 set place_density 0.60
+set gates_at_pins 1
 
 # Pins
 # Keep the south edge's pins off the VSS via stacks that land on the die's first rail, a
