@@ -57,12 +57,12 @@ Run  Stage reached          WNS (ns)    TNS (ns)  Hold (ns)   Overflow         D
 ===  =====================  ==========  ========  ==========  ===============  ===========================  ======
 1    global route           -0.117      -0.237    +0.069      40,932 edges     not routed                   64.1%
 2    global route           -0.046      -0.073    +0.025      33,843 edges     not routed                   65.3%
-3    routed, extracted (1)  +0.238      0         +0.094      0                0 router                     39.2%
+3    routed, extracted (1)  +0.168      0         +0.093      0                0 router                     40.1%
 ===  =====================  ==========  ========  ==========  ===============  ===========================  ======
 
 (1) The wide floorplan (``TOP_VARIANT=wide``): west column 230 um, channels 50 um, east
-column 120 um, die 3282.24 x 2903.04 um. Slack is on the final SPEF at sign-off's
-capacitance.
+column 120 um, die 3282.24 x 2903.04 um. Slack is the flow's, on the final SPEF at
+sign-off's capacitance; sign-off's slack check gave -0.145 ns setup and +0.070 ns hold.
 
 1. ``mfe_top_1_floorplan_to_global_route.rst``: the floorplan on the routed slice, scan,
    the reset tree, the supply trial and the global route that does not close.

@@ -5,14 +5,15 @@ The wide floorplan is a variant of the top's, built with ``TOP_VARIANT=wide`` in
 ``build/mfe_top_wide``. It has a west column of 230 um, channels of 50 um and an east
 column of 120 um (``TOP_WEST_COLUMN``, ``TOP_CHANNEL`` and ``TOP_EAST_COLUMN``), with the
 settings of ``flow/mfe_top/variant_wide.tcl`` appended to the top's own. The die is
-3282.24 x 2903.04 um (1.13:1), and the routed cells fill 39.2% of the top's own
+3282.24 x 2903.04 um (1.13:1), and the routed cells fill 40.1% of the top's own
 1,549,178 um2. The plan's floorplan stays the default, with its folder, settings and
 results unchanged. You run the variant through every stage as follows::
 
     make gds-top final-top TOP_VARIANT=wide TOP_SLICE_VIEWS_DIR=build/mfe_top/slice_views THREADS=4
 
-The variant reaches a routed, filled GDS merged with the slice's, with no router marker,
-no antenna violation and every mode met on extracted wires.
+The variant reaches a routed, filled GDS merged with the slice's, with no router marker
+and no antenna violation. Every mode meets on the flow's extracted wires, and sign-off
+misses setup by 0.145 ns on three endpoints (see Sign-off).
 
 Where the 469 edges were
 ------------------------
@@ -121,14 +122,53 @@ Clock tree, flow constraints           +0.425
 Global route, flow constraints         +0.377
 Routed, repair to 0.4 ns               -0.043      -0.043      +0.979      -0.043
 Routed, repair to 0.6 ns               +0.238      +0.267      +0.977      +0.267
+Routed, gates at pins (committed)      +0.168      +0.295      +1.362      +0.295
 Routed, TNS                            0           0           0           0
-Routed, hold at slow                   +0.258      +0.258      +0.258      +0.258
-Routed, hold at fast                   +0.094      +0.094      +0.094      +0.094
+Routed, hold at slow (1)               +0.264      +0.264      +0.264      +0.264
+Routed, hold at fast (1)               +0.093      +0.093      +0.093      +0.093
 =====================================  ==========  ==========  ==========  ==========
 
-Setup at the fast corner has +2.242 ns. The global route had no gcell edge over
+(1) With the gates at their pins, as committed.
+
+Setup at the fast corner has +2.227 ns. The global route had no gcell edge over
 capacity in its first and repaired routes, the router left 0 markers and the antenna
 check 0 violations. The GDS holds 2762 cells with the slice's own GDS merged in.
+
+Sign-off
+--------
+
+Sign-off ran ``slack``, ``electrical``, ``routing``, ``antenna``, ``placement``,
+``macros`` and ``grid`` on the variant's final DEF and GDS, from a copy of
+``signoff/mfe_top.toml`` whose files and supply sources are the variant's. Slack, routing,
+antenna, placement, macros and grid passed (setup +0.084 ns, hold +0.083 ns). Electrical
+failed 25 of 37 items: at the slow corner 54 slice output pins were over their 300 fF
+limit (``u_slice3/mv_data[11]`` 520 fF) and 72 pins over the slew limit, and the port
+``pwr_ok`` meets logic with no buffer.
+
+The slice pins over their limits belonged to kept nets. Global placement pulls each clamp
+towards its loads, up to 1 mm from its pin (``u_clamp_out3.g_bit[46]`` sat 1000 um north
+of ``u_slice3/mv_data[11]``), and repair may not buffer a kept net. The variant now moves
+every clamp and input gate to its slice pin after global placement and legalizes it there
+(``gates_at_pins``), so that the long wire lies behind the clamp, where repair buffers it:
+
+==========================================  ================  ================
+Sign-off item                               Gates placed      Gates at pins
+                                            freely
+==========================================  ================  ================
+Electrical items passed                     12 of 37          36 of 37
+Slice pins over capacitance, slow           54                0
+Pins over slew, slow                        72                0
+Setup, worst mode (ns)                      +0.084            -0.145
+Hold (ns)                                   +0.083            +0.070
+Routing, antenna, placement, macros, grid   pass              pass
+==========================================  ================  ================
+
+With the gates at their pins, the flow's final report gives every mode met (func +0.168
+ns), but sign-off misses by 0.145 ns on three endpoints in func and mbist, from the power
+controller's ``clamp_q`` through a clamp at the north slice's BIST pins to
+``u_mbist.slice_fail_q[5]`` at the south end of the west column, where an
+``sg13g2_buf_2`` drives 454 fF. A routed repair margin of 0.9 ns in place of 0.6 made it
+worse (-0.204 ns, with 7 slew pins over).
 
 Before and after
 ----------------
@@ -138,26 +178,33 @@ Figure                                       Trial (run 2)       Wide variant
 ===========================================  ==================  ==================
 Die (um)                                     3222.24 x 2903.04   3282.24 x 2903.04
 Columns, west and east (um)                  230, 60             230, 120
-Own area used                                43.6%               39.2%
+Own area used                                43.6%               40.1%
 Gcell edges over capacity, repaired          469                 0
 Global route, func, slow setup (ns)          -1.247              +0.377
-Routed, worst mode, slow setup (ns)          not routed          +0.238
-Routed, fast hold (ns)                       not routed          +0.094
+Routed, worst mode, slow setup (ns)          not routed          +0.168
+Sign-off, slow setup (ns)                    not routed          -0.145
+Routed, fast hold (ns)                       not routed          +0.093
 Router markers                               not routed          0
 ===========================================  ==================  ==================
 
 What failed or went unchecked
 -----------------------------
 
+- Sign-off misses setup by 0.145 ns in func and mbist, on three paths from
+  ``u_power.clamp_q`` through the north slice's clamped BIST outputs to
+  ``u_mbist.slice_fail_q``, 2 mm south. The flow's own final report shows them met
+  (+0.168 ns), so its extraction reads these long nets lighter than sign-off does.
+- The port ``pwr_ok`` meets logic with no buffer (sign-off's port_buffers item): repair
+  removes the buffer that placement puts behind it.
 - The floorplan leaves the plan: the west column is 230 um (plan 170), the east column
   120 um (plan 60) and the channels 50 um, the plan's upper bound. The own-area
-  utilization is 39%, against the plan's 64%.
+  utilization is 40%, against the plan's 64%.
 - The west column's bars still cover its first 169 um, so the cells east of them draw
   their supply along the rails. The supply trial and sign-off's ir check were not run on
   the variant, and sign-off's power sources in ``signoff/mfe_top.toml`` are the plan's
-  die positions, which miss the variant's buses.
-- The router's repair still reports 83 pins at or over a slew or capacitance limit.
-- The scan simulation, the equivalence check and the kit's DRC deck were not run on the
-  routed netlist and GDS.
-- The default flow carries the same pin, via and naming faults; only the variant turns
-  the pin and via fixes on, so that the default's results do not change.
+  die positions, which miss the variant's buses (its copy for this run used the taps of
+  the variant's DEF).
+- The scan simulation, the equivalence check, LVS and the kit's DRC deck were not run on
+  the routed netlist and GDS.
+- The default flow carries the same pin, via, clamp and naming faults. Only the variant
+  turns the pin, via and clamp fixes on, so that the default's results do not change.
