@@ -168,7 +168,10 @@ ns), but sign-off misses by 0.145 ns on three endpoints in func and mbist, from 
 controller's ``clamp_q`` through a clamp at the north slice's BIST pins to
 ``u_mbist.slice_fail_q[5]`` at the south end of the west column, where an
 ``sg13g2_buf_2`` drives 454 fF. A routed repair margin of 0.9 ns in place of 0.6 made it
-worse (-0.204 ns, with 7 slew pins over).
+worse (-0.204 ns, with 7 slew pins over). The flow's timer reads the same 467 fF on that
+wire but gives the ``sg13g2_a22oi_1`` at its far end 0.79 ns, where sign-off gives 1.68 ns,
+so the flow's report does not see the miss. Buffering every wire over 800 um at global
+route left 185 gcell edges over capacity and -0.060 ns there, and was dropped.
 
 Before and after
 ----------------
