@@ -57,9 +57,11 @@ is still to come.
      - High
      - The clamp enable includes ``pwr_ok`` directly. On the synchronized
        loss the row's update and the window in flight are discarded.
-     - Bench ``power`` (unrequested loss) and ``resets``. Power-cycle
-       simulation on the final netlist with slice nets forced unknown: to
-       come with the first routed netlist.
+     - Bench ``power`` (unrequested loss) and ``resets``; ``make
+       sim-powercycle`` on the routed slice and the placed top netlists, with
+       the slices' nets unknown while off: no unknown reaches a top flop or
+       east output, and flags match the model from the third row. To repeat
+       on the routed top.
    * - R5
      - A reset of one side of the ``tck`` and ``clk_pix`` handshake alone made
        the other side see a toggle: ``rst_n`` alone restarted a finished BIST,
@@ -93,36 +95,43 @@ is still to come.
      - BIST is refused while the slices are off, stops flags, vectors and
        updates, has a time-out, and is followed by the reset rules.
      - Bench ``power`` (BIST during streaming) and ``resets`` (refused with
-       the slices off). BIST through the TAP on the final netlist: to come.
+       the slices off); ``make sim-bist-tap`` on the netlists passes on all
+       30 SRAMs and reports a single stuck bit exactly. To repeat on the
+       routed top.
    * - R9
      - With TopMetal1 alone in the columns, ``VDD_SW`` to slice 1 dropped
        about 1.1% against the top's 0.8% share.
      - High
      - TopMetal2 straps run north to south over the whole die, directly over
        the slices' TopMetal1 pins.
-     - Sign-off IR drop at both levels on every rail, with the taps as the
-       top's sources. To come after routing.
+     - Slice sign-off run: 0.44% at 81.4 mW. Top: a trial on the placed grid
+       only (``VDD_AON`` 0.35%, ``VDD_SW`` 0.75%, ``VSS`` 1.20%, over its
+       share); sign-off's check on the routed top is still to come.
    * - R10
      - Eight lanes of four 12 x 8 products come to about 24,000 cells, so a
        slice needs about 1.81 mm2 at 62%, not 1.58 mm2.
      - High
      - Slice outline about 2.78 mm x 0.655 mm.
-     - First synthesis cell count and the utilization check. To run.
+     - First synthesis: 38,126 cells; the routed slice fills 61.9% of its
+       2.93 x 0.68 mm core (slice sign-off run).
    * - R11
      - The top's own area was 1.58 mm2 for about 0.47 mm2 of cells and SRAM,
        30% against 64%.
      - High
      - Narrow columns (about 170 um and 60 um) and 25 um channels, about
        0.83 mm2.
-     - The utilization check on the placed top. To run.
+     - The placed top fills 64.1% of its own area and passes the floorplan
+       check, but its global route overflows. A variant with wider columns
+       (40%) routes. Open.
    * - R12
      - Slice port budgets of 2.6 ns let each slice use 3.65 ns inside, so a
        border link through the top had -1.25 ns left.
      - Medium
      - Slice ports carry 3.85 ns of input and output delay, at most 2.6 ns
        inside, 1.25 ns for the top.
-     - Flat timing across the hierarchy on the border links and the flag
-       path. To come after routing.
+     - The slice signs off its timing with 3.85 ns port budgets, and the
+       routed wide top meets its own. Flat timing across the hierarchy on
+       the border links and the flag path is still to come.
    * - R13
      - Line buffer 0's 140 nets could not cross line buffer 2, which blocks
        Metal1 to Metal4 in the same column, and detoured up to 1.6 mm.
@@ -130,8 +139,9 @@ is still to come.
      - Two line buffers face the lane band, the third the central band
        beside the lanes, with a second register stage at every line buffer
        output.
-     - Latency 13 cycles in bench ``workload``. Routed slice with its
-       congestion map: to come.
+     - Latency 13 cycles in bench ``workload``. The routed slice has no
+       global-route overflow and no router marker (slice run records 1 to
+       4).
    * - S1
      - With ``vec_ready`` held low and three legal reads in every blanking,
        the 8-word reply queue overflowed after a few rows, losing replies or
@@ -149,8 +159,8 @@ is still to come.
      - High
      - Every top-driven slice input passes a library AND gate that holds it
        low from before ``pwr_en`` falls until ``pwr_ok`` returns.
-     - A netlist check that every slice input pin is driven by such a gate.
-       To come.
+     - ``make check-slice-inputs``: every slice input pin of the placed
+       and global-routed top is driven by such a gate.
    * - S3
      - At a window's end, cell rows 126 and 127 deliver 512 vectors at one a
        cycle while seven blankings add 42 reply words with priority, so a
