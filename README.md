@@ -16,8 +16,8 @@ sign-off run (`mfe_slice_r3`) is open on one item, the mutant score. The top
 at the plan's floorplan (64% of its own area) is placed with its clock tree
 built, and its global route still overflows (33,843 gcell edges, run record
 `mfe_top_2`). A wider variant of the top's floorplan (`TOP_VARIANT=wide`, 39%)
-routes with no router marker, meets every mode on extracted wires, and reaches
-a merged GDS (run record `mfe_top_3`); its first sign-off run is partial.
+routes with no router marker and reaches a merged GDS (run record `mfe_top_3`);
+its partial sign-off runs miss setup by 0.145 ns on three endpoints.
 Open items stand in `signoff/pending`, and run records in `runs/`.
 
 ## Targets and results
@@ -34,8 +34,8 @@ Open items stand in `signoff/pending`, and run records in `runs/`.
 | Slice cells | 54,000 planned | 38,126 synthesized, 45,326 placed | sign-off run `mfe_slice_r3` |
 | Top cells | 34,000 planned | 16,349 synthesized, the slices apart | `make synth-top`, run record `mfe_top_2` |
 | Top utilization | 64% | 65.3% placed, does not route; 39.2% routed (wide variant) | run records `mfe_top_2`, `mfe_top_3` |
-| Top setup at slow, every mode | no negative slack | wide variant routed: +0.238 ns (func), sign-off slack pass | run record `mfe_top_3`, sign-off run `mfe_top_wide` |
-| Top hold at fast | no negative slack | wide variant routed: +0.094 ns | run record `mfe_top_3` |
+| Top setup at slow, every mode | no negative slack | wide variant routed: flow +0.168 ns (func); sign-off -0.145 ns on 3 endpoints | run record `mfe_top_3`, sign-off run `mfe_top_wide_clamps` |
+| Top hold at fast | no negative slack | wide variant routed: +0.093 ns | run record `mfe_top_3` |
 | Top static IR drop | at most 0.8% a rail | trial only: `VDD_AON` 0.35%, `VDD_SW` 0.75%, `VSS` 1.20% | run record `mfe_top_1` |
 | Mutants caught | 85% of 30, 70% of 20 in control | slice 77% and 95%, top 83% and 75% | sign-off runs `mfe_slice_r3`, `top_mutants` |
 | Coverage | 90% of lines and branches | pass | sign-off run `top_mutants` |
