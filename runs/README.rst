@@ -74,3 +74,9 @@ sign-off's capacitance; sign-off's slack check gave -0.145 ns setup and +0.070 n
 
 ``mfe_top_layout.png`` shows the top's grid after the clock tree of run 2
 (``make picture-top``).
+
+Function runs
+-------------
+
+``function_mutants.rst`` records the testbench's runs, coverage and the mutant scores of
+both levels, with what each added test caught.
