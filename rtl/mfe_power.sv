@@ -201,7 +201,16 @@ module mfe_power (
   assign clamp_en    = (clamp_q & hold) | test_mode;
   assign iso_en      = iso_q | test_mode;
   assign clk_en      = clk_en_q | test_mode;
-  assign slice_rst_n = test_mode ? rst_n : slice_rst_q;
+  // The slice reset's test bypass is a library multiplexer, so that synthesis cannot
+  // merge it with the logic around it. Written as an expression, it became an AND-OR
+  // with a redundant term (slice_rst_q & rst_n) that no constant on test_mode blocks, and
+  // the raw rst_n then reached the window registers as data in the field modes.
+  sg13g2_mux2_1 u_slice_rst_mux (
+    .A0(slice_rst_q),
+    .A1(rst_n),
+    .S (test_mode),
+    .X (slice_rst_n)
+  );
   assign on          = clamp_en;
   assign fault       = fault_q;
   assign abort       = abort_q;
