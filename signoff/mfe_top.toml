@@ -3,10 +3,10 @@ include = "signoff/mfe_top.limits.toml"
 design = "designs/mfe_top.json"
 patience = 3
 
-# The layout's build folder: build/mfe_top for the plan's floorplan, or a variant's
-# folder (-D top_build=build/mfe_top_wide)
+# The layout's build folder: build/mfe_top_wide for the wide floorplan, the default, or
+# build/mfe_top for the plan's (-D top_build=build/mfe_top)
 [vars]
-top_build = "build/mfe_top"
+top_build = "build/mfe_top_wide"
 
 [files]
 synth = "build/mfe_top/synth/mfe_top.v"
@@ -108,6 +108,6 @@ reason = "IEEE 1149.1 TAP reset: it acts directly on the TAP, and the TAP leaves
 [power]
 workload = "test=workload"
 # Five TopMetal2 taps a rail on the buses along the north and south edges
-sources.VDD_AON = [["TopMetal2", 16.00, 2734.66], ["TopMetal2", 1581.12, 2734.66], ["TopMetal2", 3146.24, 2734.66], ["TopMetal2", 16.00, 89.00], ["TopMetal2", 3146.24, 89.00]]
-sources.VDD_SW = [["TopMetal2", 917.70, 2810.66], ["TopMetal2", 2302.70, 2810.66], ["TopMetal2", 686.87, 13.00], ["TopMetal2", 1610.20, 13.00], ["TopMetal2", 2533.53, 13.00]]
-sources.VSS = [["TopMetal2", 16.00, 2775.66], ["TopMetal2", 1581.12, 2775.66], ["TopMetal2", 3146.24, 2775.66], ["TopMetal2", 16.00, 48.00], ["TopMetal2", 3146.24, 48.00]]
+sources.VDD_AON = [["TopMetal2", 16.00, 2814.04], ["TopMetal2", 1641.12, 2814.04], ["TopMetal2", 3266.24, 2814.04], ["TopMetal2", 16.00, 89.00], ["TopMetal2", 3266.24, 89.00]]
+sources.VDD_SW = [["TopMetal2", 977.70, 2890.04], ["TopMetal2", 2362.70, 2890.04], ["TopMetal2", 746.87, 13.00], ["TopMetal2", 1670.20, 13.00], ["TopMetal2", 2593.53, 13.00]]
+sources.VSS = [["TopMetal2", 16.00, 2855.04], ["TopMetal2", 1641.12, 2855.04], ["TopMetal2", 3266.24, 2855.04], ["TopMetal2", 16.00, 48.00], ["TopMetal2", 3266.24, 48.00]]

@@ -19,11 +19,12 @@ TOP_FLOW_DIR := flow/mfe_top
 TOP_STAGES := build/mfe_top
 TOP_NETLIST ?= build/mfe_top/synth/mfe_top.v
 
-# Floorplan variant. TOP_VARIANT=wide builds in build/mfe_top_wide with the column and
+# Floorplan variant. The default, wide, builds in build/mfe_top_wide with the column and
 # channel widths below (um), from a copy of the stage scripts whose settings end with
-# flow/mfe_top/variant_wide.tcl and these widths. The plan's floorplan stays the default.
-TOP_VARIANT ?=
-ifneq ($(TOP_VARIANT),)
+# flow/mfe_top/variant_wide.tcl and these widths. TOP_VARIANT=plan builds the plan's
+# floorplan in build/mfe_top, which has not routed (run records 1 and 2 of the top).
+TOP_VARIANT ?= wide
+ifneq ($(filter-out plan,$(TOP_VARIANT)),)
 TOP_WEST_COLUMN ?= 230.0
 TOP_CHANNEL ?= 50.0
 TOP_EAST_COLUMN ?= 120.0
