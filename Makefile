@@ -249,6 +249,10 @@ TOP_CI_TARGETS :=
 .PHONY: ci-flow
 ci-flow: place-slice cts-slice check-slice-placed test-check-flow-reports final-slice gds-slice abstract-slice synth-top $(TOP_CI_TARGETS)
 
+# Checks across both levels' final layouts: flat timing, TopMetal2 spacing
+-include flow/flat_timing.mk
+-include flow/layout_checks.mk
+
 # Equivalence of each level's last netlist with the RTL
 include tools/eq.mk
 
