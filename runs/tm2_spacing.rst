@@ -78,7 +78,7 @@ Note that the grid has no margin on this rule. Every wide pair closer than 5.5 u
 exactly 5.000 um: the three buses along each edge (runs of 3280 um and 2770 um), eight
 strap sides beside a strap of another rail (2679 um), and the strap ends that stop short
 of a bus (15 to 70 um wide, so 48 of them run over 50 um). A change of the grid that
-moves any of them by one database unit (1 nm) will fail the check.
+brings any of them one database unit (1 nm) closer will fail the check.
 
 The slice's GDS has no TopMetal2 layer at all and passes with ``--allow-empty`` (wide
 lines 0, area 0). Without that option the same run ends with an error.
