@@ -52,10 +52,12 @@ class Session:
         lines = self.path.read_text().splitlines()
         if not lines or lines[0].split() != ["session", self.mode, self.corner]:
             self.fail(f"first line is not 'session {self.mode} {self.corner}'")
-        if not lines or lines[-1] != "end":
+        if lines and lines[-1] == "end":
+            lines.pop()
+        else:
             self.fail("no closing 'end' line, the session stopped early")
         fields = {}
-        for line in lines[1:-1]:
+        for line in lines[1:]:
             words = line.split()
             width = 4 if words and words[0] == "boundary" else 3 if words and words[0] in ("border", "flag", "clock") else 1
             key = tuple(words[:width])
