@@ -46,6 +46,13 @@ record setup_tns [format %.3f [total_negative_slack -max]]
 record setup_worst [worst_path max]
 record hold_whs [format %.3f [worst_slack -min]]
 record hold_worst [worst_path min]
+
+# Endpoints in the top, as the top's own sign-off sees them
+set top_cells [get_cells * -filter "ref_name != mfe_slice"]
+set top_ends [concat [get_pins -of_objects $top_cells -filter "direction == input"] [all_outputs]]
+record top_setup_worst [worst_path max -to $top_ends]
+record top_hold_worst [worst_path min -to $top_ends]
+
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > ${reports}_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > ${reports}_hold.rpt
 

@@ -19,7 +19,8 @@ NO_PATHS_ALLOWED = {"sw_off": {"boundary", "border", "flag", "clock"}, "mbist": 
 
 
 def expected_keys():
-    keys = [("setup_wns",), ("setup_tns",), ("setup_worst",), ("hold_whs",), ("hold_worst",)]
+    keys = [("setup_wns",), ("setup_tns",), ("setup_worst",), ("hold_whs",), ("hold_worst",),
+            ("top_setup_worst",), ("top_hold_worst",)]
     keys += [("boundary", s, side, c) for s in SLICES for side in ("in", "out") for c in CHECKS]
     keys += [("border", link, c) for link in LINKS for c in CHECKS]
     keys += [("flag", s, c) for s in SLICES + ["ports"] for c in CHECKS]
@@ -99,7 +100,7 @@ class Session:
         if len(words) != 3:
             raise ValueError("expected slack, start and end")
         slack = number(words[0])
-        if slack < 0 and kind not in ("setup_worst", "hold_worst"):
+        if slack < 0 and kind not in ("setup_worst", "hold_worst", "top_setup_worst", "top_hold_worst"):
             self.negative.append(f"{' '.join(key)} {slack:.3f} {words[1]} -> {words[2]}")
         return (slack, words[1], words[2])
 
@@ -125,7 +126,7 @@ def show(value):
 
 
 def table(sessions):
-    head = ("mode", "corner", "wns", "tns", "whs", "bnd_s", "bnd_h", "link_s", "link_h", "flag_s", "flag_h",
+    head = ("mode", "corner", "wns", "tns", "whs", "top_s", "top_h", "bnd_s", "bnd_h", "link_s", "link_h", "flag_s", "flag_h",
             "slice_ins", "slice_skew", "top_ins", "top_skew")
     rows = [head]
     for s in sessions:
@@ -133,7 +134,8 @@ def table(sessions):
             rows.append((s.mode, s.corner) + ("?",) * (len(head) - 2))
             continue
         row = [s.mode, s.corner, show(s.values[("setup_wns",)]), show(s.values[("setup_tns",)]),
-               show(s.values[("hold_whs",)])]
+               show(s.values[("hold_whs",)]), show(s.values[("top_setup_worst",)][0]),
+               show(s.values[("top_hold_worst",)][0])]
         for kind in ("boundary", "border", "flag"):
             row += [show(s.worst(kind, "setup")), show(s.worst(kind, "hold"))]
         for side in ("slice", "top"):
@@ -189,7 +191,7 @@ def main():
 
     # Worst path of each section over the sessions
     lines.append("")
-    for kind in ("setup_worst", "hold_worst"):
+    for kind in ("setup_worst", "hold_worst", "top_setup_worst", "top_hold_worst"):
         found = [(s.values[(kind,)], s) for s in sessions if not s.errors and s.values.get((kind,))]
         if found:
             (slack, start, end), s = min(found, key=lambda item: item[0][0])
