@@ -1,0 +1,186 @@
+Flat timing across the hierarchy
+================================
+
+The top's sign-off reads each of ``u_slice0`` to ``u_slice3`` through the slice's
+Liberty views, so a path that crosses a slice boundary is timed there against a model of
+the slice. The flat check reads both levels' final netlists and SPEF together, links
+``mfe_top`` with the four slice instances expanded, and times every mode at the slow and
+the fast corner with propagated clocks. Each mode and corner runs in a session of its
+own, because clock latencies of two corners mix in one session.
+
+Running it
+----------
+
+You run the eight sessions and the summary with::
+
+    make flat-timing
+
+The top's files are read from ``$(TOP_STAGES)/final``, so ``TOP_VARIANT`` picks the
+floorplan as for the top's layout stages. A session runs again only when the content of
+one of its inputs changes (both netlists, the corner's SPEF and Liberty, the top's SDC
+files and the script). Two sessions run at a time on four threads each. Outputs go to
+``build/flat``:
+
+=============================  ===========================================================
+File                           Content
+=============================  ===========================================================
+``MODE_CORNER.txt``            Session summary, one figure a line, closed by ``end``
+``MODE_CORNER.log``            Session log
+``MODE_CORNER_setup.rpt``      Five worst setup paths of each group, clocks expanded
+``MODE_CORNER_hold.rpt``       Five worst hold paths of each group
+``MODE_CORNER_border.rpt``     Worst setup path of each border link
+``MODE_CORNER_flag.rpt``       Worst setup path from each slice's ``flg_*`` pins
+``summary.txt``                Table over all sessions, the worst paths and any failure
+=============================  ===========================================================
+
+A session records the following figures. Every slack is in ns, and setup and hold
+include recovery and removal.
+
+===================  ==================================================================
+Figure               Paths or registers
+===================  ==================================================================
+WNS, TNS, WHS        Every path of the flat design
+Top setup, hold      Paths that end in the top (as the top's own sign-off sees them)
+Boundary             Paths through any pin of ``u_sliceN``, into and out of it
+Border link          From ``nb_s_out`` of a slice to ``nb_n_in`` of the one south of
+                     it, and from ``nb_n_out`` to ``nb_s_in`` of the one north of it
+Flag path            From the ``flg_*`` pins of ``u_sliceN`` to the collector, and from
+                     the collector to the ``flag_*`` ports
+Insertion delay      Mean of the early and late ``clk_pix`` arrival at the clock pin of
+                     each port register, with the count, minimum, mean, maximum and skew
+===================  ==================================================================
+
+Port registers are those at either end of a timed path through a slice's data pins. The
+slice side is the registers inside ``u_sliceN``, the top side is the registers outside
+every slice. ``rst_n``, ``scan_en`` and ``test_mode`` reach every register of a slice and
+do not mark port registers.
+
+The summary fails when a session is missing or did not close its file, a figure is
+missing or cannot be read, or any setup or hold slack is negative. A section may report
+no timed path only where the mode cuts it by case analysis. In ``sw_off`` the isolation
+and clamp registers are held low, so no path crosses a slice boundary. In ``mbist`` the
+BIST controller stops the collector, so no flag reaches it from a slice.
+
+Results
+-------
+
+Two tops were timed against the same slice. Run A is the top whose DEF the sign-off run
+``build/signoff/mfe_top_wide_layout`` read (``mfe_top.v`` sha256 ``85a6f515669a``). Run B
+is the rebuild that replaced it (``1520219f452b``). Both come from ``make flat-timing``,
+and ``summary.txt`` names the top it read in its first line.
+
+=======  ======  ========  ========  =======  ========  ========  ========  ========  ========
+Run      Mode    Corner    WNS       TNS      WHS       Boundary  Boundary  Border    Flag
+                                                        setup     hold      setup     setup
+=======  ======  ========  ========  =======  ========  ========  ========  ========  ========
+A        func    slow      +0.089    0        +0.193    +0.238    +0.628    +3.234    +0.983
+A        func    fast      +2.253    0        +0.079    +3.611    +0.220    +5.128    +4.331
+A        sw_off  slow      +0.089    0        +0.193    none      none      none      none
+A        sw_off  fast      +2.253    0        +0.079    none      none      none      none
+A        shift   slow      +0.977    0        +0.193    +1.378    +0.628    +36.784   +34.533
+A        shift   fast      +4.306    0        +0.079    +4.543    +0.220    +38.678   +37.881
+A        mbist   slow      +0.089    0        +0.193    +0.238    +0.628    +3.234    none
+A        mbist   fast      +2.253    0        +0.079    +3.611    +0.220    +5.128    none
+B        func    slow      -0.256    -0.473   +0.107    +0.461    +0.574    +3.763    +2.158
+B        func    fast      +2.379    0        +0.024    +3.462    +0.204    +5.282    +4.700
+B        sw_off  slow      -0.256    -0.473   +0.107    none      none      none      none
+B        sw_off  fast      +2.379    0        +0.024    none      none      none      none
+B        shift   slow      +1.317    0        +0.107    +1.765    +0.574    +37.317   +35.708
+B        shift   fast      +4.452    0        +0.024    +4.570    +0.204    +38.834   +38.249
+B        mbist   slow      -0.256    -0.473   +0.107    +0.461    +0.574    +3.763    none
+B        mbist   fast      +2.379    0        +0.024    +3.462    +0.204    +5.282    none
+=======  ======  ========  ========  =======  ========  ========  ========  ========  ========
+
+Border-link hold is at least +0.379 ns and flag-path hold at least +0.260 ns in every
+session of run B. Run B fails the check at slow on one top path in func, sw_off and mbist.
+It is the top's own, since the top's flow reports the same -0.256 ns on its SPEF with the
+slice views::
+
+    setup_worst: -0.256 u_collector.lane_select[3]$_DFF_PP0_/Q -> u_collector.spare_word[5]$_DFFE_PP0P_/D (func slow)
+    hold_worst: 0.024 pix_sol -> u_ingress.in_sol$_DFF_PP0_/D (func fast)
+
+Run A passed, with its worst setup path inside ``u_slice1`` and its worst hold path at a
+pixel input::
+
+    setup_worst: 0.089 u_slice1/u_matcher.running$_DFFE_PN0P_/Q -> u_slice1/u_matcher.column_head[3]$_DFFE_PN0P_/D (func slow)
+    hold_worst: 0.079 pix_data[113] -> u_ingress.in_data[113]$_DFF_PP0_/D (func fast)
+
+A border link uses about 0.36 ns of the top's 1.25 ns share (R12). The worst one in run
+B, at slow, passes two AND gates between the slices::
+
+    0.606    2.880 ^ u_slice0/nb_s_out[0]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+    0.286    3.166 ^ u_slice0/output7745/X (sg13g2_buf_1)
+    0.193    3.359 ^ u_clamp_out0.g_bit[0].u_and/X (sg13g2_and2_1)
+    0.171    3.530 ^ u_iso_in1.g_bit[17].u_and/X (sg13g2_and2_1)
+    0.647    4.177 ^ u_slice1/input7460/X (sg13g2_dlygate4sd3_1)
+    3.763   slack (MET)
+
+Clock insertion at the port registers, in func (run B). The top's registers are clocked
+0.18 to 0.30 ns after the slices' at slow, and 0.08 to 0.12 ns after at fast.
+
+=========  ======  ===========  ===========  ===========  ===========
+Slice      Corner  Slice mean   Slice skew   Top mean     Top skew
+=========  ======  ===========  ===========  ===========  ===========
+u_slice0   slow    2.141        0.094        2.374        0.186
+u_slice1   slow    2.066        0.094        2.370        0.186
+u_slice2   slow    2.150        0.094        2.373        0.186
+u_slice3   slow    2.199        0.094        2.375        0.186
+u_slice0   fast    0.896        0.046        0.993        0.116
+u_slice1   fast    0.872        0.046        0.989        0.116
+u_slice2   fast    0.899        0.046        0.993        0.116
+u_slice3   fast    0.917        0.046        0.993        0.116
+=========  ======  ===========  ===========  ===========  ===========
+
+Against the top's sign-off
+--------------------------
+
+The sign-off run ``build/signoff/mfe_top_wide_layout`` read run A's DEF (sha256
+``de5567a2``) and the slice's current Liberty views. Sign-off extracts the top afresh,
+while the flat check reads the flow's SPEF, so part of each difference is extraction.
+
+=================================================================  ==========  ========
+Path in func                                                       Sign-off    Flat, A
+=================================================================  ==========  ========
+Worst setup at slow, ``lane_select[1]`` to ``spare_word[0]``       +0.084      +0.277
+Setup at slow, ``u_power.iso_q`` to ``u_slice0/nb_s_in[14]``       +0.263      +0.238
+Hold at fast, ``u_slice1/mv_data[22]`` to ``vector_word[22]``      +0.151      +0.252
+Hold at fast, ``pix_data[113]`` to ``in_data[113]``                +0.124      +0.079
+Worst hold at fast                                                 +0.083      +0.079
+=================================================================  ==========  ========
+
+On these two boundary paths the flat view is 25 ps worse than the slice views on setup and 0.10 ns
+better on hold. The collector path differs by extraction, as the top's flow also reported
++0.238 ns on its own SPEF. The pixel inputs lose 45 ps of hold in the flat view because
+the port budgets count from the mean clock arrival over every register of the design.
+With the slices expanded, that mean takes in their registers, which are clocked earlier,
+and the reference pin becomes a slice register.
+
+Bad cases
+---------
+
+``make test-flat-timing`` runs a session for each folder ``tests/cases/flat_timing_*``,
+applies the case, and requires the summary to fail with the expected line. All seven
+failed the check as they should (``7 passed, 0 failed`` in ``build/flat/cases.txt``).
+
+=================================  =====================================================
+Case                               How the check failed
+=================================  =====================================================
+``flat_timing_missing_spef``       Session stopped on STA-1640, summary missing
+``flat_timing_tight_clock``        clk_pix at 5 ns, setup WNS -1.361 ns
+``flat_timing_hold_margin``        1 ns hold uncertainty at fast, WHS -0.871 ns
+``flat_timing_missing_section``    Border-link lines removed
+``flat_timing_unreadable_number``  WNS written as ``0.0.89``
+``flat_timing_truncated``          File cut before its last clock line and ``end``
+``flat_timing_lost_path``          A func flag path reported as untimed
+=================================  =====================================================
+
+Open and unchecked
+------------------
+
+- Run B fails on the top's collector path at slow. No sign-off run has read run B's DEF
+  yet, so it was not compared.
+- The four slice instances share one SPEF, and no coupling between the top's wires over
+  a slice and the slice's own wires is modelled.
+- The typical corner, pulse width, slew, capacitance and fanout are not checked here.
+- Slice paths stay timed in ``sw_off``, although the slices are unpowered there.
+- A session takes about 5 s and ``make flat-timing`` about 21 s for all eight.
