@@ -29,6 +29,7 @@ def main():
     parser.add_argument("--memory-core", default="i_SRAM_1P_behavioral_bm_bist",
                         help="instance inside the SRAM model that holds memory and dr_r")
     parser.add_argument("--clock-gates", default="sg13g2_*lgcp_*")
+    parser.add_argument("--clamp-cell", default="sg13g2_and2_1", help="library gate that clamps a slice output")
     parser.add_argument("--flops", choices=["force", "check"], default="force",
                         help="force the slice flops unknown while off, or only check their reset at power-up")
     parser.add_argument("--out", required=True, help="folder for slice_power.svh and top_flops.svh")
@@ -143,7 +144,48 @@ def main():
     lines.append("endfunction")
     with open(f"{args.out}/top_flops.svh", "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print(f"wrote {args.out}/slice_power.svh and {args.out}/top_flops.svh")
+    # Clamp gates behind every slice output, through buffers
+    level = netlist.Level(top, cells, modules)
+    clamps = []
+    problems = []
+    for name in args.instances:
+        instance = level.by_name[name]
+        for pin in block.output_bits():
+            net = level.connection(instance, pin)
+            pending = [net] if net is not None else []
+            while pending:
+                for kind, load, load_pin in level.loads.get(pending.pop(), []):
+                    if kind != "cell":
+                        problems.append(f"{name} {pin} reaches port {load_pin} before a clamp")
+                    elif not state_pins(level.cell(load)):
+                        continue
+                    elif load.master == args.clamp_cell:
+                        output = state_pins(level.cell(load))[0]
+                        clamps.append((f"{escaped(load.name)}.{output}", f"{name} {pin}"))
+                    elif netlist.pass_through(level.cell(load)) is not None:
+                        pending.append(level.connection(load, state_pins(level.cell(load))[0]))
+                    else:
+                        problems.append(f"{name} {pin} reaches {load.master} {load.name} before a clamp")
+    for problem in problems[:20]:
+        print(f"  {problem}")
+    print(f"{args.top}: {len(clamps)} clamp gates on slice outputs, {len(problems)} outputs unclamped", flush=True)
+    if problems or not clamps:
+        raise netlist.NetlistError("slice outputs without a clamp")
+    lines = [f"// Clamp gates on the slice outputs, from {' and '.join(args.netlist)}", ""]
+    lines.append(f"localparam int CLAMPS = {len(clamps)};")
+    lines.append("")
+    lines.append("function automatic int clamps_open(output string example);")
+    lines.append("  int count = 0;")
+    for index, (item, source) in enumerate(clamps):
+        lines.append(f"  if ({args.scope}.{item} !== 1'b0) begin")
+        lines.append(f'    if (count == 0) example = "{source}";')
+        lines.append("    count++;")
+        lines.append("  end")
+    lines.append("  return count;")
+    lines.append("endfunction")
+    with open(f"{args.out}/clamps.svh", "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print(f"wrote {args.out}/slice_power.svh, {args.out}/top_flops.svh and {args.out}/clamps.svh")
     return 0
 
 
