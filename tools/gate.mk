@@ -15,11 +15,13 @@ GATE_MODELS = $(GATE_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(GATE_KIT)/sg13g2
               $(foreach macro,$(SRAM_MACROS),$(GATE_KIT)/sg13g2_sram/verilog/$(macro).v)
 GATE_LIBERTY = $(addprefix --liberty ,$(LIBS_TYP))
 
-# Netlists: the final ones once routing writes them, else written from the placed databases
+# Netlists: the routed ones, else written from the placed databases. The top follows the
+# floorplan variant's build folder (TOP_STAGES, set in flow/mfe_top/stages.mk).
+TOP_STAGES ?= build/mfe_top_wide
 GATE_SLICE_FINAL ?= build/mfe_slice/final/mfe_slice.v
-GATE_TOP_FINAL ?= build/mfe_top/final/mfe_top.v
+GATE_TOP_FINAL ?= $(TOP_STAGES)/final/mfe_top.v
 GATE_SLICE_DB ?= build/mfe_slice/place/2_detail.odb
-GATE_TOP_DB ?= build/mfe_top/place/mfe_top.odb
+GATE_TOP_DB ?= $(TOP_STAGES)/place/mfe_top.odb
 GATE_NETLISTS ?= $(GATE_BUILD)/netlists/mfe_slice.v $(GATE_BUILD)/netlists/mfe_top.v
 GATE_WRITE_NETLISTS ?= yes
 
@@ -71,20 +73,33 @@ sim-xreset:
 
 # R4, R7, S4: power cycles with the slices unknown while off. The top's flops start at
 # zero, so that every unknown in the top comes from the slices (the FIFO and reply storage
-# is never reset and is copied while empty). GATE_POWER_FLOPS=check leaves the slice flops
-# unforced and only checks their reset at power-up, which runs about twenty times faster.
+# is never reset and is copied while empty). The cycles plan (R4 in a first window, a
+# requested power-down, S4's dip) forces the slice flops unknown while off. The windows plan
+# (R7 in a matched window's last frame, then R4) streams two frames, which is only practical
+# with the slice flops unforced and their reset checked at power-up, about forty times faster.
+GATE_POWER_PLANS ?= cycles windows
 GATE_POWER_FLOPS ?= force
+GATE_WINDOW_FLOPS ?= check
 GATE_VECTORS ?= tb/vectors/stepzero
 
 sim-powercycle:
 	$(gate_netlists)
-	@mkdir -p $(GATE_OUT)/powercycle/probes
-	@python3 scripts/gate_probes.py $(addprefix --netlist ,$(GATE_NETLISTS)) $(GATE_LIBERTY) \
-		--flops $(GATE_POWER_FLOPS) --out $(GATE_OUT)/powercycle/probes \
-		|| { echo "sim-powercycle: FAIL (no probes)"; exit 1; }
-	$(call gate_files,$(GATE_OUT)/powercycle/files.f,+incdir+$(GATE_OUT)/powercycle/probes tests/gate/powercycle_tb.sv)
-	@$(GATE_ENV) tools/gate/sim.sh sim-powercycle powercycle_tb $(GATE_OUT)/powercycle/files.f \
-		$(GATE_OUT)/powercycle/sim.log -initreg 0 +vectors=$(GATE_VECTORS)
+	@status=0; \
+	for plan in $(GATE_POWER_PLANS); do \
+		flops=$(GATE_POWER_FLOPS); [ $$plan = cycles ] || flops=$(GATE_WINDOW_FLOPS); \
+		out=$(GATE_OUT)/powercycle/$$plan; \
+		mkdir -p $$out/probes; \
+		echo "power cycles, $$plan: probes with the slice flops $$flops"; \
+		if ! python3 scripts/gate_probes.py $(addprefix --netlist ,$(GATE_NETLISTS)) $(GATE_LIBERTY) \
+			--flops $$flops --out $$out/probes; then \
+			echo "power cycles, $$plan: FAIL (no probes)"; status=1; continue; \
+		fi; \
+		printf '%s\n' +incdir+tests/gate +incdir+$$out/probes $(GATE_MODELS) $(GATE_NETLISTS) \
+			tb/mfe_tb_pkg.sv tb/mfe_tb_tap.sv tests/gate/powercycle_tb.sv > $$out/files.f; \
+		$(GATE_ENV) tools/gate/sim.sh "power cycles, $$plan" powercycle_tb $$out/files.f $$out/sim.log \
+			-initreg 0 +plan=$$plan +vectors=$(GATE_VECTORS) || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "sim-powercycle: PASS"; else echo "sim-powercycle: FAIL"; exit 1; fi
 
 # R8: BIST through the TAP, clean and with one data-out bit stuck in each SRAM named by
 # its fail bit
