@@ -64,10 +64,20 @@ BIST controller stops the collector, so no flag reaches it from a slice.
 Results
 -------
 
-Two tops were timed against the same slice. Run A is the top whose DEF the sign-off run
-``build/signoff/mfe_top_wide_layout`` read (``mfe_top.v`` sha256 ``85a6f515669a``). Run B
-is the rebuild that replaced it (``1520219f452b``). Both come from ``make flat-timing``,
-and ``summary.txt`` names the top it read in its first line.
+The top was rebuilt twice while the check was written, and each build was timed against
+the same slice by ``make flat-timing``. The first line of ``summary.txt`` names the top
+that a run read by the sha256 of its ``mfe_top.v``.
+
+===  ==============  ============================================================
+Run  ``mfe_top.v``   Top build
+===  ==============  ============================================================
+A    85a6f515669a    The build whose DEF the sign-off run ``mfe_top_wide_layout`` read
+B    1520219f452b    First rebuild, replaced within minutes
+C    b421d17256eb    Second rebuild, the current one
+===  ==============  ============================================================
+
+Figures of runs A and C follow. Run B failed at slow on the collector (-0.256 ns), with
+the same figure as the top's own timing.
 
 =======  ======  ========  ========  =======  ========  ========  ========  ========  ========
 Run      Mode    Corner    WNS       TNS      WHS       Boundary  Boundary  Border    Flag
@@ -81,23 +91,20 @@ A        shift   slow      +0.977    0        +0.193    +1.378    +0.628    +36.
 A        shift   fast      +4.306    0        +0.079    +4.543    +0.220    +38.678   +37.881
 A        mbist   slow      +0.089    0        +0.193    +0.238    +0.628    +3.234    none
 A        mbist   fast      +2.253    0        +0.079    +3.611    +0.220    +5.128    none
-B        func    slow      -0.256    -0.473   +0.107    +0.461    +0.574    +3.763    +2.158
-B        func    fast      +2.379    0        +0.024    +3.462    +0.204    +5.282    +4.700
-B        sw_off  slow      -0.256    -0.473   +0.107    none      none      none      none
-B        sw_off  fast      +2.379    0        +0.024    none      none      none      none
-B        shift   slow      +1.317    0        +0.107    +1.765    +0.574    +37.317   +35.708
-B        shift   fast      +4.452    0        +0.024    +4.570    +0.204    +38.834   +38.249
-B        mbist   slow      -0.256    -0.473   +0.107    +0.461    +0.574    +3.763    none
-B        mbist   fast      +2.379    0        +0.024    +3.462    +0.204    +5.282    none
+C        func    slow      -0.280    -0.384   +0.133    +0.270    +0.654    +3.689    +2.066
+C        func    fast      +2.267    0        +0.034    +3.412    +0.203    +5.234    +4.695
+C        sw_off  slow      -0.280    -0.383   +0.133    none      none      none      none
+C        sw_off  fast      +2.267    0        +0.034    none      none      none      none
+C        shift   slow      +1.335    0        +0.133    +1.335    +0.654    +37.251   +35.616
+C        shift   fast      +4.405    0        +0.034    +4.405    +0.203    +38.788   +38.245
+C        mbist   slow      -0.280    -0.384   +0.133    +0.270    +0.654    +3.689    none
+C        mbist   fast      +2.267    0        +0.034    +3.412    +0.209    +5.234    none
 =======  ======  ========  ========  =======  ========  ========  ========  ========  ========
 
-Border-link hold is at least +0.379 ns and flag-path hold at least +0.260 ns in every
-session of run B. Run B fails the check at slow on one top path in func, sw_off and mbist.
-It is the top's own, since the top's flow reports the same -0.256 ns on its SPEF with the
-slice views::
-
-    setup_worst: -0.256 u_collector.lane_select[3]$_DFF_PP0_/Q -> u_collector.spare_word[5]$_DFFE_PP0P_/D (func slow)
-    hold_worst: 0.024 pix_sol -> u_ingress.in_sol$_DFF_PP0_/D (func fast)
+In run C, border-link hold is at least +0.337 ns and flag-path hold at least +0.203 ns in
+every session. Every loaded net is annotated. Three reset spine buffers of the top drive
+nothing and have no parasitics (``pix_reset_channel0_7``, ``pix_reset_channel2_7``,
+``pix_reset_east_7``).
 
 Run A passed, with its worst setup path inside ``u_slice1`` and its worst hold path at a
 pixel input::
@@ -105,30 +112,51 @@ pixel input::
     setup_worst: 0.089 u_slice1/u_matcher.running$_DFFE_PN0P_/Q -> u_slice1/u_matcher.column_head[3]$_DFFE_PN0P_/D (func slow)
     hold_worst: 0.079 pix_data[113] -> u_ingress.in_data[113]$_DFF_PP0_/D (func fast)
 
+Run C fails at slow in func, sw_off and mbist on two paths of the top. The collector path
+is the top's own (-0.102 ns in ``reports/final_modes.txt`` of the top). The scan output
+is not. The top's own report gives collector paths as its three worst in clk_pix (-0.102
+to +0.002 ns), so ``scan_out[0]`` has more slack there::
+
+    setup_worst: -0.280 u_threshold.port_din[0][18]$_DFFE_PP0P_/Q -> scan_out[0] (func slow)
+    hold_worst: 0.034 pix_data[206] -> u_ingress.in_data[206]$_DFF_PP0_/D (func fast)
+
+The scan output loses its slack to the port budget's reference. The SDC counts port
+budgets from the mean clock arrival over every register it sees. With the slices
+expanded, that mean takes in about 20,000 slice registers, which are clocked 0.2 to 0.3 ns
+before the top's at slow, so the reference pin becomes a slice register. In the path
+report of ``scan_out[0]``, the required time counts from ``u_slice0``::
+
+    0.000    8.501 ^ u_slice0/u_accum.cells[52]$_DFFE_PN0P_/CLK (sg13g2_sdfrbpq_1)
+   -0.200    8.301   clock uncertainty
+   -1.000    7.326   output external delay
+   -0.280   slack (VIOLATED)
+
+Outputs lose setup slack and inputs lose hold slack in the flat view for this reason. The
+pixel inputs keep +0.034 ns of hold at fast in run C.
+
 A border link uses about 0.36 ns of the top's 1.25 ns share (R12). The worst one in run
-B, at slow, passes two AND gates between the slices::
+C, at slow, passes two AND gates between the slices::
 
-    0.606    2.880 ^ u_slice0/nb_s_out[0]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
-    0.286    3.166 ^ u_slice0/output7745/X (sg13g2_buf_1)
-    0.193    3.359 ^ u_clamp_out0.g_bit[0].u_and/X (sg13g2_and2_1)
-    0.171    3.530 ^ u_iso_in1.g_bit[17].u_and/X (sg13g2_and2_1)
-    0.647    4.177 ^ u_slice1/input7460/X (sg13g2_dlygate4sd3_1)
-    3.763   slack (MET)
+    0.606    2.782 ^ u_slice2/nb_s_out[0]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+    0.279    3.061 ^ u_slice2/output7745/X (sg13g2_buf_1)
+    0.189    3.250 ^ u_clamp_out2.g_bit[0].u_and/X (sg13g2_and2_1)
+    0.171    3.421 ^ u_iso_in3.g_bit[17].u_and/X (sg13g2_and2_1)
+    0.646    4.067 ^ u_slice3/input7460/X (sg13g2_dlygate4sd3_1)
 
-Clock insertion at the port registers, in func (run B). The top's registers are clocked
-0.18 to 0.30 ns after the slices' at slow, and 0.08 to 0.12 ns after at fast.
+Clock insertion at the port registers, in func (run C). The top's registers are clocked
+0.20 to 0.34 ns after the slices' at slow, and 0.07 to 0.13 ns after at fast.
 
 =========  ======  ===========  ===========  ===========  ===========
 Slice      Corner  Slice mean   Slice skew   Top mean     Top skew
 =========  ======  ===========  ===========  ===========  ===========
-u_slice0   slow    2.141        0.094        2.374        0.186
-u_slice1   slow    2.066        0.094        2.370        0.186
-u_slice2   slow    2.150        0.094        2.373        0.186
-u_slice3   slow    2.199        0.094        2.375        0.186
-u_slice0   fast    0.896        0.046        0.993        0.116
-u_slice1   fast    0.872        0.046        0.989        0.116
-u_slice2   fast    0.899        0.046        0.993        0.116
-u_slice3   fast    0.917        0.046        0.993        0.116
+u_slice0   slow    2.121        0.094        2.388        0.219
+u_slice1   slow    2.184        0.094        2.388        0.219
+u_slice2   slow    2.049        0.094        2.386        0.219
+u_slice3   slow    2.108        0.094        2.393        0.219
+u_slice0   fast    0.898        0.046        1.004        0.101
+u_slice1   fast    0.933        0.046        1.003        0.101
+u_slice2   fast    0.869        0.046        1.002        0.101
+u_slice3   fast    0.898        0.046        1.003        0.101
 =========  ======  ===========  ===========  ===========  ===========
 
 Against the top's sign-off
@@ -150,17 +178,15 @@ Worst hold at fast                                                 +0.083      +
 
 On these two boundary paths the flat view is 25 ps worse than the slice views on setup and 0.10 ns
 better on hold. The collector path differs by extraction, as the top's flow also reported
-+0.238 ns on its own SPEF. The pixel inputs lose 45 ps of hold in the flat view because
-the port budgets count from the mean clock arrival over every register of the design.
-With the slices expanded, that mean takes in their registers, which are clocked earlier,
-and the reference pin becomes a slice register.
++0.238 ns on its own SPEF. The pixel inputs lose 45 ps of hold in the flat view for the
+reason given under Results.
 
 Bad cases
 ---------
 
 ``make test-flat-timing`` runs a session for each folder ``tests/cases/flat_timing_*``,
-applies the case, and requires the summary to fail with the expected line. All seven
-failed the check as they should (``7 passed, 0 failed`` in ``build/flat/cases.txt``).
+applies the case, and requires the summary to fail with the expected line. All eight
+failed the check as they should (``8 passed, 0 failed`` in ``build/flat/cases.txt``).
 
 =================================  =====================================================
 Case                               How the check failed
@@ -172,13 +198,18 @@ Case                               How the check failed
 ``flat_timing_unreadable_number``  WNS written as ``0.0.89``
 ``flat_timing_truncated``          File cut before its last clock line and ``end``
 ``flat_timing_lost_path``          A func flag path reported as untimed
+``flat_timing_wrong_spef``         Slice SPEF read for the top, 7,897 loaded drivers
+                                   without parasitics
 =================================  =====================================================
 
 Open and unchecked
 ------------------
 
-- Run B fails on the top's collector path at slow. No sign-off run has read run B's DEF
-  yet, so it was not compared.
+- Run C fails at slow on the top's collector path and, in the flat view only, on
+  ``scan_out[0]``. No sign-off run has read run B's or run C's DEF, so neither was
+  compared with sign-off.
+- Which mean clock arrival the top's port budgets should count from at chip level (the
+  top's registers, or every register) is not settled here.
 - The four slice instances share one SPEF, and no coupling between the top's wires over
   a slice and the slice's own wires is modelled.
 - The typical corner, pulse width, slew, capacitance and fanout are not checked here.

@@ -17,6 +17,21 @@ link_design mfe_top
 read_spef $::env(TOP_SPEF)
 foreach slice $slices { read_spef -path $slice $::env(SLICE_SPEF) }
 
+# Count drivers left without parasitics, which the timer takes as ideal wires. Some
+# reset spine ends drive nothing and have no net in the SPEF, so only loaded ones count.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set loaded 0
+set unloaded 0
+foreach name [split $annotation "\n"] {
+    set name [string trim $name]
+    if {$name eq "" || [string match Found* $name]} continue
+    set driver [get_pins -quiet $name]
+    if {$driver eq ""} { set driver [get_ports -quiet $name] }
+    set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $driver] -filter "direction == input"]
+    if {[llength $loads]} { incr loaded } else { incr unloaded }
+}
+puts "flat: $loaded loaded and $unloaded unloaded drivers without parasitics"
+
 # Constrain the mode on the built clock tree
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
@@ -41,6 +56,7 @@ proc worst_path {check args} {
 }
 
 # Whole design
+record unannotated $loaded $unloaded
 record setup_wns [format %.3f [worst_slack -max]]
 record setup_tns [format %.3f [total_negative_slack -max]]
 record setup_worst [worst_path max]
@@ -53,6 +69,7 @@ set top_ends [concat [get_pins -of_objects $top_cells -filter "direction == inpu
 record top_setup_worst [worst_path max -to $top_ends]
 record top_hold_worst [worst_path min -to $top_ends]
 
+# Report the worst paths
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > ${reports}_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > ${reports}_hold.rpt
 

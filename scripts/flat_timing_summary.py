@@ -19,7 +19,7 @@ NO_PATHS_ALLOWED = {"sw_off": {"boundary", "border", "flag", "clock"}, "mbist": 
 
 
 def expected_keys():
-    keys = [("setup_wns",), ("setup_tns",), ("setup_worst",), ("hold_whs",), ("hold_worst",),
+    keys = [("unannotated",), ("setup_wns",), ("setup_tns",), ("setup_worst",), ("hold_whs",), ("hold_worst",),
             ("top_setup_worst",), ("top_hold_worst",)]
     keys += [("boundary", s, side, c) for s in SLICES for side in ("in", "out") for c in CHECKS]
     keys += [("border", link, c) for link in LINKS for c in CHECKS]
@@ -83,6 +83,13 @@ class Session:
             if kind not in NO_PATHS_ALLOWED.get(self.mode, set()) or (kind == "flag" and key[1] == "ports"):
                 raise ValueError(f"no timed path, where {self.mode} must have one")
             return None
+        if kind == "unannotated":
+            if len(words) != 2:
+                raise ValueError("expected loaded and unloaded driver counts")
+            loaded, unloaded = int(words[0]), int(words[1])
+            if loaded:
+                self.fail(f"{loaded} loaded drivers without parasitics")
+            return loaded, unloaded
         if kind in ("setup_wns", "setup_tns", "hold_whs"):
             if len(words) != 1:
                 raise ValueError("expected one number")
