@@ -56,7 +56,8 @@ every slice. ``rst_n``, ``scan_en`` and ``test_mode`` reach every register of a 
 do not mark port registers.
 
 The summary fails when a session is missing or did not close its file, a figure is
-missing or cannot be read, or any setup or hold slack is negative. A section may report
+missing or cannot be read, a loaded net has no parasitics, or any setup or hold slack is
+negative. A section may report
 no timed path only where the mode cuts it by case analysis. In ``sw_off`` the isolation
 and clamp registers are held low, so no path crosses a slice boundary. In ``mbist`` the
 BIST controller stops the collector, so no flag reaches it from a slice.
