@@ -177,29 +177,30 @@ Hold at fast, ``pix_data[113]`` to ``in_data[113]``                +0.124      +
 Worst hold at fast                                                 +0.083      +0.079
 =================================================================  ==========  ========
 
-On these two boundary paths the flat view is 25 ps worse than the slice views on setup and 0.10 ns
-better on hold. The collector path differs by extraction, as the top's flow also reported
-+0.238 ns on its own SPEF. The pixel inputs lose 45 ps of hold in the flat view for the
-reason given under Results.
+On these two boundary paths the flat view is 25 ps worse than the slice views on setup
+and 0.10 ns better on hold. The collector path differs mostly by extraction. On the flow's
+SPEF the top's own timing gave a worst setup of +0.238 ns, where sign-off gave +0.084 ns.
+The pixel inputs lose 45 ps of hold in the flat view for the reason given under Results.
 
 Bad cases
 ---------
 
 ``make test-flat-timing`` runs a session for each folder ``tests/cases/flat_timing_*``,
-applies the case, and requires the summary to fail with the expected line. All eight
-failed the check as they should (``8 passed, 0 failed`` in ``build/flat/cases.txt``).
+applies the case, and requires the summary to fail with the case's own line, so a
+failure for another reason does not count. On run C's top all eight failed the check as
+they should (``8 passed, 0 failed`` in ``build/flat/cases.txt``).
 
 =================================  =====================================================
 Case                               How the check failed
 =================================  =====================================================
 ``flat_timing_missing_spef``       Session stopped on STA-1640, summary missing
-``flat_timing_tight_clock``        clk_pix at 5 ns, setup WNS -1.361 ns
-``flat_timing_hold_margin``        1 ns hold uncertainty at fast, WHS -0.871 ns
+``flat_timing_tight_clock``        clk_pix at 5 ns, setup WNS -1.730 ns
+``flat_timing_hold_margin``        1 ns hold uncertainty at fast, WHS -0.916 ns
 ``flat_timing_missing_section``    Border-link lines removed
 ``flat_timing_unreadable_number``  WNS written as ``0.0.89``
 ``flat_timing_truncated``          File cut before its last clock line and ``end``
 ``flat_timing_lost_path``          A func flag path reported as untimed
-``flat_timing_wrong_spef``         Slice SPEF read for the top, 7,897 loaded drivers
+``flat_timing_wrong_spef``         Slice SPEF read for the top, 7,986 loaded drivers
                                    without parasitics
 =================================  =====================================================
 
