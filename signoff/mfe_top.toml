@@ -107,7 +107,8 @@ reason = "IEEE 1149.1 TAP reset: it acts directly on the TAP, and the TAP leaves
 
 [power]
 workload = "test=workload"
-# Five TopMetal2 taps a rail on the buses along the north and south edges
-sources.VDD_AON = [["TopMetal2", 16.00, 2814.04], ["TopMetal2", 1641.12, 2814.04], ["TopMetal2", 3266.24, 2814.04], ["TopMetal2", 16.00, 89.00], ["TopMetal2", 3266.24, 89.00]]
+# Five TopMetal2 taps a rail on the buses along the north and south edges, where the
+# wide floorplan's grid puts them
+sources.VDD_AON = [["TopMetal2", 16.00, 2814.04], ["TopMetal2", 1661.12, 2814.04], ["TopMetal2", 3306.24, 2814.04], ["TopMetal2", 16.00, 89.00], ["TopMetal2", 3306.24, 89.00]]
 sources.VDD_SW = [["TopMetal2", 977.70, 2890.04], ["TopMetal2", 2362.70, 2890.04], ["TopMetal2", 746.87, 13.00], ["TopMetal2", 1670.20, 13.00], ["TopMetal2", 2593.53, 13.00]]
-sources.VSS = [["TopMetal2", 16.00, 2855.04], ["TopMetal2", 1641.12, 2855.04], ["TopMetal2", 3266.24, 2855.04], ["TopMetal2", 16.00, 48.00], ["TopMetal2", 3266.24, 48.00]]
+sources.VSS = [["TopMetal2", 16.00, 2855.04], ["TopMetal2", 1661.12, 2855.04], ["TopMetal2", 3306.24, 2855.04], ["TopMetal2", 16.00, 48.00], ["TopMetal2", 3306.24, 48.00]]

@@ -27,7 +27,7 @@ TOP_VARIANT ?= wide
 ifneq ($(filter-out plan,$(TOP_VARIANT)),)
 TOP_WEST_COLUMN ?= 230.0
 TOP_CHANNEL ?= 50.0
-TOP_EAST_COLUMN ?= 120.0
+TOP_EAST_COLUMN ?= 160.0
 TOP_VARIANT_SETTINGS ?= $(wildcard flow/mfe_top/variant_$(TOP_VARIANT).tcl)
 TOP_VARIANT_DIR ?= build/mfe_top_$(TOP_VARIANT)
 TOP_STAGES := $(TOP_VARIANT_DIR)

@@ -12,7 +12,7 @@ set gates_at_pins 1
 set pin_excludes {bottom:124-136 bottom:158-162 bottom:198-202}
 
 # Power grid
-set east_column_bars {VDD_AON {1.0 58.0} VSS {63.0 119.0}}
+set east_column_bars {VDD_AON {1.0 78.0} VSS {83.0 159.0}}
 # Centre the supply via arrays on the manufacturing grid, off which the router marks every
 # TopVia2 cut
 set snap_supply_vias 1
