@@ -21,6 +21,8 @@ detailed_route -output_drc $reports/route_drc.rpt -verbose 1 {*}$route_args
 # wire capacitance 12% higher at the slow corner. The collector's lane muxes drive wires of
 # several hundred um from gates of drive 1, which lost 0.46 ns to that margin at 0.4 ns,
 # so setup is repaired to 0.6 ns.
+# Extract with the kit's cut resistance in ohm, which set_layer_rc's estimates do not take
+foreach {layer ohms} $cut_resistance { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
 if {$repair_routed} {
     layout_routed_repair 0.6 0.1 $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules {-slew_margin 40 -cap_margin 30} $route_args
 }

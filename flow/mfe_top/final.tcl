@@ -35,6 +35,7 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 
 # Parasitics at each corner. Sign-off takes the wire capacitance of the kit's extraction
 # rules 12% higher at the slow corner and 12% lower at the fast one.
+foreach {layer ohms} $cut_resistance { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 write_spef $final/mfe_top.spef
 foreach {corner scale} {slow 1.12 fast 0.88} {

@@ -87,6 +87,44 @@ if {$antennas > 0} {
 }
 puts "route: $antennas antenna violations before repair, [check_antennas] after"
 
+# Buffer the input ports that repair left driving gates. Sign-off wants a buffer behind
+# every port that switches into logic, and setup repair takes out the one that placement
+# put behind pwr_ok.
+set bare_ports {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+        set name [[[$iterm getInst] getMaster] getName]
+        if {![regexp {^sg13g2_(buf_|antennanp|s?df|dl)} $name]} {
+            lappend bare_ports $bterm
+            break
+        }
+    }
+}
+if {[llength $bare_ports]} {
+    global_route -start_incremental
+    foreach bterm $bare_ports {
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+        insert_buffer -buffer_cell sg13g2_buf_2 -net [[$bterm getNet] getName] -location $location -buffer_name port_[$bterm getName]
+    }
+    detailed_placement
+    global_route -end_incremental
+}
+puts "route: [llength $bare_ports] bare input ports buffered: [lmap bterm $bare_ports { $bterm getName }]"
+
+# Keep every input port's buffer through the routed repair, which took out pwr_ok's
+set port_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [[$bterm getNet] getSigType] ne "SIGNAL"} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { lappend port_buffers [[$iterm getInst] getName] }
+    }
+}
+if {[llength $port_buffers]} { set_dont_touch [get_cells $port_buffers] }
+puts "route: [llength $port_buffers] input port buffers kept"
+
 # Fill the rows before detailed routing. Decap cells would break the kit's Metal1 rule
 # (M1.b), so fill cells alone.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -204,13 +204,18 @@ puts [format "scan: %d flops in %d chains, %.0f um of links" $count $top_scan_ch
 
 # Reset tree. The reset leaves the west column for registers across the whole die, and
 # generic repair strings forty small buffers along it, so it gets a kept trunk of 400 um
-# stretches in the rows, since no wire can cross a slice.
+# stretches in the rows, since no wire can cross a slice. Below a branch, repair strung
+# twelve buf_1 deep to the 440 pixel and ingress registers of a stretch of the west column,
+# and shrank the branch buffer to buf_1 as well, so that recovery missed by 0.10 ns on
+# extracted wires. The branch buffers are therefore kept as built, and the top does not
+# use buf_1.
 source [file join $flow_dir reset_tree.tcl]
 lassign [split $reset_driver_name /] driver_inst driver_pin
 set reset_net [[[[$block findInst $driver_inst] findITerm $driver_pin] getNet] getName]
 set trunk [build_reset_tree $reset_net pix_reset 400.0 sg13g2_buf_16 sg13g2_buf_8 $slice_master_name]
 detailed_placement
 foreach inst $trunk { $inst setPlacementStatus FIRM }
+set_dont_touch [get_cells pix_reset_branch_*]
 
 # Repair slew, load and fanout
 estimate_parasitics -placement

@@ -39,6 +39,11 @@ set supply_top_layer TopMetal2
 set route_derates {Metal2 0.25 Metal3 0.25 Metal4-TopMetal1 0.0}
 set repair_final_routes 0
 set repair_routed 0
+# Extract with each cut's resistance from the kit's technology LEF (ohm), as sign-off does.
+# The platform's calibration sets a tenth of it, and a 2 mm wire of the top then read
+# 1.2 kohm in the flow and 4.8 kohm at sign-off, which hid a setup miss of 0.145 ns. The
+# estimates before routing keep the calibration.
+set cut_resistance {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 
 # Power grid
 set rail_width 0.44
@@ -62,7 +67,7 @@ set tap_size {30.0 8.0}
 set taps {VDD_AON {3 2} ends VDD_SW {2 3} even VSS {3 2} ends}
 
 # Placement
-set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_buf_1}
 set place_density 0.72
 set utilization_target 64.0
 set gates_at_pins 0
