@@ -247,7 +247,8 @@ TOP_CI_TARGETS :=
 
 # Everything that CI runs of the flow, as far as the levels go
 .PHONY: ci-flow
-ci-flow: place-slice cts-slice check-slice-placed test-check-flow-reports final-slice gds-slice abstract-slice synth-top $(TOP_CI_TARGETS)
+ci-flow: place-slice cts-slice check-slice-placed test-check-flow-reports final-slice gds-slice abstract-slice synth-top $(TOP_CI_TARGETS) \
+	test-check-tm2
 
 # Checks across both levels' final layouts: flat timing, TopMetal2 spacing
 -include flow/flat_timing.mk
@@ -310,7 +311,7 @@ signoff-slice: gds-slice abstract-slice
 signoff-top: signoff-slice gds-top
 	signoff run signoff/$(TOP).toml -D top_build=$(TOP_STAGES) --out $(SIGNOFF_BUILD)/$(TOP) -j $(THREADS)
 
-signoff: signoff-top gate-checks
+signoff: signoff-top gate-checks check-tm2-top check-tm2-slice flat-timing
 
 # Hand-off views of both levels, gathered in one folder. TOP_VARIANT picks the top's
 # floorplan, as for its layout stages (make handoff TOP_VARIANT=wide).
