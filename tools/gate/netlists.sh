@@ -13,6 +13,11 @@ mkdir -p "$(dirname "$output")"
 if [ -f "$final" ]; then
     origin="final netlist $final"
     cmp -s "$final" "$output" || cp "$final" "$output"
+
+    # Flag a final netlist left behind by a newer placement, which a rerun of routing replaces
+    if [ -f "$database" ] && [ "$database" -nt "$final" ]; then
+        echo "$level: note: $database is newer than $final"
+    fi
 elif [ -f "$database" ]; then
     origin="placed database $database"
     if [ ! -f "$output" ] || [ "$database" -nt "$output" ] || ! grep -qxF "$origin" "$output.origin" 2>/dev/null; then
@@ -29,4 +34,4 @@ else
     exit 1
 fi
 echo "$origin" > "$output.origin"
-echo "$level: $origin"
+echo "$level: $origin, md5 $(md5sum < "$output" | cut -c1-12)"
