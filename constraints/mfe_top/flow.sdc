@@ -9,6 +9,12 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # Ports and crossings
 source [file join [file dirname [info script]] interfaces.sdc]
 
+# Pixel inputs, hold
+# Keep 0.35 ns more hold on the pixel inputs than their budget asks. Timed flat with the
+# slices, the mean clock arrival counts the slices' registers and falls about 0.3 ns
+# earlier, and the pixel registers behind the pins then missed hold by 0.015 ns.
+set_input_delay {*}$pixel_clock -min -0.35 $pixel_inputs
+
 # Scan, south edge
 # The scan controls are left free, so that the layout times and repairs functional and
 # shift paths together, the scan_en tree included. The scan ports take the nominal 1 ns

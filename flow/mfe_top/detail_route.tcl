@@ -20,11 +20,11 @@ detailed_route -output_drc $reports/route_drc.rpt -verbose 1 {*}$route_args
 # Repair on extracted wires and route again. The extraction is nominal, and sign-off takes
 # wire capacitance 12% higher at the slow corner. The collector's lane muxes drive wires of
 # several hundred um from gates of drive 1, which lost 0.46 ns to that margin at 0.4 ns,
-# so setup is repaired to 0.6 ns.
-# Extract with the kit's cut resistance in ohm, which set_layer_rc's estimates do not take
+# so setup is repaired with a margin of its own (routed_setup_margin). Cuts take the
+# kit's resistance in ohm, which set_layer_rc's estimates before routing do not take.
 foreach {layer ohms} $cut_resistance { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
 if {$repair_routed} {
-    layout_routed_repair 0.6 0.1 $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules {-slew_margin 40 -cap_margin 30} $route_args
+    layout_routed_repair $routed_setup_margin 0.1 $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules {-slew_margin 40 -cap_margin 30} $route_args
 }
 puts "route: [check_antennas -report_file $reports/antennas.rpt] antenna violations after detailed routing"
 puts "route: [layout_wiring_faults] wiring faults"

@@ -129,6 +129,28 @@ if {$gates_at_pins} {
     foreach inst [$block getInsts] {
         if {[regexp {^(u_clamp_out|u_iso_in)[0-9]+\.} [$inst getName]]} { $inst setPlacementStatus FIRM }
     }
+
+    # Put a buffer behind each clamp whose loads lie far off. Repair leaves the nets of
+    # kept cells alone, and a clamp drove 302 fF over 960 um at sign-off, over its 300 fF.
+    set clamp_buffers 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^u_clamp_out[0-9]+\.} [$inst getName]]} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL" || [$net isDoNotTouch]} continue
+        lassign [$inst getLocation] x y
+        set reach 0
+        foreach iterm [$net getITerms] {
+            lassign [[$iterm getInst] getLocation] load_x load_y
+            set reach [expr {max($reach, abs($load_x - $x) + abs($load_y - $y))}]
+        }
+        if {$reach < [dbu 300.0]} continue
+        $inst setDoNotTouch 0
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -location [list [microns $x] [microns $y]] -buffer_name clamp_drive
+        $inst setDoNotTouch 1
+        incr clamp_buffers
+    }
+    detailed_placement
+    puts "place: $clamp_buffers clamps with loads over 300 um away buffered"
 }
 
 # Stitch four chains by place: the west column in strips, the channels from north to

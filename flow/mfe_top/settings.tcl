@@ -39,6 +39,7 @@ set supply_top_layer TopMetal2
 set route_derates {Metal2 0.25 Metal3 0.25 Metal4-TopMetal1 0.0}
 set repair_final_routes 0
 set repair_routed 0
+set routed_setup_margin 0.6
 # Extract with each cut's resistance from the kit's technology LEF (ohm), as sign-off does.
 # The platform's calibration sets a tenth of it, and a 2 mm wire of the top then read
 # 1.2 kohm in the flow and 4.8 kohm at sign-off, which hid a setup miss of 0.145 ns. The

@@ -137,11 +137,15 @@ $(eval $(call top_modes,global_route,$(TOP_GLOBAL_ROUTE)))
 TOP_DETAIL_ROUTE := $(TOP_STAGES)/detail_route/mfe_top.odb
 $(eval $(call top_layout_stage,detail_route,$(TOP_GLOBAL_ROUTE)))
 
+# Last setup and hold misses, repaired on the routed database's own extraction
+TOP_ECO := $(TOP_STAGES)/eco/mfe_top.odb
+$(eval $(call top_layout_stage,eco,$(TOP_DETAIL_ROUTE)))
+
 # Final database, DEF and netlist, and the GDS merged with the slice's and the kit's
 TOP_FINAL := $(TOP_STAGES)/final
-$(TOP_FINAL)/mfe_top.def: $(TOP_DETAIL_ROUTE) $(TOP_FLOW_DIR)/final.tcl
+$(TOP_FINAL)/mfe_top.def: $(TOP_ECO) $(TOP_FLOW_DIR)/final.tcl
 	@mkdir -p $(@D)
-	@STAGE_INPUT=$(TOP_DETAIL_ROUTE) FINAL_DIR=$(TOP_FINAL) REPORTS_DIR=$(TOP_REPORTS) FLOW_SDC=constraints/mfe_top/flow.sdc \
+	@STAGE_INPUT=$(TOP_ECO) FINAL_DIR=$(TOP_FINAL) REPORTS_DIR=$(TOP_REPORTS) FLOW_SDC=constraints/mfe_top/flow.sdc \
 	SLICE_VIEWS=$(TOP_SLICE_VIEWS_DIR) SLICE_LEF=$(TOP_SLICE_LEF) $(PNR) $(PNR_LOG) $(TOP_FINAL)/final.log \
 		$(TOP_FLOW_DIR)/final.tcl > /dev/null || { tail -20 $(TOP_FINAL)/final.log; exit 1; }
 
@@ -172,9 +176,12 @@ picture-top: $(TOP_SLICE_LEF) $(TOP_FLOW_DIR)/picture.tcl
 		|| { tail -5 $(TOP_STAGES)/picture.log; exit 1; }
 	@ls -l $(TOP_PICTURE)
 
-.PHONY: cts-top global-route-top detail-route-top final-top gds-top
+.PHONY: cts-top global-route-top detail-route-top eco-top final-top gds-top
 detail-route-top: $(TOP_DETAIL_ROUTE)
 	@grep -h "route:" $(TOP_STAGES)/detail_route/detail_route.log
+
+eco-top: $(TOP_ECO)
+	@grep -h "eco:" $(TOP_STAGES)/eco/eco.log
 
 final-top: $(TOP_FINAL)/mfe_top.def $(TOP_REPORTS)/final_modes.txt
 	@cat $(TOP_REPORTS)/final.summary $(TOP_REPORTS)/final_modes.txt
@@ -192,9 +199,9 @@ FLOORPLAN_CHECK := scripts/check_floorplan.py
 TOP_PLACED_DEF := $(TOP_STAGES)/place/mfe_top.def
 TOP_CHECK_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(TOP_SLICE_LEF)
 
-$(TOP_STAGES)/checks/floorplan_top.pass: $(TOP_PLACE) $(FLOORPLAN_CHECK)
+$(TOP_STAGES)/checks/floorplan_top.pass: $(TOP_PLACE) $(FLOORPLAN_CHECK) signoff/pending
 	@mkdir -p $(@D)
-	$(PNR_PYTHON) $(FLOORPLAN_CHECK) --level mfe_top --def $(TOP_PLACED_DEF) \
+	$(PNR_PYTHON) $(FLOORPLAN_CHECK) --level mfe_top --def $(TOP_PLACED_DEF) --pending signoff/pending \
 		--settings $(TOP_FLOW_DIR)/settings.tcl $(addprefix --lef ,$(TOP_CHECK_LEFS)) \
 		--report $(@D)/floorplan_top.txt
 	@touch $@

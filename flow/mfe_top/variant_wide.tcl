@@ -23,3 +23,6 @@ set snap_supply_vias 1
 set route_derates {Metal2 0.0 Metal3 0.0 Metal4-TopMetal1 0.0}
 set repair_final_routes 1
 set repair_routed 1
+# The routed repair's own parasitics read about 0.2 ns better than the final extraction
+# with the kit's cut resistance, on the clamp and table write paths
+set routed_setup_margin 0.8

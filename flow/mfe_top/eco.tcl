@@ -1,0 +1,78 @@
+# mfe_top ECO on the routed database
+
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] session.tcl]
+set reports $::env(REPORTS_DIR)
+set eco [file dirname $::env(STAGE_OUTPUT)]
+set block [ord::get_db_block]
+
+# Extract with the kit's cut resistance and read the SPEF at both corners, wire capacitance
+# 12% higher at slow and 12% lower at fast, as final.tcl writes it and sign-off takes it
+proc read_extraction {folder} {
+    foreach {layer ohms} $::cut_resistance { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+    write_spef $folder/nominal.spef
+    set file [open $folder/nominal.spef]
+    set text [read $file]
+    close $file
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} { error "eco: no C_UNIT line in the SPEF" }
+        set file [open $folder/$corner.spef w]
+        puts -nonewline $file $scaled
+        close $file
+        read_spef -corner $corner $folder/$corner.spef
+    }
+}
+
+# Time the routed layout on the final extraction. The routed repair works on parasitics of
+# its own, which read the clamp and table write paths about 0.2 ns better than this.
+read_extraction $eco
+puts [format "eco: before, setup %.3f ns, hold %.3f ns" [worst_slack -max] [worst_slack -min]]
+
+# Note each cell's master and place, so that the nets of new, resized or moved cells are
+# routed again
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair setup and hold on these wires. Buffers are not taken out, cones not rebuilt and
+# pins not swapped, so that every change shows as a new, resized or moved cell.
+set setup_margin 0.15
+set hold_margin 0.05
+global_route -start_incremental
+remove_fillers
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_remap -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -skip_remap -skip_pin_swap
+detailed_placement
+
+# Drop the wires of every net on a changed cell
+set changed [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} continue
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] $net }
+    }
+}
+dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [dict size $changed] nets on changed cells to route again"
+global_route -end_incremental
+
+# Fill and route the changes
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -bottom_routing_layer Metal2 -top_routing_layer TopMetal1
+puts "eco: [check_antennas -report_file $reports/eco_antennas.rpt] antenna violations after routing"
+puts "eco: [layout_wiring_faults] wiring faults"
+
+# Time the result on a new extraction
+read_extraction $eco
+puts [format "eco: after, setup %.3f ns, hold %.3f ns" [worst_slack -max] [worst_slack -min]]
+save_stage
