@@ -68,17 +68,30 @@ DEFAULT_SYNC_FIRST = r"sync[^./]*[./]meta(\$|$)"
 class Check:
     """Collects the verdict of each item and prints it as it goes."""
 
-    def __init__(self, report_path):
+    def __init__(self, report_path, pending=None, prefix=""):
         self.lines = []
         self.passed = 0
         self.failed = 0
+        self.open = 0
         self.report_path = report_path
+        self.pending = pending or {}
+        self.prefix = prefix
+        self.seen = set()
 
     def say(self, text):
         print(text, flush=True)
         self.lines.append(text)
 
     def item(self, name, ok, detail):
+        key = self.prefix + name.replace(" ", "_")
+        self.seen.add(key)
+        if key in self.pending and not ok:
+            self.open += 1
+            self.say(f"OPEN {name}: {detail} [pending: {self.pending[key]}]")
+            return
+        if key in self.pending:
+            ok = False
+            detail += f"; nothing fails under the pending row {key}: remove the row"
         verdict = "PASS" if ok else "FAIL"
         if ok:
             self.passed += 1
@@ -87,11 +100,29 @@ class Check:
         self.say(f"{verdict} {name}: {detail}")
 
     def finish(self):
-        self.say(f"{self.passed} passed, {self.failed} failed")
+        for key in sorted(set(self.pending) - self.seen):
+            self.failed += 1
+            self.say(f"FAIL pending: the row {key} names no item of this check")
+        self.say(f"{self.passed} passed, {self.open} open, {self.failed} failed")
         if self.report_path:
             with open(self.report_path, "w") as report:
                 report.write("\n".join(self.lines) + "\n")
         return 1 if self.failed else 0
+
+
+def read_pending(path, prefix):
+    """Rows of the pending list that hold items of this check open, by key."""
+    rows = {}
+    if not path:
+        return rows
+    with open(path) as pending:
+        for line in pending:
+            parts = line.strip().split(None, 1)
+            if parts and parts[0].startswith(prefix):
+                if len(parts) < 2:
+                    raise SystemExit(f"check_floorplan: pending row {parts[0]} has no reason")
+                rows[parts[0]] = parts[1]
+    return rows
 
 
 def arguments():
@@ -106,6 +137,7 @@ def arguments():
     parser.add_argument("--sync-first", default=DEFAULT_SYNC_FIRST,
                         help="regular expression for the first stage of a synchronizer")
     parser.add_argument("--report", help="file that receives the verdicts")
+    parser.add_argument("--pending", help="the project's pending list; rows check_floorplan_LEVEL_ITEM hold items open")
     return parser.parse_args()
 
 
@@ -657,7 +689,8 @@ def read_settings(design, args):
 
 def main():
     args = arguments()
-    check = Check(args.report)
+    prefix = f"check_floorplan_{args.level.removeprefix('mfe_')}_"
+    check = Check(args.report, read_pending(args.pending, prefix), prefix)
     check.say(f"check_floorplan: {args.level} from {args.def_file or args.odb}")
     tech = Tech()
     for lef in args.lef:
