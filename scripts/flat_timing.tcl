@@ -63,6 +63,18 @@ record setup_worst [worst_path max]
 record hold_whs [format %.3f [worst_slack -min]]
 record hold_worst [worst_path min]
 
+# Register to register, and the ports apart. Port budgets count from the mean clock
+# arrival, which here takes in the slices' registers, some 0.3 ns earlier than the top's.
+record register_setup_worst [worst_path max -from [all_registers] -to [all_registers]]
+record register_hold_worst [worst_path min -from [all_registers] -to [all_registers]]
+proc worst_of {args} {
+    set found [lsearch -all -inline -not -exact $args none]
+    if {![llength $found]} { return none }
+    lindex [lsort -real -index 0 $found] 0
+}
+record port_setup_worst [worst_of [worst_path max -from [all_inputs]] [worst_path max -to [all_outputs]]]
+record port_hold_worst [worst_of [worst_path min -from [all_inputs]] [worst_path min -to [all_outputs]]]
+
 # Endpoints in the top, as the top's own sign-off sees them
 set top_cells [get_cells * -filter "ref_name != mfe_slice"]
 set top_ends [concat [get_pins -of_objects $top_cells -filter "direction == input"] [all_outputs]]

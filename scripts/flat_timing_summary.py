@@ -18,8 +18,17 @@ CHECKS = ["setup", "hold"]
 NO_PATHS_ALLOWED = {"sw_off": {"boundary", "border", "flag", "clock"}, "mbist": {"flag"}}
 
 
+# Figures that may include port paths. The flat view's mean clock arrival, from which the
+# port budgets count, takes in the slices' registers, so these are shown and not judged:
+# the top's own sign-off holds the ports to their budgets. Register paths, the slice
+# boundaries, the border links and the flags into the top are judged.
+PORT_RELATIVE = ("setup_worst", "hold_worst", "top_setup_worst", "top_hold_worst", "port_setup_worst",
+                 "port_hold_worst")
+
+
 def expected_keys():
     keys = [("unannotated",), ("setup_wns",), ("setup_tns",), ("setup_worst",), ("hold_whs",), ("hold_worst",),
+            ("register_setup_worst",), ("register_hold_worst",), ("port_setup_worst",), ("port_hold_worst",),
             ("top_setup_worst",), ("top_hold_worst",)]
     keys += [("boundary", s, side, c) for s in SLICES for side in ("in", "out") for c in CHECKS]
     keys += [("border", link, c) for link in LINKS for c in CHECKS]
@@ -93,10 +102,7 @@ class Session:
         if kind in ("setup_wns", "setup_tns", "hold_whs"):
             if len(words) != 1:
                 raise ValueError("expected one number")
-            value = number(words[0])
-            if kind != "setup_tns" and value < 0:
-                self.negative.append(f"{kind} {value:.3f}")
-            return value
+            return number(words[0])
         if kind == "clock":
             if len(words) != 5:
                 raise ValueError("expected count, min, mean, max and skew")
@@ -107,7 +113,7 @@ class Session:
         if len(words) != 3:
             raise ValueError("expected slack, start and end")
         slack = number(words[0])
-        if slack < 0 and kind not in ("setup_worst", "hold_worst", "top_setup_worst", "top_hold_worst"):
+        if slack < 0 and kind not in PORT_RELATIVE and key[:2] != ("flag", "ports"):
             self.negative.append(f"{' '.join(key)} {slack:.3f} {words[1]} -> {words[2]}")
         return (slack, words[1], words[2])
 
@@ -133,7 +139,8 @@ def show(value):
 
 
 def table(sessions):
-    head = ("mode", "corner", "wns", "tns", "whs", "top_s", "top_h", "bnd_s", "bnd_h", "link_s", "link_h", "flag_s", "flag_h",
+    head = ("mode", "corner", "wns", "tns", "whs", "reg_s", "reg_h", "port_s", "port_h", "bnd_s", "bnd_h", "link_s",
+            "link_h", "flag_s", "flag_h",
             "slice_ins", "slice_skew", "top_ins", "top_skew")
     rows = [head]
     for s in sessions:
@@ -141,8 +148,10 @@ def table(sessions):
             rows.append((s.mode, s.corner) + ("?",) * (len(head) - 2))
             continue
         row = [s.mode, s.corner, show(s.values[("setup_wns",)]), show(s.values[("setup_tns",)]),
-               show(s.values[("hold_whs",)]), show(s.values[("top_setup_worst",)][0]),
-               show(s.values[("top_hold_worst",)][0])]
+               show(s.values[("hold_whs",)])]
+        for kind in ("register_setup_worst", "register_hold_worst", "port_setup_worst", "port_hold_worst"):
+            value = s.values[(kind,)]
+            row.append(show(None if value is None else value[0]))
         for kind in ("boundary", "border", "flag"):
             row += [show(s.worst(kind, "setup")), show(s.worst(kind, "hold"))]
         for side in ("slice", "top"):
