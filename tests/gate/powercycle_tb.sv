@@ -271,6 +271,10 @@ module powercycle_tb;
     end
     $display("powercycle: cell rows 0 to %0d of the matched window seen, %0d whole and equal to the model",
              last, whole);
+    foreach (cell_vectors[row]) begin
+      cell_vectors[row] = 0;
+      cell_sums[row] = '0;
+    end
   endtask
 
   // ------------------------------------------------------------------
@@ -391,7 +395,8 @@ module powercycle_tb;
     wait_rows_on(ROWS_PER_PHASE);
   endtask
 
-  // Windows 0 (first) and 1 (matched), then a power-down in window 1, which is its last frame
+  // Windows 0 (first) and 1 (matched), a power-down in frame 1, which is window 1's last
+  // frame, then windows 2 (first) and 3 (matched) and a loss of pwr_ok in frame 3
   task automatic plan_windows();
     logic [31:0] value;
     int whole;
@@ -411,9 +416,12 @@ module powercycle_tb;
     else
       $display("powercycle: WIN_STATUS %03b in frame 2, a first window", value[2:0]);
 
-    wait_row(2, 30);
-    $display("powercycle: R4, pwr_ok lost in the first window after the power-down at cycle %0d", cycle);
-    supply_loss(1'b0, {marker(1'b1, 1'b1, 1, 0)});
+    wait_row(3, 120);
+    $display("powercycle: R4, pwr_ok lost in frame 3, the last frame of window 3, at cycle %0d", cycle);
+    supply_loss(1'b0, {marker(1'b1, 1'b0, 1, 0)});
+    check_cut_window(2, whole);
+    if (whole < 8)
+      fail($sformatf("only %0d whole cell rows before the loss", whole));
     wait_rows_on(ROWS_PER_PHASE);
     expect_status(3'b001, "after the power-up");
   endtask
@@ -464,7 +472,8 @@ module powercycle_tb;
       expected_ups = 4;
     end else if (plan == "windows") begin
       plan_windows();
-      expected = {marker(1'b0, 1'b1, 1, 0), marker(1'b1, 1'b0, 1, 0), marker(1'b1, 1'b1, 1, 0)};
+      expected = {marker(1'b0, 1'b1, 1, 0), marker(1'b1, 1'b0, 1, 0), marker(1'b0, 1'b1, 1, 0),
+                  marker(1'b1, 1'b0, 1, 0)};
       expected_ups = 3;
     end else begin
       fail($sformatf("unknown plan %s", plan));
@@ -485,6 +494,10 @@ module powercycle_tb;
       fail($sformatf("%0d power-ups, expected %0d", power_ups, expected_ups));
     if (markers.size() != expected.size())
       fail($sformatf("%0d markers in the run, expected %0d", markers.size(), expected.size()));
+    else
+      foreach (expected[i])
+        if (markers[i] !== expected[i])
+          fail($sformatf("marker %0d of the run %08h, expected %08h", i, markers[i], expected[i]));
     if (off_samples == 0 || off_unknown != off_samples)
       fail($sformatf("slice outputs unknown in %0d of %0d samples while off", off_unknown, off_samples));
     if (loss_checks == 0)
