@@ -74,9 +74,10 @@ sim-xreset:
 # R4, R7, S4: power cycles with the slices unknown while off. The top's flops start at
 # zero, so that every unknown in the top comes from the slices (the FIFO and reply storage
 # is never reset and is copied while empty). The cycles plan (R4 in a first window, a
-# requested power-down, S4's dip) forces the slice flops unknown while off. The windows plan
-# (R7 in a matched window's last frame, then R4) streams two frames, which is only practical
-# with the slice flops unforced and their reset checked at power-up, about forty times faster.
+# requested power-down, S4's dip) forces the slice flops unknown while off. The windows
+# plan (R7 and R4, each in a matched window's last frame) streams four frames, which is
+# only practical with the slice flops unforced and their reset checked at power-up, about
+# forty times faster.
 GATE_POWER_PLANS ?= cycles windows
 GATE_POWER_FLOPS ?= force
 GATE_WINDOW_FLOPS ?= check
