@@ -107,6 +107,9 @@ reason = "IEEE 1149.1 TAP reset: it acts directly on the TAP, and the TAP leaves
 
 [power]
 workload = "test=workload"
+# Each slice draws its own sign-off run's power on the top's VDD_SW and VSS: 81.39 mW on
+# the workload at the typical corner (run mfe_slice_r3)
+macro_mw.mfe_slice = 81.39
 # Five TopMetal2 taps a rail on the buses along the north and south edges, where the
 # wide floorplan's grid puts them
 sources.VDD_AON = [["TopMetal2", 16.00, 2814.04], ["TopMetal2", 1661.12, 2814.04], ["TopMetal2", 3306.24, 2814.04], ["TopMetal2", 16.00, 89.00], ["TopMetal2", 3306.24, 89.00]]
