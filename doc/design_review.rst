@@ -120,9 +120,11 @@ is still to come.
      - High
      - Narrow columns (about 170 um and 60 um) and 25 um channels, about
        0.83 mm2.
-     - The placed top fills 64.1% of its own area and passes the floorplan
-       check, but its global route overflows. A variant with wider columns
-       (40%) routes. Open.
+     - At the plan's outline the placed top fills 64.1% of its own area, and
+       its global route left 33,843 gcell edges over capacity (top run
+       records 1 and 2). The default build has columns of 230 and 160 um and
+       50 um channels, routes with no overflow and no router marker at 37%
+       (top run record 4). The utilization target stays open.
    * - R12
      - Slice port budgets of 2.6 ns let each slice use 3.65 ns inside, so a
        border link through the top had -1.25 ns left.
@@ -130,8 +132,11 @@ is still to come.
      - Slice ports carry 3.85 ns of input and output delay, at most 2.6 ns
        inside, 1.25 ns for the top.
      - The slice signs off its timing with 3.85 ns port budgets, and the
-       routed wide top meets its own. Flat timing across the hierarchy on
-       the border links and the flag path is still to come.
+       routed top meets its own (sign-off run ``mfe_top``). ``make
+       flat-timing`` on both levels' final netlists and SPEF: border links
+       keep at least +3.77 ns of setup and +0.38 ns of hold, the flag path
+       +2.36 and +0.29 ns, every slice boundary +0.49 and +0.22 ns, in every
+       mode at slow and fast (run record ``flat_timing``).
    * - R13
      - Line buffer 0's 140 nets could not cross line buffer 2, which blocks
        Metal1 to Metal4 in the same column, and detoured up to 1.6 mm.

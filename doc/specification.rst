@@ -477,13 +477,22 @@ registers on ``tck`` are not scanned. Chains are inserted by the layout flow.
 Floorplan and clocking
 ----------------------
 
-The block is a rectangle of 3162.24 x 2823.66 um (1.12:1). The four slices are
+The block is a rectangle of 3322.24 x 2903.04 um (1.14:1). The four slices are
 strips of 2931.84 x 680.40 um, stacked from ``u_slice0`` in the north to
-``u_slice3`` in the south with channels of 26.46 um. The top's logic fills a
-west column of 170 um and an east column of 60 um. Pixel pins and ``clk_pix``
-are in the middle of the west edge, the flag and vector pins on the east edge,
-and the TAP, scan and power pins on the south edge. Supply enters at five
-TopMetal2 taps per rail along the north and south edges.
+``u_slice3`` in the south with channels of 52.92 um, at x = 230.40 um and
+y = 11.34, 744.66, 1477.98 and 2211.30 um (lower left corners). The top's logic
+fills a west column of 230.40 um and an east column of 160 um. Pixel pins and
+``clk_pix`` are in the middle of the west edge, the flag and vector pins on the
+east edge, and the TAP, scan and power pins on the south edge. Supply enters at
+five TopMetal2 taps per rail along the north and south edges. This outline was
+fixed at RTL freeze.
+
+The plan's outline of 3162.24 x 2823.66 um, with columns of 170 and 60 um and
+channels of 26.46 um, fills the top's own area to 64%, and its global route
+left 33,843 gcell edges over capacity after three rounds of fixes (top run
+records 1 and 2). The outline above routes with no overflow at 37% of the
+top's own area. It is the default build (``TOP_VARIANT=plan`` builds the
+plan's), and the utilization target stays open in ``signoff/pending``.
 
 The slice's outline follows from its cells. Synthesis gives 0.558 mm2 of cells
 at ``LANES`` = 8, the scan flops add 0.073 mm2, and the clock tree and repair
@@ -499,8 +508,8 @@ column, 25 um off its edge so that clock and signal routes pass beside it.
 
 The top's two table SRAMs are turned R90 at the north and south ends of the
 west column with their pins facing east, each with its own request registers.
-The top's own area outside the slices is 0.95 mm2, which its cells fill to
-64%.
+The top's own area outside the slices is 1.66 mm2, which its placed cells fill
+to 37% (0.95 mm2 at 64% in the plan's outline).
 
 ``clk_pix`` enters on the west edge. The slice clock gates sit in the west
 column, and the top's tree is balanced against the slices' insertion delay as
@@ -526,5 +535,5 @@ Vector FIFO                  48 words: rows 126 and 127 send 512 vectors at one 
 Static IR drop               2% at 1.25 times the peak power is 1.6% at the peak, shared
                              equally by the top and the slice: 0.8% a level on each rail
 Slice cells                  38,126 synthesized against the 54,000 planned
-Top cells                    20,399 synthesized, the slices apart, against 34,000
+Top cells                    16,349 synthesized, the slices apart, against 34,000
 ===========================  ==========================================================
