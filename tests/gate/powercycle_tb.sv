@@ -265,7 +265,7 @@ module powercycle_tb;
       end else if (row < last || cell_vectors[row] > count) begin
         fail($sformatf("cell row %0d: %0d vectors, model %0d", row, cell_vectors[row], count));
       end else begin
-        $display("powercycle: cell row %0d cut by the power-down after %0d of %0d vectors", row,
+        $display("powercycle: cell row %0d cut by the abort after %0d of %0d vectors", row,
                  cell_vectors[row], count);
       end
     end
