@@ -41,7 +41,8 @@ endef
 
 FLOW_COMMON := $(wildcard flow/common/*.tcl) $(PNR_HOOKS)
 
-# Synthesis: $(call synth_step,level,design file,constraints,sdc files,black boxes)
+# Synthesis: $(call synth_step,level,design file,constraints,sdc files,black boxes). Its
+# digest takes the design file's RTL, includes, defines and resets, and not its bench.
 define synth_step
 build/$(1)/synth/$(1).v: build/$(1)/synth/inputs.sum
 	@echo "$(1).v: log in build/$(1)/synth/synth.log"
@@ -53,7 +54,8 @@ build/$(1)/synth/$(1).v: build/$(1)/synth/inputs.sum
 	$$(SYNTH) > build/$(1)/synth/synth.log 2>&1 || { tail -20 build/$(1)/synth/synth.log; exit 1; }
 
 build/$(1)/synth/inputs.sum: FORCE
-	$$(call inputs_sum,$(2) $$(call design_list,$(2),files) $(4) $$(SYNTH_SCRIPT) tools/tools.mk,$$(SYNTH) $$(SYNTH_DONT_USE))
+	$$(call inputs_sum,$$(call design_list,$(2),files) $(4) $$(SYNTH_SCRIPT) tools/tools.mk,$$(SYNTH) $$(SYNTH_DONT_USE) \
+		$$(call design_list,$(2),inc) $$(call design_list,$(2),defines) $$(call design_resets,$(2)))
 endef
 
 SLICE_SDC := constraints/$(SLICE)/flow.sdc

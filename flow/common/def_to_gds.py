@@ -75,7 +75,9 @@ def main():
         print(f"gds: {len(empty)} cells have no layout: {' '.join(empty[:20])}")
         return 1
 
+    # Write no time stamps, so that the same layout streams to the same file
     options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
     options.format = "GDS2"
     merged.write(args.out, options)
     print(f"gds: wrote {args.out}, {merged.cells()} cells")
