@@ -11,7 +11,7 @@ the five checks, each with its time, as follows::
 
     make gate-checks THREADS=4
 
-The top was routed three times while these checks were brought up, always into the
+The top was routed four times while these checks were brought up, always into the
 same file. The log therefore names each netlist by the first twelve hex digits of
 its MD5 hash, and it notes when the placed database is newer than the final netlist.
 If a level has no final netlist, one is written from its placed database, and the
@@ -23,50 +23,51 @@ Changes
 The checks had run on netlists written from the placed database of the plan's
 floorplan, which never routes. They now take the final netlists. The power-cycle
 bench had run its power-downs in the first window of frame 0, so no window with a
-reference was ever cut. It now runs two plans. The cycles plan keeps the short
-power cycles with the slice flops forced unknown and puts R4 in a first window. The
-windows plan streams two frames to reach a matched window, cuts it with a requested
-power-down (R7), and then loses ``pwr_ok`` in the next window (R4). You can run one
-plan alone with ``GATE_POWER_PLANS=cycles`` or ``GATE_POWER_PLANS=windows``. The
-figures below compare the old bench on the first routed top with the new one on the
-last.
+reference was ever cut. It now runs two plans. The cycles plan keeps the short power
+cycles with the slice flops forced unknown and puts R4 in a first window. The windows
+plan streams four frames, cuts the matched window of frame 1 with a requested
+power-down (R7), and loses ``pwr_ok`` in the matched window of frame 3 (R4). You can
+run one plan alone with ``GATE_POWER_PLANS=cycles`` or ``GATE_POWER_PLANS=windows``.
+The figures below compare the old bench on the first routed top with the new one on
+the last.
 
 ===================  ========================================  =======================================
 Item                 Before                                    After
 ===================  ========================================  =======================================
 Top netlist          written from the placed database of       ``$(TOP_STAGES)/final/mfe_top.v``
                      ``build/mfe_top``
-Power-cycle events   3 in one run: a requested power-down in   5 in two plans, with R4 and R7 as below
+Power-cycle events   3 in one run: a requested power-down in   6 in two plans, with R4 and R7 as below
                      a first window, a loss with no window in
                      flight, a dip
-Windows reached      the first, in frame 0                     first and matched, frames 0 to 2
-Flag rows compared   22                                        2,099
-Markers compared     1                                         4
-Vectors compared     0                                         3,328
+Windows reached      the first, in frame 0                     first and matched, frames 0 to 3
+Flag rows compared   22                                        3,213
+Markers compared     1                                         5
+Vectors compared     0                                         6,656
 Clamp gates checked  none directly                             558
-Time (s)             359                                       434
+Time (s)             359                                       598
 ===================  ========================================  =======================================
 
 Results
 -------
 
-The figures are from the last routing of the top (netlist ``27dc2d8e3497``) with the
-slice netlist ``aa9ecd6b726f``. The previous top netlist, ``4f173ee3ef4b``, passed the
-same five checks with the same figures. Times are wall-clock seconds on four threads,
-compilation included.
+The figures are from the last routing of the top (netlist ``1a02da754996``) with the
+slice netlist ``aa9ecd6b726f``. The two before it (``4f173ee3ef4b`` and
+``27dc2d8e3497``) passed the same five checks. Their windows plan still lost
+``pwr_ok`` in the first window of frame 2 and stopped there. Times are wall-clock
+seconds on four threads, compilation included, on a shared machine.
 
 =========================  ======================  ======  ==============================================  ========
 Check                      Target                  Result  Figures                                         Time (s)
 =========================  ======================  ======  ==============================================  ========
-Slice input gates (S2)     ``check-slice-inputs``  PASS    164 of 164 inputs of each slice behind an AND   2
+Slice input gates (S2)     ``check-slice-inputs``  PASS    164 of 164 inputs of each slice behind an AND   3
                                                            gate on the input enable, each clock from its
                                                            slice's clock gate
-Scan chains                ``sim-scan``            PASS    20 chains traced and shifted for 1,519 cycles   7
+Scan chains                ``sim-scan``            PASS    20 chains traced and shifted for 1,519 cycles   10
                                                            (below)
-Reset from unknown state   ``sim-xreset``          PASS    932 samples after reset, none with an unknown   1
+Reset from unknown state   ``sim-xreset``          PASS    932 samples after reset, none with an unknown   2
                                                            control output or ``vec_data``
-Power cycles (R4, R7, S4)  ``sim-powercycle``      PASS    two plans (below)                               434
-BIST through the TAP (R8)  ``sim-bist-tap``        PASS    all 30 SRAMs pass (done at cycle 4,563), and a  19
+Power cycles (R4, R7, S4)  ``sim-powercycle``      PASS    two plans (below)                               598
+BIST through the TAP (R8)  ``sim-bist-tap``        PASS    all 30 SRAMs pass (done at cycle 4,563), and a  20
                                                            stuck data-out bit under fail bit 1 or 17 is
                                                            reported as that bit alone
 =========================  ======================  ======  ==============================================  ========
@@ -95,10 +96,10 @@ script finds by tracing every slice output through the top netlist, 0.5 ns after
 every fall of ``pwr_ok`` and in every cycle while the slices are off.
 
 The cycles plan also forces the 20,196 slice flops unknown while the slices are off.
-That slows the simulator about forty times, so the windows plan, which streams two
-frames, leaves them unforced. The flops come back in the same state either way,
-because each has an asynchronous reset that is checked to be asserted at every
-power-up.
+That slows the simulator about forty times, so the windows plan, which streams four
+frames (240,000 cycles), leaves them unforced. The flops come back in the same state
+either way, because each has an asynchronous reset that is checked to be asserted at
+every power-up.
 
 =======  ========================================  =======================================================
 Plan     Event                                     Outcome
@@ -115,18 +116,21 @@ cycles   S4: a 3 ns dip of ``pwr_ok`` across a     As for R4, with no window in 
 windows  R7: ``PWR_REQ`` cleared at input row 120  The flag row passes whole. Aborted marker ``61000000``
          of frame 1, the last frame of window 1    after the window's 3,328 vectors in cell rows 0 to 12,
          (cycle 85,978)                            each row equal to the model's ``cells.hex``, and no
-                                                   vector after it. ``WIN_STATUS`` reads 100 (a first
-                                                   window of N = 1) at row 21 of frame 2.
-windows  R4 in the first window after the          As for R4 in the cycles plan.
-         power-down (cycle 156,028)
+                                                   vector after it.
+windows  Window 2, the first after the power-down  ``WIN_STATUS`` reads 100 (a first window of N = 1) at
+                                                   row 21 of frame 2, and the window ends with the
+                                                   first-window marker ``51000000``.
+windows  R4: ``pwr_ok`` lost at input row 120 of   As for R4 in the cycles plan, with the aborted marker
+         frame 3, the last frame of window 3       ``61000000`` after 3,328 vectors in cell rows 0 to 12,
+         (cycle 239,578)                           each row equal to the model, and none after it.
 =======  ========================================  =======================================================
 
 =======  =========  =========  =======  ==========  ============  =======  ========
 Plan     Power-ups  Flag rows  Markers  Top flops   East samples  Samples  Time (s)
                     compared            unknown     unknown       off
 =======  =========  =========  =======  ==========  ============  =======  ========
-cycles   4          22         1        0 of 3,945  0             815      299
-windows  3          2,077      3        0 of 3,945  0             512      131
+cycles   4          22         1        0 of 3,945  0             815      418
+windows  3          3,191      4        0 of 3,945  0             512      176
 =======  =========  =========  =======  ==========  ============  =======  ========
 
 Bad cases
@@ -134,7 +138,8 @@ Bad cases
 
 ``make test-gate-checks`` runs each case in ``tests/cases/gate_*`` on an edited copy of
 a netlist. A case passes when its check fails with the expected messages. All nine
-failed as expected on both of the last two top netlists.
+failed as expected on the last top netlist, in about 13 minutes on four threads. The three
+that run the windows plan take 3 to 4 minutes each.
 
 ====================================  ==================================  ==============================================
 Case                                  Edit                                Failure seen
@@ -146,9 +151,10 @@ Case                                  Edit                                Failur
                                       tied low                            expected 010``, and the power-up resumes at
                                                                           once (R4)
 ``gate_powercycle_abort_dropped``     Aborted flag of the window-end      ``marker 41000000 after the power-down in a
-                                      marker tied low                     window's last frame, expected 61000000`` (R7)
-``gate_powercycle_vector_bit_stuck``  Clamp of slice 1's ``mv_data[6]``   Six cell rows of the cut window differ from
-                                      tied off                            the model (R7)
+                                      marker tied low                     window's last frame, expected 61000000``, and
+                                                                          the same after the loss (R7, R4)
+``gate_powercycle_vector_bit_stuck``  Clamp of slice 1's ``mv_data[6]``   Six cell rows of each cut window differ from
+                                      tied off                            the model (R7, R4)
 ``gate_powercycle_window_not_first``  First-window flag of the window     ``WIN_STATUS 000 in frame 2``, expected a
                                       controller tied low                 first window (R7)
 ``gate_bist_data_tied``               BIST write data bit 5 of line       Fail bits ``01020408`` (line buffer 1 of every
@@ -169,8 +175,6 @@ Not checked
 - The threshold update that a loss of ``pwr_ok`` discards, and the rows frozen around
   every power cycle. The comparison with the model needs ``THR_STEP`` at 0, which
   hides both.
-- A loss of ``pwr_ok`` in a matched window with vectors in flight. Both R4 events fall
-  in first windows.
-- The marker of the first window after R7, which is written at row 10 of frame 3. The
-  plan stops in frame 2 and reads ``WIN_STATUS`` instead.
+- A loss of ``pwr_ok`` or a power-down in a window of more than one frame. Both plans
+  keep N at 1, which the stepzero model uses.
 - Scan capture. The scan check shifts only.
