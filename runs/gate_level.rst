@@ -44,7 +44,7 @@ Flag rows compared   22                                        3,213
 Markers compared     1                                         5
 Vectors compared     0                                         6,656
 Clamp gates checked  none directly                             558
-Time (s)             359                                       598
+Time (s)             359                                       536
 ===================  ========================================  =======================================
 
 Results
@@ -59,15 +59,15 @@ seconds on four threads, compilation included, on a shared machine.
 =========================  ======================  ======  ==============================================  ========
 Check                      Target                  Result  Figures                                         Time (s)
 =========================  ======================  ======  ==============================================  ========
-Slice input gates (S2)     ``check-slice-inputs``  PASS    164 of 164 inputs of each slice behind an AND   3
+Slice input gates (S2)     ``check-slice-inputs``  PASS    164 of 164 inputs of each slice behind an AND   2
                                                            gate on the input enable, each clock from its
                                                            slice's clock gate
-Scan chains                ``sim-scan``            PASS    20 chains traced and shifted for 1,519 cycles   10
+Scan chains                ``sim-scan``            PASS    20 chains traced and shifted for 1,519 cycles   7
                                                            (below)
-Reset from unknown state   ``sim-xreset``          PASS    932 samples after reset, none with an unknown   2
+Reset from unknown state   ``sim-xreset``          PASS    932 samples after reset, none with an unknown   1
                                                            control output or ``vec_data``
-Power cycles (R4, R7, S4)  ``sim-powercycle``      PASS    two plans (below)                               598
-BIST through the TAP (R8)  ``sim-bist-tap``        PASS    all 30 SRAMs pass (done at cycle 4,563), and a  20
+Power cycles (R4, R7, S4)  ``sim-powercycle``      PASS    two plans (below)                               536
+BIST through the TAP (R8)  ``sim-bist-tap``        PASS    all 30 SRAMs pass (done at cycle 4,563), and a  15
                                                            stuck data-out bit under fail bit 1 or 17 is
                                                            reported as that bit alone
 =========================  ======================  ======  ==============================================  ========
@@ -129,8 +129,8 @@ windows  R4: ``pwr_ok`` lost at input row 120 of   As for R4 in the cycles plan,
 Plan     Power-ups  Flag rows  Markers  Top flops   East samples  Samples  Time (s)
                     compared            unknown     unknown       off
 =======  =========  =========  =======  ==========  ============  =======  ========
-cycles   4          22         1        0 of 3,945  0             815      418
-windows  3          3,191      4        0 of 3,945  0             512      176
+cycles   4          22         1        0 of 3,945  0             815      334
+windows  3          3,191      4        0 of 3,945  0             512      198
 =======  =========  =========  =======  ==========  ============  =======  ========
 
 Bad cases
@@ -138,8 +138,8 @@ Bad cases
 
 ``make test-gate-checks`` runs each case in ``tests/cases/gate_*`` on an edited copy of
 a netlist. A case passes when its check fails with the expected messages. All nine
-failed as expected on the last top netlist, in about 13 minutes on four threads. The three
-that run the windows plan take 3 to 4 minutes each.
+failed as expected on the last top netlist, in about 13 minutes on four threads. The
+three that run the windows plan take 3 to 4 minutes each.
 
 ====================================  ==================================  ==============================================
 Case                                  Edit                                Failure seen
