@@ -132,6 +132,41 @@ module mfe_tb;
   always @(posedge clk_pix)
     cycle <= cycle + 1;
 
+  // Slices off as the ports show it, taken between edges
+  always @(negedge clk_pix)
+    slices_off = (pwr_en === 1'b0) && (test_mode === 1'b0);
+
+  // Closed clamps hold every slice output low
+  bit clamp_leaking [4] = '{0, 0, 0, 0};
+
+  // Sample the outputs only where the enable pins of a closed clamp disagree, because
+  // following every output as it toggles with the data slows the bench down four times.
+  // Where every enable pin is low the library AND holds its output low.
+  always @(posedge clk_pix) begin
+    for (int s = 0; s < 4; s++) begin
+      if (clamp_leaks[s] != 0 && !clamp_leaking[s])
+        fail($sformatf("%0d outputs of slice %0d high at the top's side with its clamp enable low",
+                       clamp_leaks[s], s));
+      clamp_leaking[s] = clamp_leaks[s] != 0;
+      clamp_leaks[s] = 0;
+      if (clamp_enabled[s] != 0 && clamp_enabled[s] < clamp_cells[s])
+        clamp_sample[s]++;
+    end
+  end
+
+  // Stop when a probe did not bind
+  task automatic check_probes();
+    $display("INFO probes: %0d SRAMs, %0d slice clock gates, clamp bits %0d %0d %0d %0d",
+             sram_probes, gate_probes, clamp_cells[0], clamp_cells[1], clamp_cells[2], clamp_cells[3]);
+    if (sram_probes != 30)
+      fail($sformatf("%0d SRAM probes bound, expected 30", sram_probes));
+    if (gate_probes != 4)
+      fail($sformatf("%0d slice clock gate probes bound, expected 4", gate_probes));
+    foreach (clamp_cells[s])
+      if (clamp_cells[s] == 0)
+        fail($sformatf("no clamp probe bound for slice %0d", s));
+  endtask
+
   // Supply that answers pwr_en
   real supply_delay_ns = 200.0;
   bit supply_bounce = 1'b0;
@@ -1095,6 +1130,7 @@ module mfe_tb;
     logic [33:0] status;
     int openings;
     u_flags.cut_allowed = 1'b1;
+    srams_arm();
     u_tap.bist_start();
     cycles(100);
     u_flags.forbid = 1'b1;
@@ -1102,8 +1138,10 @@ module mfe_tb;
     bist_wait_done(status);
     if (status != 34'h0_4000_0000)
       fail($sformatf("BIST status %09h, expected done with no failing SRAM", status));
-    else
+    else begin
       $display("INFO BIST passed on all 30 SRAMs at cycle %0d", cycle);
+      srams_check("while streaming");
+    end
     reg_expect(REG_STATUS, 32'h0, 32'h4);
     openings = u_flags.openings;
     u_flags.zero_rows_at_open = 0;
@@ -1548,6 +1586,7 @@ module mfe_tb;
     u_flags.zero_rows_at_open = 0;
     foreach (offsets[i]) begin
       u_tap.read_status(earlier);
+      srams_arm();
       fork
         u_tap.bist_start();
         begin
@@ -1566,16 +1605,21 @@ module mfe_tb;
         fail($sformatf("trst_n %0d cycles after a BIST command: %0d runs", offsets[i], runs));
       else if (runs == 1 && status != STATUS_PASSED)
         fail($sformatf("trst_n %0d cycles after a BIST command: status %09h after a run", offsets[i], status));
+      else if (runs == 1)
+        srams_check($sformatf("with trst_n %0d cycles after the command", offsets[i]));
       else if (runs == 0 && status != earlier)
         fail($sformatf("trst_n %0d cycles after a BIST command: status %09h changed with no run",
                        offsets[i], status));
     end
 
     phase("rst_n after a finished BIST");
+    srams_arm();
     u_tap.bist_start();
     bist_wait_done(status);
     if (status != STATUS_PASSED)
       fail($sformatf("BIST status %09h, expected a pass", status));
+    else
+      srams_check("ahead of rst_n");
     pulse_rst(2);
     u_tap.idle(20);
     check_status(34'd0, "after rst_n following a finished BIST");
@@ -1588,10 +1632,13 @@ module mfe_tb;
     apply_setup();
     power_up_stream(250.0);
     u_flags.cut_allowed = 1'b1;
+    srams_arm();
     u_tap.bist_start();
     bist_wait_done(status);
     if (status != STATUS_PASSED)
       fail($sformatf("BIST status %09h, expected a pass", status));
+    else
+      srams_check("ahead of trst_n");
     pulse_trst(100.0);
     u_tap.go(1'b0);
     check_idcode("after trst_n following a finished BIST");
@@ -1682,6 +1729,7 @@ module mfe_tb;
     u_flags.armed = 1'b1;
     u_vec.armed = 1'b1;
     $display("PHASE test %s", test_name);
+    check_probes();
     case (test_name)
       "workload": test_workload();
       "config": test_config();

@@ -54,6 +54,53 @@ package mfe_tb_pkg;
     end
   endfunction
 
+  // Probe records
+  int sram_probes = 0;
+  int sram_ends = 0;
+  string sram_dirty [$];
+  int clamp_cells [4] = '{0, 0, 0, 0};
+  int clamp_enabled [4] = '{0, 0, 0, 0};
+  int clamp_sample [4] = '{0, 0, 0, 0};
+  int clamp_leaks [4] = '{0, 0, 0, 0};
+  int gate_probes = 0;
+  bit slices_off = 1'b0;
+
+  // Clear the SRAM records ahead of a BIST start
+  function automatic void srams_arm();
+    sram_ends = 0;
+    sram_dirty.delete();
+  endfunction
+
+  // Check every SRAM after a passed run
+  function automatic void srams_check(string where);
+    if (sram_ends != sram_probes)
+      fail($sformatf("%0d of %0d SRAMs left BIST mode %s", sram_ends, sram_probes, where));
+    foreach (sram_dirty[i])
+      fail($sformatf("%s %s", sram_dirty[i], where));
+    if (sram_ends == sram_probes && sram_dirty.size() == 0)
+      $display("INFO all %0d SRAMs hold zeros at the end of BIST %s", sram_probes, where);
+    srams_arm();
+  endfunction
+
+  // Integer that follows a text in a path, or -1
+  function automatic int number_after(string path, string text);
+    int value;
+    int index;
+    value = -1;
+    for (int i = 0; i + text.len() <= path.len(); i++) begin
+      if (path.substr(i, i + text.len() - 1) == text) begin
+        index = i + text.len();
+        value = 0;
+        while (index < path.len() && path[index] >= "0" && path[index] <= "9") begin
+          value = 10 * value + (path[index] - "0");
+          index++;
+        end
+        return index == i + text.len() ? -1 : value;
+      end
+    end
+    return value;
+  endfunction
+
   function automatic logic [31:0] mix(logic [31:0] a);
     a = a ^ (a >> 16);
     a = a * 32'h7FEB352D;
