@@ -11,14 +11,17 @@ switched supply `VDD_SW` under an always-on top (`mfe_top`) on `VDD_AON`.
 
 ## Status
 
-The design is not signed off. The slice is routed to GDS, and its whole
-sign-off run (`mfe_slice_r3`) is open on one item, the mutant score. The top
-at the plan's floorplan (64% of its own area) is placed with its clock tree
-built, and its global route still overflows (33,843 gcell edges, run record
-`mfe_top_2`). A wider variant of the top's floorplan (`TOP_VARIANT=wide`, 39%)
-routes with no router marker and reaches a merged GDS (run record `mfe_top_3`);
-its partial sign-off runs miss setup by 0.145 ns on three endpoints.
-Open items stand in `signoff/pending`, and run records in `runs/`.
+The design is not signed off. Both levels are routed to GDS. The slice's whole
+sign-off run (`mfe_slice`) and the top's (`mfe_top`) are open on the items
+in `signoff/pending`: the mutant score of each level (25 of 30 caught against
+26), and at the top the slice's own run, which must pass first. The top is built
+in a wider outline than the plan's, which did not route; its utilization target
+stays open. Run records are in `runs/`.
+
+The RTL is frozen at commit `c2dde60`. Later RTL changes need a reason from a
+report, a review finding or a failing test. The die outline that goes with the
+freeze is recorded in the [specification](doc/specification.rst) (Floorplan and
+clocking).
 
 ## Targets and results
 
@@ -54,7 +57,9 @@ the RTL. `.ci/run` installs what it needs and calls it.
 | `make synth-slice`, `make synth-top` | Synthesis of one level |
 | `make place-slice`, `make cts-slice`, `make route-slice`, `make gds-slice` | Slice layout stages |
 | `make abstract-slice` | Slice views for the top (LEF, Liberty at three corners) |
-| `make place-top`, `make cts-top`, `make global-route-top`, `make gds-top` | Top layout stages; `TOP_VARIANT=wide` picks the wide floorplan |
+| `make place-top`, `make cts-top`, `make global-route-top`, `make eco-top`, `make gds-top` | Top layout stages, in the wide outline; `TOP_VARIANT=plan` builds the plan's outline |
+| `make flat-timing` | Both levels' final netlists and SPEF timed flat, every mode at slow and fast |
+| `make check-tm2-top` | TopMetal2 spacing (TM2.bR) on the top's GDS |
 | `make bench`, `make bench-verilator` | The top-level testbench on RTL |
 | `make eq-slice`, `make eq-top` | Equivalence of the last netlist and the RTL |
 | `make gate-checks` | The project's own netlist checks: input gates, scan, reset from unknown state, power cycles, BIST through the TAP |
