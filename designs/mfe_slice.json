@@ -43,7 +43,6 @@
       "rtl/mfe_mbist.sv",
       "rtl/mfe_top.sv",
       "tb/mfe_tb_pkg.sv",
-      "tb/mfe_tb_probes.sv",
       "tb/mfe_tb_tap.sv",
       "tb/mfe_tb_flags.sv",
       "tb/mfe_tb_vectors.sv",

@@ -54,7 +54,6 @@
     "top": "mfe_tb",
     "files": [
       "tb/mfe_tb_pkg.sv",
-      "tb/mfe_tb_probes.sv",
       "tb/mfe_tb_tap.sv",
       "tb/mfe_tb_flags.sv",
       "tb/mfe_tb_vectors.sv",

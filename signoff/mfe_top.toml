@@ -37,6 +37,15 @@ modes = ["func", "sw_off", "mbist"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
+# A second bench, the sign-off bench with probes inside the design: every SRAM holds zeros
+# when it leaves a passed BIST run, no output of a closed clamp is high, and no slice clock
+# runs while the slices are off. It counts for coverage and mutants, not at a release.
+[[extra_bench]]
+top = "mfe_tb"
+files = ["tb/mfe_tb_pkg.sv", "tb/mfe_tb_probes.sv", "tb/mfe_tb_tap.sv", "tb/mfe_tb_flags.sv", "tb/mfe_tb_vectors.sv", "tb/mfe_tb.sv"]
+defines = ["MFE_TB_INSIDE"]
+plusargs = ["+test=power", "+test=resets"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 

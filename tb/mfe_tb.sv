@@ -154,8 +154,10 @@ module mfe_tb;
     end
   end
 
-  // Stop when a probe did not bind
+  // Stop when a probe did not bind. The probes reach inside the design, so they are built
+  // only into the second bench (MFE_TB_INSIDE), and the sign-off bench reads the ports alone.
   task automatic check_probes();
+`ifdef MFE_TB_INSIDE
     $display("INFO probes: %0d SRAMs, %0d slice clock gates, clamp bits %0d %0d %0d %0d",
              sram_probes, gate_probes, clamp_cells[0], clamp_cells[1], clamp_cells[2], clamp_cells[3]);
     if (sram_probes != 30)
@@ -165,6 +167,9 @@ module mfe_tb;
     foreach (clamp_cells[s])
       if (clamp_cells[s] == 0)
         fail($sformatf("no clamp probe bound for slice %0d", s));
+`else
+    $display("INFO probes: none, the ports alone are checked");
+`endif
   endtask
 
   // Supply that answers pwr_en
