@@ -3,7 +3,9 @@ Function runs: bench, coverage and mutants
 
 The top-level testbench runs eight times (``+test=`` workload, config, diagonal,
 static, moving, rows126, power, resets) against the model's expected files. All
-eight pass on the RTL in 18 to 25 s of simulation together (21 s in run ``top_2``).
+eight pass on the RTL in 18 to 25 s of simulation together (21 s in run ``top_2``,
+42 s in run ``top_1`` of ``build/mutants2/`` with the probes below, on a machine
+with a load average of 13 to 14).
 The workload run gives 2,018 fps with 8 lanes a slice (252 fps a lane) and a latency
 of 13 cycles. Coverage of lines and branches passes:
 
@@ -29,6 +31,11 @@ Slice, first           23 of 30         19 of 20         none
 Slice, second          25 of 30         19 of 20         up-and-left scene across rows 126 and 127
                                                          (10); survivor 9 proved equivalent
 Slice, third           25 of 30         19 of 20         none
+Top, fourth            28 of 30         15 of 20         probes of the SRAMs, clamps and slice
+                                                         clock gates (11, 21, 24)
+Slice, fourth          25 of 30         19 of 20         SRAM probe (3), mutant 9 not proved
+                                                         in its time limit
+Slice, fifth           24 of 30         19 of 20         none (mutants 9 and 11 not proved)
 =====================  ===============  ===============  ==========================================
 
 The third runs are ``top_2`` (``--only bench,coverage,mutants``) and ``slice_2``
@@ -42,10 +49,84 @@ both rows of ``signoff/pending`` stay open::
     fail all: 83.333 % (at least 85), 25 of 30 caught (5 others proved equivalent)
     control: 95 % (at least 70), 19 of 20 caught (2 others proved equivalent)
 
+White-box checks
+----------------
+
+The fourth runs are ``top_1`` (``--only bench,coverage,mutants``) and ``slice_1``
+(``--only bench,mutants``) under ``build/mutants2/``. The bench now also checks
+three properties of the specification inside the design, through probes that
+``tb/mfe_tb_probes.sv`` binds into the kit's SRAM model, ``sg13g2_and2_1`` and
+``sg13g2_slgcp_1``. Binding to the cell and model names keeps the paths valid in
+the RTL and in the flattened netlists that the mutant runs simulate. A probe finds
+its clamp or clock gate from its own path (``u_clamp_outN``, ``u_slice_cgN``), and
+every run fails when fewer than 30 SRAM probes, 4 clock gate probes or one clamp
+probe per slice are bound.
+
+=====================================  ==========================================  ==========
+Property                               How the bench checks it                     Fails on
+=====================================  ==========================================  ==========
+Every SRAM holds zeros after a passed  Each SRAM counts its non-zero words when    top 24,
+BIST run, because March C- ends with   ``A_BIST_EN`` falls. After each passed       slice 3
+writes of 0 and a read of 0            status the bench needs 30 records, all
+                                       clean (four runs in ``power`` and
+                                       ``resets``).
+No slice output is high at the top's   At every edge where the enable pins of a    top 11
+side while its clamp is closed         clamp disagree, every output of that clamp
+                                       must be low.
+A slice clock stops while the slice    No rising edge of a slice's gated clock     top 21
+is off                                 after a ``clk_pix`` fall with ``pwr_en``
+                                       and ``test_mode`` low.
+=====================================  ==========================================  ==========
+
+The clamp check samples only where the enable pins of one clamp disagree. Where
+they all are low the library AND holds every output low, and following every output
+as it toggles with the data made the power run three to four times slower. The
+earlier mutant netlists of ``top_2`` and ``slice_2`` were rebuilt with the new
+bench to see each check fail before the sign-off runs:
+
+.. code-block:: text
+
+   ERROR cycle 264028: mfe_tb.dut.u_slice2.u_accum.u_map0_hi.u_macro.i_SRAM_1P_behavioral_bm_bist.u_tb_probe:
+         256 of 256 words not zero at the end of BIST, first 0 = ffffffffffffffff while streaming
+   ERROR cycle 1: 1 outputs of slice 0 high at the top's side with its clamp enable low
+   ERROR cycle 1: slice 3 clock ran with pwr_en and test_mode low (mfe_tb.dut.u_slice_cg3.u_icg.u_tb_probe)
+
+Mutants 11 and 21 fail from the first cycles after reset. The slices are held in
+reset with their clocks stopped, so in simulation their registers keep the random
+start values, and the leaking clamp bit of mutant 11 passes a one. Without a mutant
+the same netlists pass ``power`` and ``resets``, and the sign-off runs pass the
+bench on the RTL. The sign-off's function help says that a bench does not reach
+inside the design, and the gate-level runs (``gatesim``) were not run with the
+probes, so it is not known whether the routed netlists keep the clamp and clock
+gate instance names that the probes look for.
+
+The top now passes with 28 of 30 and 15 of 20 (control). The check still fails, only
+because the pending row ``mfe_top:mutants`` no longer covers a failure::
+
+    93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+    75 % (at least 70), 15 of 20 caught (2 others proved equivalent)
+    fail pending/*: nothing fails under the pending row mfe_top:mutants: remove the row
+
+The slice catches survivor 3 but stays at 25 of 30, because mutant 9 (``rdata`` of
+``u_map0_hi`` never reset), proved equivalent in ``slice_2`` of ``build/mutants/``,
+was not settled within its proof's CPU limit under the machine's load. It then
+counts as a survivor, and mutant 34, which the bench catches, is no longer drawn in
+its place. A repeat (``slice_2`` of ``build/mutants2/``) also left mutant 11
+(``product_low_a[49]`` of lane 2 stuck at 0), proved equivalent in both earlier
+runs, undecided, and scored 24 of 30::
+
+    fail all: 80 % (at least 85), 24 of 30 caught (3 others proved equivalent)
+
+With both proofs settled, as in the third run, the draw would hold survivors 1, 8,
+17 and 19 and the caught mutant 34, which is 26 of 30. The slice's mutants check
+should therefore be run again on an idle machine before its pending row is judged.
+
 Survivors
 ---------
 
-No test was added in the third runs, because none of the ten survivors can change a
+The table gives the reasons of the third runs. Top survivors 11, 21 and 24 and
+slice survivor 3 are caught in the fourth runs by the probes above, and the reasons
+of the others still hold. No test was added in the third runs, because none of the ten survivors can change a
 port of ``mfe_top`` under the stream, power and BIST sequences that the specification
 allows. Each was traced from its change to the port where it would have to show:
 
