@@ -9,8 +9,7 @@ shift
 : "${PNR_LOG:?the layout tool log option is not set}"
 : "${FLAT_SLICE:?}" "${FLAT_TOP:?}"
 
-passed=0
-failed=0
+source tests/cases/cases.sh
 for case_dir in "$@"; do
     name=$(basename "$case_dir")
     work="$out_dir/$name"
@@ -40,26 +39,7 @@ for case_dir in "$@"; do
     # Gather it, which must fail with the expected lines
     python3 scripts/flat_timing_summary.py "$session" > "$work/summary.txt" 2>&1
     status=$?
-    missing=0
-    while IFS= read -r line; do
-        [ -n "$line" ] || continue
-        if ! grep -qF -- "$line" "$work/summary.txt"; then
-            echo "case $name: missing line: $line"
-            missing=$((missing + 1))
-        fi
-    done < "$case_dir/expect"
     grep '^FAIL' "$work/summary.txt" | head -3 | sed "s/^/case $name: /"
-    if [ "$status" -eq 1 ] && [ "$missing" -eq 0 ]; then
-        echo "case $name: PASS (the check failed as expected, exit $status)"
-        passed=$((passed + 1))
-    else
-        echo "case $name: FAIL (exit $status, $missing expected lines missing; summary in $work/summary.txt)"
-        failed=$((failed + 1))
-    fi
+    judge "$name" "$status" "$work/summary.txt" "$case_dir/expect" part 1
 done
-if [ $((passed + failed)) -eq 0 ]; then
-    echo "no case found"
-    failed=1
-fi
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+finish

@@ -10,33 +10,13 @@ cd "$(dirname "$0")/../.."
 out_dir=${1:-build/mfe_slice/checks/cases}
 mkdir -p "$out_dir"
 
-passed=0
-failed=0
+source tests/cases/cases.sh
 for case_dir in tests/cases/flow_reports_*/; do
     name=$(basename "$case_dir")
     log="$out_dir/$name.log"
     echo "case $name: running the gate"
     eval "$(cat "$case_dir/command")" > "$log" 2>&1
     status=$?
-    missing=0
-    while IFS= read -r line; do
-        [ -n "$line" ] || continue
-        if ! grep -qxF -- "$line" "$log"; then
-            echo "case $name: missing line: $line"
-            missing=$((missing + 1))
-        fi
-    done < "$case_dir/expect"
-    if [ "$status" -eq 1 ] && [ "$missing" -eq 0 ]; then
-        echo "case $name: PASS (the gate failed as expected, exit $status)"
-        passed=$((passed + 1))
-    else
-        echo "case $name: FAIL (exit $status, $missing expected lines missing; log in $log)"
-        failed=$((failed + 1))
-    fi
+    judge "$name" "$status" "$log" "$case_dir/expect" line 1
 done
-if [ $((passed + failed)) -eq 0 ]; then
-    echo "no case found"
-    failed=1
-fi
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+finish
