@@ -351,7 +351,9 @@ foreach {net_name counts spread} $taps {
             } else {
                 set center [expr {$left + ($index + 0.5) * ($right - $left) / $count}]
             }
-            set tap_bottom [expr {($low + $high - $tap_height) / 2.0}]
+            # Keep the tap on the 5 nm manufacturing grid, off which the deck marks a pin
+            set center [expr {round($center * 200.0) / 200.0}]
+            set tap_bottom [expr {round(($low + $high - $tap_height) * 100.0) / 200.0}]
             set bpin [odb::dbBPin_create $bterm]
             odb::dbBox_create $bpin $tm2 [dbu [expr {$center - $tap_width / 2.0}]] [dbu $tap_bottom] \
                 [dbu [expr {$center + $tap_width / 2.0}]] [dbu [expr {$tap_bottom + $tap_height}]]
