@@ -1,9 +1,6 @@
 # Slice partition sign-off configuration
 include = "signoff/mfe_slice.limits.toml"
 design = "designs/mfe_slice.json"
-# Three times the tools' time-outs: under load the prover left two of the slice's
-# equivalent mutants undecided, which count as survivors
-patience = 3
 
 [files]
 synth = "build/mfe_slice/synth/mfe_slice.v"
