@@ -60,8 +60,11 @@ is still to come.
      - Bench ``power`` (unrequested loss) and ``resets``; ``make
        sim-powercycle`` on the routed slice and the placed top netlists, with
        the slices' nets unknown while off: no unknown reaches a top flop or
-       east output, and flags match the model from the third row. To repeat
-       on the routed top.
+       east output, and flags match the model from the third row. On the
+       routed top (run record ``gate_level``), an unrequested loss in a first
+       window and in a matched window closes all 558 clamps before the next
+       edge, sets the sticky fault, writes the aborted marker, and 0 of 3,945
+       top flops go unknown.
    * - R5
      - A reset of one side of the ``tck`` and ``clk_pix`` handshake alone made
        the other side see a toggle: ``rst_n`` alone restarted a finished BIST,
@@ -87,7 +90,10 @@ is still to come.
      - The collector writes an aborted marker, and the next window is a
        first window.
      - Bench ``power`` (power-down in a last frame, aborted marker, next
-       window first).
+       window first). ``make sim-powercycle`` on the routed top: a power-down
+       at row 120 of a window's last frame writes the aborted marker after
+       3,328 vectors equal to the model and none after it, and the next window
+       is a first window (run record ``gate_level``).
    * - R8
      - BIST during streaming left March data in the table and maps, and with
        the slices off it waited forever for ``bist_done``.
@@ -96,17 +102,19 @@ is still to come.
        updates, has a time-out, and is followed by the reset rules.
      - Bench ``power`` (BIST during streaming) and ``resets`` (refused with
        the slices off); ``make sim-bist-tap`` on the netlists passes on all
-       30 SRAMs and reports a single stuck bit exactly. To repeat on the
-       routed top.
+       30 SRAMs and reports a single stuck bit exactly, on the routed
+       netlists of both levels (run record ``gate_level``).
    * - R9
      - With TopMetal1 alone in the columns, ``VDD_SW`` to slice 1 dropped
        about 1.1% against the top's 0.8% share.
      - High
      - TopMetal2 straps run north to south over the whole die, directly over
        the slices' TopMetal1 pins.
-     - Slice sign-off run: 0.44% at 81.4 mW. Top: a trial on the placed grid
-       only (``VDD_AON`` 0.35%, ``VDD_SW`` 0.75%, ``VSS`` 1.20%, over its
-       share); sign-off's check on the routed top is still to come.
+     - Slice sign-off run ``mfe_slice``: 0.44% at 81.4 mW. Top sign-off run
+       ``mfe_top``, fed at the five TopMetal2 taps a rail with each slice
+       drawing its own run's 81.4 mW: ``VDD_AON`` 0.11%, ``VDD_SW`` 0.25%,
+       ``VSS`` 0.59%. The earlier trial on the plan's outline gave ``VSS``
+       1.20%.
    * - R10
      - Eight lanes of four 12 x 8 products come to about 24,000 cells, so a
        slice needs about 1.81 mm2 at 62%, not 1.58 mm2.
@@ -164,8 +172,9 @@ is still to come.
      - High
      - Every top-driven slice input passes a library AND gate that holds it
        low from before ``pwr_en`` falls until ``pwr_ok`` returns.
-     - ``make check-slice-inputs``: every slice input pin of the placed
-       and global-routed top is driven by such a gate.
+     - ``make check-slice-inputs``: every slice input pin of the routed top
+       is driven by such a gate (164 in each slice, run record
+       ``gate_level``).
    * - S3
      - At a window's end, cell rows 126 and 127 deliver 512 vectors at one a
        cycle while seven blankings add 42 reply words with priority, so a

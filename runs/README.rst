@@ -58,11 +58,16 @@ Run  Stage reached          WNS (ns)    TNS (ns)  Hold (ns)   Overflow         D
 1    global route           -0.117      -0.237    +0.069      40,932 edges     not routed                   64.1%
 2    global route           -0.046      -0.073    +0.025      33,843 edges     not routed                   65.3%
 3    routed, extracted (1)  +0.168      0         +0.093      0                0 router                     40.1%
+4    sign-off (2)           SETUP4      0         HOLD4       0                0 router, DECK4              36.8%
 ===  =====================  ==========  ========  ==========  ===============  ===========================  ======
 
 (1) The wide floorplan (``TOP_VARIANT=wide``): west column 230 um, channels 50 um, east
 column 120 um, die 3282.24 x 2903.04 um. Slack is the flow's, on the final SPEF at
 sign-off's capacitance; sign-off's slack check gave -0.145 ns setup and +0.070 ns hold.
+
+(2) The default build since run 4: east column 160 um, die 3322.24 x 2903.04 um, with the
+ECO stage. Slack and DRC are sign-off's (run ``mfe_top``); utilization is the placed
+design's.
 
 1. ``mfe_top_1_floorplan_to_global_route.rst``: the floorplan on the routed slice, scan,
    the reset tree, the supply trial and the global route that does not close.
@@ -71,9 +76,16 @@ sign-off's capacitance; sign-off's slack check gave -0.145 ns setup and +0.070 n
    global route; the 64% floorplan does not close.
 3. ``mfe_top_3_wide_floorplan.rst``: the wide floorplan variant, where its last 469 edges
    were, the detours behind -1.25 ns at global route, and the route to a merged GDS.
+4. ``mfe_top_4_wide_rebuild.rst``: the wide floorplan as the default build, a wider east
+   column, extraction with the kit's cut resistance, the ECO stage and the whole sign-off
+   run.
 
-``mfe_top_layout.png`` shows the top's grid after the clock tree of run 2
-(``make picture-top``).
+``flat_timing.rst`` (both levels timed flat), ``gate_level.rst`` (the project's netlist
+checks on the routed netlists) and ``tm2_spacing.rst`` (TopMetal2 spacing) record the
+checks across the levels.
+
+``mfe_top_layout.png`` shows the routed top of run 4 (``make picture-top
+TOP_PICTURE_DEF=build/mfe_top_wide/final/mfe_top.def``).
 
 Function runs
 -------------

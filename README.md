@@ -7,7 +7,7 @@ threshold, and turns the edge maps of a window of 1 to 8 frames into one motion
 vector for every 8 x 8 cell. Four hardened slices (`mfe_slice`) sit on the
 switched supply `VDD_SW` under an always-on top (`mfe_top`) on `VDD_AON`.
 
-![The top level after its clock tree: four slices stacked north to south, the top's logic in the west and east columns](runs/mfe_top_layout.png)
+![The routed top: four slices stacked north to south, the top's logic in the west and east columns](runs/mfe_top_layout.png)
 
 ## Status
 
@@ -27,22 +27,36 @@ clocking).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 2,000 fps, 250 fps a lane | 2,018 fps, 8 lanes | bench `workload`, sign-off run `mfe_slice_r3` |
+| Throughput | 2,000 fps, 250 fps a lane | 2,018 fps, 8 lanes | bench `workload`, sign-off runs `mfe_slice`, `mfe_top` |
 | Pixel-to-flag latency | at most 16 cycles | 13 cycles | bench `workload` |
-| Slice setup at slow, every mode | no negative slack | +0.032 ns | sign-off run `mfe_slice_r3` |
-| Slice hold at slow and fast | no negative slack | +0.115 ns | sign-off run `mfe_slice_r3` |
-| Slice router, DRC and LVS | clean | 0 violations, DRC and LVS pass | sign-off run `mfe_slice_r3` |
-| Slice static IR drop | at most 0.8% a rail | 0.44% (81.4 mW) | sign-off run `mfe_slice_r3` |
-| Slice utilization | 62% | 61.9% | sign-off run `mfe_slice_r3` |
-| Slice cells | 54,000 planned | 38,126 synthesized, 45,326 placed | sign-off run `mfe_slice_r3` |
-| Top cells | 34,000 planned | 16,349 synthesized, the slices apart | `make synth-top`, run record `mfe_top_2` |
-| Top utilization | 64% | 65.3% placed, does not route; 39.2% routed (wide variant) | run records `mfe_top_2`, `mfe_top_3` |
-| Top setup at slow, every mode | no negative slack | wide variant routed: flow +0.168 ns (func); sign-off -0.145 ns on 3 endpoints | run record `mfe_top_3`, sign-off run `mfe_top_wide_clamps` |
-| Top hold at fast | no negative slack | wide variant routed: +0.093 ns | run record `mfe_top_3` |
-| Top static IR drop | at most 0.8% a rail | trial only: `VDD_AON` 0.35%, `VDD_SW` 0.75%, `VSS` 1.20% | run record `mfe_top_1` |
-| Mutants caught | 85% of 30, 70% of 20 in control | slice 77% and 95%, top 83% and 75% | sign-off runs `mfe_slice_r3`, `top_mutants` |
-| Coverage | 90% of lines and branches | pass | sign-off run `top_mutants` |
-| CI | green, about 30 minutes | 9 steps pass in 30 minutes at 4 threads | `.ci/run` from a clean clone |
+| Slice setup at slow, every mode | no negative slack | +0.032 ns | sign-off run `mfe_slice` |
+| Slice hold at slow and fast | no negative slack | +0.115 ns | sign-off run `mfe_slice` |
+| Slice router, DRC and LVS | clean | 0 violations, DRC and LVS pass | sign-off run `mfe_slice` |
+| Slice static IR drop | at most 0.8% a rail | 0.44% (81.4 mW) | sign-off run `mfe_slice` |
+| Slice utilization | 62% | 61.9% | sign-off run `mfe_slice` |
+| Slice cells | 54,000 planned | 38,126 synthesized, 45,326 placed | sign-off run `mfe_slice` |
+| Top cells | 34,000 planned | 16,343 synthesized, the slices apart | sign-off run `mfe_top` |
+| Top utilization | 64% of its own area | 36.8% placed (wide outline) | `make check-floorplan-top`, run record `mfe_top_4` |
+| Top setup at slow, every mode | no negative slack | +0.102 ns | sign-off run `mfe_top` |
+| Top hold at slow and fast | no negative slack | +0.099 ns | sign-off run `mfe_top` |
+| Top router, DRC and LVS | clean | 0 router markers; DRC and LVS: see Status | sign-off run `mfe_top` |
+| Top static IR drop | at most 0.8% a rail | `VDD_AON` 0.11%, `VDD_SW` 0.25%, `VSS` 0.59% (367.6 mW) | sign-off run `mfe_top` |
+| Flat timing, both levels | no negative slack | register setup +0.089 ns, hold +0.102 ns; border links +3.77 ns | `make flat-timing`, run record `flat_timing` |
+| TopMetal2 spacing (TM2.bR) | 5 um between wide lines | every close pair at 5.000 um | `make check-tm2-top`, run record `tm2_spacing` |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 93% and 75%; slice: see Status | sign-off runs `mfe_top`, `mfe_slice` |
+| Coverage | 90% of lines and branches | top 99.3% and 96.3% | sign-off run `mfe_top` |
+| Gate-level checks | pass on the routed netlists | scan (20 chains), reset, power cycles with R4 and R7, BIST through the TAP | `make gate-checks`, run record `gate_level` |
+
+The mutant checks count a second bench, built with `MFE_TB_INSIDE`, whose
+probes reach inside the design: every SRAM holds zeros as it leaves a passed
+BIST run, no closed clamp passes a high output, and no slice clock runs while
+the slices are off. Sign-off counts such a bench for coverage and mutants, not at
+a release, where the top scores 25 of 30 on its main bench alone.
+
+The kit's deck that sign-off runs does not flag every break of TopMetal2's
+spacing rule TM2.bR (run record `tm2_spacing`), so `make check-tm2-top` stands in
+for it, as the row `signoff_deck_tm2_bR` of `signoff/pending` says. The top's
+deck runs without the kit's extra rules, as at a release.
 
 ## Use
 
