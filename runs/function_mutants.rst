@@ -201,3 +201,24 @@ Survivors 11, 12 and 21 were argued from the RTL's structure and were not proved
 The diagonal scene was also changed to move a cell row a frame, so that the R1 run
 checks vectors of moving diagonal content: a copy of the RTL whose reversed slices
 rank shifts in arrival order passed the old run and fails the new one.
+
+Whole sign-off runs with the second bench
+-----------------------------------------
+
+The whole runs count the main bench and the second bench (``MFE_TB_INSIDE``, runs
+``power`` and ``resets``) together. Sign-off also gives each score by the main bench
+alone, which is what binds at a release.
+
+==========================  ===============  ===============  ================================
+Run                         All modules      Control          Main bench alone (all, control)
+==========================  ===============  ===============  ================================
+``mfe_top``                 28 of 30 (93%)   15 of 20 (75%)   83.3%, 75.0%
+``mfe_slice``               25 of 30 (83%)   19 of 20 (95%)   80.0%, 95.0%
+Slice, time-outs tripled    24 of 30 (80%)   19 of 20 (95%)   76.7%
+==========================  ===============  ===============  ================================
+
+The top passes its bar. The slice's survivors are 1, 8, 17 and 19, as above, and
+mutant 9 (a map SRAM's read register never reset), which earlier runs proved equivalent
+and these did not. In the run with three times the time-outs (not kept in the
+configuration) mutant 11 (a filter product bit held at 0) was left undecided too. The
+slice's row in ``signoff/pending`` stays open.
