@@ -58,7 +58,7 @@ Run  Stage reached          WNS (ns)    TNS (ns)  Hold (ns)   Overflow         D
 1    global route           -0.117      -0.237    +0.069      40,932 edges     not routed                   64.1%
 2    global route           -0.046      -0.073    +0.025      33,843 edges     not routed                   65.3%
 3    routed, extracted (1)  +0.168      0         +0.093      0                0 router                     40.1%
-4    sign-off (2)           SETUP4      0         HOLD4       0                0 router, DECK4              36.8%
+4    sign-off (2)           +0.102      0         +0.099      0                0 router, 0 deck             36.8%
 ===  =====================  ==========  ========  ==========  ===============  ===========================  ======
 
 (1) The wide floorplan (``TOP_VARIANT=wide``): west column 230 um, channels 50 um, east

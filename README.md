@@ -11,10 +11,12 @@ switched supply `VDD_SW` under an always-on top (`mfe_top`) on `VDD_AON`.
 
 ## Status
 
-The design is not signed off. Both levels are routed to GDS. The slice's whole
-sign-off run (`mfe_slice`) and the top's (`mfe_top`) are open on the items
-in `signoff/pending`: the mutant score of each level (25 of 30 caught against
-26), and at the top the slice's own run, which must pass first. The top is built
+The design is not signed off. Both levels are routed to GDS and have had a
+whole sign-off run, and both are SIGNOFF OPEN on the items in `signoff/pending`.
+The slice (`mfe_slice`) is open on its mutant score (25 of 30 caught against
+26); every other check passes. The top (`mfe_top`, 29 checks passed, DRC and LVS
+among them) is open only on `levels`, which waits for the slice's run to pass.
+Summary lines of both runs are in [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst). The top is built
 in a wider outline than the plan's, which did not route; its utilization target
 stays open. Run records are in `runs/`.
 
@@ -39,11 +41,11 @@ clocking).
 | Top utilization | 64% of its own area | 36.8% placed (wide outline) | `make check-floorplan-top`, run record `mfe_top_4` |
 | Top setup at slow, every mode | no negative slack | +0.102 ns | sign-off run `mfe_top` |
 | Top hold at slow and fast | no negative slack | +0.099 ns | sign-off run `mfe_top` |
-| Top router, DRC and LVS | clean | 0 router markers; DRC and LVS: see Status | sign-off run `mfe_top` |
+| Top router, DRC and LVS | clean | 0 violations, DRC (main deck) and LVS pass | sign-off run `mfe_top` |
 | Top static IR drop | at most 0.8% a rail | `VDD_AON` 0.11%, `VDD_SW` 0.25%, `VSS` 0.59% (367.6 mW) | sign-off run `mfe_top` |
 | Flat timing, both levels | no negative slack | register setup +0.089 ns, hold +0.102 ns; border links +3.77 ns | `make flat-timing`, run record `flat_timing` |
 | TopMetal2 spacing (TM2.bR) | 5 um between wide lines | every close pair at 5.000 um | `make check-tm2-top`, run record `tm2_spacing` |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 93% and 75%; slice: see Status | sign-off runs `mfe_top`, `mfe_slice` |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 93% and 75%; slice 83% and 95% (open) | sign-off runs `mfe_top`, `mfe_slice` |
 | Coverage | 90% of lines and branches | top 99.3% and 96.3% | sign-off run `mfe_top` |
 | Gate-level checks | pass on the routed netlists | scan (20 chains), reset, power cycles with R4 and R7, BIST through the TAP | `make gate-checks`, run record `gate_level` |
 
