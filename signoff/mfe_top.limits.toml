@@ -68,3 +68,10 @@ min = 250
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 16
+
+# Outline at the specification's 64% utilization of the top's own area, fixed at RTL
+# freeze: four slice outlines of 1.995 mm2, plus 0.452 mm2 of the top's cells and
+# 0.186 mm2 of its two tables over 64% (0.998 mm2)
+[[goal]]
+figure = "die_area_um2"
+max = 9000000
