@@ -9,19 +9,24 @@ cases S1 to S6. Every case below held against the plan as it stood, and the
 plan or the specification was changed as the fix column says. No requirement
 was eased.
 
-The last column names the test (a run of the top-level testbench, by its
-``+test`` name) or the flow run that covers the case, and says where that run
-is still to come.
+The column "Covered by" names the test (a run of the top-level testbench, by
+its ``+test`` name) or the flow run that covers the case. The column "Result"
+gives what that run returned and names the run. The testbench runs are those
+of the whole sign-off runs ``mfe_top`` (commit 9524e9a) and ``mfe_slice``
+(commit 1993af8). Each of them runs all eight tests on the RTL, and
+``mfe_top`` runs them again on the synthesized and the final netlists from
+four start states.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 40 8 30 25
+   :widths: 5 30 7 24 20 20
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Result
    * - R1
      - A reversed slice compared its 45 degree response, which is the image's
        135 degree edge, with ``T_45`` (``T_45`` = 20, ``T_135`` = 120,
@@ -34,6 +39,8 @@ is still to come.
        a frame, with ``T_45`` different from ``T_135``, flags and vectors of
        all four slices against the model. Horizontal direction also in
        ``workload`` (rightward) and ``rows126`` (leftward).
+     - Pass. ``diagonal``, ``workload`` and ``rows126`` pass in sign-off runs
+       ``mfe_top`` and ``mfe_slice``, and on both netlists of ``mfe_top``.
    * - R2
      - Counting every nonzero shift code as moving counted still cells (code
        4), so a static scene kept N = 1.
@@ -41,6 +48,8 @@ is still to come.
      - Moving means a code other than 4, with code ``3(dy+1)+(dx+1)``.
      - Bench ``static`` (reaches N = 8 in frame 8) and ``moving`` (falls
        from 2 to 1).
+     - Pass. ``static`` and ``moving`` pass in sign-off runs ``mfe_top`` and
+       ``mfe_slice``, and on both netlists of ``mfe_top``.
    * - R3
      - Flags run one row behind the pixels, so cell row 127 of a last frame
        is written about 90 cycles into the next frame. Taking new roles at
@@ -50,6 +59,8 @@ is still to come.
        matcher keeps its roles until its cell row 127 is done.
      - Bench ``rows126`` (three windows of N = 1, vectors of cell rows 126
        and 127 checked).
+     - Pass. ``rows126`` passes in sign-off runs ``mfe_top`` and
+       ``mfe_slice``, and on both netlists of ``mfe_top``.
    * - R4
      - A loss of ``pwr_ok`` left the clamps open for up to three cycles, so
        unknown slice outputs reached the flags, FIFO pointers, histogram and
@@ -57,14 +68,15 @@ is still to come.
      - High
      - The clamp enable includes ``pwr_ok`` directly. On the synchronized
        loss the row's update and the window in flight are discarded.
-     - Bench ``power`` (unrequested loss) and ``resets``; ``make
-       sim-powercycle`` on the routed slice and the placed top netlists, with
-       the slices' nets unknown while off: no unknown reaches a top flop or
-       east output, and flags match the model from the third row. On the
-       routed top (run record ``gate_level``), an unrequested loss in a first
-       window and in a matched window closes all 558 clamps before the next
-       edge, sets the sticky fault, writes the aborted marker, and 0 of 3,945
-       top flops go unknown.
+     - Bench ``power`` (unrequested loss) and ``resets``. ``make
+       sim-powercycle`` on the routed netlists of both levels, with the
+       slices' nets unknown while off: an unrequested loss in a first window
+       and in a matched window.
+     - Pass. ``power`` and ``resets`` pass in sign-off runs ``mfe_top`` and
+       ``mfe_slice``. In run record ``gate_level`` all 558 clamps close
+       before the next edge, the sticky fault is set, the aborted marker is
+       written, 0 of 3,945 top flops go unknown, and flags match the model
+       from the third row.
    * - R5
      - A reset of one side of the ``tck`` and ``clk_pix`` handshake alone made
        the other side see a toggle: ``rst_n`` alone restarted a finished BIST,
@@ -74,6 +86,8 @@ is still to come.
        last-seen copy follows its synchronizer while either is asserted.
      - Bench ``resets`` (``rst_n`` alone and ``trst_n`` alone during and
        after a BIST command, and swept through the transfers).
+     - Pass. ``resets`` passes in sign-off runs ``mfe_top`` and
+       ``mfe_slice``, and on both netlists of ``mfe_top``.
    * - R6
      - Eleven reads in each blanking during a matcher burst need 66 to 88
        reply words, and the shared FIFO held 32, so replies or vectors were
@@ -83,6 +97,8 @@ is still to come.
        reads a blanking are accepted, the rest refused and counted.
      - Bench ``config`` (reads in every blanking during a burst, the fourth
        refused).
+     - Pass. ``config`` passes in sign-off runs ``mfe_top`` and
+       ``mfe_slice``, and on both netlists of ``mfe_top``.
    * - R7
      - A power-down in a window's last frame left its vectors with no
        window-end marker, so the host filed them under the next window.
@@ -91,9 +107,11 @@ is still to come.
        first window.
      - Bench ``power`` (power-down in a last frame, aborted marker, next
        window first). ``make sim-powercycle`` on the routed top: a power-down
-       at row 120 of a window's last frame writes the aborted marker after
-       3,328 vectors equal to the model and none after it, and the next window
-       is a first window (run record ``gate_level``).
+       at row 120 of a window's last frame.
+     - Pass. ``power`` passes in sign-off runs ``mfe_top`` and ``mfe_slice``.
+       In run record ``gate_level`` the aborted marker follows 3,328 vectors
+       equal to the model and none after it, and the next window is a first
+       window.
    * - R8
      - BIST during streaming left March data in the table and maps, and with
        the slices off it waited forever for ``bist_done``.
@@ -101,50 +119,59 @@ is still to come.
      - BIST is refused while the slices are off, stops flags, vectors and
        updates, has a time-out, and is followed by the reset rules.
      - Bench ``power`` (BIST during streaming) and ``resets`` (refused with
-       the slices off); ``make sim-bist-tap`` on the netlists passes on all
-       30 SRAMs and reports a single stuck bit exactly, on the routed
-       netlists of both levels (run record ``gate_level``).
+       the slices off). ``make sim-bist-tap`` on the routed netlists of both
+       levels.
+     - Pass. ``power`` and ``resets`` pass in sign-off runs ``mfe_top`` and
+       ``mfe_slice``. In run record ``gate_level`` all 30 SRAMs pass (done at
+       cycle 4,563), and a single stuck bit is reported exactly.
    * - R9
      - With TopMetal1 alone in the columns, ``VDD_SW`` to slice 1 dropped
        about 1.1% against the top's 0.8% share.
      - High
      - TopMetal2 straps run north to south over the whole die, directly over
        the slices' TopMetal1 pins.
-     - Slice sign-off run ``mfe_slice``: 0.44% at 81.4 mW. Top sign-off run
-       ``mfe_top``, fed at the five TopMetal2 taps a rail with each slice
-       drawing its own run's 81.4 mW: ``VDD_AON`` 0.11%, ``VDD_SW`` 0.25%,
-       ``VSS`` 0.59%. The earlier trial on the plan's outline gave ``VSS``
-       1.20%.
+     - Static IR drop of both levels on every rail. The top is fed at the
+       five TopMetal2 taps a rail, with each slice drawing its own run's
+       81.4 mW.
+     - Pass. Sign-off run ``mfe_slice``: ``VDD_SW`` 0.39%, ``VSS`` 0.44% at
+       81.4 mW. Sign-off run ``mfe_top``: ``VDD_AON`` 0.11%, ``VDD_SW``
+       0.25%, ``VSS`` 0.59% at 367.6 mW. The earlier trial on the plan's
+       outline gave ``VSS`` 1.20%.
    * - R10
      - Eight lanes of four 12 x 8 products come to about 24,000 cells, so a
        slice needs about 1.81 mm2 at 62%, not 1.58 mm2.
      - High
      - Slice outline about 2.78 mm x 0.655 mm.
-     - First synthesis: 38,126 cells; the routed slice fills 61.9% of its
-       2.93 x 0.68 mm core (slice sign-off run).
+     - Synthesis of the slice and its routed utilization.
+     - Pass. Sign-off run ``mfe_slice``: 38,126 cells synthesized, of which
+       the lanes take 25,815 (specification, Size), and the routed slice
+       fills 61.9% of its 2.93 x 0.68 mm core against 62%.
    * - R11
      - The top's own area was 1.58 mm2 for about 0.47 mm2 of cells and SRAM,
        30% against 64%.
      - High
      - Narrow columns (about 170 um and 60 um) and 25 um channels, about
        0.83 mm2.
-     - At the plan's outline the placed top fills 64.1% of its own area, and
-       its global route left 33,843 gcell edges over capacity (top run
-       records 1 and 2). The default build has columns of 230 and 160 um and
-       50 um channels, routes with no overflow and no router marker at 37%
-       (top run record 4). The utilization target stays open.
+     - ``make check-floorplan-top`` on the placed top, and its global route
+       (top run records 1, 2 and 4).
+     - Open. At the plan's outline the placed top fills 64.1% of its own
+       area, and its global route left 33,843 gcell edges over capacity. The
+       default build has columns of 230 and 160 um and 50 um channels, routes
+       with no overflow and no router marker, and fills 36.8%. The
+       utilization target stays open in ``signoff/pending``.
    * - R12
      - Slice port budgets of 2.6 ns let each slice use 3.65 ns inside, so a
        border link through the top had -1.25 ns left.
      - Medium
      - Slice ports carry 3.85 ns of input and output delay, at most 2.6 ns
        inside, 1.25 ns for the top.
-     - The slice signs off its timing with 3.85 ns port budgets, and the
-       routed top meets its own (sign-off run ``mfe_top``). ``make
-       flat-timing`` on both levels' final netlists and SPEF: border links
-       keep at least +3.77 ns of setup and +0.38 ns of hold, the flag path
-       +2.36 and +0.29 ns, every slice boundary +0.49 and +0.22 ns, in every
-       mode at slow and fast (run record ``flat_timing``).
+     - Each level's own timing with these budgets, and ``make flat-timing``
+       on both levels' final netlists and SPEF, every mode at slow and fast.
+     - Pass. The slice signs off with 3.85 ns budgets (run ``mfe_slice``,
+       setup +0.032 ns) and the top meets its own (run ``mfe_top``, setup
+       +0.102 ns). In run record ``flat_timing`` the border links keep at
+       least +3.77 ns of setup and +0.38 ns of hold, the flag path +2.36 and
+       +0.29 ns, and every slice boundary +0.49 and +0.22 ns.
    * - R13
      - Line buffer 0's 140 nets could not cross line buffer 2, which blocks
        Metal1 to Metal4 in the same column, and detoured up to 1.6 mm.
@@ -152,9 +179,11 @@ is still to come.
      - Two line buffers face the lane band, the third the central band
        beside the lanes, with a second register stage at every line buffer
        output.
-     - Latency 13 cycles in bench ``workload``. The routed slice has no
-       global-route overflow and no router marker (slice run records 1 to
-       4).
+     - Latency in bench ``workload``, and the routed slice's global route
+       and router (slice run records 1 to 4).
+     - Pass. Latency 13 cycles against 16 in sign-off runs ``mfe_top`` and
+       ``mfe_slice``. The routed slice has no global-route overflow (slice run
+       record 4) and no router marker (sign-off run ``mfe_slice``).
    * - S1
      - With ``vec_ready`` held low and three legal reads in every blanking,
        the 8-word reply queue overflowed after a few rows, losing replies or
@@ -165,6 +194,8 @@ is still to come.
        counted.
      - Bench ``config`` (``vec_ready`` low over many rows, three reads a
        blanking, every accepted read answered).
+     - Pass. ``config`` passes in sign-off runs ``mfe_top`` and
+       ``mfe_slice``, and on both netlists of ``mfe_top``.
    * - S2
      - The top drove slice inputs (pixels, thresholds, the ``slice_id``
        straps) high into an unpowered slice, where a kit antenna diode on an
@@ -172,9 +203,9 @@ is still to come.
      - High
      - Every top-driven slice input passes a library AND gate that holds it
        low from before ``pwr_en`` falls until ``pwr_ok`` returns.
-     - ``make check-slice-inputs``: every slice input pin of the routed top
-       is driven by such a gate (164 in each slice, run record
-       ``gate_level``).
+     - ``make check-slice-inputs`` on the routed top.
+     - Pass. In run record ``gate_level`` every slice input pin is driven by
+       such a gate on the input enable (164 of 164 in each slice).
    * - S3
      - At a window's end, cell rows 126 and 127 deliver 512 vectors at one a
        cycle while seven blankings add 42 reply words with priority, so a
@@ -184,6 +215,8 @@ is still to come.
        words plus one marker.
      - Bench ``config`` (reads in every blanking across window 2's end, no
        vector lost).
+     - Pass. ``config`` passes in sign-off runs ``mfe_top`` and
+       ``mfe_slice``, and on both netlists of ``mfe_top``.
    * - S4
      - A dip of ``pwr_ok`` around one clock edge reopened the clamps at once,
        because the registered enable was still high, and top flops captured
@@ -192,7 +225,11 @@ is still to come.
      - A low ``pwr_ok`` clears a hold flop asynchronously. The flop gates the
        clamps and feeds the loss synchronizer, and only a new power-up sets
        it again.
-     - Bench ``resets`` (dips shorter than a cycle).
+     - Bench ``resets`` (dips shorter than a cycle). ``make sim-powercycle``
+       on the routed top (a 3 ns dip across a rising edge).
+     - Pass. ``resets`` passes in sign-off runs ``mfe_top`` and
+       ``mfe_slice``. In run record ``gate_level`` the dip closes the clamps
+       and sets the fault as a loss does.
    * - S5
      - The slice reset could end inside a row, so the slice missed
        ``px_sol`` of the row whose flag row the clamps opened on, and the
@@ -203,6 +240,8 @@ is still to come.
        row.
      - Bench ``resets`` (16 power-ups with ``pwr_ok`` rising 4 to 73 cycles
        into a row; flags against the model from the third row).
+     - Pass. ``resets`` passes in sign-off runs ``mfe_top`` and
+       ``mfe_slice``, and on both netlists of ``mfe_top``.
    * - S6
      - With ``tck`` stopped, a ``rst_n`` pulse cleared the status toggle, and
        a plain synchronizer in the TAP released at the edge at which the
@@ -210,4 +249,21 @@ is still to come.
      - High
      - The peer reset is asserted asynchronously in the receiver and held
        for four receiver edges, two beyond the synchronizer.
-     - Bench ``resets`` (``tck`` stopped through ``rst_n``).
+     - Bench ``resets`` (``tck`` stopped through ``rst_n``, with the status
+       captured four ``tck`` edges after the restart).
+     - Pass. ``resets`` passes in sign-off runs ``mfe_top`` and
+       ``mfe_slice``, and on both netlists of ``mfe_top``.
+
+Floorplan review
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 24 20 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
