@@ -32,17 +32,94 @@ foreach name [split $annotation "\n"] {
 }
 puts "flat: $loaded loaded and $unloaded unloaded drivers without parasitics"
 
-# Constrain the mode on the built clock tree
-set ::clock_tree_built 1
-read_sdc $::env(MODE_SDC)
-set_propagated_clock [all_clocks]
-
 # Summary lines
 set lines {}
 proc record {args} {
     lappend ::lines [join $args " "]
     puts "flat: [join $args " "]"
 }
+
+# Mean of the early and late rising arrival at the clock pin
+proc clock_arrival {pin} {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} { return "" }
+    expr {($early + $late) / 2}
+}
+
+# Constrain the mode. The SDC's at_mean_arrival would count the port budgets from the mean
+# clock arrival over every register, slices included, so the SDC is read as before the
+# tree, which sets the port delays with no reference pin. They are set again below.
+set ::clock_tree_built 0
+read_sdc $::env(MODE_SDC)
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+
+# Find the top's port registers of each clock, outside every slice, at the far end of a
+# path from an input or to an output whose delay counts from that clock
+set port_registers [dict create]
+foreach clock [all_clocks] { dict set port_registers [get_name $clock] {} }
+foreach {side ports} [list endpoint [list -from [all_inputs]] startpoint [list -to [all_outputs]]] {
+    foreach path_end [find_timing_paths -path_delay max {*}$ports -group_path_count 100000 \
+                          -endpoint_path_count 100 -unique_paths_to_endpoint] {
+        set launch [get_property $path_end startpoint_clock]
+        set capture [get_property $path_end endpoint_clock]
+        if {$launch eq "" || $capture eq "" || [get_name $launch] ne [get_name $capture]} continue
+        set instance [get_full_name [[get_property $path_end $side] instance]]
+        if {![string match u_slice*/* $instance]} { dict lappend port_registers [get_name $launch] $instance }
+    }
+}
+
+# Take as each clock's reference the port register clocked nearest their mean. Clock
+# gates and registers of the falling edge are left out, as sign-off leaves them out.
+set references [dict create]
+foreach clock [dict keys $port_registers] {
+    set wanted [dict create]
+    foreach instance [dict get $port_registers $clock] { dict set wanted $instance 1 }
+    set arrivals {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set cell [$pin instance]
+        if {![dict exists $wanted [get_full_name $cell]]} continue
+        if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
+        set arrival [clock_arrival $pin]
+        if {$arrival ne ""} { lappend arrivals [list $arrival [get_full_name $pin] $pin] }
+    }
+    if {![llength $arrivals]} {
+        record reference $clock none
+        continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals { lindex $item 0 }]] / [llength $arrivals]}]
+    set ranked [lmap item $arrivals { list [expr {abs([lindex $item 0] - $mean)}] {*}$item }]
+    lassign [lindex [lsort -real -index 0 [lsort -index 2 $ranked]] 0] offset arrival name pin
+    dict set references $clock $pin
+    record reference $clock [format "%d %.3f %.3f %s" [llength $arrivals] $mean $arrival $name]
+}
+
+# Set every clocked port delay again, counted from its clock's reference. None has a
+# reference pin yet, so each can be unset before it is set anew.
+write_sdc ${reports}_read.sdc
+set file [open ${reports}_read.sdc]
+set sdc_lines [split [read $file] "\n"]
+close $file
+set cleared [dict create]
+set reset 0
+foreach line $sdc_lines {
+    if {![regexp {^set_(input|output)_delay } $line -> direction]} continue
+    if {![regexp { -clock \[get_clocks \{([^\}]+)\}\]} $line -> clock]} continue
+    if {![dict exists $references $clock]} continue
+    if {[string match "* -reference_pin *" $line]} { error "port delay read with a reference pin: $line" }
+    if {![regexp { \[get_ports \{([^\}]+)\}\]$} $line -> port]} { error "port delay on no port: $line" }
+    set edge [expr {[string match "* -clock_fall *" $line] ? "-clock_fall" : ""}]
+    if {![dict exists $cleared $direction $clock $edge $port]} {
+        unset_${direction}_delay -clock $clock {*}$edge [get_ports $port]
+        dict set cleared $direction $clock $edge $port 1
+    }
+    set reference [dict get $references $clock]
+    eval [regsub { (\[get_ports \{)} $line { -reference_pin $reference \1}]
+    incr reset
+}
+write_sdc ${reports}.sdc
+puts "flat: $reset port delays set against the top's port registers"
 
 # Worst path of a check through the given pins, as slack, start and end
 proc worst_path {check args} {
@@ -63,8 +140,7 @@ record setup_worst [worst_path max]
 record hold_whs [format %.3f [worst_slack -min]]
 record hold_worst [worst_path min]
 
-# Register to register, and the ports apart. Port budgets count from the mean clock
-# arrival, which here takes in the slices' registers, some 0.3 ns earlier than the top's.
+# Register to register, and the ports apart
 record register_setup_worst [worst_path max -from [all_registers] -to [all_registers]]
 record register_hold_worst [worst_path min -from [all_registers] -to [all_registers]]
 proc worst_of {args} {
@@ -81,9 +157,16 @@ set top_ends [concat [get_pins -of_objects $top_cells -filter "direction == inpu
 record top_setup_worst [worst_path max -to $top_ends]
 record top_hold_worst [worst_path min -to $top_ends]
 
-# Report the worst paths
+# Report the worst paths, and those of the ports apart
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > ${reports}_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > ${reports}_hold.rpt
+file delete ${reports}_ports.rpt
+foreach check {max min} {
+    foreach ports [list [list -from [all_inputs]] [list -to [all_outputs]]] {
+        report_checks -path_delay $check {*}$ports -group_path_count 3 -format full_clock_expanded -digits 3 \
+            >> ${reports}_ports.rpt
+    }
+}
 
 # Across each slice boundary
 foreach slice $slices {
@@ -123,14 +206,6 @@ foreach {name check} {setup max hold min} {
 set clock_pins [dict create]
 foreach pin [all_registers -clock_pins] { dict set clock_pins [get_full_name [$pin instance]] $pin }
 
-# Mean of the early and late rising arrival at the clock pin
-proc clock_arrival {pin} {
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
-    if {![string is double -strict $early] || ![string is double -strict $late]} { return "" }
-    expr {($early + $late) / 2}
-}
-
 # Count, min, mean, max and skew of a list of arrivals
 proc spread {arrivals} {
     if {![llength $arrivals]} { return none }
@@ -140,8 +215,8 @@ proc spread {arrivals} {
     format "%d %.3f %.3f %.3f %.3f" [llength $arrivals] $low $mean $high [expr {$high - $low}]
 }
 
-# Port registers on both sides of each slice boundary. Reset, scan enable and test mode
-# reach every register of the slice, so they do not mark its port registers.
+# Registers on both sides of each slice boundary. Reset, scan enable and test mode reach
+# every register of the slice, so they do not mark its boundary registers.
 foreach slice $slices {
     set data_pins [lmap pin [get_pins $slice/*] {
         expr {[get_property $pin name] in {clk_pix rst_n scan_en test_mode} ? [continue] : $pin}

@@ -11,19 +11,12 @@ SLICES = ["u_slice0", "u_slice1", "u_slice2", "u_slice3"]
 LINKS = [f"{a}_to_{b}" for n in range(3)
          for a, b in ((SLICES[n], SLICES[n + 1]), (SLICES[n + 1], SLICES[n]))]
 CHECKS = ["setup", "hold"]
+CLOCKS = ["clk_pix", "tck"]
 
 # Sections that may have no timed path. With the slices off, the isolation and clamp
 # registers are held low, so no path crosses a slice boundary in sw_off. While BIST runs,
 # the collector takes no flags from the slices.
 NO_PATHS_ALLOWED = {"sw_off": {"boundary", "border", "flag", "clock"}, "mbist": {"flag"}}
-
-
-# Figures that may include port paths. The flat view's mean clock arrival, from which the
-# port budgets count, takes in the slices' registers, so these are shown and not judged:
-# the top's own sign-off holds the ports to their budgets. Register paths, the slice
-# boundaries, the border links and the flags into the top are judged.
-PORT_RELATIVE = ("setup_worst", "hold_worst", "top_setup_worst", "top_hold_worst", "port_setup_worst",
-                 "port_hold_worst")
 
 
 def expected_keys():
@@ -34,6 +27,7 @@ def expected_keys():
     keys += [("border", link, c) for link in LINKS for c in CHECKS]
     keys += [("flag", s, c) for s in SLICES + ["ports"] for c in CHECKS]
     keys += [("clock", s, side) for s in SLICES for side in ("slice", "top")]
+    keys += [("reference", clock) for clock in CLOCKS]
     return keys
 
 
@@ -69,7 +63,8 @@ class Session:
         fields = {}
         for line in lines[1:]:
             words = line.split()
-            width = 4 if words and words[0] == "boundary" else 3 if words and words[0] in ("border", "flag", "clock") else 1
+            kind = words[0] if words else ""
+            width = {"boundary": 4, "border": 3, "flag": 3, "clock": 3, "reference": 2}.get(kind, 1)
             key = tuple(words[:width])
             if key in fields:
                 self.fail(f"repeated line: {line}")
@@ -88,6 +83,8 @@ class Session:
 
     def parse(self, key, words):
         kind = key[0]
+        if kind == "reference":
+            return self.reference(key[1], words)
         if words == ["none"]:
             if kind not in NO_PATHS_ALLOWED.get(self.mode, set()) or (kind == "flag" and key[1] == "ports"):
                 raise ValueError(f"no timed path, where {self.mode} must have one")
@@ -113,9 +110,22 @@ class Session:
         if len(words) != 3:
             raise ValueError("expected slack, start and end")
         slack = number(words[0])
-        if slack < 0 and kind not in PORT_RELATIVE and key[:2] != ("flag", "ports"):
+        if slack < 0:
             self.negative.append(f"{' '.join(key)} {slack:.3f} {words[1]} -> {words[2]}")
         return (slack, words[1], words[2])
+
+    def reference(self, clock, words):
+        # The port budgets count from a register of the top, never from one inside a slice
+        if words == ["none"]:
+            raise ValueError(f"no port register of the top is clocked by {clock}")
+        if len(words) != 4:
+            raise ValueError("expected count, mean, reference arrival and reference pin")
+        count, mean, arrival, pin = int(words[0]), number(words[1]), number(words[2]), words[3]
+        if count < 1:
+            raise ValueError("no port registers")
+        if pin.split("/")[0] in SLICES:
+            raise ValueError(f"reference pin {pin} lies inside a slice")
+        return count, mean, arrival, pin
 
     def worst(self, kind, check):
         slacks = [v[0] for k, v in self.values.items()
@@ -140,7 +150,7 @@ def show(value):
 
 def table(sessions):
     head = ("mode", "corner", "wns", "tns", "whs", "reg_s", "reg_h", "port_s", "port_h", "bnd_s", "bnd_h", "link_s",
-            "link_h", "flag_s", "flag_h",
+            "link_h", "flag_s", "flag_h", "pix_ref", "tck_ref",
             "slice_ins", "slice_skew", "top_ins", "top_skew")
     rows = [head]
     for s in sessions:
@@ -154,6 +164,8 @@ def table(sessions):
             row.append(show(None if value is None else value[0]))
         for kind in ("boundary", "border", "flag"):
             row += [show(s.worst(kind, "setup")), show(s.worst(kind, "hold"))]
+        for clock in CLOCKS:
+            row.append(show(s.values[("reference", clock)][2]))
         for side in ("slice", "top"):
             level = s.level(side)
             row += ["-", "-"] if level is None else [f"{level[0]:.3f}/{level[1]:.3f}/{level[2]:.3f}", show(level[3])]
@@ -172,6 +184,20 @@ def slice_table(sessions):
                 continue
             rows.append((s.mode, s.corner, name, str(inside[0]), show(inside[2]), show(inside[4]),
                          str(outside[0]), show(outside[2]), show(outside[4]), show(outside[2] - inside[2])))
+    widths = [max(len(r[i]) for r in rows) for i in range(len(head))]
+    return ["  ".join(c.rjust(w) for c, w in zip(r, widths)) for r in rows]
+
+
+def reference_table(sessions):
+    head = ("mode", "corner", "clock", "registers", "mean", "reference", "pin")
+    rows = [head]
+    for s in sessions:
+        for clock in CLOCKS:
+            found = s.values.get(("reference", clock))
+            if s.errors or not found:
+                continue
+            count, mean, arrival, pin = found
+            rows.append((s.mode, s.corner, clock, str(count), show(mean), show(arrival), pin))
     widths = [max(len(r[i]) for r in rows) for i in range(len(head))]
     return ["  ".join(c.rjust(w) for c, w in zip(r, widths)) for r in rows]
 
@@ -202,12 +228,15 @@ def main():
     lines += table(sessions)
     lines.append("")
     lines += slice_table(sessions)
+    lines.append("")
+    lines += reference_table(sessions)
     failures = [f"{s.path}: {e}" for s in sessions for e in s.errors]
     failures += [f"{s.mode} {s.corner}: negative slack: {n}" for s in sessions for n in s.negative]
 
     # Worst path of each section over the sessions
     lines.append("")
-    for kind in ("setup_worst", "hold_worst", "top_setup_worst", "top_hold_worst"):
+    for kind in ("setup_worst", "hold_worst", "port_setup_worst", "port_hold_worst", "top_setup_worst",
+                 "top_hold_worst"):
         found = [(s.values[(kind,)], s) for s in sessions if not s.errors and s.values.get((kind,))]
         if found:
             (slack, start, end), s = min(found, key=lambda item: item[0][0])
