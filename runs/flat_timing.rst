@@ -30,40 +30,77 @@ File                           Content
 ``MODE_CORNER_hold.rpt``       Five worst hold paths of each group
 ``MODE_CORNER_border.rpt``     Worst setup path of each border link
 ``MODE_CORNER_flag.rpt``       Worst setup path from each slice's ``flg_*`` pins
+``MODE_CORNER_ports.rpt``      Three worst setup and hold paths from the inputs and to the
+                               outputs, in each group
+``MODE_CORNER_read.sdc``       Constraints as the mode's SDC set them
+``MODE_CORNER.sdc``            Constraints as timed, with the port delays' reference pins
 ``summary.txt``                Table over all sessions, the worst paths and any failure
 =============================  ===========================================================
 
 A session records the following figures. Every slack is in ns, and setup and hold
 include recovery and removal.
 
-===================  ==================================================================
-Figure               Paths or registers
-===================  ==================================================================
-WNS, TNS, WHS        Every path of the flat design
-Register setup, hold Paths from a register to a register
-Port setup, hold     Paths from an input port or to an output port
-Top setup, hold      Paths that end in the top (as the top's own sign-off sees them)
-Boundary             Paths through any pin of ``u_sliceN``, into and out of it
-Border link          From ``nb_s_out`` of a slice to ``nb_n_in`` of the one south of
-                     it, and from ``nb_n_out`` to ``nb_s_in`` of the one north of it
-Flag path            From the ``flg_*`` pins of ``u_sliceN`` to the collector, and from
-                     the collector to the ``flag_*`` ports
-Insertion delay      Mean of the early and late ``clk_pix`` arrival at the clock pin of
-                     each port register, with the count, minimum, mean, maximum and skew
-===================  ==================================================================
+====================  ==================================================================
+Figure                Paths or registers
+====================  ==================================================================
+WNS, TNS, WHS         Every path of the flat design
+Register setup, hold  Paths from a register to a register
+Port setup, hold      Paths from an input port or to an output port, ``rst_n``,
+                      ``trst_n``, ``pwr_ok`` and ``pwr_en`` included
+Top setup, hold       Paths that end in the top (as the top's own sign-off sees them)
+Boundary              Paths through any pin of ``u_sliceN``, into and out of it
+Border link           From ``nb_s_out`` of a slice to ``nb_n_in`` of the one south of
+                      it, and from ``nb_n_out`` to ``nb_s_in`` of the one north of it
+Flag path             From the ``flg_*`` pins of ``u_sliceN`` to the collector, and from
+                      the collector to the ``flag_*`` ports
+Insertion delay       Mean of the early and late ``clk_pix`` arrival at the clock pin of
+                      each boundary register, with the count, minimum, mean, maximum and
+                      skew
+Reference             For ``clk_pix`` and ``tck``, the count of the top's port registers,
+                      the mean of their clock arrivals, and the arrival and clock pin of
+                      the register nearest that mean
+====================  ==================================================================
 
-Port registers are those at either end of a timed path through a slice's data pins. The
-slice side is the registers inside ``u_sliceN``, the top side is the registers outside
+Boundary registers are those at either end of a timed path through a slice's data pins.
+The slice side is the registers inside ``u_sliceN``, the top side is the registers outside
 every slice. ``rst_n``, ``scan_en`` and ``test_mode`` reach every register of a slice and
-do not mark port registers.
+do not mark boundary registers.
+
+Port budgets
+------------
+
+The port delays of ``constraints/mfe_top/interfaces.sdc`` count from a reference pin that
+the sign-off command's ``at_mean_arrival`` procedure picks: the clock pin of the register
+whose clock arrives nearest the mean over every register it sees. In the top's own
+sign-off the slices are macros, so that mean covers the top's registers. In the flat view
+it would also take in about 20,000 slice registers, which are clocked 0.2 to 0.3 ns before
+the top's at slow. The session therefore sets the reference itself, as the integrator's
+timing sees the top:
+
+1. The mode's SDC is read as before the clock tree (``clock_tree_built`` is 0), so every
+   port delay is set against its clock with no reference pin.
+2. The port registers of a clock are the top's registers, outside every slice, that
+   capture a timed path from an input or launch one to an output whose delay counts from
+   that clock. Registers of the falling edge (``u_tap.tdo_q``) and clock gates are left
+   out, as sign-off leaves them out of its mean.
+3. The mean of their clock arrivals is taken, each arrival being midway between the
+   early and the late one, and the register nearest the mean becomes the reference.
+4. Every clocked port delay is unset and set again with its value and that
+   ``-reference_pin``. ``MODE_CORNER.sdc`` shows the result.
+
+The ``reference`` lines of a session give these figures. In run E the mean over the 486
+port registers of ``clk_pix`` lies within 8 ps of the mean over all 3,856 rising-edge
+``clk_pix`` registers of the top (2.305 ns at slow, 0.990 ns at fast, from a separate
+session on the same netlists), so the top's own sign-off and the flat check count the
+budgets from nearly the same time.
+
+Judging
+-------
 
 The summary fails when a session is missing or did not close its file, a figure is
-missing or cannot be read, a loaded net has no parasitics, or a register path, a slice
-boundary, a border link or a flag path into the top has negative setup or hold slack.
-Port paths, and the whole-design figures that include them, are shown and not judged:
-their budgets count from a mean clock arrival that, in the flat view, takes in the
-slices' registers (see run C below), and the top's own sign-off holds the ports to their
-budgets. A section may report
+missing or cannot be read, a loaded net has no parasitics, a reference is missing or lies
+inside a slice, or any timed figure has negative setup or hold slack. Port paths are
+judged like register paths. A section may report
 no timed path only where the mode cuts it by case analysis. In ``sw_off`` the isolation
 and clamp registers are held low, so no path crosses a slice boundary. In ``mbist`` the
 BIST controller stops the collector, so no flag reaches it from a slice.
@@ -71,45 +108,94 @@ BIST controller stops the collector, so no flag reaches it from a slice.
 Results
 -------
 
-The current top is the ECO build (``mfe_top.v`` sha256 385654045c8b, run D), timed with
-``make flat-timing``. Every judged figure passes in all eight sessions (``flat timing:
-PASS, 8 sessions, 0 failures``):
+Run E timed the ECO build of the top (``mfe_top.v`` sha256 385654045c8b, in
+``build/mfe_top_wide/final``) with the slice of ``build/mfe_slice/final`` (``mfe_slice.v``
+sha256 534e76908097) by ``make flat-timing FLAT_JOBS=2 FLAT_THREADS=2``. The eight sessions
+took 44 s, and every figure passes (``flat timing: PASS, 8 sessions, 0 failures``). Slacks
+and reference arrivals are in ns:
 
-======  ======  ========  ========  ========  ========  ========  ========  ========  ========
-Mode    Corner  WNS       WHS       Register  Register  Port      Boundary  Border    Flag
-                                    setup     hold      setup     hold      setup     setup
-======  ======  ========  ========  ========  ========  ========  ========  ========  ========
-func    slow    -0.015    +0.278    +0.089    +0.278    -0.015    +0.646    +3.766    +2.358
-func    fast    +2.096    +0.102    +3.664    +0.102    +2.096    +0.218    +5.278    +4.779
-sw_off  slow    +0.089    +0.278    +0.089    +0.278    +0.320    none      none      none
-sw_off  fast    +2.096    +0.102    +3.723    +0.102    +2.096    none      none      none
-shift   slow    +1.673    +0.278    +5.444    +0.278    +1.673    +0.646    +37.319   +35.908
-shift   fast    +4.449    +0.102    +6.069    +0.102    +4.449    +0.218    +38.828   +38.329
-mbist   slow    -0.015    +0.278    +0.089    +0.278    -0.015    +0.646    +3.766    none
-mbist   fast    +2.096    +0.102    +3.664    +0.102    +2.096    +0.218    +5.278    none
-======  ======  ========  ========  ========  ========  ========  ========  ========  ========
+======  ======  ========  ========  ========  ========  ===========  ===========
+Mode    Corner  Register  Register  Port      Port      ``clk_pix``  ``tck``
+                setup     hold      setup     hold      reference    reference
+======  ======  ========  ========  ========  ========  ===========  ===========
+func    slow    +0.089    +0.278    +0.079    +0.347    2.297        0.605
+func    fast    +3.664    +0.102    +1.991    +0.115    0.983        0.258
+sw_off  slow    +0.089    +0.278    +0.079    +0.347    2.297        0.605
+sw_off  fast    +3.723    +0.102    +1.991    +0.114    0.983        0.258
+shift   slow    +5.444    +0.278    +1.673    +0.347    2.297        0.605
+shift   fast    +6.069    +0.102    +4.449    +0.114    0.983        0.258
+mbist   slow    +0.089    +0.278    +0.079    +0.347    2.297        0.605
+mbist   fast    +3.664    +0.102    +1.991    +0.115    0.983        0.258
+======  ======  ========  ========  ========  ========  ===========  ===========
 
-The worst register path lies inside ``u_slice2``'s matcher (+0.089 ns, as in the slice's
-own sign-off). The only negative figure is the port path from ``u_power.hold`` to
-``scan_out[8]`` (-0.015 ns at slow), which counts from the slices' earlier clock as
-explained under run C; the top's own sign-off times it against its budget. Border-link
-hold is at least +0.379 ns and flag-path hold at least +0.294 ns. The top's port
-registers are clocked 0.27 to 0.33 ns after the slices' at slow (0.11 to 0.14 ns at
-fast), with a skew of 0.16 to 0.24 ns on each side.
+The ``clk_pix`` reference is the mean over 486 port registers in func and mbist and 484
+in sw_off and shift, and its pin is one of ``u_ingress.in_data[*]`` (``in_data[195]`` at
+slow). The ``tck`` reference is the mean over eight registers of ``u_tap`` (``dr``,
+``ir_shift`` and ``state``). Boundary setup is at least +0.490 ns, boundary hold +0.218 ns,
+border-link setup +3.766 ns and hold +0.379 ns, flag-path setup +2.358 ns and hold
++0.294 ns.
+
+The closest port paths pass. At slow, ``pix_sol`` reaches ``u_ingress.in_row[3]`` with
++0.079 ns of setup, counted from the reference's late arrival. Its first two cells are
+hold delay cells (0.96 ns) that the layout put in for the extra pixel hold margin of the
+top's layout constraints::
+
+   0.002    2.412 ^ u_ingress.in_data[195]$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
+   2.900    5.312 v input external delay
+   0.004    5.315 v pix_sol (in)
+   0.326    5.641 v hold11611/X (sg13g2_dlygate4sd2_1)
+   0.638    6.279 v hold11612/X (sg13g2_dlygate4sd3_1)
+   ...
+   0.079   slack (MET)
+
+At fast, ``flag_data[40]`` keeps +0.114 ns of hold against its 0 ns budget, through one
+output buffer from ``u_collector.flag_data[40]``.
+
+Port figures against run D
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run D read the same netlists and SPEF and counted the port budgets from the pin that
+``at_mean_arrival`` picked over every register, ``u_slice1/mv_data[23]`` at slow. Register,
+boundary, border and flag figures are the same in both runs, apart from boundary hold at
+slow, where a path from ``scan_in[19]`` into ``u_slice3`` went from +0.646 to +0.677 ns.
+
+======  ======  ==========  ==========  ==========  ==========  ===========  ===========
+Mode    Corner  Port setup  Port setup  Port hold   Port hold   ``clk_pix``  ``clk_pix``
+                run D       run E       run D       run E       ref. run D   ref. run E
+======  ======  ==========  ==========  ==========  ==========  ===========  ===========
+func    slow    -0.015      +0.079      +0.380      +0.347      2.067        2.297
+func    fast    +2.096      +1.991      +0.102      +0.115      0.883        0.983
+sw_off  slow    +0.320      +0.079      +0.380      +0.347
+sw_off  fast    +2.096      +1.991      +0.102      +0.114
+shift   slow    +1.673      +1.673      +0.380      +0.347
+shift   fast    +4.449      +4.449      +0.102      +0.114
+mbist   slow    -0.015      +0.079      +0.380      +0.347
+mbist   fast    +2.096      +1.991      +0.102      +0.115
+======  ======  ==========  ==========  ==========  ==========  ===========  ===========
+
+Run D's reference arrivals are the mean that ``at_mean_arrival`` took over every register
+in func, from a separate session on the same files; run D did not record them. The
+reference moved 0.230 ns later at slow and 0.100 ns at fast, while the ``tck`` reference
+stayed within 1 ps. Outputs gain that much setup slack and lose that much hold slack, and
+inputs the reverse. The path from ``u_power.hold`` to ``scan_out[8]``, which failed by
+0.015 ns in run D, now has +0.278 ns. In shift the worst port path is the
+``rst_n`` crossing bound (+1.673 ns), which has no reference.
 
 Earlier runs
 ~~~~~~~~~~~~
 
-The top was rebuilt twice while the check was written, and each build was timed against
-the same slice by ``make flat-timing``. The first line of ``summary.txt`` names the top
-that a run read by the sha256 of its ``mfe_top.v``.
+The top was rebuilt three times while the check was written, and each build was timed
+against the same slice by ``make flat-timing``. Runs A to D counted the port budgets from
+the mean over every register. The first line of ``summary.txt`` names the top that a run
+read by the sha256 of its ``mfe_top.v``.
 
 ===  ==============  ============================================================
 Run  ``mfe_top.v``   Top build
 ===  ==============  ============================================================
 A    85a6f515669a    The build whose DEF the sign-off run ``mfe_top_wide_layout`` read
 B    1520219f452b    First rebuild, replaced within minutes
-C    b421d17256eb    Second rebuild, the current one
+C    b421d17256eb    Second rebuild
+D    385654045c8b    ECO build, the current one, timed again in run E
 ===  ==============  ============================================================
 
 Figures of runs A and C follow. Run B failed at slow on the collector (-0.256 ns), with
@@ -215,40 +301,58 @@ Worst hold at fast                                                 +0.083      +
 On these two boundary paths the flat view is 25 ps worse than the slice views on setup
 and 0.10 ns better on hold. The collector path differs mostly by extraction. On the flow's
 SPEF the top's own timing gave a worst setup of +0.238 ns, where sign-off gave +0.084 ns.
-The pixel inputs lose 45 ps of hold in the flat view for the reason given under Results.
+The pixel inputs lost 45 ps of hold in run A's flat view because its port budgets counted
+from the mean over every register, as explained under run C.
 
 Bad cases
 ---------
 
 ``make test-flat-timing`` runs a session for each folder ``tests/cases/flat_timing_*``,
 applies the case, and requires the summary to fail with the case's own line, so a
-failure for another reason does not count. On run C's top all eight failed the check as
-they should (``8 passed, 0 failed`` in ``build/flat/cases.txt``).
+failure for another reason does not count. On run E's netlists all eleven failed the
+check as they should (``11 passed, 0 failed`` in ``build/flat/cases.txt``, run with
+``FLAT_THREADS=4`` in 72 s).
 
-=================================  =====================================================
-Case                               How the check failed
-=================================  =====================================================
-``flat_timing_missing_spef``       Session stopped on STA-1640, summary missing
-``flat_timing_tight_clock``        clk_pix at 5 ns, setup WNS -1.730 ns
-``flat_timing_hold_margin``        1 ns hold uncertainty at fast, WHS -0.916 ns
-``flat_timing_missing_section``    Border-link lines removed
-``flat_timing_unreadable_number``  WNS written as ``0.0.89``
-``flat_timing_truncated``          File cut before its last clock line and ``end``
-``flat_timing_lost_path``          A func flag path reported as untimed
-``flat_timing_wrong_spef``         Slice SPEF read for the top, 7,986 loaded drivers
-                                   without parasitics
-=================================  =====================================================
+==================================  ====================================================
+Case                                How the check failed
+==================================  ====================================================
+``flat_timing_missing_spef``        Session stopped on STA-1640, summary missing
+``flat_timing_tight_clock``         clk_pix at 5 ns, register setup -1.361 ns and port
+                                    setup -1.371 ns
+``flat_timing_hold_margin``         1 ns hold uncertainty at fast, register hold
+                                    -0.848 ns and port hold -0.835 ns
+``flat_timing_missing_section``     Border-link lines removed
+``flat_timing_unreadable_number``   WNS written as ``0.0.89``
+``flat_timing_truncated``           File cut before its last clock line and ``end``
+``flat_timing_lost_path``           A func flag path reported as untimed
+``flat_timing_wrong_spef``          Slice SPEF read for the top, 8,045 loaded drivers
+                                    without parasitics
+``flat_timing_port_budget``         Stream outputs held to 5.5 ns of setup and 1 ns of
+                                    hold, port setup -1.882 ns at ``vec_data[6]`` and
+                                    port hold -0.653 ns at ``flag_data[40]``
+``flat_timing_missing_reference``   ``reference clk_pix`` line removed
+``flat_timing_slice_reference``     ``clk_pix`` reference pin rewritten as
+                                    ``u_slice1/mv_data[23]``
+==================================  ====================================================
+
+Every register figure of ``flat_timing_port_budget`` passes, so only the port judgement
+fails it. The summary as it stood before port paths were judged passed the same session,
+with its reference lines taken out. The last two cases
+edit the session's file, so they check the summary and not the way the session picks its
+registers.
 
 Open and unchecked
 ------------------
 
-- Run C fails at slow on the top's collector path and, in the flat view only, on
-  ``scan_out[0]``. No sign-off run has read run B's or run C's DEF, so neither was
-  compared with sign-off.
-- Which mean clock arrival the top's port budgets should count from at chip level (the
-  top's registers, or every register) is not settled here.
+- The reference follows the integrator's view of the top. No chip-level timing has
+  confirmed which registers the port budgets count from there.
+- The extra 0.35 ns of pixel input hold in the top's layout constraints was set while
+  the flat check counted from the mean over every register. It puts 0.96 ns of delay
+  cells ahead of ``pix_sol``, which now limits port setup (+0.079 ns at slow).
+- Runs B, C and D were not compared with sign-off, since no sign-off run read their DEF.
 - The four slice instances share one SPEF, and no coupling between the top's wires over
   a slice and the slice's own wires is modelled.
 - The typical corner, pulse width, slew, capacitance and fanout are not checked here.
 - Slice paths stay timed in ``sw_off``, although the slices are unpowered there.
-- A session takes about 5 s and ``make flat-timing`` about 21 s for all eight.
+- A session takes about 11 s on two threads, and ``make flat-timing`` took 44 s for all
+  eight with two sessions at a time.
