@@ -17,10 +17,7 @@ gives the function, the sequences and the derived sizes.
 The sizing parameter ``LANES`` (``mfe_pkg``) is the number of pixels a slice
 takes each cycle. The customer accepts 4 to 8. The design is built and
 verified at 8, which gives one beat a cycle. The RTL stops at elaboration for
-any other value. At 8 lanes the slice synthesizes to 38,126 cells, against
-the 27,000 first estimated and the 54,000 of the planned size, so 8 is also
-the accepted value nearest the plan; the estimate of 27,000 left out the
-matcher's row registers and the four 12 x 8 products of every lane.
+any other value. The size of both levels at 8 lanes is given under Size.
 
 Pixel stream
 ------------
@@ -474,6 +471,122 @@ to the powered state (clamps and input gates open, slice clocks enabled) and
 bypasses the reset synchronizers, so that scan reaches every slice. TAP
 registers on ``tck`` are not scanned. Chains are inserted by the layout flow.
 
+Size
+----
+
+The first estimates were 27,000 cells for a slice and 17,000 for the top.
+At ``LANES`` = 8 the slice synthesizes to 38,126 cells, 11,126 (41%) over its
+estimate, and that is its planned size. The top synthesizes to 16,343 cells,
+the slices and SRAMs apart, within its estimate, so its planned size stays
+17,000. The specification's limits give 54,000 and 34,000 cells, twice the
+estimates. They are ceilings for sign-off's size check, which counts the same
+netlists without buffers and ties (36,552 and 14,958 cells) and allows up to
+1.5 times the limit. They are not the plan.
+
+The slice's estimate was not split by unit. The only unit figure of the plan
+is about 24,000 cells for the lanes' four 12 x 8 products (design review
+R10). The lanes exceed that figure by 1,815 cells (8%) and take 96% of the
+whole slice estimate by themselves. The matcher adds 6,766 cells with 1,356
+flops, of which 640 hold the map words of the rows around the cell row being
+matched, registers that the estimate left out. Together the two units come to
+32,581 cells, 5,581 over the estimate before the other units (5,545 cells)
+are counted.
+
+The tables give each unit's share of the synthesized netlists that the
+sign-off runs ``mfe_slice`` and ``mfe_top`` read. Synthesis flattens the
+design but keeps register names, so a flop is counted in the unit whose
+instance its name starts with. A gate is counted in the unit whose flops,
+SRAM pins or output ports it drives, through other gates, and a gate that
+drives into more than one unit is counted as shared. Gates that the RTL
+instantiates (input gates, clamps, clock gates) keep their instance names and
+are counted by them. Buffers and ties are included, the SRAMs and the slices
+are not.
+
+======================================  ======  =====
+Slice unit                              Cells   Flops
+======================================  ======  =====
+Lanes (8 x ``slice_lane``)              25,815  1,752
+Matcher (``slice_matcher``)              6,766  1,356
+Accumulator (``slice_accum``)            2,010    553
+Line buffers (``slice_linebuf``)         1,427    758
+March engine (``slice_mbist``)             739     63
+Slice ports and phase (``mfe_slice``)      711    467
+Row counters (``slice_count``)             468    100
+Shared between units, port buffers         190      0
+Total                                   38,126  5,049
+======================================  ======  =====
+
+=========================================  ======  =====
+Top unit                                   Cells   Flops
+=========================================  ======  =====
+Collector (``mfe_collector``)               8,243  2,035
+Threshold controller (``mfe_threshold``)    3,662    790
+Window controller (``mfe_window``)            834    140
+Ingress and registers (``mfe_ingress``)       773    425
+Slice input gates (``u_iso_in*``)             656      0
+BIST controller (``mfe_mbist``)               605    124
+Output clamps (``u_clamp_out*``)              558      0
+TAP (``mfe_tap``)                             374     91
+Distributor (``mfe_distributor``)             316    316
+Sequencer, clock gates, reset sync            114     24
+Shared between units, port buffers            208      0
+Total                                      16,343  3,945
+=========================================  ======  =====
+
+The four clock gates of the sequencer's row are cells of their own and are
+not counted as flops.
+
+Workload power
+--------------
+
+The static IR drop bars count from the workload's power, so the workload
+must be the peak one. Sign-off takes the power of the testbench's
+``workload`` run at the typical corner: the scene ``0,8,0,7`` (random blocks
+of 4 x 4 pixels moving 8 pixels a frame), three frames at full rate with 11
+blanking cycles a row, windows of one frame, 232,613 cycles in all. The slice
+draws 81.39 mW (run ``mfe_slice``, with the activity of ``u_slice0``). The top
+draws 367.6 mW with each slice at that figure (run ``mfe_top``). The power
+reports of both runs show the following activity, as the fraction of the
+run's cycles in which a signal is high.
+
+==========================  =========================================  ================
+Item                        Activity in the workload run               Power each
+==========================  =========================================  ================
+Pixel stream                ``pix_valid`` high 85.1%
+Lanes, 8 in ``u_slice0``    pixel bits toggle 0.43 times a cycle in    1.83 to 2.07 mW
+                            every lane
+Line buffers, 3 a slice     ``A_MEN`` 95.0 to 95.1%, ``A_REN`` 66.6    5.78 to 5.80 mW
+                            to 66.8%, ``A_WEN`` 28.4%
+Map SRAMs, 4 a slice        ``A_MEN`` 1.09 to 1.21%, ``A_REN`` 0.98    2.8 to 3.2 uW
+                            to 0.99%, ``A_WEN`` 0.11 to 0.22%
+Table SRAMs, 2 in the top   ``A_MEN`` 1.10 and 1.12%                   27.7 uW
+BIST port of every SRAM     ``A_BIST_EN`` never high
+Slices 0 to 3 at the top    ``flg_valid`` 85.1%, ``mv_valid`` 7.07%,
+                            ``cnt_valid`` 1.33% in each
+==========================  =========================================  ================
+
+Every lane and every one of the 30 SRAMs is therefore active in the
+workload: the seven SRAMs of ``u_slice0`` and the two table SRAMs by their
+own enables, the other three slices by port activity equal to that of
+``u_slice0``. The reports do not show that the workload is the peak. What
+they leave out is:
+
+* Memory BIST. Its March test enables every SRAM in every cycle, for 640
+  cycles in the line buffers and 2,560 in the map and table SRAMs (ten
+  operations a word), which puts the maps and tables far above their 1% here
+  while the lanes and the matcher idle. Its power has not been computed.
+* Windows longer than one frame. In the workload every frame is a first
+  frame, so the accumulator writes the maps without reading them. In the
+  later frames of a longer window it reads and writes them, and the matcher
+  reads them too in the last frame.
+* The peak within the run. The power is the mean over the run, in whose
+  first frame the matcher does not run.
+* The reversed slices, which take the figure of ``u_slice0``, and glitch
+  power, since the activity comes from a simulation without cell delays.
+
+The factor of 1.25 in the IR drop bar has to cover these, and that has not
+been measured.
+
 Floorplan and clocking
 ----------------------
 
@@ -532,8 +645,19 @@ Latency                      13 register stages from the input pins to the flag 
 Vector FIFO                  48 words: rows 126 and 127 send 512 vectors at one a cycle
                              while seven blankings add at most 42 reply words ahead of
                              them, and a marker needs one more
-Static IR drop               2% at 1.25 times the peak power is 1.6% at the peak, shared
-                             equally by the top and the slice: 0.8% a level on each rail
-Slice cells                  38,126 synthesized against the 54,000 planned
-Top cells                    16,349 synthesized, the slices apart, against 34,000
+Static IR drop               2.0% of the supply on each rail at 1.25 times the workload's
+                             power, half to each level. Static drop scales with current,
+                             so each level's bar of 0.8% at the workload's power is 1.0% at
+                             1.25 times it. A slice cell sees the top's drop at the slice's
+                             pins plus the slice's own, so on ``VDD_SW`` and ``VSS`` the
+                             two levels' worst drops add to at most 1.0% + 1.0% = 2.0%.
+                             ``VDD_AON`` feeds the top alone. At the workload the sums are
+                             0.25% + 0.39% = 0.64% on ``VDD_SW`` and 0.59% + 0.44% = 1.03%
+                             on ``VSS`` (0.80% and 1.29% at 1.25 times the power), and
+                             ``VDD_AON`` drops 0.11% (sign-off runs ``mfe_top`` and
+                             ``mfe_slice``). Workload power says what the workload covers
+Slice cells                  38,126 synthesized at ``LANES`` = 8, which is the planned
+                             size, against 27,000 estimated (Size)
+Top cells                    16,343 synthesized, the slices and SRAMs apart, within the
+                             17,000 estimated and planned (Size)
 ===========================  ==========================================================

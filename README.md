@@ -36,8 +36,8 @@ clocking).
 | Slice router, DRC and LVS | clean | 0 violations, DRC and LVS pass | sign-off run `mfe_slice` |
 | Slice static IR drop | at most 0.8% a rail | 0.44% (81.4 mW) | sign-off run `mfe_slice` |
 | Slice utilization | 62% | 61.9% | sign-off run `mfe_slice` |
-| Slice cells | 54,000 planned | 38,126 synthesized, 45,326 placed | sign-off run `mfe_slice` |
-| Top cells | 34,000 planned | 16,343 synthesized, the slices apart | sign-off run `mfe_top` |
+| Slice cells | 38,126 planned (27,000 estimated) | 38,126 synthesized, 45,326 placed | sign-off run `mfe_slice` |
+| Top cells | 17,000 planned | 16,343 synthesized, the slices apart | sign-off run `mfe_top` |
 | Top utilization | 64% of its own area | 36.8% placed (wide outline) | `make check-floorplan-top`, run record `mfe_top_4` |
 | Top setup at slow, every mode | no negative slack | +0.102 ns | sign-off run `mfe_top` |
 | Top hold at slow and fast | no negative slack | +0.099 ns | sign-off run `mfe_top` |
