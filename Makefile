@@ -263,40 +263,74 @@ include tools/eq.mk
 include tools/gate.mk
 
 # Continuous integration. Every step runs, each with its log in build/ci, and the run
-# fails at the end if any step failed. A level's early sign-off reads its placed DEF, or
-# its synthesized netlist where placement did not finish.
+# fails at the end if any step failed. Steps run two at a time on half the threads each,
+# the longest first, so a step's thread count and results do not depend on which other
+# step runs beside it. A level's early sign-off reads its placed DEF, or its synthesized
+# netlist where placement did not finish.
 CI_BUILD := build/ci
-CI_STEPS := model slice-function top-function flow slice-early top-early eq-slice eq-top eq-cases
-CI_FUNCTION_CHECKS := lock,design,bench,mutants
+CI_STEPS := top-function slice-function model flow slice-early top-early eq-slice eq-top eq-cases
+CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+CI_JOBS := 2
+CI_STEP_THREADS = $(shell threads=$$(( $(THREADS) / $(CI_JOBS) )); echo $$(( threads > 0 ? threads : 1 )))
 CI_SLICE_PLACED_DEF := $(SLICE_PLACE)/$(SLICE).def
 CI_TOP_PLACED_DEF := $(TOP_PLACED_DEF)
 
-# $(call ci_step,name,command)
+# A step's own make calls run serially. Drop the parent's job slots from MAKEFLAGS, or
+# the flow would start its stages in parallel on the slots that other steps leave free.
+CI_STEP_MAKEFLAGS = $(filter-out -j% --jobserver%,$(MAKEFLAGS))
+
+# $(call ci_step,name,command). Each line of a step goes to its log and, with the step's
+# name in front, to the console. Its row in steps.tsv holds its start, its seconds and the
+# machine's load average as it ended.
 define ci_step
-	@echo "ci: $(1) started, log in $(CI_BUILD)/$(1).log"; start=$$(date +%s); \
-	if { $(2); } 2>&1 | tee $(CI_BUILD)/$(1).log; then result=pass; else result=fail; fi; \
-	seconds=$$(($$(date +%s) - start)); \
-	printf '%s\t%s\t%s\n' $(1) $$result $$seconds >> $(CI_BUILD)/steps.tsv; \
-	echo "ci: $(1) $$result in $$seconds s"
+	@echo "ci: $(1) started on $(THREADS) threads, log in $(CI_BUILD)/$(1).log"; start=$$(date +%s); \
+	if ( export MAKEFLAGS='$(CI_STEP_MAKEFLAGS)'; $(2) ) 2>&1 | tee $(CI_BUILD)/$(1).log | sed -u 's/^/$(1): /'; \
+	then result=pass; else result=fail; fi; \
+	seconds=$$(($$(date +%s) - start)); load=$$(cut -d ' ' -f 1 /proc/loadavg 2>/dev/null); \
+	printf '%s\t%s\t%s\t%s\t%s\n' $(1) $$result $$start $$seconds "$$load" >> $(CI_BUILD)/steps.tsv; \
+	echo "ci: $(1) $$result in $$seconds s, load average $$load"
 endef
 
 # $(call ci_early,level,placed DEF)
 ci_early = input=$$(ls $(2) 2>/dev/null || echo build/$(1)/synth/$(1).v); echo "early input: $$input"; \
 	signoff run signoff/$(1).toml --early $$input --out $(CI_BUILD)/$(1)_early -j $(THREADS)
 
-.PHONY: ci
+.PHONY: ci $(addprefix ci-step-,$(CI_STEPS))
 ci:
-	@mkdir -p $(CI_BUILD) && rm -f $(CI_BUILD)/steps.tsv
-	$(call ci_step,model,python3 model/test_mfe_model.py)
-	$(call ci_step,slice-function,signoff run signoff/$(SLICE).toml --only $(CI_FUNCTION_CHECKS) --out $(CI_BUILD)/slice_function -j $(THREADS))
+	@mkdir -p $(CI_BUILD) && rm -f $(CI_BUILD)/steps.tsv; started=$$(date +%s); \
+	echo "ci: $(words $(CI_STEPS)) steps, $(CI_JOBS) at a time on $(CI_STEP_THREADS) threads each"; \
+	$(MAKE) --no-print-directory -j $(CI_JOBS) THREADS=$(CI_STEP_THREADS) $(addprefix ci-step-,$(CI_STEPS)) \
+		|| echo "ci: a step broke off, and the steps not yet started were left out"; \
+	python3 scripts/ci_summary.py --started $$started $(CI_BUILD)/steps.tsv $(CI_STEPS)
+
+# Function checks of each level, which need only the sources
+ci-step-top-function:
 	$(call ci_step,top-function,signoff run signoff/$(TOP).toml --only $(CI_FUNCTION_CHECKS) --out $(CI_BUILD)/top_function -j $(THREADS))
+
+ci-step-slice-function:
+	$(call ci_step,slice-function,signoff run signoff/$(SLICE).toml --only $(CI_FUNCTION_CHECKS) --out $(CI_BUILD)/slice_function -j $(THREADS))
+
+ci-step-model:
+	$(call ci_step,model,python3 model/test_mfe_model.py)
+
+# The flow, then the checks that read its databases and netlists
+ci-step-flow:
 	$(call ci_step,flow,$(MAKE) --no-print-directory ci-flow)
+
+ci-step-slice-early: ci-step-flow
 	$(call ci_step,slice-early,$(call ci_early,$(SLICE),$(CI_SLICE_PLACED_DEF)))
+
+ci-step-top-early: ci-step-flow
 	$(call ci_step,top-early,$(call ci_early,$(TOP),$(CI_TOP_PLACED_DEF)))
+
+ci-step-eq-slice: ci-step-flow
 	$(call ci_step,eq-slice,$(MAKE) --no-print-directory eq-slice)
+
+ci-step-eq-top: ci-step-flow
 	$(call ci_step,eq-top,$(MAKE) --no-print-directory eq-top)
+
+ci-step-eq-cases: ci-step-flow
 	$(call ci_step,eq-cases,$(MAKE) --no-print-directory test-eq)
-	@python3 scripts/ci_summary.py $(CI_BUILD)/steps.tsv $(CI_STEPS)
 
 # Testbench runs on RTL
 include tools/sim.mk
