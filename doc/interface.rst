@@ -82,29 +82,29 @@ Registers
 Addresses not listed read as zero, and writes to them are ignored. Writes to
 read-only fields are ignored.
 
-=======  ===============  ======  ============  =============================================
-Address  Name             Access  Reset         Fields
-=======  ===============  ======  ============  =============================================
-0x00     ``ID``           RO      0x4D464531    Design identifier
-0x01     ``CTRL``         RW      0x00000000    [0] ``PWR_REQ``: slices wanted on
-0x02     ``STATUS``       RO,     0x00000000    [0] ``ON``: clamps open; [1] ``PWR_FAULT``:
-                          W1C                   sticky loss of ``pwr_ok``, cleared by
-                                                writing 1; [2] ``BIST_BUSY``
-0x03     ``THR_INIT``     RW      0x20202020    Initial thresholds: [7:0] 0, [15:8] 45,
-                                                [23:16] 90, [31:24] 135 degrees
-0x04     ``THR_TARGET``   RW      0x00200100    [11:0] ``TARGET`` count a row;
-                                                [27:16] ``BAND``
-0x05     ``THR_STEP``     RW      0x00000001    [7:0] ``STEP``
-0x06     ``WIN_CTRL``     RW      0x00400800    [1:0] ``LEN``: N = 2^LEN for a first window;
-                                                [15:8] ``LOW``; [23:16] ``HIGH``, in 1/256
-0x07     ``WIN_STATUS``   RO      0x00000000    [1:0] log2 of the current N; [2] the
-                                                current window is a first window
-0x08     ``VEC_DROPPED``  RO      0x00000000    [15:0] vectors dropped since reset,
-                                                saturating
-0x09     ``READS_REFUSED``  RO    0x00000000    [15:0] reads refused since reset,
-                                                saturating
-0x0A     ``FRAME_COUNT``  RO      0x00000000    [15:0] ``pix_sof`` beats since reset
-=======  ===============  ======  ============  =============================================
+=======  =================  ======  ============  =============================================
+Address  Name               Access  Reset         Fields
+=======  =================  ======  ============  =============================================
+0x00     ``ID``             RO      0x4D464531    Design identifier
+0x01     ``CTRL``           RW      0x00000000    [0] ``PWR_REQ``: slices wanted on
+0x02     ``STATUS``         RO,     0x00000000    [0] ``ON``: clamps open; [1] ``PWR_FAULT``:
+                            W1C                   sticky loss of ``pwr_ok``, cleared by
+                                                  writing 1; [2] ``BIST_BUSY``
+0x03     ``THR_INIT``       RW      0x20202020    Initial thresholds: [7:0] 0, [15:8] 45,
+                                                  [23:16] 90, [31:24] 135 degrees
+0x04     ``THR_TARGET``     RW      0x00200100    [11:0] ``TARGET`` count a row;
+                                                  [27:16] ``BAND``
+0x05     ``THR_STEP``       RW      0x00000001    [7:0] ``STEP``
+0x06     ``WIN_CTRL``       RW      0x00400800    [1:0] ``LEN``: N = 2^LEN for a first window;
+                                                  [15:8] ``LOW``; [23:16] ``HIGH``, in 1/256
+0x07     ``WIN_STATUS``     RO      0x00000000    [1:0] log2 of the current N; [2] the
+                                                  current window is a first window
+0x08     ``VEC_DROPPED``    RO      0x00000000    [15:0] vectors dropped since reset,
+                                                  saturating
+0x09     ``READS_REFUSED``  RO      0x00000000    [15:0] reads refused since reset,
+                                                  saturating
+0x0A     ``FRAME_COUNT``    RO      0x00000000    [15:0] ``pix_sof`` beats since reset
+=======  =================  ======  ============  =============================================
 
 TAP
 ---
@@ -136,33 +136,225 @@ three-state driver.
 Outcomes where requests meet
 ----------------------------
 
-====================================================  ==========================================
-Case                                                   Outcome
-====================================================  ==========================================
-Write to ``THR_*`` while a row's update is in flight   The update of the row in flight uses the
-                                                       values taken at its start; the write
-                                                       applies from the next row.
-Write to ``WIN_CTRL``                                  ``LEN`` applies at the next first window;
-                                                       the limits at the next decision.
-Reply and vector ready in the same cycle               The reply goes first; a reply's two words
-                                                       leave back to back.
-Fourth read in one blanking                            Refused and counted, no reply.
-Read with no room for its reply                        Refused and counted, no reply.
-Reads in one blanking                                  Replies leave in packet order.
-Vector with fewer than two FIFO words free             Dropped and counted in the next marker.
-BIST start while streaming                             Accepted: flags and vectors stop, the window
-                                                       in flight ends with an aborted marker.
-BIST start while the slices are off or BIST runs       Refused, ``refused`` set in the status.
-``PWR_REQ`` cleared in a window's last frame           Power-down at the end of the flag row; the
-                                                       window ends with an aborted marker.
-``PWR_REQ`` cleared during power-up                    Power-up stops and power-down runs.
-``pwr_ok`` low while on, for any length                Clamps close at once and stay closed;
-                                                       power-down runs and ``PWR_FAULT`` is set.
-``rst_n`` alone during a BIST command or status        The transfer is dropped; the TAP's status
-transfer                                               copy follows the reset status.
-``trst_n`` alone during a transfer                     The transfer is dropped; no command is
-                                                       invented; a BIST run goes on.
-====================================================  ==========================================
+Where two requests meet on one resource, the outcome is fixed as below, or the
+order is free where the table says so. Edges are rising edges of ``clk_pix``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 46
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - Register file
+     - ``pix_cfg`` high with ``pix_valid`` high
+     - A pixel beat. No packet is taken or counted.
+   * -
+     - Write, then read of the same register
+     - The read returns the written value when its packet is sampled at
+       a later edge. Packets act in the order they arrive.
+   * -
+     - Read of a register that changes
+     - The reply holds the value right after the edge that samples the
+       packet.
+   * -
+     - Fourth read in one blanking
+     - Refused and counted, no reply.
+   * -
+     - Read with no room for its reply
+     - Refused and counted, no reply.
+   * -
+     - Reads in one blanking
+     - Replies leave in packet order.
+   * - Thresholds and windows
+     - Write to ``THR_TARGET`` or ``THR_STEP`` while a row's update is
+       in flight
+     - The update of the row in flight uses the values taken at its
+       start. The write applies from the next row.
+   * -
+     - ``THR_INIT`` written in a frame that uses it
+     - Rows whose thresholds are read after the write (at beat 31 of
+       the input row) take the new value.
+   * -
+     - Write to ``WIN_CTRL``
+     - ``LEN`` applies at the next first window, the limits at the next
+       decision.
+   * - Power sequencer
+     - ``PWR_REQ`` cleared in a window's last frame
+     - Power-down at the end of the flag row. The window ends with an
+       aborted marker.
+   * -
+     - ``PWR_REQ`` cleared during power-up
+     - Power-up stops and power-down runs.
+   * -
+     - ``PWR_REQ`` set again after the clamps closed for a power-down
+     - The power-down completes and the power-up follows at once, so
+       ``pwr_en`` can be low for a single cycle.
+   * -
+     - ``PWR_REQ`` set while ``PWR_FAULT`` is set
+     - No power-up. It starts once ``PWR_FAULT`` is cleared, with no
+       new write.
+   * -
+     - ``pwr_ok`` low while on, for any length
+     - Clamps close at once and stay closed. Power-down runs and
+       ``PWR_FAULT`` is set.
+   * -
+     - ``pwr_ok`` low in the slice reset hold or before the clamps open
+     - A fault, as with the slices on.
+   * -
+     - ``pwr_ok`` low before the sequencer has seen it high
+     - Taken as the supply's ramp, not as a fault.
+   * -
+     - Write of 1 to ``PWR_FAULT`` at the edge that takes a loss of
+       ``pwr_ok``
+     - The loss wins and ``PWR_FAULT`` stays set.
+   * - BIST
+     - BIST start while streaming
+     - Accepted. Flags and vectors stop, and the window in flight ends
+       with an aborted marker.
+   * -
+     - BIST start while flag rows stream
+     - Flags stop from the cycle after the start is accepted, which
+       cuts the row in flight, and resume with flag row 0 of the first
+       frame that starts after the run.
+   * -
+     - BIST start while the slices are off or BIST runs
+     - Refused, ``refused`` set in the status.
+   * -
+     - BIST start during power-up or power-down, with the clamps closed
+     - Refused, as with the slices off.
+   * -
+     - Second ``MBIST_CMD`` update before the first is acknowledged
+     - Ignored, and ``refused`` is not set.
+   * -
+     - ``PWR_REQ`` cleared during a BIST run
+     - Power-down at the next flag row boundary, with no marker. If the
+       clamps close before the run is done, it ends by its time-out
+       with ``done`` and ``timeout`` set and the slices' fail bits at
+       0.
+   * -
+     - ``pwr_ok`` lost during a BIST run
+     - As a loss with the slices on, and the run ends as above.
+   * -
+     - ``PWR_REQ`` set during a BIST run
+     - No effect, since the slices are on.
+   * - TAP handshakes
+     - ``rst_n`` alone during a BIST command or status transfer
+     - The transfer is dropped. The TAP's status copy follows the reset
+       status.
+   * -
+     - ``trst_n`` alone during a transfer
+     - The transfer is dropped and no command is invented. A BIST run
+       goes on.
+   * -
+     - ``rst_n`` during a BIST run
+     - The run stops at once and the status word clears. The TAP's copy
+       follows after a transfer.
+   * -
+     - ``trst_n`` during a BIST run
+     - The run goes on. ``MBIST_STATUS`` reads 0 until the next status
+       transfer.
+   * -
+     - ``MBIST_STATUS`` captured while the status changes
+     - The TAP's copy trails the ``clk_pix`` side by up to two
+       transfers, about six ``tck`` periods.
+   * - Vector stream
+     - Reply and vector ready in the same cycle
+     - The reply goes first, and its two words leave back to back.
+   * -
+     - Reply while words wait in the output register and skid buffer
+     - Those words (two at most) leave first, then the reply's header
+       and data, ahead of the FIFO.
+   * -
+     - Vectors of one window
+     - Free order. Each word carries its cell address.
+   * -
+     - A window's vectors and its marker
+     - The marker follows every vector of the window and precedes every
+       vector of the next.
+   * -
+     - Reply among a window's vectors and marker
+     - Free: a reply can leave between any two of those words.
+   * -
+     - Vector with fewer than two FIFO words free
+     - Dropped and counted in the next marker.
+   * -
+     - Marker that finds no free FIFO word
+     - It waits in a holding register. Vectors that arrive meanwhile
+       are dropped and counted in the next marker and in
+       ``VEC_DROPPED``.
+   * -
+     - Vector that no window expects (after an abort)
+     - Discarded and not counted.
+   * -
+     - ``vec_ready`` low for any length of time
+     - ``vec_valid`` and ``vec_data`` hold. No reply or marker is lost.
+       Vectors are dropped and counted while fewer than two FIFO words
+       are free.
+
+Reset lengths
+-------------
+
+Each reset must stay asserted long enough to clear every clock domain,
+pipeline and handshake that it owns. Every register that any of the three
+resets clears has an asynchronous reset, so none of them needs a clock edge
+while it is asserted. The registers without reset, the vector FIFO's storage
+words and their read-ahead copies, are never read before they are written.
+The SRAMs are not cleared: after a reset the threshold table is rewritten in
+the initial frame, the maps by a first window, and the line buffers are read
+only for rows received since the reset. The length of a reset therefore has
+to cover only the minimum pulse width of the reset pins it reaches. What
+needs clock edges is the release, and the table gives those edges too.
+Edges are rising edges of the clock named, counted from the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 36 34
+
+   * - Reset
+     - Minimum length
+     - Clears at once
+     - After the release
+   * - ``rst_n``
+     - 2 ``clk_pix`` cycles (12.9 ns)
+     - Every register of the ``clk_pix`` domain, the ``clk_pix`` side of
+       both TAP handshakes and, through the TAP's peer reset, its status
+       capture. The sequencer drops ``pwr_en``, closes the clamps and input
+       gates, stops the slice clocks and asserts the slice reset.
+     - The domain leaves reset at edge 2 and takes its first packet or
+       beat at edge 3 (pixel beats from the next ``pix_sol``). A BIST start
+       can be taken from edge 7. The TAP takes a status word from its fifth
+       ``tck`` edge after edge 2. ``PWR_REQ`` is 0, so the slices stay off
+       until you set it.
+   * - ``trst_n``
+     - 2 ``tck`` cycles (100 ns). ``tck`` need not run.
+     - Every TAP register: Test-Logic-Reset with ``IDCODE``, the command
+       toggle, the status copy and both synchronizers. Outside test mode
+       also the BIST controller's peer reset in ``clk_pix``.
+     - The TAP leaves Test-Logic-Reset on the first ``tck`` edge with
+       ``tms`` low, so release ``trst_n`` with ``tms`` high or ``tck``
+       stopped. A command toggle is followed, not taken, until ``clk_pix``
+       edge 4, and a status word until ``tck`` edge 4. ``MBIST_STATUS``
+       reads 0 until the next status transfer. A BIST run goes on.
+   * - Slice reset
+     - At least 16 slice clock edges, then a release edge in row blanking:
+       17 to 81 edges in all
+     - Every register of the slice. The slice's inputs are gated low until
+       the input gates open, in the cycle that starts its clock.
+     - All four slices leave reset at the same edge, so their vector
+       phases stay apart. The first ``px_sol`` that a slice samples starts
+       a whole row. The clamps open at the next flag row boundary, at most 10
+       cycles after the release while rows stream.
+
+The minimum lengths are the specification's (Resets), and the testbench
+applies exactly these (``resets`` run, both resets at their minimum length
+and swept through the BIST transfers). They are far above the reset pins'
+minimum pulse width. The peer resets last four
+edges of the receiving clock after the release, two beyond its synchronizer,
+so a toggle that changed while the other side was in reset has settled before
+it can be taken, even when that clock was stopped. The slice has no
+synchronizer or handshake of its own, so its 16 edges are margin too. The
+sequencer runs the slice clock through them with every SRAM enable low.
 
 Slice partition ports
 ---------------------
@@ -170,41 +362,38 @@ Slice partition ports
 Every slice input and output is registered at the slice edge. Times are in
 ``clk_pix`` cycles at the slice's ports.
 
-=======================  =====  =====  ================================================
-Port                     Dir    Edge   Function
-=======================  =====  =====  ================================================
-``clk_pix``              in     west   Gated slice clock
-``rst_n``                in     west   Slice reset from the sequencer, active low
-``slice_id[1:0]``        in     west   Slice index strap (odd slices run in reverse)
-``px_data[63:0]``        in     west   Quarter's eight pixels in arrival order
-``px_halo_n[7:0]``       in     west   Halo pixel from the north quarter
-``px_halo_s[7:0]``       in     west   Halo pixel from the south quarter
-``px_valid``, ``px_sof``,  in   west   As at the top, two cycles later
-``px_sol``
-``thr_data[31:0]``       in     west   Thresholds ``T_0`` (low byte) to ``T_135``
-``thr_valid``            in     west   One pulse a row, see below
-``win_first``,           in     west   Roles, see the specification's window control
-``win_last``, ``win_map``
-``win_valid``            in     west   Roles pulse
-``cnt_data[39:0]``       out    west   Row counts: [9:0] 0, [19:10] 45, [29:20] 90,
-                                       [39:30] 135 degrees
-``cnt_valid``            out    west   One pulse a flag row
-``bist_start``           in     west   One-cycle pulse starts the slice's March run
-``bist_done``            out    west   High from the end of a run to the next start
-``bist_fail[6:0]``       out    west   Fail bits, order as in the TAP's status
-``scan_en``, ``test_mode``  in  west   Scan controls
-``scan_in[3:0]``         in     west   Scan inputs
-``scan_out[3:0]``        out    east   Scan outputs
-``flg_data[31:0]``       out    east   Lane ``j``'s flags in bits ``[4j+3:4j]``
-``flg_valid``,           out    east   As at the top
-``flg_sof``, ``flg_sol``
-``mv_data[24:0]``        out    east   Vector word bits [24:0]; zero when not valid
-``mv_valid``             out    east   Vector, on the slice's own phase
-``nb_n_out[16:0]``,      out    north  Border link to the north neighbour
-``nb_n_in[16:0]``        in     north  Border link from the north neighbour
-``nb_s_out[16:0]``,      out    south  Border link to the south neighbour
-``nb_s_in[16:0]``        in     south  Border link from the south neighbour
-=======================  =====  =====  ================================================
+========================================  =====  =====  ================================================
+Port                                      Dir    Edge   Function
+========================================  =====  =====  ================================================
+``clk_pix``                               in     west   Gated slice clock
+``rst_n``                                 in     west   Slice reset from the sequencer, active low
+``slice_id[1:0]``                         in     west   Slice index strap (odd slices run in reverse)
+``px_data[63:0]``                         in     west   Quarter's eight pixels in arrival order
+``px_halo_n[7:0]``                        in     west   Halo pixel from the north quarter
+``px_halo_s[7:0]``                        in     west   Halo pixel from the south quarter
+``px_valid``, ``px_sof``, ``px_sol``      in     west   As at the top, two cycles later
+``thr_data[31:0]``                        in     west   Thresholds ``T_0`` (low byte) to ``T_135``
+``thr_valid``                             in     west   One pulse a row, see below
+``win_first``, ``win_last``, ``win_map``  in     west   Roles, see the specification's window control
+``win_valid``                             in     west   Roles pulse
+``cnt_data[39:0]``                        out    west   Row counts: [9:0] 0, [19:10] 45, [29:20] 90,
+                                                        [39:30] 135 degrees
+``cnt_valid``                             out    west   One pulse a flag row
+``bist_start``                            in     west   One-cycle pulse starts the slice's March run
+``bist_done``                             out    west   High from the end of a run to the next start
+``bist_fail[6:0]``                        out    west   Fail bits, order as in the TAP's status
+``scan_en``, ``test_mode``                in     west   Scan controls
+``scan_in[3:0]``                          in     west   Scan inputs
+``scan_out[3:0]``                         out    east   Scan outputs
+``flg_data[31:0]``                        out    east   Lane ``j``'s flags in bits ``[4j+3:4j]``
+``flg_valid``, ``flg_sof``, ``flg_sol``   out    east   As at the top
+``mv_data[24:0]``                         out    east   Vector word bits [24:0]; zero when not valid
+``mv_valid``                              out    east   Vector, on the slice's own phase
+``nb_n_out[16:0]``                        out    north  Border link to the north neighbour
+``nb_n_in[16:0]``                         in     north  Border link from the north neighbour
+``nb_s_out[16:0]``                        out    south  Border link to the south neighbour
+``nb_s_in[16:0]``                         in     south  Border link from the south neighbour
+========================================  =====  =====  ================================================
 
 Timing at the slice ports:
 
