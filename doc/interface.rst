@@ -152,7 +152,9 @@ order is free where the table says so. Edges are rising edges of ``clk_pix``.
    * -
      - Write, then read of the same register
      - The read returns the written value when its packet is sampled at
-       a later edge. Packets act in the order they arrive.
+       a later edge. Packets act in the order they arrive. A write of 1
+       to ``PWR_FAULT`` clears it one edge later, so a read sampled at the
+       next edge still shows it set.
    * -
      - Read of a register that changes
      - The reply holds the value right after the edge that samples the
