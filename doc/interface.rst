@@ -351,9 +351,8 @@ Edges are rising edges of the clock named, counted from the release.
 The minimum lengths are the specification's (Resets), and the testbench
 applies exactly these (``resets`` run, both resets at their minimum length
 and swept through the BIST transfers). They are far above the reset pins'
-minimum pulse width. The peer resets last four
-edges of the receiving clock after the release, two beyond its synchronizer,
-so a toggle that changed while the other side was in reset has settled before
+minimum pulse width. The peer resets last four edges of the receiving clock
+after the release, two beyond its synchronizer, so a toggle that changed while the other side was in reset has settled before
 it can be taken, even when that clock was stopped. The slice has no
 synchronizer or handshake of its own, so its 16 edges are margin too. The
 sequencer runs the slice clock through them with every SRAM enable low.
