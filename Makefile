@@ -349,15 +349,7 @@ signoff-top: signoff-slice gds-top
 
 signoff: signoff-top gate-checks check-tm2-top check-tm2-slice flat-timing
 
-# Hand-off views of both levels, gathered in one folder. TOP_VARIANT picks the top's
-# floorplan, as for its layout stages (make handoff TOP_VARIANT=wide).
-HANDOFF := build/handoff
-
-.PHONY: handoff
-handoff: gds-slice abstract-slice gds-top
-	@mkdir -p $(HANDOFF)
-	cp $(SLICE_FINAL)/$(SLICE).gds $(SLICE_FINAL)/$(SLICE).v $(SLICE_FINAL)/*.spef $(HANDOFF)/
-	cp $(SLICE_VIEWS)/$(SLICE).lef $(SLICE_VIEWS)/$(SLICE)_*.lib $(HANDOFF)/
-	cp $(TOP_STAGES)/final/$(TOP).gds $(TOP_STAGES)/final/$(TOP).v $(TOP_STAGES)/final/$(TOP)_*.spef $(HANDOFF)/
-	cp upf/$(TOP).upf $(HANDOFF)/
-	@ls -l $(HANDOFF)
+# Hand-off views of both levels in build/handoff, from the final layouts and the whole
+# sign-off runs as they stand. TOP_VARIANT picks the top's floorplan, as for its layout
+# stages (make handoff TOP_VARIANT=wide).
+include flow/handoff.mk
