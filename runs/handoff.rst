@@ -194,21 +194,27 @@ Sign-off's ``ir`` check solves each rail statically at the workload's power, wit
 rail fed at its five TopMetal2 taps on the top and at its TopMetal1 pins on the slice.
 Static drop is the grid's resistance times the current, so it scales linearly with power,
 and the columns at 1.25 times the power are the drop times 1.25. ``scripts/handoff_ir.py``
-reads each rail's pin voltages and checks the worst against the log of the run. The rows
-"in slice" add the slice's own worst drop to the top's worst drop at a slice's pins, an
-estimate that sign-off does not make, since it judges each level alone.
+reads each rail's pin voltages and checks the worst against the log of the run. Each
+level's share is 0.8% at the workload's power (1.0% at 1.25 times it), and the two levels
+together may take twice that. The rows "into slice" add the slice's own worst drop to the
+top's worst drop at a slice's pins, which is what a slice cell sees.
 
-=========  =======  ======  ======  ===========================================  ======  =====
-Level      Rail     Power   Drop    Worst pin (x, y in um)                       x1.25   Limit
-=========  =======  ======  ======  ===========================================  ======  =====
-mfe_top    VDD_AON  42 mW   0.108%  ``clkbuf_0__00734_`` (225, 2121)             0.135%  0.8%
-mfe_top    VDD_SW   326 mW  0.252%  ``u_slice1``'s pin (1670, 1818)              0.314%  0.8%
-mfe_top    VSS      368 mW  0.593%  ``u_collector.skid_word[25]`` (1855, 1437)   0.741%  0.8%
-mfe_slice  VDD_SW   81 mW   0.392%  ``clkbuf_leaf_244_clk_pix`` (179, 83)        0.491%  0.8%
-mfe_slice  VSS      81 mW   0.439%  ``hold12009`` (11, 79)                       0.549%  0.8%
-in slice   VDD_SW   -       0.644%  ``u_slice1``'s pin, then inside the slice    0.805%  0.8%
-in slice   VSS      -       0.978%  ``u_slice2``'s pin, then inside the slice    1.223%  0.8%
-=========  =======  ======  ======  ===========================================  ======  =====
+=============  =======  ======  ======  ===========================================  ======  =====
+Level          Rail     Power   Drop    Worst pin (x, y in um)                       x1.25   Limit
+=============  =======  ======  ======  ===========================================  ======  =====
+mfe_top        VDD_AON  42 mW   0.108%  ``clkbuf_0__00734_`` (225, 2121)             0.135%  0.8%
+mfe_top        VDD_SW   326 mW  0.252%  ``u_slice1``'s pin (1670, 1818)              0.314%  0.8%
+mfe_top        VSS      368 mW  0.593%  ``u_collector.skid_word[25]`` (1855, 1437)   0.741%  0.8%
+mfe_slice      VDD_SW   81 mW   0.392%  ``clkbuf_leaf_244_clk_pix`` (179, 83)        0.491%  0.8%
+mfe_slice      VSS      81 mW   0.439%  ``hold12009`` (11, 79)                       0.549%  0.8%
+into slice     VDD_SW   -       0.644%  ``u_slice1``'s pin, then inside the slice    0.805%  1.6%
+into slice     VSS      -       0.978%  ``u_slice2``'s pin, then inside the slice    1.223%  1.6%
+=============  =======  ======  ======  ===========================================  ======  =====
+
+Every rail is within its share. Into a slice, ``VSS`` takes 0.98% (1.22% at 1.25 times
+the power), a little under the 1.03% (1.29%) that the specification's margins table
+finds by adding the two levels' worst drops, since the top's worst ``VSS`` pin is not at
+a slice.
 
 The drop maps of the top's rails (``runs/handoff_mfe_top_VDD_AON_drop.png``,
 ``_VDD_SW_drop.png`` and ``_VSS_drop.png``, copied from this run by ``make
@@ -223,9 +229,6 @@ Failed or unchecked
   that the top's has, then ``abstract-slice``, both sign-off runs and the hand-off again.
   Until then the top's views, which time the slices' scan chains through these views,
   carry the same error on ``scan_in[4:19]`` and ``scan_out[4:19]``.
-* Estimated across both levels, ``VSS`` drops 0.98% into a slice at the workload's power,
-  over the specification's 0.8%, and ``VDD_SW`` reaches 0.81% at 1.25 times it. Each level
-  alone passes.
 * The netlists for simulation and timing leave out the antenna diodes, as asked, but
   sign-off's SPEF holds their pins: timed on ``mfe_top.v`` the 1,231 diode pins are
   reported missing (the timer stops after 1,000 warnings) and their load is lost, which

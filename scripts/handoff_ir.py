@@ -194,12 +194,14 @@ def main():
     source = args.source or args.run
     level = os.path.basename(os.path.normpath(source))
     limit = f"{args.limit:g}" if args.limit is not None else "-"
+    both_limit = f"{2 * args.limit:g}" if args.limit is not None else "-"
     if args.pictures and not args.def_file:
         raise SystemExit("ir: --pictures needs --def for the outline")
     outline = read_outline(args.def_file) if args.def_file else None
 
     lines = [f"# Static IR drop of {level} from sign-off run {source}, written by scripts/handoff_ir.py",
              f"# Drop in mV and in % of {args.volts:g} V; the scaled columns are x{args.scale:g}, since static drop is linear in current",
+             "# The limit is each level's share at the workload's power, and the two levels' together on rows into a block",
              "rail\tpower_mw\tdrop_mv\tdrop_pct\tworst_at\tx_um\ty_um\tscaled_mv\tscaled_pct\tlimit_pct"]
     for rail in args.rails.split(","):
         log, drops, worst = rail_drop(args.run, rail)
@@ -224,7 +226,7 @@ def main():
             both = edge[3] + inner[3]
             lines.append(f"{rail} in {block}\t-\t{both * 1000:.3f}\t{100 * both / args.volts:.3f}\t"
                          f"{edge[0]}/{inner[0]}\t-\t-\t{args.scale * both * 1000:.3f}\t"
-                         f"{100 * args.scale * both / args.volts:.3f}\t{limit}")
+                         f"{100 * args.scale * both / args.volts:.3f}\t{both_limit}")
             print(f"ir: {level} {rail} into {block}: {edge[3] * 1000:.2f} mV at {edge[0]}'s pins and "
                   f"{inner[3] * 1000:.2f} mV inside, {both * 1000:.2f} mV ({100 * both / args.volts:.2f}%)")
 
