@@ -229,7 +229,7 @@ Failed or unchecked
   that the top's has, then ``abstract-slice``, both sign-off runs and the hand-off again.
   Until then the top's views, which time the slices' scan chains through these views,
   carry the same error on ``scan_in[4:19]`` and ``scan_out[4:19]``.
-* The netlists for simulation and timing leave out the antenna diodes, as asked, but
+* The netlists for simulation and timing leave out the antenna diodes, but
   sign-off's SPEF holds their pins: timed on ``mfe_top.v`` the 1,231 diode pins are
   reported missing (the timer stops after 1,000 warnings) and their load is lost, which
   moved a port slack by up to 14 ps against the routed database. The slice has 20.
