@@ -33,6 +33,12 @@ if {[llength $clashes]} { error "final: [llength $clashes] nets share their name
 
 # Parasitics at each corner. Sign-off takes the wire capacitance of the kit's extraction
 # rules 12% higher at the slow corner and 12% lower at the fast one.
+# Give each cut the kit's resistance in ohm, as sign-off does. The platform's calibration
+# sets a tenth of it, and the slice's timing views then put its clock 64 ps early at the
+# slow corner, which the top's sign-off reads through them.
+foreach {layer ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 write_spef $final/$::env(LEVEL).spef
 foreach {corner scale} {slow 1.12 fast 0.88 typ 1.0} {
