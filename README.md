@@ -48,7 +48,7 @@ clocking).
 | Mutants caught | 85% of 30, 70% of 20 in control | top 93% and 75%; slice 83% and 95% (open) | sign-off runs `mfe_top`, `mfe_slice` |
 | Coverage | 90% of lines and branches | top 99.3% and 96.3% | sign-off run `mfe_top` |
 | Gate-level checks | pass on the routed netlists | scan (20 chains), reset, power cycles with R4 and R7, BIST through the TAP | `make gate-checks`, run record `gate_level` |
-| CI | green | 9 steps pass in 44 minutes at 4 threads (commit 9524e9a) | `.ci/run` from a clean clone with an empty HOME |
+| CI | green | 9 steps pass in 45 minutes at 4 threads with coverage at both levels, two steps at a time, at a mean load average of 13 on 15 cores (commit e605461) | `.ci/run` from a clean clone with an empty HOME |
 
 The mutant checks count a second bench, built with `MFE_TB_INSIDE`, whose
 probes reach inside the design: every SRAM holds zeros as it leaves a passed
