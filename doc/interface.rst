@@ -414,3 +414,106 @@ Timing at the slice ports:
   count since the slice's reset release, modulo 4, equals ``slice_id``.
 * A border packet goes out on both links in four consecutive cycles, and the
   neighbour's packet for the same cell row arrives one cycle after it leaves.
+
+Output values in every cycle
+----------------------------
+
+Every output holds a defined value in every cycle of its clock, whether or not
+it carries data, and the testbench checks the top's outputs in every cycle.
+The values come from the specification. Where it is silent, they are those of
+the RTL frozen at commit ``c2dde60`` and are marked (RTL).
+
+=====================  ==================================================================
+Top-level output       Value
+=====================  ==================================================================
+``flag_valid``         High on the 64 beats of every flag row that leaves, low otherwise
+``flag_sof``,          High only together with ``flag_valid``, on the first beat of flag
+``flag_sol``           row 0 and of every flag row
+``flag_data``          Zero whenever ``flag_valid`` is low
+``vec_valid``          High from the edge that offers a word until the edge at which
+                       ``vec_ready`` takes it
+``vec_data``           The offered word while ``vec_valid`` is high. While it is low, the
+                       last word offered since reset, or zero if there was none
+``tdo``                Bit 0 of the selected register in Shift-IR and Shift-DR, changed on
+                       the falling edge of ``tck``. Low in every other TAP state
+``pwr_en``             High from the start of a power-up to the end of the power-down
+                       that follows it, and whenever ``test_mode`` is high
+``scan_out[3:0]``      The top's chains. Zero until the layout flow stitches them. In the
+                       routed netlist the last flop of each chain, whose value outside scan
+                       is not specified
+``scan_out[19:4]``     The slices' chains through the output clamps. Low whenever the
+                       clamps are closed, otherwise as ``scan_out[3:0]``
+=====================  ==================================================================
+
+The table below gives the values around resets, power and BIST. Outputs that
+it does not name follow the table above.
+
+=============================  ============================================================
+Condition                      Outputs
+=============================  ============================================================
+``rst_n`` low, up to the       ``flag_*`` and ``vec_valid`` low, ``vec_data`` zero, ``pwr_en``
+second edge after it rises     low unless ``test_mode`` is high. ``tdo`` is not affected
+After the ``rst_n`` release    ``flag_valid`` stays low, because the slices are off.
+                               ``vec_data`` stays zero until the first word
+``trst_n`` low                 ``tdo`` low at once and in Test-Logic-Reset after it. No other
+                               output changes
+Slices off (``pwr_en`` low)    ``flag_valid`` low and ``scan_out[19:4]`` low. Replies leave,
+                               as do vectors and markers already in the FIFO
+Power-up                       ``pwr_en`` rises a few cycles after the write that sets
+                               ``PWR_REQ`` with ``PWR_FAULT`` clear. ``flag_valid`` stays low
+                               until the clamps open at the start of a flag row. That row and
+                               the next leave with ``flag_data`` zero
+Power-down requested           The flag row in flight leaves whole, then ``flag_valid`` stays
+                               low. A window in flight ends with an aborted marker after
+                               its last vector. ``pwr_en`` falls four cycles after the
+                               clamps close (RTL)
+``pwr_ok`` lost while on       ``flag_valid`` falls at the next edge, cutting the row in
+                               flight, and no new vector enters the stream. ``pwr_en`` falls
+                               once the sequencer has seen the loss, and stays low until
+                               ``PWR_FAULT`` is cleared
+BIST run                       ``flag_valid`` falls a few cycles after the Update-DR that
+                               starts an accepted run, and stays low until flag row 0 of the
+                               first frame that starts after the run. From that row on, flags
+                               are computed from rows received after the run. The aborted
+                               marker leaves, and no new vector enters the stream until a
+                               window with a reference runs its matcher. ``pwr_en`` is not
+                               affected
+``test_mode`` high             ``pwr_en`` high and the clamps open, so the flag and vector
+                               streams carry what the slices compute. The rules of the
+                               first table still hold
+=============================  ============================================================
+
+The slice's outputs that the top reads hold these values (RTL where marked).
+While the slice reset is asserted, every output is low, and while the clamps
+are closed the top sees every output low whatever the slice drives.
+
+=======================  ================================================================
+Slice output             Value
+=======================  ================================================================
+``flg_valid``            High on the 64 beats of one flag row for every input row
+``flg_sof``,             High only together with ``flg_valid``
+``flg_sol``
+``flg_data``             Zero whenever ``flg_valid`` is low, and in every row that the slice
+                         zeroes
+``cnt_valid``            One cycle for every flag row, two cycles after its last
+                         ``flg_valid`` beat (RTL)
+``cnt_data``             Takes the row's counts with ``cnt_valid`` and holds them until the
+                         next pulse. Zero from reset (RTL)
+``mv_valid``             At most once in four cycles, in the slice's own slot
+``mv_data``              Zero whenever ``mv_valid`` is low
+``bist_done``            Low from reset and from each start until the run ends, then high
+``bist_fail``            Zero from reset and from each start. Collects during the run and
+                         holds after it (RTL)
+``nb_n_out``,            Zero except in the four beats of a border packet, with bit 16 high
+``nb_s_out``             in the first
+``scan_out``             Zero until the layout flow stitches the chains
+=======================  ================================================================
+
+Not every slice value can reach a port of ``mfe_top``. The collector passes
+``flg_data`` only on beats where all four ``flg_valid`` are high, the
+threshold controller takes ``cnt_data`` only with ``cnt_valid``, and a
+neighbour reads a border link only in the four beats of a packet. A slice
+value outside those cycles therefore changes no top-level output. ``mv_data``
+is different, because the collector ORs the four slices' buses into every
+vector word, so a slice that drives ``mv_data`` outside its own slot corrupts
+the vector of the slice whose slot it is.

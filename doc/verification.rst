@@ -72,3 +72,37 @@ File                   Contents
 A test with power, BIST or reset events sets ``THR_STEP`` to 0, so that every
 row uses ``THR_INIT`` whatever rows were frozen, and compares the flag rows
 that it sees valid with the event-free model run of the same scene.
+
+Checks in every cycle
+---------------------
+
+Besides the flag rows, vectors and replies that it compares with the model, the
+testbench checks every top-level output in every cycle against the interface
+description (Output values in every cycle), from the ports alone:
+
+=====================  =====================================================================
+Output                 Check
+=====================  =====================================================================
+``flag_*``             Zero whenever ``flag_valid`` is low, from the first reset on, and
+                       ``flag_valid`` low whenever ``pwr_en`` is low
+``vec_valid``,         Low and zero while ``rst_n`` is low. While ``vec_valid`` is low,
+``vec_data``           ``vec_data`` equals the last word offered since reset, or zero. An
+                       offered word holds until it is taken
+``tdo``                A model of the TAP controller follows ``tms`` and ``trst_n`` at every
+                       rising edge of ``tck`` and predicts ``tdo``: low outside Shift-IR and
+                       Shift-DR, the instruction register in Shift-IR, and ``IDCODE``,
+                       ``BYPASS`` and ``MBIST_CMD`` in Shift-DR. Bits of ``MBIST_STATUS``
+                       are predicted only once shifted in, because the status word
+                       crosses from ``clk_pix``
+``pwr_en``             Low while ``rst_n`` is low and high while ``test_mode`` is high. It
+                       rises only after a write that sets ``PWR_REQ``, never while a supply
+                       fault is left uncleared, and falls only after a write that clears
+                       ``PWR_REQ`` or a loss of ``pwr_ok``
+``scan_out[19:4]``     Low whenever ``pwr_en`` is low
+=====================  =====================================================================
+
+The register writes that these checks follow are taken from ``pix_data`` as the
+design samples it, from the third edge after ``rst_n`` rises. A check of
+``test_mode`` starts one edge after the input changes. ``scan_out[3:0]`` and the
+streams in test mode are not checked, because their values are not specified.
+Each run prints how many cycles it checked.

@@ -85,7 +85,8 @@ module mfe_tb;
     .clk_pix  (clk_pix),
     .vec_data (vec_data),
     .vec_valid(vec_valid),
-    .vec_ready(vec_ready)
+    .vec_ready(vec_ready),
+    .rst_n    (rst_n)
   );
 
   mfe_tb_tap u_tap (
@@ -132,6 +133,7 @@ module mfe_tb;
   always @(posedge clk_pix)
     cycle <= cycle + 1;
 
+`ifdef MFE_TB_INSIDE
   // Slices off as the ports show it, taken between edges
   always @(negedge clk_pix)
     slices_off = (pwr_en === 1'b0) && (test_mode === 1'b0);
@@ -153,6 +155,7 @@ module mfe_tb;
         clamp_sample[s]++;
     end
   end
+`endif
 
   // Stop when a probe did not bind. The probes reach inside the design, so they are built
   // only into the second bench (MFE_TB_INSIDE), and the sign-off bench reads the ports alone.
@@ -199,6 +202,65 @@ module mfe_tb;
       #20.0;
       supply_up = 1'b0;
     end
+  end
+
+  // Power request, supply fault and slice outputs as the ports show them. The design takes
+  // inputs from the third edge after rst_n rises, and a supply loss powers the slices down
+  // with PWR_REQ still set, which keeps pwr_en low until PWR_FAULT is cleared.
+  bit ports_armed = 1'b0;
+  int edges_out_of_reset = 0;
+  bit power_requested = 1'b0;
+  bit power_fault = 1'b0;
+  bit supply_dropped = 1'b0;
+  logic pwr_en_last = 1'b0;
+  logic test_mode_last = 1'b0;
+  longint port_cycles = 0;
+
+  always @(negedge pwr_ok)
+    if (pwr_en === 1'b1)
+      supply_dropped = 1'b1;
+
+  always @(posedge clk_pix) begin
+    if (rst_n !== 1'b1) begin
+      edges_out_of_reset = 0;
+      power_requested = 1'b0;
+      power_fault = 1'b0;
+    end else if (edges_out_of_reset < 2)
+      edges_out_of_reset++;
+    else if (pix_cfg === 1'b1 && pix_valid === 1'b0 && pix_data[1:0] == OP_WRITE) begin
+      if (pix_data[23:16] == REG_CTRL)
+        power_requested = pix_data[32];
+      if (pix_data[23:16] == REG_STATUS && pix_data[33])
+        power_fault = 1'b0;
+    end
+
+    // test_mode is set from a task at the edge, so it is judged one edge later
+    if (ports_armed && (test_mode === 1'b1 || test_mode_last === 1'b1)) begin
+      if (test_mode === 1'b1 && test_mode_last === 1'b1 && pwr_en !== 1'b1)
+        fail("pwr_en low with test_mode high");
+    end else if (ports_armed) begin
+      port_cycles++;
+      if (rst_n !== 1'b1 && pwr_en !== 1'b0)
+        fail("pwr_en high with rst_n low");
+      if (pwr_en === 1'b1 && pwr_en_last === 1'b0) begin
+        if (!power_requested || power_fault)
+          fail($sformatf("pwr_en rose with PWR_REQ %b and PWR_FAULT %b", power_requested, power_fault));
+        supply_dropped = 1'b0;
+      end
+      if (pwr_en === 1'b0 && pwr_en_last === 1'b1 && rst_n === 1'b1) begin
+        if (power_requested && !supply_dropped)
+          fail("pwr_en fell with PWR_REQ set and no loss of pwr_ok");
+        power_fault = power_requested;
+      end
+      if (pwr_en !== 1'b1) begin
+        if (flag_valid !== 1'b0)
+          fail("flag_valid high while pwr_en is low");
+        if (scan_out[19:4] !== '0)
+          fail($sformatf("slice scan outputs %h while pwr_en is low", scan_out[19:4]));
+      end
+    end
+    pwr_en_last = pwr_en;
+    test_mode_last = test_mode;
   end
 
   // Receiver backpressure by mode (ready, held low, random)
@@ -1688,6 +1750,8 @@ module mfe_tb;
     u_vec.close();
     u_flags.report();
     u_vec.report();
+    $display("INFO ports: flags, vectors, pwr_en and the slice scan outputs checked in %0d cycles, tdo in %0d tck cycles",
+             port_cycles, u_tap.tdo_checked);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0)
       $display("BENCH PASS");
@@ -1722,17 +1786,19 @@ module mfe_tb;
   endtask
 
   initial begin
-    // Both resets at power-on
+    // Both resets at power-on, with the port checks armed once they have acted
     rst_n = 1'b0;
     trst_n = 1'b0;
     #100.0;
+    ports_armed = 1'b1;
+    u_vec.armed = 1'b1;
+    u_flags.armed = 1'b1;
+    u_tap.armed = 1'b1;
     trst_n = 1'b1;
     @(negedge clk_pix);
     rst_n = 1'b1;
     after_reset();
     cycles(4);
-    u_flags.armed = 1'b1;
-    u_vec.armed = 1'b1;
     $display("PHASE test %s", test_name);
     check_probes();
     case (test_name)

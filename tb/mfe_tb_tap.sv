@@ -18,6 +18,94 @@ module mfe_tb_tap (
   always @(negedge trst_n)
     idle_state = 1'b0;
 
+  // Port model of the controller, which predicts tdo in every tck cycle
+  typedef enum logic [3:0] {
+    RESET, IDLE, SELECT_DR, CAPTURE_DR, SHIFT_DR, EXIT1_DR, PAUSE_DR, EXIT2_DR, UPDATE_DR,
+    SELECT_IR, CAPTURE_IR, SHIFT_IR, EXIT1_IR, PAUSE_IR, EXIT2_IR, UPDATE_IR
+  } state_t;
+
+  bit armed = 1'b0;
+  state_t state = RESET;
+  logic [3:0] ir = mfe_tb_pkg::IR_IDCODE;
+  logic [3:0] ir_shift = '0;
+  logic [33:0] dr = '0;
+  logic [33:0] dr_known = '0;
+  int dr_length = 1;
+  int tdo_checked = 0;
+
+  function automatic state_t next_state(state_t now, bit tms_value);
+    case (now)
+      RESET:      return tms_value ? RESET : IDLE;
+      IDLE:       return tms_value ? SELECT_DR : IDLE;
+      SELECT_DR:  return tms_value ? SELECT_IR : CAPTURE_DR;
+      CAPTURE_DR: return tms_value ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR:   return tms_value ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR:   return tms_value ? UPDATE_DR : PAUSE_DR;
+      PAUSE_DR:   return tms_value ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR:   return tms_value ? UPDATE_DR : SHIFT_DR;
+      UPDATE_DR:  return tms_value ? SELECT_DR : IDLE;
+      SELECT_IR:  return tms_value ? RESET : CAPTURE_IR;
+      CAPTURE_IR: return tms_value ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR:   return tms_value ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR:   return tms_value ? UPDATE_IR : PAUSE_IR;
+      PAUSE_IR:   return tms_value ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR:   return tms_value ? UPDATE_IR : SHIFT_IR;
+      default:    return tms_value ? SELECT_DR : IDLE;
+    endcase
+  endfunction
+
+  // The status word comes from the clk_pix side, so its bits are known only once shifted in
+  always @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      state = RESET;
+      ir = mfe_tb_pkg::IR_IDCODE;
+    end else begin
+      // Compare what the last falling edge drove
+      if (armed) begin
+        tdo_checked++;
+        if (state == SHIFT_IR && tdo !== ir_shift[0])
+          mfe_tb_pkg::fail($sformatf("tdo %b in Shift-IR, expected %b", tdo, ir_shift[0]));
+        else if (state == SHIFT_DR && dr_known[0] && tdo !== dr[0])
+          mfe_tb_pkg::fail($sformatf("tdo %b in Shift-DR of instruction %b, expected %b", tdo, ir, dr[0]));
+        else if (state != SHIFT_IR && state != SHIFT_DR && tdo !== 1'b0)
+          mfe_tb_pkg::fail($sformatf("tdo %b outside the shift states (state %s)", tdo, state.name()));
+      end
+
+      case (state)
+        RESET: ir = mfe_tb_pkg::IR_IDCODE;
+        CAPTURE_IR: ir_shift = 4'b0101;
+        SHIFT_IR: ir_shift = {tdi, ir_shift[3:1]};
+        UPDATE_IR: ir = ir_shift;
+        CAPTURE_DR: begin
+          case (ir)
+            mfe_tb_pkg::IR_IDCODE: begin
+              dr = {2'b00, mfe_tb_pkg::IDCODE_VALUE};
+              dr_known = '1;
+              dr_length = 32;
+            end
+            mfe_tb_pkg::IR_MBIST_STATUS: begin
+              dr_known = '0;
+              dr_length = 34;
+            end
+            default: begin
+              dr = '0;
+              dr_known = '1;
+              dr_length = 1;
+            end
+          endcase
+        end
+        SHIFT_DR: begin
+          dr = dr >> 1;
+          dr_known = dr_known >> 1;
+          dr[dr_length - 1] = tdi;
+          dr_known[dr_length - 1] = 1'b1;
+        end
+        default: ;
+      endcase
+      state = next_state(state, tms);
+    end
+  end
+
   initial begin
     tms = 1'b1;
     tdi = 1'b0;
@@ -34,12 +122,9 @@ module mfe_tb_tap (
       mfe_tb_pkg::fail("tdo is unknown while sampled");
   endtask
 
-  // Outside Shift-IR and Shift-DR tdo is low
   task automatic go(input bit tms_value);
     bit tdo_value;
     step(tms_value, 1'b0, tdo_value);
-    if (tdo_value !== 1'b0)
-      mfe_tb_pkg::fail("tdo high outside the shift states");
   endtask
 
   // Test-Logic-Reset through tms, then Run-Test/Idle

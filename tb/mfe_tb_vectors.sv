@@ -6,7 +6,8 @@ module mfe_tb_vectors (
   input  logic        clk_pix,
   input  logic [31:0] vec_data,
   input  logic        vec_valid,
-  input  logic        vec_ready
+  input  logic        vec_ready,
+  input  logic        rst_n
 );
   import mfe_tb_pkg::*;
 
@@ -69,6 +70,7 @@ module mfe_tb_vectors (
   // Protocol state
   bit holding = 1'b0;
   logic [31:0] held_word;
+  logic [31:0] offered = '0;
 
   // Results
   int vectors_total = 0;
@@ -355,10 +357,22 @@ module mfe_tb_vectors (
     if (armed) begin
       if ($isunknown(vec_valid))
         fail("vec_valid unknown");
-      else begin
+      else if (rst_n !== 1'b1) begin
+        if (vec_valid !== 1'b0 || vec_data !== '0)
+          fail($sformatf("vec_valid %b and vec_data %08h with rst_n low", vec_valid, vec_data));
+        holding = 1'b0;
+        offered = '0;
+      end else begin
         if (holding && (vec_valid !== 1'b1 || vec_data !== held_word))
           fail($sformatf("word %08h withdrawn or changed to %08h (valid %b) while vec_ready was low",
                          held_word, vec_data, vec_valid));
+
+        // Between words the port keeps the last word offered, zero after reset
+        if (!vec_valid && vec_data !== offered)
+          fail($sformatf("vec_data %08h while vec_valid is low, the last word offered was %08h",
+                         vec_data, offered));
+        if (vec_valid)
+          offered = vec_data;
         holding = vec_valid && !vec_ready;
         held_word = vec_data;
         if (!vec_ready)
