@@ -426,7 +426,8 @@ the RTL frozen at commit ``c2dde60`` and are marked (RTL).
 =====================  ==================================================================
 Top-level output       Value
 =====================  ==================================================================
-``flag_valid``         High on the 64 beats of every flag row that leaves, low otherwise
+``flag_valid``         High on the beats of every flag row that leaves, low otherwise. A
+                       row has 64 beats unless a BIST start or a loss of ``pwr_ok`` cuts it
 ``flag_sof``,          High only together with ``flag_valid``, on the first beat of flag
 ``flag_sol``           row 0 and of every flag row
 ``flag_data``          Zero whenever ``flag_valid`` is low
@@ -468,16 +469,17 @@ Power-down requested           The flag row in flight leaves whole, then ``flag_
                                its last vector. ``pwr_en`` falls four cycles after the
                                clamps close (RTL)
 ``pwr_ok`` lost while on       ``flag_valid`` falls at the next edge, cutting the row in
-                               flight, and no new vector enters the stream. ``pwr_en`` falls
-                               once the sequencer has seen the loss, and stays low until
-                               ``PWR_FAULT`` is cleared
+                               flight. A window in flight ends with an aborted marker, and
+                               no vector follows it until a window with a reference runs its
+                               matcher. ``pwr_en`` falls once the sequencer has seen the
+                               loss, and stays low until ``PWR_FAULT`` is cleared
 BIST run                       ``flag_valid`` falls a few cycles after the Update-DR that
                                starts an accepted run, and stays low until flag row 0 of the
                                first frame that starts after the run. From that row on, flags
-                               are computed from rows received after the run. The aborted
-                               marker leaves, and no new vector enters the stream until a
-                               window with a reference runs its matcher. ``pwr_en`` is not
-                               affected
+                               are computed from rows received after the run. The window
+                               in flight ends with an aborted marker, and no vector follows
+                               it until a window with a reference runs its matcher.
+                               ``pwr_en`` is not affected
 ``test_mode`` high             ``pwr_en`` high and the clamps open, so the flag and vector
                                streams carry what the slices compute. The rules of the
                                first table still hold
