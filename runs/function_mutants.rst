@@ -2,223 +2,224 @@ Function runs: bench, coverage and mutants
 ==========================================
 
 The top-level testbench runs eight times (``+test=`` workload, config, diagonal,
-static, moving, rows126, power, resets) against the model's expected files. All
-eight pass on the RTL in 18 to 25 s of simulation together (21 s in run ``top_2``,
-42 s in run ``top_1`` of ``build/mutants2/``, which had the probes below built in,
-on a machine with a load average of 13 to 14).
-The workload run gives 2,018 fps with 8 lanes a slice (252 fps a lane) and a latency
-of 13 cycles. Coverage of lines and branches passes:
+static, moving, rows126, power, resets) against the model's expected files. Since
+the runs of ``build/mut3/`` it also checks every top-level output in every cycle,
+as the interface description specifies (Output values in every cycle). All eight
+runs pass on the RTL, in 30.2 s together in ``top_2`` and 32.9 s in ``slice_2``,
+which ran side by side under a load average of 2 to 9, and in 24 to 30 s when run
+alone. The workload run gives 2,018 fps with 8 lanes a slice and a latency of 13
+cycles.
 
-======================  ==============  =======
-Coverage (``top_2``)    Covered         Bar
-======================  ==============  =======
-Lines                   1605 of 1617    90%
-Branches                673 of 699      90%
-======================  ==============  =======
+======================  ==============  ==============  =======
+Coverage (``top_2``)    Top             Slice           Bar
+======================  ==============  ==============  =======
+Lines                   1605 of 1617    825 of 825      90%
+Branches                673 of 699      298 of 300      90%
+======================  ==============  ==============  =======
+
+Mutant scores
+-------------
 
 The mutant checks draw 30 mutants over all modules (26 must be caught) and 20 in
-control logic (14). Each survivor was traced to its cause, and a test was added
-where the change can reach a port:
+control logic (14). The second bench, built with ``MFE_TB_INSIDE``, adds probes
+inside the design to the power and resets runs. It counts in these runs, but not at
+a release, where only the main bench counts.
 
-=====================  ===============  ===============  ==========================================
-Level and run          All modules      Control          Change between the runs
-=====================  ===============  ===============  ==========================================
-Top, first             24 of 30         passed           none
-Top, second            25 of 30         15 of 20         S6 capture after a stopped ``tck`` (17)
-Top, third             25 of 30         15 of 20         none (slice reset bypass now a library
-                                                         multiplexer in ``mfe_power``)
-Slice, first           23 of 30         19 of 20         none
-Slice, second          25 of 30         19 of 20         up-and-left scene across rows 126 and 127
-                                                         (10); survivor 9 proved equivalent
-Slice, third           25 of 30         19 of 20         none
-Top, fourth            28 of 30         15 of 20         probes of the SRAMs, clamps and slice
-                                                         clock gates (11, 21, 24)
-Slice, fourth          25 of 30         19 of 20         SRAM probe (3), mutant 9 not proved
-                                                         in its time limit
-Slice, fifth           24 of 30         19 of 20         none (mutants 9 and 11 not proved)
-=====================  ===============  ===============  ==========================================
+================================  ===============  ===============  ===================
+Level and run                     All modules      Control          Main bench alone
+================================  ===============  ===============  ===================
+Top, third (``build/mutants``)    25 of 30         15 of 20         same
+Top, whole run with probes        28 of 30         15 of 20         25 of 30, 15 of 20
+Top, ``top_1`` (``build/mut3``)   28 of 30         15 of 20         25 of 30, 15 of 20
+Top, ``top_2`` (``build/mut3``)   28 of 30         15 of 20         25 of 30, 15 of 20
+Slice, third (``build/mutants``)  25 of 30         19 of 20         same
+Slice, whole run with probes      25 of 30         19 of 20         24 of 30, 19 of 20
+Slice, ``slice_1``                25 of 30         19 of 20         24 of 30, 19 of 20
+Slice, ``slice_2``                25 of 30         19 of 20         24 of 30, 19 of 20
+================================  ===============  ===============  ===================
 
-The third runs are ``top_2`` (``--only bench,coverage,mutants``) and ``slice_2``
-(``--only bench,mutants``) under ``build/mutants/``. The mutants-only runs ``top_1``
-and ``slice_1`` before them drew the same mutants with the same verdicts, so the new
-multiplexer did not move the draw. Both levels stay one mutant short of the bar, and
-both rows of ``signoff/pending`` stay open::
+Runs ``top_1`` and ``slice_1`` had the new checks, and ``top_2`` and ``slice_2``
+(``--only bench,coverage,mutants``, the two levels side by side at 4 threads each)
+the final bench, which also leaves the probe-only processes out of the main bench.
+Both pairs gave every mutant the same verdict. The sign-off lines of ``top_2``::
 
-    fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
-    control: 75 % (at least 70), 15 of 20 caught (2 others proved equivalent)
-    fail all: 83.333 % (at least 85), 25 of 30 caught (5 others proved equivalent)
-    control: 95 % (at least 70), 19 of 20 caught (2 others proved equivalent)
+    all: 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+    all: 83.3% by the design's own bench alone, which is what binds at a release
+    control: 75.0% by the design's own bench alone, which is what binds at a release
 
-White-box checks
-----------------
+and of ``slice_2``::
 
-The fourth runs are ``top_1`` (``--only bench,coverage,mutants``) and ``slice_1``
-(``--only bench,mutants``) under ``build/mutants2/``. In them the bench also checked
-three properties of the specification inside the design, through probes that
-``tb/mfe_tb_probes.sv`` binds into the kit's SRAM model, ``sg13g2_and2_1`` and
-``sg13g2_slgcp_1``. The sign-off's design check refuses a bench that reaches inside
-the design, so the probes are now built only with ``MFE_TB_INSIDE`` into a second
-bench (the power and resets runs), which both sign-off configurations list as an
-extra bench for coverage and mutants. The main bench reads the ports alone again.
-The runs below were made before that split and have not been repeated since. Binding to the cell and model names keeps the paths valid in
-the RTL and in the flattened netlists that the mutant runs simulate. A probe finds
-its clamp or clock gate from its own path (``u_clamp_outN``, ``u_slice_cgN``), and
-every run fails when fewer than 30 SRAM probes, 4 clock gate probes or one clamp
-probe per slice are bound.
+    fail all: 83.333 % (at least 85), 25 of 30 caught (4 others proved equivalent)
+    all: 80.0% by the design's own bench alone, which is what binds at a release
+    control: 95.0% by the design's own bench alone, which is what binds at a release
 
-=====================================  ==========================================  ==========
-Property                               How the bench checks it                     Fails on
-=====================================  ==========================================  ==========
-Every SRAM holds zeros after a passed  Each SRAM counts its non-zero words when    top 24,
-BIST run, because March C- ends with   ``A_BIST_EN`` falls. After each passed       slice 3
-writes of 0 and a read of 0            status the bench needs 30 records, all
-                                       clean (four runs in ``power`` and
-                                       ``resets``).
-No slice output is high at the top's   At every edge where the enable pins of a    top 11
-side while its clamp is closed         clamp disagree, every output of that clamp
-                                       must be low.
-A slice clock stops while the slice    No rising edge of a slice's gated clock     top 21
-is off                                 after a ``clk_pix`` fall with ``pwr_en``
-                                       and ``test_mode`` low.
-=====================================  ==========================================  ==========
+Neither level reaches 26 of 30 with the main bench alone, and no port test can
+change that: every survivor below was traced to the port where it would have to
+show, and none can change a port of ``mfe_top`` under the stream, power, reset and
+BIST sequences that the specification allows. Both control scores pass.
 
-The clamp check samples only where the enable pins of one clamp disagree. Where
-they all are low the library AND holds every output low, and following every output
-as it toggles with the data made the power run three to four times slower. The
-earlier mutant netlists of ``top_2`` and ``slice_2`` were rebuilt with the new
-bench to see each check fail before the sign-off runs:
+Slice mutant 9 was proved equivalent in the third run, in about 5 s. In both runs of
+``build/mut3`` the prover stopped at its CPU limit of 20 s after reaching its limit
+of 8 time frames, so the mutant counts as a survivor and mutant 34, which the bench
+catches, is not drawn in its place. With that proof settled the slice scores 25 of
+30 with the main bench alone, still one short.
 
-.. code-block:: text
+Checks in every cycle
+---------------------
 
-   ERROR cycle 264028: mfe_tb.dut.u_slice2.u_accum.u_map0_hi.u_macro.i_SRAM_1P_behavioral_bm_bist.u_tb_probe:
-         256 of 256 words not zero at the end of BIST, first 0 = ffffffffffffffff while streaming
-   ERROR cycle 1: 1 outputs of slice 0 high at the top's side with its clamp enable low
-   ERROR cycle 1: slice 3 clock ran with pwr_en and test_mode low (mfe_tb.dut.u_slice_cg3.u_icg.u_tb_probe)
+The new checks are listed in the verification plan (Checks in every cycle). In the
+mutant runs they were the first to fail on three mutants, which the earlier runs
+caught with other checks later in the same run (a second vector for one cell, clamps
+that did not open, a read without a reply):
 
-Mutants 11 and 21 fail from the first cycles after reset. The slices are held in
-reset with their clocks stopped, so in simulation their registers keep the random
-start values, and the leaking clamp bit of mutant 11 passes a one. Without a mutant
-the same netlists pass ``power`` and ``resets``, and the sign-off runs pass the
-bench on the RTL.
+=======  =========================================  ==========================================
+Mutant   Change                                     First failure (``test=resets``)
+=======  =========================================  ==========================================
+Top 109  ``vec_valid`` stuck at 1                   ``vec_valid 1 and vec_data 00000000 with
+                                                    rst_n low`` at cycle 15
+Top 111  ``pwr_en`` inverted                        ``pwr_en high with rst_n low`` at cycle 15
+Top 20   Reset of the BIST acknowledge              ``vec_data 00000000 while vec_valid is
+         synchronizer inverted in test mode         low, the last word offered was c0000001``
+                                                    at cycle 183996, in the test mode phase
+=======  =========================================  ==========================================
 
-The top now passes with 28 of 30 and 15 of 20 (control). The check still fails, only
-because the pending row ``mfe_top:mutants`` no longer covers a failure::
+The other checks were seen to fail on a copy of the RTL in ``build/mut3/bad/``
+whose faults plusargs switch on. The same build passes the power run with no fault:
 
-    93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
-    75 % (at least 70), 15 of 20 caught (2 others proved equivalent)
-    fail pending/*: nothing fails under the pending row mfe_top:mutants: remove the row
-
-The slice catches survivor 3 but stays at 25 of 30, because mutant 9 (``rdata`` of
-``u_map0_hi`` never reset), proved equivalent in ``slice_2`` of ``build/mutants/``,
-was not settled within its proof's CPU limit under the machine's load. It then
-counts as a survivor, and mutant 34, which the bench catches, is no longer drawn in
-its place. A repeat (``slice_2`` of ``build/mutants2/``) also left mutant 11
-(``product_low_a[49]`` of lane 2 stuck at 0), proved equivalent in both earlier
-runs, undecided, and scored 24 of 30::
-
-    fail all: 80 % (at least 85), 24 of 30 caught (3 others proved equivalent)
-
-With both proofs settled, as in the third run, the draw would hold survivors 1, 8,
-17 and 19 and the caught mutant 34, which is 26 of 30. The slice's mutants check
-should therefore be run again on an idle machine before its pending row is judged.
+=====================================  ============  ==================================================
+Fault                                  Run           First failure
+=====================================  ============  ==================================================
+``pwr_en`` rises without ``PWR_REQ``   power         ``pwr_en rose with PWR_REQ 0 and PWR_FAULT 0``
+``pwr_en`` falls with ``PWR_REQ`` set  power         ``pwr_en fell with PWR_REQ set and no loss of
+                                                     pwr_ok``
+``pwr_en`` falls when ``PWR_REQ`` is   power         ``flag_valid high while pwr_en is low``
+cleared, ahead of the row boundary
+``scan_out[4]`` high while clamped     power         ``slice scan outputs 0001 while pwr_en is low``
+``pwr_en`` ignores ``test_mode``       resets        ``pwr_en low with test_mode high``
+``tdo`` driven in Exit1-DR             resets        ``tdo 1 outside the shift states (state
+                                                     EXIT1_DR)``
+=====================================  ============  ==================================================
 
 Survivors
 ---------
 
-The table gives the reasons of the third runs. Top survivors 11, 21 and 24 and
-slice survivor 3 are caught in the fourth runs by the probes above, and the reasons
-of the others still hold. No test was added in the third runs, because none of the ten survivors can change a
-port of ``mfe_top`` under the stream, power and BIST sequences that the specification
-allows. Each was traced from its change to the port where it would have to show:
+The reasons hold for the draws of both runs, which are those of the earlier whole
+runs. Where a reason rests on timing, a probe bound into the matcher of every slice
+(``build/mut3/probe/``, not part of either bench) measured it over all eight runs.
 
-=====  =====  ========================================  ==========================================
-Level  No.    Change                                    Why no port shows it
-=====  =====  ========================================  ==========================================
-Top    11     Clamp of ``u_slice0``'s output bit 48     The four output clamps share one enable,
-              (``mv_data[13]``) stays open              so every clamped ``mv_valid`` is low while
-                                                        this bit leaks. The collector stores the OR
-                                                        of the four ``mv_data`` buses only with a
-                                                        clamped valid.
-Top    12     Start pulse to the slices at a frame      The slices write that frame into the
-              start where no window may start           current map without reading, and the top's
-                                                        next first window writes the same map in
-                                                        full before any read. The power run
-                                                        reaches this once (BIST across the start
-                                                        of frame 5) and still matches.
-Top    21     SCE of ``u_slice_cg3`` inverted, so       The sequencer stops the slice clocks one
-              slice 3's clock runs outside test mode    cycle before it asserts the slice reset.
-                                                        Slice 3 sees one more edge with its clamps
-                                                        closed, and the reset then clears every
-                                                        register. No SRAM is read after a power-up
-                                                        before it is written.
-Top    24     March background inverted in              Write and expected data are inverted
-              ``u_slice2``'s map engine                 together, so fault-free SRAMs pass in the
-                                                        same cycles. The maps are left all ones,
-                                                        and the first window after a BIST rewrites
-                                                        them before any read.
-Top    25     Fetch drain also waits for an edge        Edge and fetch reads of a cell row start
-              read one cycle from its return            together at its release, edge reads first.
-                                                        A drain meets an edge read only in the
-                                                        fills before cell row 0, where the slot is
-                                                        ready well ahead of the border engine.
-Slice  1      BIST start leaves the accumulator         The stale role lasts until the slice's
-              active with its old roles                 next flag frame start. Writes during the
-                                                        run go nowhere, and later ones land in the
-                                                        map that the next first window rewrites.
-Slice  3      Line-buffer March stops after its         The slice's done waits for the longer map
-              second element                            March. The buffers end all ones, and every
-                                                        flag row whose window holds a row started
-                                                        before the run ended is zeroed.
-Slice  8      ``cnt_data`` reloaded in every cycle      The top takes ``cnt_data`` only with
-              of a flag row                             ``cnt_valid``, and the value at that pulse
-                                                        is unchanged.
-Slice  17     Fetch drain also waits for an edge        As 25. The probe below never saw an edge
-              read held in the request register         request held during a drain.
-Slice  19     WAIT decoded as EDGE_SEND for             ``edge_beat`` is 0 or 7 outside
-              ``edge_ready``                            EDGE_SEND (proved below), so the extra
-                                                        branch never sets ``edge_ready``.
-=====  =====  ========================================  ==========================================
+=====  ========  ==========================================  ==============================================
+Level  No.       Change                                      Why no port of ``mfe_top`` shows it
+=====  ========  ==========================================  ==============================================
+Top    11        Clamp of ``u_slice0``'s ``mv_data[13]``     The four output clamps share one enable, so
+                 stays open                                  every ``mv_valid`` is low while this bit
+                                                             leaks, and the collector stores a vector word
+                                                             only with a valid. The second bench's clamp
+                                                             probe catches it.
+Top    12        Start pulse at a frame start where no       A window is refused a start only while the
+                 window may start                            slice reset is held, which loses the pulse,
+                                                             or during BIST. There the slices accumulate
+                                                             one frame into the map that the next first
+                                                             window writes in full before any read.
+Top    21        Slice 3's clock runs outside test mode      The slice reset is held whenever the clock
+                                                             would stop, except for one edge at a
+                                                             power-down with the clamps closed. Only SRAM
+                                                             contents differ, and none is read after a
+                                                             power-up before it is written. The second
+                                                             bench's clock gate probe catches it.
+Top    24        March background inverted in                Write and expected data are inverted together,
+                 ``u_slice2``'s map engine                   so fault-free SRAMs pass in the same cycles.
+                                                             The maps are left all ones, and the first
+                                                             window after a BIST writes them before any
+                                                             read. The second bench's SRAM probe catches it.
+Top    25        Fetch drain also waits for an edge read     An edge tag was present in 2 to 5 drains a run
+                 one cycle from its return                   and in no drain's last cycle, so no slot
+                                                             became ready later.
+Top    97 (c)    ``finalist_valid`` of ``u_slice1`` never    Every power-up clocks the slice 16 times with
+                 reset                                       its reset held, which clears the flop through
+                                                             its input, and ``mv_valid`` is reset itself.
+                                                             In test mode ``rst_n`` lasts at least two
+                                                             edges with the clock running.
+Top    99 (c)    ``transit_sol`` of ``u_slice1`` never       As 97: its input is a reset register, so the
+                 reset                                       reset hold clears it before the release.
+Top    104 (c)   ``u_slice0``'s BIST done ignores its map    The run ends when the table engine and all four
+                 engine                                      slices are done. Slices 1 to 3 and the table
+                                                             end with slice 0's map engine, so the end and
+                                                             the fail bits taken there do not change.
+Top    106 (c)   Every set of counts taken as complete       Counts go missing only while the clamps are
+                                                             closed, and then ``slices_on`` is low and has
+                                                             cleared the streak before the row's update.
+                                                             The row before an opening is updated before
+                                                             the clamps open.
+Top    110 (c)   ``mv_valid`` of ``u_slice1`` ignores the    Only a BIST start clears the matcher with a
+                 matcher's clear                             vector in flight. The top clears
+                                                             ``vec_expect`` at the abort, four cycles
+                                                             before that word reaches the collector, which
+                                                             discards it uncounted (its data is zero).
+Slice  1         BIST start leaves the accumulator active    The matcher is disarmed by the start. Writes
+                 with its old roles                          during the run go nowhere, and later ones land
+                                                             in a map that the next first window writes in
+                                                             full before any read.
+Slice  3         Line-buffer March stops after its second    The slice's done waits for the longer map
+                 element                                     March. The buffers end all ones, and every
+                                                             flag row whose window holds a row started
+                                                             before the run ended is zeroed. The second
+                                                             bench's SRAM probe catches it.
+Slice  8         ``cnt_data`` reloaded in every cycle of a   The top takes ``cnt_data`` only with
+                 flag row                                    ``cnt_valid``, and the value at that pulse is
+                                                             unchanged.
+Slice  9         Read register of ``u_map0_hi`` never reset  Equivalent: the register reloads from the macro
+                                                             at every edge of the reset hold. Proved in the
+                                                             third run, not settled in these.
+Slice  17        Fetch drain also waits for an edge read     No edge request was held during any drain.
+                 held in the request register
+Slice  19        WAIT decoded as EDGE_SEND for               ``edge_beat`` is 0 or 7 outside EDGE_SEND,
+                 ``edge_ready``                              proved by induction in
+                                                             ``tb/formal/edge_beat.sby``.
+Slice  103 (c)   Fetch drain never waits                     A slot marked ready at the start of its drain
+                                                             would still be read only after its last word:
+                                                             row starts come at least 1 cycle after the last
+                                                             return, because the border packet takes longer,
+                                                             and word ends at least 8 cycles after.
+=====  ========  ==========================================  ==============================================
 
-Survivors 17 and 25 would need the matcher to fall behind the accumulator, so that a
-row release comes while a stream is still running. A cell row takes at least 600
-cycles to accumulate (eight rows of 75 cycles) and about 270 to match, so no legal
-stream reaches it. Rows 126 and 127 are released together, but the packet of row 127
-reads nothing. A probe bound into the matcher for all eight runs (not part of the
-bench, which reads only ports) found an edge tag during a drain only before cell row 0,
-for one or two cycles a slice in each matched window, and an edge request during a
-drain never. In the diagonal run the slot was ready 15 cycles before the border engine
-at the start of row 0.
+Mutants marked (c) are from the control draw. The maps and line buffers are never
+read before they are written, which covers 1, 12, 21 and 24: every window's first
+frame writes its current map in full without reading it, the matcher reads only the
+current map and the previous window's, and a slice zeroes every flag row whose
+window holds a row that it has not written since its reset or a BIST run.
 
-The invariant behind survivor 19 is proved by induction in ``tb/formal/edge_beat.sby``.
-Run it from the project's root with ``sby -d build/mutants/edge_beat -f
-tb/formal/edge_beat.sby``. It passes at depth 4, and a copy that claims ``edge_beat``
-is 7 outside EDGE_SEND fails in its base case. The sign-off command did not settle the
-mutant itself within its time limit, so it still counts as a survivor.
+The matcher's schedule, which 25, 17 and 103 depend on, follows only the release
+of cell rows and the vector slots. A cell row takes at least 600 cycles to
+accumulate and about 270 to match, so no legal stream presents the matcher with
+another order of reads than the runs did. The accumulator never writes a map within
+600 cycles of a release, so every request of the matcher is taken at once.
 
-Survivors 3 and 24 would show only with a faulty SRAM, which no port can inject.
-Survivors 11, 12 and 21 were argued from the RTL's structure and were not proved.
+The proof behind 19 runs from the project's root with ``sby -d
+build/mutants/edge_beat -f tb/formal/edge_beat.sby``. It passes at depth 4, and a
+copy that claims ``edge_beat`` is 7 outside EDGE_SEND fails in its base case.
 
-The diagonal scene was also changed to move a cell row a frame, so that the R1 run
-checks vectors of moving diagonal content: a copy of the RTL whose reversed slices
-rank shifts in arrival order passed the old run and fails the new one.
+Survivors 3, 11, 21 and 24 change only values inside the design (SRAM contents, a
+clamp output under a low valid, a clock while the slice is held in reset). Only
+the second bench, whose probes reach inside, can see them, and it does not count
+at a release.
 
-Whole sign-off runs with the second bench
------------------------------------------
+What stays open
+---------------
 
-The whole runs count the main bench and the second bench (``MFE_TB_INSIDE``, runs
-``power`` and ``resets``) together. Sign-off also gives each score by the main bench
-alone, which is what binds at a release.
+Both levels stay below 26 of 30 with the main bench alone: the top at 25 and the
+slice at 24, or 25 once mutant 9's proof settles. The slice's row in
+``signoff/pending`` stays open. The top's whole run passes its bar only with the
+second bench, so its score with the main bench alone, which binds at a release,
+has no row yet. No further port test can close either gap. The bench with the new
+checks was not run on the netlists (gatesim).
 
-==========================  ===============  ===============  ================================
-Run                         All modules      Control          Main bench alone (all, control)
-==========================  ===============  ===============  ================================
-``mfe_top``                 28 of 30 (93%)   15 of 20 (75%)   83.3%, 75.0%
-``mfe_slice``               25 of 30 (83%)   19 of 20 (95%)   80.0%, 95.0%
-Slice, time-outs tripled    24 of 30 (80%)   19 of 20 (95%)   76.7%
-==========================  ===============  ===============  ================================
+Earlier history
+---------------
 
-The top passes its bar. The slice's survivors are 1, 8, 17 and 19, as above, and
-mutant 9 (a map SRAM's read register never reset), which earlier runs proved equivalent
-and these did not. In the run with three times the time-outs (not kept in the
-configuration) mutant 11 (a filter product bit held at 0) was left undecided too. The
-slice's row in ``signoff/pending`` stays open.
+The first to third runs (``build/mutants/``) added an S6 capture after a stopped
+``tck`` (top 17) and an up-and-left scene across rows 126 and 127 (slice 10), and
+the slice reset bypass became a library multiplexer. The fourth runs
+(``build/mutants2/``) added the SRAM, clamp and clock gate probes, which moved to
+the second bench because sign-off's design check refuses a bench that reaches
+inside the design. A run with three times the slice's time-outs still left mutants
+9 and 11 undecided, and the configuration went back.
