@@ -17,7 +17,7 @@ GATE_LIBERTY = $(addprefix --liberty ,$(LIBS_TYP))
 
 # Netlists: the routed ones, else written from the placed databases. The top follows the
 # floorplan variant's build folder (TOP_STAGES, set in flow/mfe_top/stages.mk).
-TOP_STAGES ?= build/mfe_top_wide
+TOP_STAGES ?= build/mfe_top_dataflow
 GATE_SLICE_FINAL ?= build/mfe_slice/final/mfe_slice.v
 GATE_TOP_FINAL ?= $(TOP_STAGES)/final/mfe_top.v
 GATE_SLICE_DB ?= build/mfe_slice/place/2_detail.odb
