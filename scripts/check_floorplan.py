@@ -31,7 +31,9 @@ TARGETS = {
             "east": ["flag_*", "vec_*"],
             "south": ["tck", "tms", "tdi", "trst_n", "tdo", "scan_*", "test_mode", "pwr_*"],
         },
-        "middle_of_edge": {"west": (["pix_*"], 0.40)},
+        "middle_of_edge": {},
+        "level_with_slices": {"pix_data": (64, "west"), "flag_data": (32, "east")},
+        "max_channel": 50.0,
         "own_chains": 4,
         "chains_per_block": 4,
         "blocks": 4,
@@ -50,6 +52,8 @@ TARGETS = {
             "south": ["nb_s_*"],
         },
         "middle_of_edge": {},
+        "level_with_slices": {},
+        "max_channel": None,
         "own_chains": 4,
         "chains_per_block": 0,
         "blocks": 0,
@@ -336,6 +340,46 @@ def find_macros(block, master, pattern):
     regex = re.compile(pattern)
     return [inst for inst in block.getInsts()
             if inst.getMaster().getName() == master and regex.search(inst.getName())]
+
+
+def check_channels(check, block, units):
+    limit = TARGETS["mfe_top"]["max_channel"]
+    slices = sorted(find_macros(block, SLICE_MASTER, r""), key=lambda inst: inst.getBBox().yMin())
+    if len(slices) < 2:
+        check.item("channels", False, f"{len(slices)} slices found, so no channel can be measured")
+        return
+    widths = []
+    for lower, upper in zip(slices, slices[1:]):
+        widths.append((upper.getBBox().yMin() - lower.getBBox().yMax()) / units)
+    wide = [width for width in widths if width > limit + 1e-6 or width < 0]
+    check.item("channels", not wide,
+               f"channels between slices {', '.join(f'{width:.2f}' for width in widths)} um, "
+               f"{'all' if not wide else 'not all'} within 0 to {limit:.0f} um")
+
+
+def check_level_pins(check, block, units):
+    slices = {inst.getName(): inst.getBBox() for inst in find_macros(block, SLICE_MASTER, r"")}
+    for port, (width, side) in TARGETS["mfe_top"]["level_with_slices"].items():
+        problems = []
+        count = 0
+        for bterm in block.getBTerms():
+            match = re.fullmatch(rf"{port}\[(\d+)\]", bterm.getName())
+            if not match:
+                continue
+            bit = int(match.group(1))
+            box = slices.get(f"u_slice{bit // width}")
+            boxes = [pin_box for pin in bterm.getBPins() for pin_box in pin.getBoxes()]
+            if box is None or not boxes:
+                problems.append(f"{bterm.getName()} has no pin or no slice u_slice{bit // width}")
+                continue
+            count += 1
+            middle = (boxes[0].yMin() + boxes[0].yMax()) / 2
+            if not box.yMin() <= middle <= box.yMax():
+                problems.append(f"{bterm.getName()} at {middle / units:.1f} um, outside u_slice{bit // width} "
+                                f"({box.yMin() / units:.1f} to {box.yMax() / units:.1f} um)")
+        check.item(f"{port} by slice", not problems and count > 0,
+                   f"{len(problems)} of {count} pins misplaced, such as {problems[0]}" if problems else
+                   f"{count} pins on the {side} edge, each level with its quarter's slice")
 
 
 def check_top_macros(check, block, units):
@@ -717,6 +761,13 @@ def main():
         ("pin sides", lambda: check_pin_sides(check, block, args.level, units)),
         ("macros placed", lambda: check_macro_overlaps(check, block, units)),
         ("macro rules", lambda: (check_top_macros if args.level == "mfe_top" else check_slice_macros)(check, block, units)),
+    ]
+    if args.level == "mfe_top":
+        items += [
+            ("channels", lambda: check_channels(check, block, units)),
+            ("pins by slice", lambda: check_level_pins(check, block, units)),
+        ]
+    items += [
         ("routing layers", lambda: check_layers(check, tech.getDB().getTech(), block, args.level, settings)),
         ("scan chains", lambda: check_scan(check, block, args.level, args.sync_first)),
     ]
