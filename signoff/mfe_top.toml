@@ -3,10 +3,10 @@ include = "signoff/mfe_top.limits.toml"
 design = "designs/mfe_top.json"
 patience = 3
 
-# The layout's build folder: build/mfe_top_wide for the wide floorplan, the default, or
-# build/mfe_top for the plan's (-D top_build=build/mfe_top)
+# The layout's build folder: build/mfe_top_dataflow for the data-flow floorplan, the
+# default (-D top_build=build/mfe_top_wide for the wide one)
 [vars]
-top_build = "build/mfe_top_wide"
+top_build = "build/mfe_top_dataflow"
 
 [files]
 synth = "build/mfe_top/synth/mfe_top.v"
@@ -126,7 +126,7 @@ workload = "test=workload"
 # the workload at the typical corner (run mfe_slice_r3)
 macro_mw.mfe_slice = 81.39
 # Five TopMetal2 taps a rail on the buses along the north and south edges, where the
-# wide floorplan's grid puts them
-sources.VDD_AON = [["TopMetal2", 16.00, 2814.04], ["TopMetal2", 1661.12, 2814.04], ["TopMetal2", 3306.24, 2814.04], ["TopMetal2", 16.00, 89.00], ["TopMetal2", 3306.24, 89.00]]
-sources.VDD_SW = [["TopMetal2", 977.70, 2890.04], ["TopMetal2", 2362.70, 2890.04], ["TopMetal2", 746.87, 13.00], ["TopMetal2", 1670.20, 13.00], ["TopMetal2", 2593.53, 13.00]]
-sources.VSS = [["TopMetal2", 16.00, 2855.04], ["TopMetal2", 1661.12, 2855.04], ["TopMetal2", 3306.24, 2855.04], ["TopMetal2", 16.00, 48.00], ["TopMetal2", 3306.24, 48.00]]
+# data-flow floorplan's grid puts them
+sources.VDD_AON = [["TopMetal2", 16.00, 2757.34], ["TopMetal2", 1686.09, 2757.34], ["TopMetal2", 3356.17, 2757.34], ["TopMetal2", 16.00, 89.00], ["TopMetal2", 3356.17, 89.00]]
+sources.VDD_SW = [["TopMetal2", 1027.62, 2833.34], ["TopMetal2", 2412.62, 2833.34], ["TopMetal2", 796.78, 13.00], ["TopMetal2", 1720.12, 13.00], ["TopMetal2", 2643.45, 13.00]]
+sources.VSS = [["TopMetal2", 16.00, 2798.34], ["TopMetal2", 1686.09, 2798.34], ["TopMetal2", 3356.17, 2798.34], ["TopMetal2", 16.00, 48.00], ["TopMetal2", 3356.17, 48.00]]

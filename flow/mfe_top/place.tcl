@@ -40,9 +40,13 @@ foreach inst [$block getInsts] {
 if {$kept_gates == 0} { error "place: no clamp or input gate found" }
 puts "place: $kept_gates clamp and input gates and $kept_nets slice nets kept from repair"
 
-# Fix each pixel input register behind its pin, at the pin's height in the rows along the
-# west edge. Left free, they spread over the column, and the pixel bus runs 600 um up and
-# down it before it reaches them.
+# Fix each pixel input register behind its pin, at the pin's height in the west column's
+# rows, east of a table where one stands at the edge. Left free, they spread over the
+# column, and the pixel bus runs 600 um up and down it before it reaches them.
+set west_limit [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $slice_master_name} continue
+    lindex [$inst getLocation] 0
+}]]
 set next_x [dict create]
 set fixed 0
 foreach bterm [$block getBTerms] {
@@ -64,20 +68,23 @@ foreach bterm [$block getBTerms] {
     set pin [[lindex [$bterm getBPins] 0] getBBox]
     set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
     foreach inst $registers {
+        set width [[$inst getMaster] getWidth]
         set best {}
         foreach row [$block getRows] {
             set box [$row getBBox]
-            if {[$box xMin] > [$pin xMax]} continue
+            if {[$box xMin] >= $west_limit} continue
+            set x [expr {[dict exists $next_x $row] ? [dict get $next_x $row] : [$box xMin]}]
+            if {$x + $width > [$box xMax]} continue
             set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
-            if {$best eq "" || $distance < [lindex $best 1]} { set best [list $row $distance] }
+            if {$best eq "" || $distance < [lindex $best 1]} { set best [list $row $distance $x] }
         }
-        set row [lindex $best 0]
+        if {$best eq ""} { error "place: no room in the west column's rows for [$inst getName]" }
+        lassign $best row distance x
         set box [$row getBBox]
-        set x [expr {[dict exists $next_x $row] ? [dict get $next_x $row] : [$box xMin]}]
         $inst setOrient [$row getOrient]
         $inst setLocation $x [$box yMin]
         $inst setPlacementStatus FIRM
-        dict set next_x $row [expr {$x + [[$inst getMaster] getWidth]}]
+        dict set next_x $row [expr {$x + $width}]
         incr fixed
     }
 }
@@ -248,7 +255,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
-check_placement
+check_placement -verbose
 
 # Report the placed timing at the slow corner
 estimate_parasitics -placement

@@ -20,6 +20,7 @@ set table_master_name RM_IHPSG13_1P_256x64_c2_bm_bist
 set table_names {u_table0 u_table1}
 set table_orient R90
 set table_halo 4.0
+set table_plan column_ends
 
 # Pins
 set pin_layer_horizontal Metal3
@@ -29,6 +30,10 @@ set south_west_pins {130.0 560.0}
 set south_east_pins {420.0 20.0}
 set top_scan_chains 4
 set pin_excludes {}
+set pin_plan middle
+set pin_layer_over_table Metal5
+set control_pin_pitch 2.0
+set exclude_grid_stacks 0
 
 # Routing
 set signal_layers {Metal2 TopMetal1}

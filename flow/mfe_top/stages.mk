@@ -19,14 +19,16 @@ TOP_FLOW_DIR := flow/mfe_top
 TOP_STAGES := build/mfe_top
 TOP_NETLIST ?= build/mfe_top/synth/mfe_top.v
 
-# Floorplan variant. The default, wide, builds in build/mfe_top_wide with the column and
-# channel widths below (um), from a copy of the stage scripts whose settings end with
-# flow/mfe_top/variant_wide.tcl and these widths. TOP_VARIANT=plan builds the plan's
-# floorplan in build/mfe_top, which has not routed (run records 1 and 2 of the top).
-TOP_VARIANT ?= wide
+# Floorplan variant. The default, dataflow, builds in build/mfe_top_dataflow with the
+# column and channel widths below (um), from a copy of the stage scripts whose settings
+# end with flow/mfe_top/variant_dataflow.tcl and these widths. TOP_VARIANT=wide builds
+# the wide floorplan of top run records 3 and 4 (columns of 230 and 160 um, channels of
+# 52.92 um), and TOP_VARIANT=plan the plan's floorplan in build/mfe_top, which has not
+# routed (records 1 and 2).
+TOP_VARIANT ?= dataflow
 ifneq ($(filter-out plan,$(TOP_VARIANT)),)
-TOP_WEST_COLUMN ?= 230.0
-TOP_CHANNEL ?= 50.0
+TOP_WEST_COLUMN ?= $(if $(filter wide,$(TOP_VARIANT)),230.0,280.0)
+TOP_CHANNEL ?= $(if $(filter wide,$(TOP_VARIANT)),50.0,34.02)
 TOP_EAST_COLUMN ?= 160.0
 TOP_VARIANT_SETTINGS ?= $(wildcard flow/mfe_top/variant_$(TOP_VARIANT).tcl)
 TOP_VARIANT_DIR ?= build/mfe_top_$(TOP_VARIANT)
@@ -233,4 +235,4 @@ check-floorplan-top: $(TOP_STAGES)/checks/floorplan_top.pass
 
 test-check-floorplan: $(TOP_STAGES)/checks/cases.txt
 
-TOP_CI_TARGETS += test-check-floorplan place-top check-floorplan-top
+TOP_CI_TARGETS += test-check-floorplan place-top check-floorplan-top final-top
