@@ -257,6 +257,12 @@ four start states.
 Floorplan review
 ----------------
 
+The data-flow floorplan of the top (top run record 5) changes the architecture,
+so its plan was reviewed in the same way before it was built, against the
+requirements and the floorplan section of the specification alone. The
+reviewer's copy of that section ended before the margins table, so case F7 is
+answered by that table.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 7 24 20 20
@@ -267,3 +273,89 @@ Floorplan review
      - Fix
      - Covered by
      - Result
+   * - F1
+     - The top's own area is 1.448 mm2 and its placed cells fill 43% of it. Even
+       with both columns cut to 64% (206.6 and 82.3 um) the top would fill 52%,
+       because the channels and margins are a quarter of its area. (The built
+       floorplan's columns are 280 and 160 um.)
+     - High
+     - None within the frozen slices. Three distinct floorplans were tried (the
+       plan's, the wide one and the data-flow one), and the target stays listed
+       with each attempt's figure, as the requirements allow for a target that
+       three well-founded attempts miss.
+     - ``check_floorplan_top_utilization`` and ``mfe_top:goals:die_area_um2`` in
+       ``signoff/pending``
+     - Open: 37.6% of the own area, 9.60 mm2 against 9.0 (record 5)
+   * - F2
+     - The outline is 3312.00 x 2846.34 um, 1.16:1, against about 1.1:1.
+     - Low
+     - None. The slice outline was fixed at RTL freeze and is signed off, so the
+       top's aspect follows from its columns and channels. Reshaping the slice
+       would reopen its layout and sign-off.
+     - Specification, floorplan
+     - Open, recorded as 1.16:1
+   * - F3
+     - A table is taller than a slice and its channel (784.48 against 725.76 um),
+       so Metal3 pins of slices 1 and 2 could land against a table.
+     - Medium
+     - A pin whose height falls within a table's span is put on Metal5 by rule,
+       and the specification now gives the pin heights: the pixel pins of slices
+       1 and 2 lie clear of both tables. The input register rule is reworded.
+     - ``make check-floorplan-top`` (pins by slice), ``mfe_top`` DRC
+     - Pass: 256 pixel pins level with their slices (record 5)
+   * - F4
+     - With every slice R0, a border link would have to reach a slice that faces
+       the wrong way, over 1.4 mm.
+     - None
+     - Not a fault. Each slice's links are at the same x on its north and south
+       edges, and a reversed slice swaps the roles of its two links by its
+       ``slice_id``, so every link crosses one channel straight.
+     - Flat timing, border links (R12)
+     - Pass: border links meet setup and hold (flat timing record)
+   * - F5
+     - South pins from x = 130 to 560 um reach past the west column (260.16 um),
+       into the 11.34 um margin under slice 3, and the TAP, BIST and sequencer
+       share the strip beside the south table.
+     - Medium
+     - Held as shown: with the pins placed off the grid's vias, 33 of them
+       crowded under slice 3's corner, and the detailed router stalled at 176
+       markers. The pins are now held to x = 120 to 300 um and placed off the
+       vias and the pin layer's supply wires only, which spreads them under the
+       column.
+     - Top run record 5, ``mfe_top`` DRC
+     - Pass: 0 router markers (record 5)
+   * - F6
+     - The plan gives no power grid, tap split, strap widths or spacing, and no
+       IR shares.
+     - Medium
+     - The floorplan section now describes the grid (straps over the slices'
+       pins, 60 and 70 um, 5 um apart, buses and taps on the north and south
+       edges, column and channel straps). The IR shares are in the margins table.
+     - ``mfe_top`` ir and grid checks, ``make check-tm2-top``
+     - See the ``mfe_top`` run of record 5
+   * - F7
+     - No timing budget can be checked from the plan's copy.
+     - Low
+     - The margins table gives the SRAM read, slice port budget, latency, FIFO
+       and IR budgets.
+     - Specification, main margins
+     - Answered
+   * - F8
+     - The east column's width at 64% is 82.3 um, not 90 um.
+     - Low
+     - Corrected: 82 um for the placed cells, 90 um with the tree and repair.
+     - Specification
+     - Corrected
+   * - F9
+     - The listed areas give 36% and not 43%, since the channels' 0.097 mm2 was
+       not stated.
+     - Low
+     - The channels' cells (0.09 mm2) and what they are are now stated.
+     - Specification
+     - Corrected
+   * - F10
+     - The slice order in the text contradicts the list of heights.
+     - Low
+     - Each slice's height is now given by name.
+     - Specification
+     - Corrected

@@ -590,22 +590,77 @@ been measured.
 Floorplan and clocking
 ----------------------
 
-The block is a rectangle of 3322.24 x 2903.04 um (1.14:1). The four slices are
-strips of 2931.84 x 680.40 um, stacked from ``u_slice0`` in the north to
-``u_slice3`` in the south with channels of 52.92 um, at x = 230.40 um and
-y = 11.34, 744.66, 1477.98 and 2211.30 um (lower left corners). The top's logic
-fills a west column of 230.40 um and an east column of 160 um. Pixel pins and
-``clk_pix`` are in the middle of the west edge, the flag and vector pins on the
-east edge, and the TAP, scan and power pins on the south edge. Supply enters at
-five TopMetal2 taps per rail along the north and south edges. This outline was
-fixed at RTL freeze.
+The block is a rectangle of 3372.17 x 2846.34 um (9.60 mm2, 1.18:1). The four
+slices are strips of 2931.84 x 680.40 um, stacked from ``u_slice0`` in the north
+to ``u_slice3`` in the south with channels of 34.02 um (9 rows), all R0 at
+x = 280.32 um. Their lower left corners are at y = 2154.60 um (``u_slice0``),
+1440.18 um (``u_slice1``), 725.76 um (``u_slice2``) and 11.34 um (``u_slice3``). The top's
+logic fills a west column of 280.32 um and an east column of 160 um, and the
+channels hold the border-link clamps and the clock trunk. Supply enters at five
+TopMetal2 taps per rail along the north and south edges.
 
-The plan's outline of 3162.24 x 2823.66 um, with columns of 170 and 60 um and
-channels of 26.46 um, fills the top's own area to 64%, and its global route
-left 33,843 gcell edges over capacity after three rounds of fixes (top run
-records 1 and 2). The outline above routes with no overflow at 37% of the
-top's own area. It is the default build (``TOP_VARIANT=plan`` builds the
-plan's), and the utilization target stays open in ``signoff/pending``.
+The floorplan follows the data flow:
+
+* Each quarter's pixel pins sit on the west edge level with the slice pins that
+  their words reach (``pix_data[64q+k]`` at the height of ``px_data[k]`` of slice
+  ``q``), so a pixel word runs east through its input and distributor registers
+  into its own slice, and only the halo pixels cross a channel. Each input
+  register is fixed in the row nearest its pin's height, at the west end of that
+  row, which lies east of the table where a table stands at the edge. A pin whose
+  height falls within a table's span (with its halo) is on Metal5, which crosses
+  the table, and every other pin is on Metal3. At these heights that is every
+  pixel pin of slices 0 and 3, and none of slices 1 and 2, whose pixel pins lie
+  between y = 1557 and 2007 um and between y = 843 and 1293 um, clear of the
+  tables (which end at y = 784.48 and start at y = 2060.10 um).
+* ``clk_pix``, ``rst_n``, ``pix_valid``, ``pix_sof``, ``pix_sol`` and ``pix_cfg``
+  fan out to all four quarters, so they enter in the middle channel, 2 um apart.
+* Each quarter's flag pins sit on the east edge level with the slice's
+  ``flg_data`` pins (``flag_data[32q+k]`` at the height of ``flg_data[k]``), so the
+  flags run straight through their clamp and output register. ``flag_valid``,
+  ``flag_sof``, ``flag_sol`` and the vector stream's pins are in the middle of the
+  east edge beside the collector, which merges all four slices.
+* The TAP, scan, ``pwr_en`` and ``pwr_ok`` pins are on the south edge from
+  x = 120 to 300 um, off the grid's vias, near the TAP, BIST controller and
+  sequencer in the south of the west column. The slices' scan outputs leave on
+  the south edge at its east end.
+
+The two table SRAMs (784.48 x 118.78 um, 346 signal pins along one long edge)
+are turned R90 against the west edge at the north and south ends of the west
+column, pins facing east, and the threshold controller lies between them. The
+choice comes from the wire counts. Each table joins the controller by about 290
+nets (address, data in and out, bit mask, the BIST port and controls), against
+41 count nets from each slice and 33 threshold nets to all four, so the
+controller belongs at the tables' pins, and the tables where their pin edge
+faces the widest logic. Stacked in the middle of the column, the tables left the
+controller a strip of 47 to 137 um beside 1.6 mm of pins, and global routes of
+three such floorplans left 22,872 to 46,914 gcell edges over capacity. At the
+column's ends each table's strip opens into the full column, where the
+controller sits level with the middle slices and within one slice's height of
+every slice's count pins.
+
+The columns are sized from the placed cells that belong on each side. The west
+column holds 0.19 mm2 of cells (input and distributor registers, threshold and
+window controllers, BIST, TAP, sequencer and input gates) and the tables, and
+the east column 0.15 mm2 (collector with its 48-word FIFO, output clamps and
+registers). At 64% the east column would need 82 um (90 um with the clock
+tree and repair), but at 82 to 120 um the collector spilled into the channels or
+crowded the column and the global route overflowed, and at 130 um the routed
+collector missed setup by 0.58 ns on its lane-to-head paths, so it is 160 um. The west
+column is 280 um because the slices' input gates sit at the slice pins, beside
+the north table, and at 260 um that strip overflowed. The channels hold 0.09 mm2
+of cells (the border-link clamps and registers, the clock trunk, reset and scan
+buffers, and cells that the placer draws out of the columns' ends). Channels of 26.46 um (7 rows) left 502 edges over capacity with the same
+columns, against none at 34.02 um (top run record 5).
+
+The top's own area outside the slices is 1.62 mm2, which its placed cells fill
+to 37.6% (top run record 5), against the specification's 64%. The specification's
+outline goal of 9.0 mm2 assumes the top's cells and tables at 64% of its own
+area. The three floorplans tried are the plan's (3162.24 x 2823.66 um, 64%,
+33,843 edges over capacity after three rounds of fixes, top run records 1 and
+2), the wide one (3322.24 x 2903.04 um, 9.65 mm2, 37%, routed and signed off
+but for the utilization, records 3 and 4) and the data-flow floorplan above
+(record 5), which routes and meets timing at 9.60 mm2. Both the utilization target and the
+outline goal stay open in ``signoff/pending`` with these figures.
 
 The slice's outline follows from its cells. Synthesis gives 0.558 mm2 of cells
 at ``LANES`` = 8, the scan flops add 0.073 mm2, and the clock tree and repair
@@ -619,10 +674,17 @@ between them, and line buffer 2 faces the central band beside the lanes. The
 four map SRAMs fill the other slots, one of them in the middle of the east
 column, 25 um off its edge so that clock and signal routes pass beside it.
 
-The top's two table SRAMs are turned R90 at the north and south ends of the
-west column with their pins facing east, each with its own request registers.
-The top's own area outside the slices is 1.66 mm2, which its placed cells fill
-to 37% (0.95 mm2 at 64% in the plan's outline).
+The top's grid is made for the slices' supply. TopMetal2 straps run north to
+south over the whole die, directly over the slices' TopMetal1 supply pins, 60 um
+wide for ``VDD_SW`` and 70 um for ``VSS``, with ``VDD_AON`` ladders midway between
+them, and every two TopMetal2 lines wider than 5 um keep at least 5 um apart
+(TM2.bR). Buses on TopMetal2 along the north and south edges join the straps and
+carry the five taps of each rail. Each column has TopMetal1 straps every 20 um
+under TopMetal2 bars of ``VDD_AON`` and ``VSS`` in turn, Metal4 stitches every
+40 um and Metal1 rails, and each channel has a ``VDD_AON`` and a ``VSS`` strap on
+Metal5 that the TopMetal2 straps land on, so the clamps in the channels are fed
+from both edges. The tables' Metal4 supply pins join the column's TopMetal1
+straps. The IR drop shares are in the margins table.
 
 ``clk_pix`` enters on the west edge. The slice clock gates sit in the west
 column, and the top's tree is balanced against the slices' insertion delay as
