@@ -3,6 +3,7 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] session.tcl]
 source flow/common/reports.tcl
+source flow/common/flow_checks.tcl
 set reports $::env(REPORTS_DIR)
 set final $::env(FINAL_DIR)
 file mkdir $reports $final
@@ -60,3 +61,13 @@ puts $summary "antenna_violations $antennas"
 puts $summary "wiring_faults $faults"
 close $summary
 puts "final: $markers router markers, $antennas antenna violations, $faults wiring faults"
+
+# Write the checks for the flow report gate
+write_flow_checks final [dict merge [dict create \
+    unplaced_instances [unplaced_instances] \
+    illegal_macros [illegal_macros] \
+    unconnected_supply_pins [unconnected_supply_pins] \
+    unrouted_nets [unrouted_nets] \
+    router_violations $markers \
+    antenna_violations $antennas \
+    wiring_faults $faults] [stage_slacks]]

@@ -137,8 +137,9 @@ if {$gates_at_pins} {
         if {[regexp {^(u_clamp_out|u_iso_in)[0-9]+\.} [$inst getName]]} { $inst setPlacementStatus FIRM }
     }
 
-    # Put a buffer behind each clamp whose loads lie far off. Repair leaves the nets of
-    # kept cells alone, and a clamp drove 302 fF over 960 um at sign-off, over its 300 fF.
+    # Put a buffer behind each clamp whose loads lie over 200 um off, and keep every clamp's
+    # output net as it stands. A clamp drove 302 fF over 960 um at sign-off, over its 300 fF,
+    # and in top run 5 the routed repair moved a clamp's only load 1.1 mm away (304 fF).
     set clamp_buffers 0
     foreach inst [$block getInsts] {
         if {![regexp {^u_clamp_out[0-9]+\.} [$inst getName]]} continue
@@ -150,14 +151,16 @@ if {$gates_at_pins} {
             lassign [[$iterm getInst] getLocation] load_x load_y
             set reach [expr {max($reach, abs($load_x - $x) + abs($load_y - $y))}]
         }
-        if {$reach < [dbu 300.0]} continue
-        $inst setDoNotTouch 0
-        insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -location [list [microns $x] [microns $y]] -buffer_name clamp_drive
-        $inst setDoNotTouch 1
-        incr clamp_buffers
+        if {$reach >= [dbu 200.0]} {
+            $inst setDoNotTouch 0
+            insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -location [list [microns $x] [microns $y]] -buffer_name clamp_drive
+            $inst setDoNotTouch 1
+            incr clamp_buffers
+        }
+        [[$inst findITerm X] getNet] setDoNotTouch 1
     }
     detailed_placement
-    puts "place: $clamp_buffers clamps with loads over 300 um away buffered"
+    puts "place: $clamp_buffers clamps with loads over 200 um away buffered, every clamp's output net kept"
 }
 
 # Stitch four chains by place: the west column in strips, the channels from north to

@@ -185,7 +185,14 @@ detail-route-top: $(TOP_DETAIL_ROUTE)
 eco-top: $(TOP_ECO)
 	@grep -h "eco:" $(TOP_STAGES)/eco/eco.log
 
-final-top: $(TOP_FINAL)/mfe_top.def $(TOP_REPORTS)/final_modes.txt
+# The routed top's flow report gate, which fails on any fault that signoff/pending does
+# not list
+$(TOP_REPORTS)/gate_routed.txt: $(TOP_FINAL)/mfe_top.def scripts/check_flow_reports.py signoff/pending
+	python3 scripts/check_flow_reports.py --level mfe_top --pending signoff/pending $(TOP_REPORTS)/final.checks \
+		| tee $@.new
+	@mv $@.new $@
+
+final-top: $(TOP_FINAL)/mfe_top.def $(TOP_REPORTS)/final_modes.txt $(TOP_REPORTS)/gate_routed.txt
 	@cat $(TOP_REPORTS)/final.summary $(TOP_REPORTS)/final_modes.txt
 
 gds-top: $(TOP_FINAL)/mfe_top.gds final-top

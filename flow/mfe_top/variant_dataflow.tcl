@@ -32,3 +32,8 @@ set south_west_pins {120.0 300.0}
 # the placer puts them, an input gate of slice 0 drove its pin over a millimetre, and the
 # slice reset and window inputs missed setup by 0.4 to 0.8 ns.
 set gates_at_pins 1
+
+# Floorplan
+# Leave the routes round the north table's corner, where the controller's nets turn to its
+# pins and the column narrows, eight microns on each side
+set table_halo 8.0
