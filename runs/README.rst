@@ -59,15 +59,21 @@ Run  Stage reached          WNS (ns)    TNS (ns)  Hold (ns)   Overflow         D
 2    global route           -0.046      -0.073    +0.025      33,843 edges     not routed                   65.3%
 3    routed, extracted (1)  +0.168      0         +0.093      0                0 router                     40.1%
 4    sign-off (2)           +0.102      0         +0.099      0                0 router, 0 deck             36.8%
+5    routed, extracted (3)  +0.118      0         +0.101      0                0 router                     37.6%
 ===  =====================  ==========  ========  ==========  ===============  ===========================  ======
 
 (1) The wide floorplan (``TOP_VARIANT=wide``): west column 230 um, channels 50 um, east
 column 120 um, die 3282.24 x 2903.04 um. Slack is the flow's, on the final SPEF at
 sign-off's capacitance; sign-off's slack check gave -0.145 ns setup and +0.070 ns hold.
 
-(2) The default build since run 4: east column 160 um, die 3322.24 x 2903.04 um, with the
+(2) The default build in run 4: east column 160 um, die 3322.24 x 2903.04 um, with the
 ECO stage. Slack and DRC are sign-off's (run ``mfe_top``); utilization is the placed
 design's.
+
+(3) The data-flow floorplan, the default build since run 5 (``build/mfe_top_dataflow``):
+columns of 280 and 160 um, channels of 34.02 um, die 3372.17 x 2846.34 um. Slack is the
+final stage's on its own extraction with the kit's cut resistance; the sign-off figures
+are in the record.
 
 1. ``mfe_top_1_floorplan_to_global_route.rst``: the floorplan on the routed slice, scan,
    the reset tree, the supply trial and the global route that does not close.
@@ -80,12 +86,17 @@ design's.
    column, extraction with the kit's cut resistance, the ECO stage and the whole sign-off
    run.
 
+5. ``mfe_top_5_dataflow_floorplan.rst``: a floorplan from the data flow (pins level with
+   their slices, tables at the column's ends), 25 trials at global route, the south pins
+   that stalled detailed routing, input gates at the slice pins, the east column's width,
+   and the comparison with runs 2 and 4.
+
 ``flat_timing.rst`` (both levels timed flat), ``gate_level.rst`` (the project's netlist
 checks on the routed netlists) and ``tm2_spacing.rst`` (TopMetal2 spacing) record the
 checks across the levels.
 
-``mfe_top_layout.png`` shows the routed top of run 4 (``make picture-top
-TOP_PICTURE_DEF=build/mfe_top_wide/final/mfe_top.def``).
+``mfe_top_layout.png`` shows the routed top of run 5 (``make picture-top
+TOP_PICTURE_DEF=build/mfe_top_dataflow/final/mfe_top.def``).
 
 Function runs
 -------------

@@ -124,6 +124,13 @@ on (its logged command lines pass ``no_recommended=false``, and its back-end rep
 slice lists TM2.bR), so a clean sign-off does not show this rule met. You should run
 ``make check-tm2-top`` on every new top GDS.
 
+The deck was run again on ``wide_4um_run60``, ``strap_end_4um`` and
+``wide_narrow_4um_run60`` with the same command on the installed kit: it again passed
+the first two and flagged only the third, so the row ``signoff_deck_tm2_bR`` stays. On
+the data-flow floorplan's GDS (top run 5) ``make check-tm2-top`` passes with 36 wide
+TopMetal2 lines, every close pair 5.000 um apart, and ``make check-tm2-slice`` passes on
+the slice, which has no TopMetal2.
+
 Not checked
 -----------
 
