@@ -653,7 +653,7 @@ buffers, and cells that the placer draws out of the columns' ends). Channels of 
 columns, against none at 34.02 um (top run record 5).
 
 The top's own area outside the slices is 1.62 mm2, which its placed cells fill
-to 37.6% (top run record 5), against the specification's 64%. The specification's
+to 37.7% (top run record 5), against the specification's 64%. The specification's
 outline goal of 9.0 mm2 assumes the top's cells and tables at 64% of its own
 area. The three floorplans tried are the plan's (3162.24 x 2823.66 um, 64%,
 33,843 edges over capacity after three rounds of fixes, top run records 1 and

@@ -64,11 +64,16 @@ N (4)  column ends     280     34.02     130     9.513      0           -0.417
 O (4)  column ends     300     34.02     130     9.570      820         +0.067
 P (4)  column ends     280     34.02     150     9.570      391         +0.062
 Q (4)  column ends     280     34.02     160     9.598      0           +0.119
+R (5)  column ends     280     34.02     160     9.598      9           -0.394
+S (6)  column ends     280     34.02     160     9.598      3           -0.394
+T (7)  column ends     280     34.02     160     9.598      0           +0.146
 =====  ==============  ======  ========  ======  =========  ==========  =========
 
 (1) Placement density 0.60 and the input gates moved to the slice pins. (2) The input
 gates moved to the slice pins. (3) South pins held to x = 120 to 300 um. (4) As (3), with
-the input gates moved to the slice pins. Widths in um, die in mm2. Trials 1 to C placed
+the input gates moved to the slice pins. (5) As (4), with every clamp's output net kept
+and a buffer behind each clamp whose loads lie over 100 um off. (6) As (5), over 200 um.
+(7) As (6), with the tables' halo at 8 um. Widths in um, die in mm2. Trials 1 to C placed
 the south pins before the grid, D on after it.
 
 With the tables stacked in the middle of the column (trials 1 to 3), the congestion
@@ -127,10 +132,28 @@ column, where a 1.8 ns inverter drove a detour, and the ECO stage took it from -
 -0.58 ns. At 150 um the east column overflowed (trial P); at 160 um (trial Q) the route
 closed and the ECO stage took setup from -0.051 to +0.088 ns.
 
+A clamp at 304 fF
+----------------
+
+The whole sign-off run of trial Q (run ``mfe_top`` of 08:00, kept as
+``build/lead/run5a``) passed setup (+0.154 ns), hold (+0.093 ns), DRC, LVS, IR and the
+mutants, and failed one electrical item::
+
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_clamp_out3.g_bit[109].u_and/X 304.2 fF (at most 300)
+
+The clamp of slice 3's ``cnt_data[1]`` sat at the slice pin and drove one gate 1.1 mm away,
+a cell that the routed repair had remapped and moved. The clamp itself is kept from
+repair, but its output net was not. Every clamp's output net is now kept as placed, and
+each clamp whose loads lie over 200 um off gets a buffer beside it (269 of them). The
+added cells left 9 and then 3 gcell edges over capacity beside the north table's south
+corner (trials R and S), where the controller's nets turn to the table's pins and the
+column narrows; a halo of 8 um round the tables cleared it (trial T). Sign-off's
+electrical and slack checks then passed (setup +0.148 ns, hold +0.104 ns).
+
 Results
 -------
 
-Trial Q is the default build: die 3372.17 x 2846.34 um (9.60 mm2), columns of 280.32
+Trial T is the default build: die 3372.17 x 2846.34 um (9.60 mm2), columns of 280.32
 and 160 um, channels of 34.02 um. Against the wide floorplan of run 4 and the plan's of
 run 2:
 
@@ -143,11 +166,11 @@ Die area (mm2)                  8.93              9.65              9.60
 Columns, west and east (um)     170, 60           230, 160          280, 160
 Channels (um)                   26.46             52.92             34.02
 Pixel pins                      660 um mid west   660 um mid west   level with slices
-Utilization of own area         65.3%             36.8%             37.6%
+Utilization of own area         65.3%             36.8%             37.7%
 Global route overflow (edges)   33,843            0                 0
 Router markers                  not routed        0                 0
-Flow setup, slow (ns)           -0.046 (GR)       +0.168            +0.118
-Flow hold, fast (ns)            +0.025 (GR)       +0.093            +0.101
+Flow setup, slow (ns)           -0.046 (GR)       +0.168            +0.103
+Flow hold, fast (ns)            +0.025 (GR)       +0.093            +0.110
 ==============================  ================  ================  ================
 
 Run 4's flow figures are run 3's layout before the ECO stage; run 5's are the final
