@@ -27,12 +27,13 @@ Port timing
 Every budget below is the part of the period outside the block. It counts
 from the mean arrival of the clock at the block's port registers, so the
 block's own clock tree is inside the budget. In the sign-off run ``mfe_top``
-that arrival is 2.20 ns after the ``clk_pix`` pin at the slow corner, 1.40
-ns at typical and 0.95 ns at fast, and the port registers sit within 0.091 ns
-of it. The ``tck`` registers see their clock 0.59 ns after the pin at slow.
+(runs/signoff_excerpts.rst) that arrival is 2.46 ns after the ``clk_pix`` pin
+at the slow corner, 1.54 ns at typical and 1.01 ns at fast, and the port
+registers sit within 0.150 ns of it. The ``tck`` registers see their clock
+0.70 ns after the pin at slow.
 
 For an input with a budget of 2.9 ns, your data must therefore reach the pin
-at most 2.9 ns after the clock reaches the block's registers (about 5.1 ns
+at most 2.9 ns after the clock reaches the block's registers (about 5.4 ns
 after the edge at the ``clk_pix`` pin at slow), and hold until that arrival.
 An output with a budget of 2.6 ns is valid 2.6 ns before the next edge at the
 block's registers and holds until that edge.
@@ -91,7 +92,7 @@ ports have no budget outside the block. Inside it, each is held to one
 Every input is timed as driven by an ``sg13g2_buf_4``, and every output as
 loading 20 fF (the specification's limits). Drive each input at least that
 strongly and buffer each output near the pin. With these budgets the top met
-setup by +0.102 ns at slow and hold by +0.099 ns at fast in every mode
+setup by +0.148 ns at slow and hold by +0.104 ns at fast in every mode
 (sign-off run ``mfe_top``).
 
 Clocks
@@ -218,9 +219,9 @@ straps from north to south over the whole die.
 ===========  ================  =======  =============================
 Rail         Power (workload)  Current  Static drop inside the block
 ===========  ================  =======  =============================
-``VDD_AON``  42.0 mW           35 mA    top 0.11%
+``VDD_AON``  40.4 mW           34 mA    top 0.14%
 ``VDD_SW``   325.6 mW          271 mA   top 0.25%, slice 0.39%
-``VSS``      367.6 mW          306 mA   top 0.59%, slice 0.44%
+``VSS``      366.0 mW          305 mA   top 0.63%, slice 0.44%
 ===========  ================  =======  =============================
 
 The powers are those of the ``workload`` run at the typical corner in the
@@ -317,9 +318,34 @@ What you provide
 Hand-off views
 --------------
 
-``make handoff`` gathers the views of both levels into ``build/handoff/``.
-They are of these kinds: layout (GDS), abstracts (LEF), timing models
-(Liberty at the slow, typical and fast corners), netlists, parasitics (SPEF
-at each corner), constraints (SDC, one a mode) and power intent (UPF). The
-run record ``runs/handoff.rst`` describes each view, its file and how it is
-built.
+``make handoff`` gathers the views of both levels into ``build/handoff/`` from the
+final layouts and their whole sign-off runs, which must exist, and writes a manifest
+(``manifest.tsv``) with each file's sha256 and the run or stage that wrote it:
+
+=======================================  =================================================
+View                                     Files
+=======================================  =================================================
+Layout                                   ``mfe_top.gds`` (merged with the slices),
+                                         ``mfe_slice.gds``
+Abstract                                 ``mfe_top.lef``, ``mfe_slice.lef``. TopMetal2
+                                         is given as the supply pins' ports, Metal1 to
+                                         TopMetal1 as obstruction over the whole outline
+Timing model                             ``LEVEL_slow.lib``, ``LEVEL_typ.lib``,
+                                         ``LEVEL_fast.lib``
+Netlists                                 ``LEVEL.v`` for simulation and timing, and
+                                         ``LEVEL_lvs.v`` with fill, tap, decap and diode
+                                         cells and the supply ports
+Parasitics                               ``LEVEL_CORNER.spef``, sign-off's own extraction
+Constraints                              ``LEVEL_MODE_CORNER.sdc``, one a mode and corner,
+                                         with numeric port delays counted from that
+                                         corner's clock arrival at the port registers
+Power                                    ``mfe_top.upf`` and ``ir/`` (drop per rail and
+                                         level, drop maps of the top)
+=======================================  =================================================
+
+Keep at least 0.63 um of clearance beyond the north and south edges, where supply via
+stacks on TopMetal1 reach past the outline. Constrain ``rst_n``, ``trst_n``,
+``pwr_ok`` and ``pwr_en`` by your own crossing rules, since a timing model cannot hold
+their ``set_max_delay`` limits, and hold ``scan_en`` and ``test_mode`` by case analysis
+outside test. Run record ``runs/handoff.rst`` gives each view's check, and which ones
+failed.

@@ -243,3 +243,28 @@ Failed or unchecked
 * The parasitics and IR results are sign-off's own, from runs that judged the present
   DEF and GDS. Sign-off kept the voltages at instance pins only, so no map of the slice's
   interior at the top level exists.
+
+Run on the data-flow floorplan
+------------------------------
+
+``make handoff THREADS=4`` was run again on the top of run record 5
+(``build/mfe_top_dataflow``) and its whole sign-off run, and on the slice after its final
+extraction took the kit's cut resistance (the first open item above). It wrote 44 files
+(437 MB) and every check passed but the slice's timing model at the slow and typical
+corners:
+
+========  ============================================  ================================
+Level     Model against routed (model minus routed)     Result
+========  ============================================  ================================
+top       within 8.5 ps at slow, 4.8 at typical, 2.2    PASS at every corner
+          at fast
+slice     up to 50 ps (``scan_en`` setup) and 42 ps     FAIL at slow (19 ports) and
+          (``nb_s_in[11]``) at slow, 32 ps at typical   typical (4 ports), PASS at fast
+========  ============================================  ================================
+
+The slice's views now come within 50 ps of its timing on sign-off's parasitics, against
+94 ps before. The rest is the difference between the flow's extraction and sign-off's,
+whose coupling capacitance the flow does not split the same way. The manifest therefore
+ends ``manifest: FAIL, 52 files, 2 misses`` and ``make handoff`` fails, which stays open
+until the slice's views are written from sign-off's own parasitics.
+
