@@ -356,3 +356,31 @@ Open and unchecked
 - Slice paths stay timed in ``sw_off``, although the slices are unpowered there.
 - A session takes about 11 s on two threads, and ``make flat-timing`` took 44 s for all
   eight with two sessions at a time.
+
+Run on the data-flow floorplan
+------------------------------
+
+``make flat-timing FLAT_JOBS=2 FLAT_THREADS=2`` on the top of run record 5
+(``build/mfe_top_dataflow/final``, ``mfe_top.v`` sha256 2797855ad66b) and the slice's
+final layout passes all eight sessions (``flat timing: PASS, 8 sessions, 0 failures``),
+port paths judged. Slack in ns:
+
+======  ======  ==========  ==========  ======  ======  ========  ========  =======  =======
+Mode    Corner  Reg setup   Reg hold    Port s  Port h  Boundary  Boundary  Link s   Link h
+                                                        setup     hold
+======  ======  ==========  ==========  ======  ======  ========  ========  =======  =======
+func    slow    +0.072      +0.299      +0.136  +0.277  +0.348    +0.654    +3.705   +0.929
+func    fast    +3.601      +0.110      +2.012  +0.083  +3.601    +0.220    +5.245   +0.332
+sw_off  slow    +0.072      +0.299      +0.136  +0.277  -         -         -        -
+sw_off  fast    +3.687      +0.110      +2.012  +0.072  -         -         -        -
+shift   slow    +5.401      +0.299      +1.254  +0.277  +1.329    +0.654    +37.261  +0.929
+shift   fast    +6.058      +0.110      +4.154  +0.072  +4.154    +0.220    +38.796  +0.332
+mbist   slow    +0.072      +0.299      +0.136  +0.277  +0.348    +0.654    +3.705   +0.929
+mbist   fast    +3.601      +0.110      +2.012  +0.083  +3.601    +0.220    +5.245   +0.332
+======  ======  ==========  ==========  ======  ======  ========  ========  =======  =======
+
+The flag path keeps +1.998 ns setup and +0.309 ns hold. The ``clk_pix`` reference at the
+top's port registers is 2.539 ns at slow and 1.037 ns at fast. The worst register path is
+inside slice 3's matcher (+0.072 ns), and the worst port path is ``flag_data[86]`` hold
+at fast in ``sw_off`` (+0.072 ns).
+
