@@ -166,7 +166,8 @@ Slice  3         Line-buffer March stops after its second    The slice's done wa
                                                              bench's SRAM probe catches it.
 Slice  8         ``cnt_data`` reloaded in every cycle of a   The top takes ``cnt_data`` only with
                  flag row                                    ``cnt_valid``, and the value at that pulse is
-                                                             unchanged.
+                                                             unchanged. The second bench's count probe
+                                                             catches it (``build/mut4``).
 Slice  9         Read register of ``u_map0_hi`` never reset  Equivalent: the register reloads from the macro
                                                              at every edge of the reset hold. Proved in the
                                                              third run, not settled in these.
@@ -202,6 +203,96 @@ Survivors 3, 11, 21 and 24 change only values inside the design (SRAM contents, 
 clamp output under a low valid, a clock while the slice is held in reset). Only
 the second bench, whose probes reach inside, can see them, and it does not count
 at a release.
+
+Count probe
+-----------
+
+Slice survivor 8 (``rtl/slice_count.sv:73``, ``!beat_valid`` stuck at 1) reloads
+``cnt_data`` in every cycle of a flag row. The interface description (Output values in
+every cycle) says that a slice's ``cnt_data`` takes the row's counts with ``cnt_valid``
+and holds them until the next pulse, and is zero from reset. The top reads
+``cnt_data`` only with ``cnt_valid``, so no top-level port shows the mutant, but the
+slice's own output does. The second bench now checks that output.
+
+The count probe is bound by cell name, as the clamp probe is, so it finds the same
+cells in the RTL and in the flattened netlists of the mutant runs. Each probe takes its
+slice and bit from its own path:
+
+=========================================  =====  ==========================
+Cell of slice N                            Pin    Signal
+=========================================  =====  ==========================
+``u_clamp_outN.g_bit[147:108].u_and``      A      ``cnt_data[39:0]``
+``u_clamp_outN.g_bit[107].u_and``          A      ``cnt_valid``
+``u_iso_inN.g_bit[163].u_and``             X      ``rst_n`` of the slice
+=========================================  =====  ==========================
+
+The probes sample at every falling edge of ``clk_pix``, once the rising edge at which
+``cnt_data`` and ``cnt_valid`` change together has settled. A ``cnt_data`` bit that has
+changed since the previous falling edge fails the run unless ``cnt_valid`` is high, the
+slice's ``rst_n`` is low, or that ``rst_n`` has not been released yet. The first failure
+of each slice is printed with its cycle and bit. The run also fails when any of the
+4 x 41 output bits or of the 4 slice resets has no probe. Every run prints the probes it found
+and the cycle of each slice's first counts, so a probe that sees nothing shows in the
+log.
+
+The slice and top runs (``--only bench,coverage,mutants``) ran side by side at 6
+threads each, under a load average of 9 to 18. Both benches passed on the RTL in both,
+and coverage did not change:
+
+==================  ======================  ======================  ======================
+Score               Slice, ``slice_2``      Slice,                  Top,
+                    (``build/mut3``)        ``build/mut4/slice``    ``build/mut4/top``
+==================  ======================  ======================  ======================
+All modules         25 of 30                26 of 30                28 of 30
+Control             19 of 20                19 of 20                15 of 20
+Main bench alone    24 of 30, 19 of 20      24 of 30, 19 of 20      25 of 30, 15 of 20
+Mutant 8            survived                caught
+==================  ======================  ======================  ======================
+
+The second bench's ``test=resets`` run caught mutant 8, and every other verdict is
+that of ``slice_2`` and ``top_2``. The sign-off lines of the slice's run::
+
+    all: 86.667 % (at least 85), 26 of 30 caught (4 others proved equivalent)
+    control: 95 % (at least 70), 19 of 20 caught (2 others proved equivalent)
+    fail pending/*: nothing fails under the pending row mfe_slice:mutants: remove the row
+
+and the first failure of mutant 8 (``mutants/runs/8.log``)::
+
+    ERROR cycle 84520: slice 0 cnt_data[0] changed in cycle 84520 with cnt_valid low
+    and the slice out of reset (6 bits at that edge, later changes of this slice not reported)
+
+The whole run of the slice now passes its bar with both benches, so in this run
+sign-off reports the slice's row in ``signoff/pending`` as stale and fails the mutant
+check on it. At a release the main bench alone counts, and there the slice stays at 24
+of 30.
+
+The main bench does not contain the probe. Its eight runs took 22.2 s in
+``build/mut4/bench`` (``--only design,bench``). The second bench's two runs on the RTL,
+built from the previous and the new probes and run one after the other under a load
+average of 9 (``build/mut4/obj_base`` and ``obj_var_e``), took:
+
+===========  =================  ==============
+Run          Without the probe  With the probe
+===========  =================  ==============
+``power``    5.6 s              8.7 s
+``resets``   1.5 s              2.5 s
+===========  =================  ==============
+
+The mutant checks took 870 s on the slice and 1142 s on the top, against 1056 s and
+1355 s at 4 threads in ``build/mut3``.
+
+Two earlier versions of the probe failed. With its code in the probe, whether it
+waited on the cell's pins or sampled at the falling edges, the simulator no longer
+merged each cell into its clamp, and the second bench's power run took 52 to 174 s
+instead of about 10 s. With the code in the package but each bit's last value in the
+probe, the bench ran at full speed, but the simulator cleared that value at every call,
+so the probe passed mutant 8 without seeing a change. The records now live in the
+testbench package too.
+
+The checks were seen to fail on bad input. Rerun on the mutant netlist of ``slice_2``
+(``build/mut4/mutant8``), both runs of the second bench fail on mutant 8 and pass
+without a mutant. A copy whose probes leave out clamp bit 147 (``build/mut4/bad``) fails
+with ``slice 0: 40 of 41 cnt_data and cnt_valid probes bound (missing 08000000000)``.
 
 What stays open
 ---------------

@@ -65,6 +65,102 @@ package mfe_tb_pkg;
   int gate_probes = 0;
   bit slices_off = 1'b0;
 
+  // Count output records, sampled at each falling edge of clk_pix. A probe's role is
+  // the cnt_data bit it watches (0 to 39), cnt_valid (40) or the slice reset (41).
+  localparam int COUNT_PROBE_BITS = 41;
+  localparam int COUNT_VALID = 40;
+  localparam int COUNT_RESET = 41;
+  logic [COUNT_PROBE_BITS-1:0] count_bits [4] = '{default: '0};
+  int count_resets [4] = '{0, 0, 0, 0};
+  longint count_tick = 0;
+  bit count_valid [4] = '{0, 0, 0, 0};
+  bit count_seen_low [4] = '{0, 0, 0, 0};
+  bit count_released [4] = '{0, 0, 0, 0};
+  bit count_held [4] = '{1, 1, 1, 1};
+  logic [39:0] count_last [4] = '{default: '0};
+  int count_moved [4] = '{0, 0, 0, 0};
+  int count_moved_bit [4] = '{0, 0, 0, 0};
+  longint count_moved_cycle [4] = '{0, 0, 0, 0};
+  bit count_shown [4] = '{0, 0, 0, 0};
+  bit count_failed [4] = '{0, 0, 0, 0};
+
+  // Find a probe's slice and role from its cell's path: output clamp bits 147:108 and 107,
+  // input gate bit 163
+  function automatic int count_role(string path, output int slice);
+    int cell_bit;
+    int role;
+    role = -1;
+    cell_bit = number_after(path, "g_bit[");
+    slice = number_after(path, "u_clamp_out");
+    if (slice >= 0 && slice < 4 && cell_bit >= 107 && cell_bit <= 147)
+      role = cell_bit == 107 ? COUNT_VALID : cell_bit - 108;
+    else begin
+      slice = number_after(path, "u_iso_in");
+      if (slice >= 0 && slice < 4 && cell_bit == 163)
+        role = COUNT_RESET;
+    end
+    if (role == COUNT_RESET)
+      count_resets[slice]++;
+    else if (role >= 0)
+      count_bits[slice][role] = 1'b1;
+    return role;
+  endfunction
+
+  // Take one probe's sample. The first sample of a cnt_data bit only sets its last value,
+  // and the reset counts as held until it is seen low and then high.
+  function automatic void count_sample(int slice, int role, logic value, logic reset_n);
+    if (role == COUNT_RESET) begin
+      if (reset_n !== 1'b1)
+        count_seen_low[slice] = 1'b1;
+      else if (count_seen_low[slice])
+        count_released[slice] = 1'b1;
+      count_held[slice] = reset_n !== 1'b1 || !count_released[slice];
+    end else if (role == COUNT_VALID)
+      count_valid[slice] = value === 1'b1;
+    else begin
+      if (count_tick > 1 && value !== count_last[slice][role]) begin
+        if (count_moved[slice] == 0) begin
+          count_moved_bit[slice] = role;
+          count_moved_cycle[slice] = cycle;
+        end
+        count_moved[slice]++;
+      end
+      count_last[slice][role] = value;
+    end
+  endfunction
+
+  // Fail a slice whose cnt_data moved at an edge with cnt_valid low and its reset
+  // released, once a slice, and report the first counts that a pulse brings
+  function automatic void count_judge(int slice);
+    if (count_moved[slice] == 0)
+      return;
+    if (count_valid[slice] && !count_shown[slice]) begin
+      $display("INFO slice %0d cnt_data first changed with cnt_valid in cycle %0d", slice, count_moved_cycle[slice]);
+      count_shown[slice] = 1'b1;
+    end else if (!count_valid[slice] && !count_held[slice] && !count_failed[slice]) begin
+      fail($sformatf("slice %0d cnt_data[%0d] changed in cycle %0d with cnt_valid low and the slice out of reset (%0d bits at that edge, later changes of this slice not reported)",
+                     slice, count_moved_bit[slice], count_moved_cycle[slice], count_moved[slice]));
+      count_failed[slice] = 1'b1;
+    end
+    count_moved[slice] = 0;
+  endfunction
+
+  // Check that every count output bit and slice reset has its probe
+  function automatic void counts_bind_check();
+    int bound;
+    bound = 0;
+    foreach (count_bits[s]) begin
+      bound += $countones(count_bits[s]);
+      if (count_bits[s] != '1)
+        fail($sformatf("slice %0d: %0d of %0d cnt_data and cnt_valid probes bound (missing %h)",
+                       s, $countones(count_bits[s]), COUNT_PROBE_BITS, ~count_bits[s]));
+      if (count_resets[s] != 1)
+        fail($sformatf("slice %0d: %0d reset probes bound, expected 1", s, count_resets[s]));
+    end
+    $display("INFO count probes: %0d of %0d output bits, slice resets %0d %0d %0d %0d",
+             bound, 4 * COUNT_PROBE_BITS, count_resets[0], count_resets[1], count_resets[2], count_resets[3]);
+  endfunction
+
   // Clear the SRAM records ahead of a BIST start
   function automatic void srams_arm();
     sram_ends = 0;

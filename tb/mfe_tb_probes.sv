@@ -1,4 +1,4 @@
-// Testbench probes in the SRAMs, clamps and slice clock gates
+// Testbench probes in the SRAMs, clamps, input gates and slice clock gates
 
 `timescale 1ns/1ps
 
@@ -106,6 +106,54 @@ module mfe_tb_gate_probe (
   end
 endmodule
 
+// One bit of a slice's counts where it leaves the slice, or the slice reset
+module mfe_tb_count_probe (
+  input wire A,
+  input wire X
+);
+  import mfe_tb_pkg::*;
+
+  int slice = -1;
+  int role = -1;
+
+  initial
+    role = count_role($sformatf("%m"), slice);
+
+  // Keep the records and the body in the package. A larger probe stops the simulator
+  // from merging the gate into its clamp, which slows the bench down five times, and it
+  // cleared a state variable of the probe at every call.
+  always @(count_tick)
+    if (role >= 0)
+      count_sample(slice, role, A, X);
+endmodule
+
+// Count samples at the falling edges of the clock of slice 0, judged for each slice at
+// the next rising edge
+module mfe_tb_count_clock (
+  input wire CLK
+);
+  import mfe_tb_pkg::*;
+
+  int slice = -1;
+
+  initial begin
+    slice = number_after($sformatf("%m"), "u_slice_cg");
+    if (slice >= 4)
+      slice = -1;
+  end
+
+  always @(negedge CLK)
+    if (slice == 0) begin
+      if (count_tick == 0)
+        counts_bind_check();
+      count_tick++;
+    end
+
+  always @(posedge CLK)
+    if (slice >= 0)
+      count_judge(slice);
+endmodule
+
 // March C- ends on a read of zeros, so every word must be zero when the port leaves BIST
 bind SRAM_1P_behavioral_bm_bist mfe_tb_sram_probe #(
   .DEPTH (2 ** P_ADDR_WIDTH)
@@ -120,4 +168,13 @@ bind sg13g2_and2_1 mfe_tb_clamp_probe u_tb_probe (
 
 bind sg13g2_slgcp_1 mfe_tb_gate_probe u_tb_probe (
   .GCLK (GCLK)
+);
+
+bind sg13g2_and2_1 mfe_tb_count_probe u_tb_count (
+  .A (A),
+  .X (X)
+);
+
+bind sg13g2_slgcp_1 mfe_tb_count_clock u_tb_count (
+  .CLK (CLK)
 );
