@@ -178,3 +178,22 @@ Not checked
 - A loss of ``pwr_ok`` or a power-down in a window of more than one frame. Both plans
   keep N at 1, which the stepzero model uses.
 - Scan capture. The scan check shifts only.
+
+Run on the data-flow floorplan
+------------------------------
+
+``make gate-checks THREADS=4`` ran again on the final netlists of top run record 5
+(``build/mfe_top_dataflow/final/mfe_top.v``, MD5 ``8976006ac891``) and the slice
+(``aa9ecd6b726f``), and every check passed (``gate-checks: 5 passed, 0 failed``):
+
+* Slice inputs: 164 of 164 inputs of each slice gated.
+* Scan: all 20 chains shift, 963, 963, 963 and 965 flops in the top, 1,262 or 1,263
+  in each slice chain.
+* Reset from unknown: 932 samples, none with an unknown control output.
+* Power cycles (with R4 and R7): 3,197 flag rows and 6,656 vectors match the model, 0 of
+  3,945 top flops became unknown, no unknown east sample.
+* BIST through the TAP: all 30 SRAMs pass, and a stuck fail bit is reported alone.
+
+The same checks passed on the top of trial Q (MD5 ``674cfc24e8e2``), the layout before
+the clamp buffers and the tables' wider halo.
+
