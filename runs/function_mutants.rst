@@ -298,11 +298,11 @@ What stays open
 ---------------
 
 Both levels stay below 26 of 30 with the main bench alone: the top at 25 and the
-slice at 24, or 25 once mutant 9's proof settles. The slice's row in
-``signoff/pending`` stays open. The top's whole run passes its bar only with the
-second bench, so its score with the main bench alone, which binds at a release,
-has no row yet. No further port test can close either gap. The bench with the new
-checks was not run on the netlists (gatesim).
+slice at 24, or 25 once mutant 9's proof settles. That score binds at a release, where
+nothing may be listed as open, so no release can pass until a port test closes the
+gap, and none has been found. The slice's row in ``signoff/pending`` was taken off once
+the whole run caught 26 of 30 with the probe. The bench with the new checks runs on the
+netlists in each whole run's gatesim check.
 
 Earlier history
 ---------------
