@@ -68,8 +68,9 @@ Figures are from the whole sign-off runs `mfe_slice` and `mfe_top` of commit
 
 The mutant checks of a whole run count a second bench, built with
 `MFE_TB_INSIDE`, whose probes reach inside the design: every SRAM holds zeros as
-it leaves a passed BIST run, no closed clamp passes a high output, and no slice
-clock runs while the slices are off. Sign-off counts such a bench for coverage
+it leaves a passed BIST run, no closed clamp passes a high output, no slice
+clock runs while the slices are off, and a slice's `cnt_data` changes only with
+its `cnt_valid`. Sign-off counts such a bench for coverage
 and mutants, not at a release, where only the main bench counts. Every survivor's
 reason is in [runs/function_mutants.rst](runs/function_mutants.rst).
 
