@@ -9,29 +9,23 @@ those that REGEX names. Exit 1 on any miss.
 """
 
 import argparse
+import collections
+import os
 import re
 import sys
 
 import klayout.db as db
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from handoff_common import def_components, finish
+
 
 def placed_masters(path):
     """Count of each master in the DEF's COMPONENTS."""
-    counts = {}
-    inside = False
-    with open(path) as lines:
-        for line in lines:
-            if line.startswith("COMPONENTS"):
-                inside = True
-            elif line.startswith("END COMPONENTS"):
-                break
-            elif inside:
-                found = re.match(r"\s*- (\S+) (\S+)", line)
-                if found:
-                    counts[found.group(2)] = counts.get(found.group(2), 0) + 1
-    if not inside:
+    components = def_components(path)
+    if components is None:
         raise SystemExit(f"gds check: no COMPONENTS in {path}")
-    return counts
+    return collections.Counter(master for _, master in components)
 
 
 def main():
@@ -104,10 +98,7 @@ def main():
     else:
         print(f"gds check: every cell below {args.top} holds a layout, the kit's empty ones aside")
 
-    for failure in failures:
-        print(f"FAIL: {failure}")
-    print(f"gds check: {'FAIL' if failures else 'PASS'}, {len(failures)} misses")
-    return 1 if failures else 0
+    return finish("gds check", failures)
 
 
 if __name__ == "__main__":

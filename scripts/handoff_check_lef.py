@@ -9,10 +9,14 @@ Shapes beyond the outline are reported. Exit 1 on any miss.
 """
 
 import argparse
+import os
 import re
 import sys
 
 import klayout.db as db
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from handoff_common import finish
 
 
 def read_map(path):
@@ -149,11 +153,7 @@ def main():
                          extent.right - outline.right, extent.top - outline.top) * layout.dbu
             print(f"note: {layer} reaches {beyond:.3f} um beyond the outline {outline.to_dtype(layout.dbu)}")
 
-    for failure in failures:
-        print(f"FAIL: {failure}")
-    result = "FAIL" if failures else "PASS"
-    print(f"lef check: {result}, {len(failures)} misses")
-    return 1 if failures else 0
+    return finish("lef check", failures)
 
 
 if __name__ == "__main__":

@@ -10,29 +10,11 @@ times it and the other does not. Ports named with --uncompared are shown, not ju
 """
 
 import argparse
+import os
 import sys
 
-
-def read_ports(path):
-    ports = {}
-    ended = False
-    with open(path) as lines:
-        for number, line in enumerate(lines, 1):
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "port" and len(words) == 7:
-                ports[words[1]] = {"direction": words[2], "setup": words[3], "hold": words[4], "constant": words[5],
-                                   "delay": words[6]}
-            elif words[0] == "unconstrained_endpoints" and len(words) == 2:
-                continue
-            elif words == ["end"]:
-                ended = True
-            else:
-                raise SystemExit(f"model check: unread line {number} of {path}: {line.strip()}")
-    if not ended:
-        raise SystemExit(f"model check: {path} has no end line, so its session did not finish")
-    return ports
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from handoff_common import finish, read_ports
 
 
 def main():
@@ -45,8 +27,8 @@ def main():
     parser.add_argument("--label", default="")
     args = parser.parse_args()
 
-    routed = read_ports(args.routed)
-    model = read_ports(args.model)
+    routed = read_ports(args.routed, "model check")
+    model = read_ports(args.model, "model check")
     label = args.label or args.routed
     failures = []
     worst = {"setup": (0.0, "-"), "hold": (0.0, "-")}
@@ -84,10 +66,7 @@ def main():
           f"{len(args.uncompared)} not compared")
     for side in ("setup", "hold"):
         print(f"model check: {label}: worst {side} difference {worst[side][0]:+.4f} ns at {worst[side][1]}")
-    for failure in failures:
-        print(f"FAIL: {label}: {failure}")
-    print(f"model check: {label}: {'FAIL' if failures else 'PASS'}, margin {args.margin:.3f} ns, {len(failures)} misses")
-    return 1 if failures else 0
+    return finish("model check", failures, label, f"margin {args.margin:.3f} ns")
 
 
 if __name__ == "__main__":

@@ -9,8 +9,12 @@ ENDCAP. Exit 1 on any miss.
 """
 
 import argparse
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from handoff_common import def_components, finish
 
 PHYSICAL = re.compile(r"CLASS\s+(CORE\s+(SPACER|ANTENNACELL|WELLTAP)|ENDCAP)\b")
 
@@ -40,19 +44,7 @@ def instances(path, top):
 
 
 def placed(path):
-    found = {}
-    inside = False
-    with open(path) as lines:
-        for line in lines:
-            if line.startswith("COMPONENTS"):
-                inside = True
-            elif line.startswith("END COMPONENTS"):
-                break
-            elif inside:
-                match = re.match(r"\s*- (\S+) (\S+)", line)
-                if match:
-                    found[match.group(1).replace("\\", "")] = match.group(2)
-    return found
+    return {name.replace("\\", ""): master for name, master in def_components(path) or []}
 
 
 def main():
@@ -97,10 +89,7 @@ def main():
         failures.append(f"{args.lvs} lacks ports {sorted(ports - lvs_ports)[:3]}")
     print(f"netlist check: {args.lvs}: {len(everything)} cells, {len(lvs_ports - ports)} supply ports")
 
-    for failure in failures:
-        print(f"FAIL: {failure}")
-    print(f"netlist check: {'FAIL' if failures else 'PASS'}, {len(failures)} misses")
-    return 1 if failures else 0
+    return finish("netlist check", failures)
 
 
 if __name__ == "__main__":

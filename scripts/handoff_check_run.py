@@ -9,18 +9,12 @@ the layout as it is now. Each
 """
 
 import argparse
-import hashlib
 import json
 import os
 import sys
 
-
-def sha256(path):
-    digest = hashlib.sha256()
-    with open(path, "rb") as data:
-        for block in iter(lambda: data.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from handoff_common import finish, sha256
 
 
 def main():
@@ -33,9 +27,7 @@ def main():
 
     report_path = os.path.join(args.run, "report.json")
     if not os.path.exists(report_path):
-        print(f"FAIL: no {report_path}")
-        print("run check: FAIL, 1 misses")
-        return 1
+        return finish("run check", [f"no {report_path}"])
     report = json.load(open(report_path))
     inputs = report.get("inputs") or {}
     print(f"run check: {args.run} is {report.get('name')}, verdict {report.get('verdict')}"
@@ -60,10 +52,7 @@ def main():
         else:
             print(f"run check: the run kept {folder}/ ({len(os.listdir(where))} files)")
 
-    for failure in failures:
-        print(f"FAIL: {failure}")
-    print(f"run check: {'FAIL' if failures else 'PASS'}, {len(failures)} misses")
-    return 1 if failures else 0
+    return finish("run check", failures)
 
 
 if __name__ == "__main__":

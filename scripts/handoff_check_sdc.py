@@ -14,8 +14,12 @@ mode's own SDC, input slacks must agree and output slacks may only be lower.
 """
 
 import argparse
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from handoff_common import finish, read_ports
 
 COMMANDS = {"create_clock", "set_clock_uncertainty", "set_clock_latency", "set_clock_transition",
             "set_propagated_clock", "set_case_analysis", "set_timing_derate", "set_max_fanout",
@@ -24,28 +28,6 @@ COMMANDS = {"create_clock", "set_clock_uncertainty", "set_clock_latency", "set_c
             "set_false_path", "set_multicycle_path", "set_clock_groups", "set_disable_timing"}
 QUERIES = {"get_ports", "get_pins", "get_cells", "get_nets", "get_clocks", "all_inputs", "all_outputs",
            "all_clocks", "all_registers", "current_design"}
-
-
-def read_ports(path):
-    ports = {}
-    ended = False
-    with open(path) as lines:
-        for number, line in enumerate(lines, 1):
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "port" and len(words) == 7:
-                ports[words[1]] = {"direction": words[2], "setup": words[3], "hold": words[4], "constant": words[5],
-                                   "delay": words[6]}
-            elif words[0] == "unconstrained_endpoints" and len(words) == 2:
-                continue
-            elif words == ["end"]:
-                ended = True
-            else:
-                raise SystemExit(f"sdc check: unread line {number} of {path}: {line.strip()}")
-    if not ended:
-        raise SystemExit(f"sdc check: {path} has no end line, so its session did not finish")
-    return ports
 
 
 def text_misses(path):
@@ -100,7 +82,7 @@ def main():
     failures += [f"reading, {miss}" for miss in session_misses(args.alone_log)]
 
     # Every port timed or held
-    alone = read_ports(args.alone)
+    alone = read_ports(args.alone, "sdc check")
     held = open_ports = blocked = 0
     for port, entry in sorted(alone.items()):
         timed = entry["setup"] != "none" or entry["hold"] != "none"
@@ -117,8 +99,8 @@ def main():
 
     # Against the mode's own constraints on the same database
     if args.original and args.plain:
-        original = read_ports(args.original)
-        plain = read_ports(args.plain)
+        original = read_ports(args.original, "sdc check")
+        plain = read_ports(args.plain, "sdc check")
         input_gap = (0.0, "-")
         output_gap = (0.0, "-")
         for port in sorted(set(original) | set(plain)):
@@ -145,10 +127,7 @@ def main():
         print(f"sdc check: {label}: inputs agree within {abs(input_gap[0]):.4f} ns ({input_gap[1]}), "
               f"outputs up to {-output_gap[0]:.4f} ns lower ({output_gap[1]})")
 
-    for failure in failures:
-        print(f"FAIL: {label}: {failure}")
-    print(f"sdc check: {label}: {'FAIL' if failures else 'PASS'}, {len(failures)} misses")
-    return 1 if failures else 0
+    return finish("sdc check", failures, label)
 
 
 if __name__ == "__main__":

@@ -19,6 +19,9 @@ import struct
 import sys
 import zlib
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from handoff_common import def_components
+
 # Glyphs of 5 x 7 pixels, one string of five bits a row
 FONT = {
     " ": "00000 00000 00000 00000 00000 00000 00000",
@@ -161,23 +164,6 @@ def picture(path, level, rail, run, drops, worst, outline, supply):
                             "Software": "scripts/handoff_ir.py"})
 
 
-def block_instances(def_file, master):
-    """Names of the DEF's components of a master."""
-    names = []
-    inside = False
-    with open(def_file) as lines:
-        for line in lines:
-            if line.startswith("COMPONENTS"):
-                inside = True
-            elif line.startswith("END COMPONENTS"):
-                break
-            elif inside:
-                found = re.match(r"\s*- (\S+) (\S+)", line)
-                if found and found.group(2) == master:
-                    names.append(found.group(1))
-    return names
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--run", required=True)
@@ -217,7 +203,7 @@ def main():
                 continue
             if not args.def_file:
                 raise SystemExit("ir: --block-run needs --def to find the block's instances")
-            copies = set(block_instances(args.def_file, block))
+            copies = {name for name, master in def_components(args.def_file) or [] if master == block}
             pins = [point for point in drops if point[0] in copies]
             if not pins:
                 raise SystemExit(f"ir: {rail} has no pin of a {block} instance in {args.run}")

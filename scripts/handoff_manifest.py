@@ -10,17 +10,11 @@ last line does not say PASS.
 """
 
 import argparse
-import hashlib
 import os
 import sys
 
-
-def sha256(path):
-    digest = hashlib.sha256()
-    with open(path, "rb") as data:
-        for block in iter(lambda: data.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from handoff_common import finish, sha256
 
 
 def last_line(path):
@@ -76,10 +70,7 @@ def main():
         out.write("file\tbytes\tsha256\tsource\tcheck\n")
         for row in rows:
             out.write("\t".join(str(field) for field in row) + "\n")
-    for failure in failures:
-        print(f"FAIL: {failure}")
-    print(f"manifest: {'FAIL' if failures else 'PASS'}, {len(rows)} files, {len(failures)} misses")
-    return 1 if failures else 0
+    return finish("manifest", failures, note=f"{len(rows)} files")
 
 
 if __name__ == "__main__":
