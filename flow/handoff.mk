@@ -184,7 +184,7 @@ $(HANDOFF_WORK)/ports/$(1)_$(2)_model.txt: $(HANDOFF_WORK)/$(1)_model.v $(HANDOF
 		|| { tail -20 $$(basename $$@).log; exit 1; }
 
 $(HANDOFF_CHECKS)/model_$(1)_$(2).txt: $(HANDOFF_WORK)/ports/$(1)_$(2)_routed.txt $(HANDOFF_WORK)/ports/$(1)_$(2)_model.txt \
-		scripts/handoff_check_model.py
+		scripts/handoff_check_model.py scripts/handoff_common.py
 	@mkdir -p $$(@D)
 	python3 scripts/handoff_check_model.py --routed $$(word 1,$$^) --model $$(word 2,$$^) --margin $(HANDOFF_MODEL_MARGIN) \
 		--label "$(1) $(2)" $(if $(HANDOFF_ASYNC_$(1)),--uncompared $(HANDOFF_ASYNC_$(1)) \
@@ -232,7 +232,7 @@ $(HANDOFF_WORK)/ports/$(1)_$(2)_$(3)_alone.txt: $(HANDOFF)/$(1)_$(2)_$(3).sdc $(
 		|| { tail -20 $$(basename $$@).log; exit 1; }
 
 $(HANDOFF_CHECKS)/sdc_$(1)_$(2)_$(3).txt: $(HANDOFF)/$(1)_$(2)_$(3).sdc \
-		$(addprefix $(HANDOFF_WORK)/ports/$(1)_$(2)_$(3)_,own.txt plain.txt alone.txt) scripts/handoff_check_sdc.py
+		$(addprefix $(HANDOFF_WORK)/ports/$(1)_$(2)_$(3)_,own.txt plain.txt alone.txt) scripts/handoff_check_sdc.py scripts/handoff_common.py
 	@mkdir -p $$(@D)
 	python3 scripts/handoff_check_sdc.py --sdc $$< --alone $(HANDOFF_WORK)/ports/$(1)_$(2)_$(3)_alone.txt \
 		--alone-log $(HANDOFF_WORK)/ports/$(1)_$(2)_$(3)_alone.log --original $(HANDOFF_WORK)/ports/$(1)_$(2)_$(3)_own.txt \
@@ -247,31 +247,31 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES_$(level)),$(for
 HANDOFF_MAP := $(PLATFORM_DIR)/sg13g2.map
 
 define handoff_level_checks
-$(HANDOFF_CHECKS)/gds_$(1).txt: $(HANDOFF)/$(1).gds $(if $(filter $(TOP),$(1)),$(HANDOFF)/$(SLICE).gds) scripts/handoff_check_gds.py
+$(HANDOFF_CHECKS)/gds_$(1).txt: $(HANDOFF)/$(1).gds $(if $(filter $(TOP),$(1)),$(HANDOFF)/$(SLICE).gds) scripts/handoff_check_gds.py scripts/handoff_common.py
 	@mkdir -p $$(@D)
 	$(KLAYOUT_PYTHON) scripts/handoff_check_gds.py --gds $(HANDOFF)/$(1).gds --top $(1) --def $(HANDOFF_FINAL_$(1))/$(1).def \
 		$(if $(filter $(TOP),$(1)),--block $(SLICE)=$(HANDOFF)/$(SLICE).gds) --allow-empty '$(KIT_GDS_EMPTY)' > $$@.new 2>&1; mv $$@.new $$@
 	@tail -1 $$@
 
-$(HANDOFF_CHECKS)/lef_$(1).txt: $(HANDOFF)/$(1).lef $(HANDOFF)/$(1).gds scripts/handoff_check_lef.py
+$(HANDOFF_CHECKS)/lef_$(1).txt: $(HANDOFF)/$(1).lef $(HANDOFF)/$(1).gds scripts/handoff_check_lef.py scripts/handoff_common.py
 	@mkdir -p $$(@D)
 	$(KLAYOUT_PYTHON) scripts/handoff_check_lef.py --lef $(HANDOFF)/$(1).lef --gds $(HANDOFF)/$(1).gds --map $(HANDOFF_MAP) > $$@.new 2>&1; mv $$@.new $$@
 	@tail -1 $$@
 
-$(HANDOFF_CHECKS)/netlists_$(1).txt: $(HANDOFF_WORK)/layout_$(1).done scripts/handoff_check_netlists.py
+$(HANDOFF_CHECKS)/netlists_$(1).txt: $(HANDOFF_WORK)/layout_$(1).done scripts/handoff_check_netlists.py scripts/handoff_common.py
 	@mkdir -p $$(@D)
 	python3 scripts/handoff_check_netlists.py --netlist $(HANDOFF)/$(1).v --lvs $(HANDOFF)/$(1)_lvs.v \
 		--def $(HANDOFF_FINAL_$(1))/$(1).def $(addprefix --lef ,$(CELL_LEF)) --top $(1) --supplies $(HANDOFF_SUPPLIES_$(1)) > $$@.new 2>&1; mv $$@.new $$@
 	@tail -1 $$@
 
-$(HANDOFF_CHECKS)/run_$(1).txt: $(HANDOFF_COPIED) scripts/handoff_check_run.py
+$(HANDOFF_CHECKS)/run_$(1).txt: $(HANDOFF_COPIED) scripts/handoff_check_run.py scripts/handoff_common.py
 	@mkdir -p $$(@D)
 	python3 scripts/handoff_check_run.py --run $(HANDOFF_RUN_$(1)) \
 		$(foreach kind,.def .gds,--file $(HANDOFF_SOURCE_FINAL_$(1))/$(1)$(kind)=$(HANDOFF_FINAL_$(1))/$(1)$(kind)) \
 		--keep parasitics --keep ir > $$@.new 2>&1; mv $$@.new $$@
 	@tail -1 $$@
 
-$(HANDOFF)/ir/$(1)_ir.tsv: $(HANDOFF_CHECKS)/run_$(1).txt scripts/handoff_ir.py
+$(HANDOFF)/ir/$(1)_ir.tsv: $(HANDOFF_CHECKS)/run_$(1).txt scripts/handoff_ir.py scripts/handoff_common.py
 	@mkdir -p $$(@D)
 	python3 scripts/handoff_ir.py --run $(HANDOFF_RUN_$(1)) --source $(HANDOFF_SOURCE_RUN_$(1)) --rails $(HANDOFF_RAILS_$(1)) --volts 1.2 --limit 0.8 \
 		$(if $(filter $(TOP),$(1)),--def $(HANDOFF_FINAL_$(1))/$(1).def --block-run $(SLICE)=$(HANDOFF_RUN_$(SLICE)) --pictures $$(@D)) \
@@ -307,7 +307,7 @@ HANDOFF_REPORTS := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF_CHECK
 	netlists_$(level).txt run_$(level).txt $(foreach corner,$(HANDOFF_CORNERS),model_$(level)_$(corner).txt) \
 	$(foreach mode,$(HANDOFF_MODES_$(level)),$(foreach corner,$(HANDOFF_CORNERS),sdc_$(level)_$(mode)_$(corner).txt))))
 
-$(HANDOFF_CHECKS)/manifest.txt: $(HANDOFF_FILES) $(HANDOFF_REPORTS) scripts/handoff_manifest.py
+$(HANDOFF_CHECKS)/manifest.txt: $(HANDOFF_FILES) $(HANDOFF_REPORTS) scripts/handoff_manifest.py scripts/handoff_common.py
 	$(file >$(HANDOFF_WORK)/entries.tsv,$(foreach level,$(HANDOFF_LEVELS),$(call handoff_entries,$(level)))$(TOP).upf	upf/$(TOP).upf, committed	-)
 	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --entries $(HANDOFF_WORK)/entries.tsv \
 		--output $(HANDOFF)/manifest.tsv > $@.new; status=$$?; mv $@.new $@; grep -v '^manifest: [^FP]' $@; exit $$status
