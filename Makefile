@@ -122,6 +122,11 @@ $(eval $(call slice_stage,$(SLICE_ROUTE)/2_detail.odb,$(SLICE_FLOW)/detail_route
 $(eval $(call pnr_step,$(SLICE_FINAL_ODB),$(SLICE_FLOW)/final.tcl,$(SLICE_ROUTE)/2_detail.odb $(SLICE_SDC_FILES),\
 	$(SLICE_ENV) STAGE_INPUT=$(SLICE_ROUTE)/2_detail.odb FINAL_DIR=$(SLICE_FINAL)))
 
+# The final stage writes the SPEF of each corner beside the database. Without this rule a
+# parallel or dry make from a clean checkout stops at the SPEF before the stage has run.
+$(SLICE_FINAL)/$(SLICE)_%.spef: $(SLICE_FINAL_ODB)
+	@test -f $@ || { echo "$@: not written by the final stage"; exit 1; }
+
 # Constraint checks and setup slack of each mode, placed and routed:
 # $(call slice_mode_checks,stage,database,clock tree built,SPEF)
 SLICE_MODES := func shift mbist
