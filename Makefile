@@ -352,7 +352,9 @@ signoff-slice: gds-slice abstract-slice
 signoff-top: signoff-slice gds-top
 	signoff run signoff/$(TOP).toml -D top_build=$(TOP_STAGES) --out $(SIGNOFF_BUILD)/$(TOP) -j $(THREADS)
 
-signoff: signoff-top gate-checks check-tm2-top check-tm2-slice flat-timing
+# The netlist and layout checks read the final layouts, so they start once both exist
+signoff: signoff-top
+	$(MAKE) --no-print-directory gate-checks check-tm2-top check-tm2-slice flat-timing
 
 # Hand-off views of both levels in build/handoff, from the final layouts and the whole
 # sign-off runs as they stand. TOP_VARIANT picks the top's floorplan, as for its layout
