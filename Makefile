@@ -212,12 +212,11 @@ picture-slice: $(SLICE_FINAL_ODB) flow/common/layout_image.tcl
 	@ls -l $(SLICE_PICTURE)
 
 # Views of the slice for the top: an abstract LEF, Liberty at each corner in a session of
-# its own and, once routed, SPEF at each corner. They come from the routed database once
-# it exists or the same make call routes the slice (SLICE_VIEWS_FROM=routed), else from the
-# placed one. Their constraints are the flow's as read, without the top's port drivers,
-# which a timing model would count into every arc.
-SLICE_ROUTING_GOALS := route-slice final-slice gds-slice handoff
-SLICE_VIEWS_FROM ?= $(if $(or $(wildcard $(SLICE_FINAL_ODB)),$(filter $(SLICE_ROUTING_GOALS),$(MAKECMDGOALS))),routed,placed)
+# its own and SPEF at each corner, from the routed database, which a make call that needs
+# them routes first. SLICE_VIEWS_FROM=placed takes them from the placed database instead,
+# for a quick look at the top. Their constraints are the flow's as read, without the top's
+# port drivers, which a timing model would count into every arc.
+SLICE_VIEWS_FROM ?= routed
 SLICE_VIEW_DB := $(if $(filter routed,$(SLICE_VIEWS_FROM)),$(SLICE_FINAL_ODB),$(SLICE_PLACED))
 view_spef = $(if $(filter routed,$(SLICE_VIEWS_FROM)),$(SLICE_FINAL)/$(SLICE)_$(1).spef)
 VIEW_CORNERS := slow fast typ
