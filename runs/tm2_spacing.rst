@@ -126,7 +126,10 @@ slice lists TM2.bR), so a clean sign-off does not show this rule met. You should
 
 The deck was run again on ``wide_4um_run60``, ``strap_end_4um`` and
 ``wide_narrow_4um_run60`` with the same command on the installed kit: it again passed
-the first two and flagged only the third, so the row ``signoff_deck_tm2_bR`` stays. On
+the first two and flagged only the third, so the row ``signoff_deck_tm2_bR`` stays. A
+third try on 2026-12-26, with sign-off 1.6d installed, ran the deck on those three and
+``wide_jog_4um_run60``: one TM2.bR marker on ``wide_narrow_4um_run60`` and none on the
+other three, as before. On
 the data-flow floorplan's GDS (top run 5) ``make check-tm2-top`` passes with 36 wide
 TopMetal2 lines, every close pair 5.000 um apart, and ``make check-tm2-slice`` passes on
 the slice, which has no TopMetal2.
