@@ -110,24 +110,19 @@ $(HANDOFF)/$(1)_$(2).spef: $(HANDOFF_COPIED)
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef,$(level),$(corner)))))
 
-# Copy the slice's Liberty views, each written in a session of its own by abstract-slice.
-# A corner that it has not written is written here by the same script.
-define handoff_slice_copy
-$(HANDOFF)/$(SLICE)_$(1).lib: $(HANDOFF_COPIED)
-	@mkdir -p $$(@D)
-	cp $(HANDOFF_SLICE_VIEWS)/$(SLICE)_$(1).lib $$@
-endef
-
+# Write the slice's Liberty views, each corner in a session of its own, from sign-off's
+# parasitics. The flow's views come from its own extraction and put up to 50 ps more or
+# less on 19 ports at the slow corner than the routed slice has with sign-off's.
 define handoff_slice_lib
 $(HANDOFF)/$(SLICE)_$(1).lib: $(HANDOFF_COPIED) $(HANDOFF)/$(SLICE)_$(1).spef
 	@mkdir -p $$(@D)
-	@echo "handoff: $(SLICE) has no $(1) view of its own; writing it, log in $(HANDOFF_WORK)/$(SLICE)_$(1)_lib.log"
+	@echo "handoff: writing $(SLICE)_$(1).lib, log in $(HANDOFF_WORK)/$(SLICE)_$(1)_lib.log"
 	@LEVEL=$(SLICE) CORNER=$(1) STAGE_INPUT=$(HANDOFF_FINAL_$(SLICE))/$(SLICE).odb VIEWS_SDC=$(HANDOFF_COPY)/$(SLICE_VIEWS_SDC) ROUTING_LAYERS=Metal2-Metal5 \
 	VIEWS_SPEF=$(HANDOFF)/$(SLICE)_$(1).spef VIEWS_OUTPUT=$$@ \
 	$(PNR) $(PNR_LOG) $(HANDOFF_WORK)/$(SLICE)_$(1)_lib.log flow/common/timing_view.tcl > /dev/null \
 		|| { tail -20 $(HANDOFF_WORK)/$(SLICE)_$(1)_lib.log; exit 1; }
 endef
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call $(if $(wildcard $(SLICE_VIEWS)/$(SLICE)_$(corner).lib),handoff_slice_copy,handoff_slice_lib),$(corner))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_slice_lib,$(corner))))
 
 # Write the top's Liberty views: its flow constraints as read, without the board's drivers,
 # which a model would count into every arc, then each corner in a session of its own on
@@ -290,7 +285,7 @@ $(1).gds	gds stage of $(HANDOFF_SOURCE_FINAL_$(1)) (kit's cells$(if $(filter $(T
 $(1).lef	$(if $(filter $(TOP),$(1)),scripts/handoff_layout.tcl and scripts/handoff_lef.py on $(HANDOFF_SOURCE_FINAL_$(1))/$(1).odb,abstract-slice ($(SLICE_VIEWS)/$(SLICE).lef))	$(HANDOFF_CHECKS)/lef_$(1).txt
 $(1).v	scripts/handoff_layout.tcl on $(HANDOFF_SOURCE_FINAL_$(1))/$(1).odb, physical cells left out	$(HANDOFF_CHECKS)/netlists_$(1).txt
 $(1)_lvs.v	scripts/handoff_layout.tcl on $(HANDOFF_SOURCE_FINAL_$(1))/$(1).odb, every cell and the supplies	$(HANDOFF_CHECKS)/netlists_$(1).txt
-$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib	$(if $(filter $(TOP),$(1)),flow/common/timing_view.tcl in a session at $(corner) on $(HANDOFF_SOURCE_FINAL_$(1))/$(1).odb with sign-off's parasitics,$(if $(wildcard $(SLICE_VIEWS)/$(SLICE)_$(corner).lib),abstract-slice ($(SLICE_VIEWS)/$(SLICE)_$(corner).lib),flow/common/timing_view.tcl at $(corner) here))	$(HANDOFF_CHECKS)/model_$(1)_$(corner).txt
+$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib	flow/common/timing_view.tcl in a session at $(corner) on $(HANDOFF_SOURCE_FINAL_$(1))/$(1).odb with sign-off's parasitics	$(HANDOFF_CHECKS)/model_$(1)_$(corner).txt
 $(1)_$(corner).spef	sign-off run $(HANDOFF_SOURCE_RUN_$(1)): parasitics/$(HANDOFF_SIGNOFF_CORNER_$(corner)).spef	$(HANDOFF_CHECKS)/run_$(1).txt
 )$(foreach mode,$(HANDOFF_MODES_$(1)),$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(mode)_$(corner).sdc	scripts/handoff_sdc.tcl from constraints/$(1)/$(mode).sdc and the arrivals at $(corner)	$(HANDOFF_CHECKS)/sdc_$(1)_$(mode)_$(corner).txt
 ))ir/$(1)_ir.tsv	scripts/handoff_ir.py on sign-off run $(HANDOFF_SOURCE_RUN_$(1)): ir/	$(HANDOFF_CHECKS)/run_$(1).txt
