@@ -545,7 +545,7 @@ must be the peak one. Sign-off takes the power of the testbench's
 of 4 x 4 pixels moving 8 pixels a frame), three frames at full rate with 11
 blanking cycles a row, windows of one frame, 232,613 cycles in all. The slice
 draws 81.39 mW (run ``mfe_slice``, with the activity of ``u_slice0``). The top
-draws 367.6 mW with each slice at that figure (run ``mfe_top``). The power
+draws 366.0 mW with each slice at that figure (run ``mfe_top``). The power
 reports of both runs show the following activity, as the fraction of the
 run's cycles in which a signal is high.
 
@@ -568,24 +568,51 @@ Slices 0 to 3 at the top    ``flg_valid`` 85.1%, ``mv_valid`` 7.07%,
 Every lane and every one of the 30 SRAMs is therefore active in the
 workload: the seven SRAMs of ``u_slice0`` and the two table SRAMs by their
 own enables, the other three slices by port activity equal to that of
-``u_slice0``. The reports do not show that the workload is the peak. What
-they leave out is:
+``u_slice0``.
 
-* Memory BIST. Its March test enables every SRAM in every cycle, for 640
-  cycles in the line buffers and 2,560 in the map and table SRAMs (ten
-  operations a word), which puts the maps and tables far above their 1% here
-  while the lanes and the matcher idle. Its power has not been computed.
-* Windows longer than one frame. In the workload every frame is a first
-  frame, so the accumulator writes the maps without reading them. In the
-  later frames of a longer window it reads and writes them, and the matcher
-  reads them too in the last frame.
-* The peak within the run. The power is the mean over the run, in whose
-  first frame the matcher does not run.
-* The reversed slices, which take the figure of ``u_slice0``, and glitch
-  power, since the activity comes from a simulation without cell delays.
+The other runs of the testbench were measured with the same power check, on
+the same netlists and parasitics, over whole runs and over windows inside
+them (run record Workload power against the other runs). Only ``static`` and
+``moving`` have windows longer than one frame, and only ``power`` and
+``resets`` run memory BIST. A BIST run lasts 2,563 cycles, and its March test
+enables the map and table SRAMs in all of them and the line buffers in the
+first 640. The top's figure counts four slices at the slice's figure for the
+same window.
 
-The factor of 1.25 in the IR drop bar has to cover these, and that has not
-been measured.
+=========================================  ==============  ============  ======  =====
+Run and window                             Slice mW        Ratio         Top mW  Ratio
+=========================================  ==============  ============  ======  =====
+``workload``, whole                                 81.39          1.00   366.0   1.00
+``workload``, frames 1 and 2 (matched)              83.53          1.03   375.2   1.03
+``static``, whole                                   83.86          1.03   375.3   1.03
+``static``, frames 5 to 7 (a long window)           85.83          1.05   383.9   1.05
+``moving``, whole                                   83.18          1.02   372.6   1.02
+Other runs, whole                          34.87 to 81.19  0.43 to 1.00
+``power``, BIST in traffic (2,540 cycles)          115.04          1.41   518.2   1.42
+``power``, BIST's first 620 cycles                 136.22          1.67   603.6   1.65
+=========================================  ==============  ============  ======  =====
+
+The other runs are ``config``, ``diagonal``, ``rows126``, ``power`` and
+``resets``. Frames 5 to 7 of ``static`` are the later frames of a four-frame
+window. The workload is therefore not the peak. Over frames and whole runs,
+the highest figure is 5.5% over it, which the factor of 1.25 covers. Memory
+BIST while the pixel stream goes on is the peak, at 1.41 times the workload
+over the March test and 1.67 times over its first 620 cycles, and the factor
+of 1.25 does not cover it. These figures include the line buffers' functional
+accesses (``A_MEN`` 95%), which the power check charges in BIST although the
+SRAMs take every control from their BIST port while ``A_BIST_EN`` is high.
+Without them the slice would draw about 1.20 and 1.46 times the workload.
+
+The static drop measured at the BIST's power still meets the budget of 2.0%
+a rail, and each level stays within 1.0%. On ``VSS`` the top's drop and the
+slice's add to 0.85% + 0.38% = 1.23% over the March test and 0.99% + 0.40%
+= 1.39% over its first 620 cycles, and on ``VDD_SW`` to 0.67% and 0.74%. The
+top's ``VSS`` drop exceeds the 0.8% that its sign-off run allows at the
+workload's power.
+
+Glitch power, the reversed slices (every slice counts with the activity of
+``u_slice0``) and peaks shorter than a frame, other than the BIST's first 620
+cycles, were not measured.
 
 Floorplan and clocking
 ----------------------
