@@ -741,10 +741,12 @@ Static IR drop               2.0% of the supply on each rail at 1.25 times the w
                              pins plus the slice's own, so on ``VDD_SW`` and ``VSS`` the
                              two levels' worst drops add to at most 1.0% + 1.0% = 2.0%.
                              ``VDD_AON`` feeds the top alone. At the workload the sums are
-                             0.25% + 0.39% = 0.64% on ``VDD_SW`` and 0.59% + 0.44% = 1.03%
-                             on ``VSS`` (0.80% and 1.29% at 1.25 times the power), and
-                             ``VDD_AON`` drops 0.11% (sign-off runs ``mfe_top`` and
-                             ``mfe_slice``). Workload power says what the workload covers
+                             0.25% + 0.39% = 0.64% on ``VDD_SW`` and 0.63% + 0.44% = 1.07%
+                             on ``VSS`` (0.80% and 1.34% at 1.25 times the power), and
+                             ``VDD_AON`` drops 0.14% (sign-off runs ``mfe_top`` and
+                             ``mfe_slice``). BIST with the stream running draws more than
+                             1.25 times the workload, and the ``VSS`` sum is then 1.39%,
+                             with 0.99% at the top (Workload power)
 Slice cells                  38,126 synthesized at ``LANES`` = 8, which is the planned
                              size, against 27,000 estimated (Size)
 Top cells                    16,343 synthesized, the slices and SRAMs apart, within the

@@ -93,7 +93,8 @@ are in the record.
 
 ``flat_timing.rst`` (both levels timed flat), ``gate_level.rst`` (the project's netlist
 checks on the routed netlists) and ``tm2_spacing.rst`` (TopMetal2 spacing) record the
-checks across the levels.
+checks across the levels. ``power_workload.rst`` measures every testbench run's power
+against the workload's.
 
 ``mfe_top_layout.png`` shows the routed top of run 5 (``make picture-top
 TOP_PICTURE_DEF=build/mfe_top_dataflow/final/mfe_top.def``).
@@ -103,3 +104,11 @@ Function runs
 
 ``function_mutants.rst`` records the testbench's runs, coverage and the mutant scores of
 both levels, with what each added test caught.
+
+Release
+-------
+
+``release_1_0.rst`` records release 1.0: ``make signoff`` from a clean checkout, the
+release runs of both levels with what failed, the project's own checks on the released
+netlists and the hand-off views that ``make handoff`` built there. ``handoff.rst``
+describes the views and their checks.

@@ -36,7 +36,14 @@ Slice, third (``build/mutants``)  25 of 30         19 of 20         same
 Slice, whole run with probes      25 of 30         19 of 20         24 of 30, 19 of 20
 Slice, ``slice_1``                25 of 30         19 of 20         24 of 30, 19 of 20
 Slice, ``slice_2``                25 of 30         19 of 20         24 of 30, 19 of 20
+Top, release 1.0 whole run        28 of 30         15 of 20         25 of 30, 15 of 20
+Top, release 1.0 ``--release``    25 of 30         15 of 20         same
+Slice, release 1.0 whole run      26 of 30         19 of 20         24 of 30, 19 of 20
+Slice, release 1.0 ``--release``  24 of 30         19 of 20         same
 ================================  ===============  ===============  ===================
+
+The release 1.0 runs are recorded in ``runs/release_1_0.rst``. In both slice runs the
+prover left mutant 9 undecided again.
 
 Runs ``top_1`` and ``slice_1`` had the new checks, and ``top_2`` and ``slice_2``
 (``--only bench,coverage,mutants``, the two levels side by side at 4 threads each)

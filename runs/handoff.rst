@@ -224,11 +224,8 @@ The top's analysis sees each slice as one pin, so the ``VDD_SW`` map holds four 
 Failed or unchecked
 -------------------
 
-* The slice's Liberty views fail the model check at every corner, as described above.
-  The slice's final stage (``flow/mfe_slice/final.tcl``) needs the kit's cut resistance
-  that the top's has, then ``abstract-slice``, both sign-off runs and the hand-off again.
-  Until then the top's views, which time the slices' scan chains through these views,
-  carry the same error on ``scan_in[4:19]`` and ``scan_out[4:19]``.
+* In this first run the slice's Liberty views failed the model check at every corner,
+  as described above. The two runs below fixed this.
 * The netlists for simulation and timing leave out the antenna diodes, but
   sign-off's SPEF holds their pins: timed on ``mfe_top.v`` the 1,231 diode pins are
   reported missing (the timer stops after 1,000 warnings) and their load is lost, which
@@ -267,4 +264,30 @@ The slice's views now come within 50 ps of its timing on sign-off's parasitics, 
 whose coupling capacitance the flow does not split the same way. The manifest therefore
 ends ``manifest: FAIL, 52 files, 2 misses`` and ``make handoff`` fails, which stays open
 until the slice's views are written from sign-off's own parasitics.
+
+Slice views from sign-off's parasitics (release 1.0)
+----------------------------------------------------
+
+The hand-off now writes the slice's three Liberty views itself, each corner in a session
+of its own, from sign-off's parasitics of that corner (``flow/handoff.mk``), and no longer
+copies the flow's views. The top's views and checks read these. ``make handoff
+THREADS=4`` then ran in the clean checkout of release 1.0 (run record ``release_1_0``),
+after ``make signoff``, in 132 s. It wrote 44 files (437 MB), and every check passed:
+``manifest: PASS, 52 files, 0 misses``. ``make test-handoff`` in the same checkout gave
+``10 passed, 0 failed``.
+
+=====  =============================================  ======================
+Level  Model against routed (model minus routed)      Result
+=====  =============================================  ======================
+top    within 8.5 ps at slow, 4.8 at typical, 2.2     PASS at every corner
+       at fast
+slice  within 2.6 ps at slow, 2.1 at typical, 0.9     PASS at every corner
+       at fast
+=====  =============================================  ======================
+
+The top was laid out and signed off against the flow's own slice views, which stay up to
+50 ps off the slice's timing on sign-off's parasitics at the slow corner (the run
+before). The flat timing of both netlists with sign-off's parasitics (run record
+``flat_timing``) covers that difference: the slices' boundaries keep +0.348 ns of setup
+and +0.220 ns of hold there in the release build.
 

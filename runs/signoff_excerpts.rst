@@ -98,3 +98,26 @@ figures, with ``levels`` open while the slice's run was.
     N/A   faults       no [[fault]] is listed for this run
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF OPEN mfe_top (not signed off): 30 passed; open: goals; not applicable: frozen, rebuilt, faults
+
+Release 1.0 runs
+----------------
+
+The release runs of both levels, from the clean checkout of commit 0e48ac4 (run record
+``release_1_0``). Only the lines that differ from the whole runs above are kept, with
+the verdicts.
+
+Slice, ``--release``::
+
+    FAIL  mutants      1 of 2 items passed, 1655 s
+            fail all: 80 % (at least 85), 24 of 30 caught (4 others proved equivalent); see build/release/mfe_slice/mutants/mutants.csv
+    SIGNOFF FAIL mfe_slice (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+Top, ``--release``::
+
+    FAIL  mutants      1 of 2 items passed, 1572 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent); see build/release/mfe_top/mutants/mutants.csv
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail mfe_slice: build/release/mfe_slice/report.json says FAIL
+    FAIL  goals        2 of 3 items passed, 0 s
+            fail die_area_um2: 9.5983e+06 (at most 9e+06)
+    SIGNOFF FAIL mfe_top (not signed off): 28 passed; failed: mutants, levels, goals; not applicable: frozen, rebuilt, faults

@@ -11,33 +11,44 @@ switched supply `VDD_SW` under an always-on top (`mfe_top`) on `VDD_AON`.
 
 ## Status
 
-The slice is signed off: its whole sign-off run gives SIGNOFF PASS (29 checks
-passed, DRC and LVS among them). The top is not: its whole run is SIGNOFF OPEN
-(30 checks passed, DRC, LVS and `levels` among them) on one item, the outline
-goal, since its die is 9.598 mm2 against 9.0 mm2. That item and the top's
-utilization are listed in `signoff/pending` with the figures of three distinct
-floorplans. At a release only the main bench counts for the mutant bar, where
-the top catches 25 of 30 and the slice 24 of 30 against 26, so no release has
-been made. Both runs were made in the working tree, on layouts built with
-`THREADS=6`; `make signoff` from a clean checkout was not run on this commit.
+Release 1.0 (tag `v1.0`) is made and is **not signed off**. From a clean
+checkout, `make signoff` built both levels and ran their whole sign-off: the
+slice gives SIGNOFF PASS (30 checks passed) and the top SIGNOFF OPEN on one
+item, the outline goal (die 9.598 mm2 against 9.0). The release runs, where
+only the main bench counts for the mutant bar, give SIGNOFF FAIL on the slice
+(24 of 30 mutants caught against 26) and on the top (25 of 30 mutants, the
+outline goal, and the slice's failed release run under `levels`). The run, its
+own checks and the hand-off views are recorded in
+[runs/release_1_0.rst](runs/release_1_0.rst).
+
+Open at this release:
+
+- The main bench's mutant score: top 25 of 30, slice 24 of 30, against 26. No
+  port test was found for the survivors (runs/function_mutants.rst).
+- The top's outline and utilization (37.7% of its own area against 64%), after
+  three distinct floorplans, listed in `signoff/pending`.
+- The workload is not the peak power. Memory BIST with the stream running draws
+  1.41 times the workload's power over the March test and 1.67 times over its
+  first 620 cycles, beyond the IR bars' factor of 1.25. At 1.25 times that peak
+  the two levels' `VSS` drops add to about 1.74%, within the 2.0% budget, but
+  the top's share is about 1.24% against 1.0% (specification, Workload power).
+- TM2.bR in the kit's deck, which the project's own check stands in for.
 
 The top is built on a floorplan designed from the data flow (top run record 5):
 each quarter's pixel and flag pins level with its slice, the table SRAMs at the
-ends of the west column, channels of 34.02 um. It routes and meets timing at
-37.7% of its own area. The specification's 64% was missed by three distinct
-floorplans, and both that target and the outline goal stay open with the figures
-of each attempt. Summary lines of both runs are in
-[runs/signoff_excerpts.rst](runs/signoff_excerpts.rst), and the run records are
-in `runs/`.
+ends of the west column, channels of 34.02 um. Summary lines of the sign-off
+runs are in [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst), and the run
+records are in `runs/`.
 
 The RTL is frozen at commit `c2dde60`. Later RTL changes need a reason from a
-report, a review finding or a failing test. No release has been tagged.
+report, a review finding or a failing test.
 
 ## Targets and results
 
-Figures are from the whole sign-off runs `mfe_slice` and `mfe_top` of commit
-`d5e3fa2` (slice layout of `e305cb7`, top layout of `a3f8804`, both built with
-`THREADS=6`), unless the row names another run.
+Figures are from the whole sign-off runs `mfe_slice` and `mfe_top` of release
+1.0 (`make signoff THREADS=6` from a clean checkout of commit `0e48ac4`), which
+equal those of the working-tree runs of commit `d5e3fa2` on the same layouts,
+unless the row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -58,12 +69,13 @@ Figures are from the whole sign-off runs `mfe_slice` and `mfe_top` of commit
 | Top hold at slow and fast | no negative slack | +0.104 ns | sign-off run `mfe_top` |
 | Top router, DRC and LVS | clean | 0 markers, DRC (main deck) and LVS pass | sign-off run `mfe_top` |
 | Top static IR drop | at most 0.8% a rail | `VDD_AON` 0.14%, `VDD_SW` 0.25%, `VSS` 0.63% (366.0 mW) | sign-off run `mfe_top` |
+| Peak power | the workload is the peak | frames and whole runs within 1.055 times the workload; BIST with the stream running 1.41 times (missed) | run record `power_workload` |
 | Flat timing, both levels | no negative slack | registers +0.072 ns setup, +0.110 ns hold; ports +0.136 and +0.072 ns; border links +3.705 and +0.332 ns | `make flat-timing`, run record `flat_timing` |
 | TopMetal2 spacing (TM2.bR) | 5 um between wide lines | every close pair at 5.000 um | `make check-tm2-top`, run record `tm2_spacing` |
 | Mutants caught, whole run | 85% of 30, 70% of 20 in control | top 93.3% and 75%; slice 86.7% and 95% | sign-off runs `mfe_top`, `mfe_slice` |
-| Mutants caught, main bench alone (binds at a release) | 85% of 30, 70% of 20 in control | top 83.3% and 75%; slice 80% and 95% (missed) | sign-off runs `mfe_top`, `mfe_slice` |
+| Mutants caught, main bench alone (binds at a release) | 85% of 30, 70% of 20 in control | top 83.3% and 75%; slice 80% and 95% (missed) | release runs of both levels |
 | Coverage | 90% of lines and branches | top 99.3% and 96.3%; slice 100% and 99.3% | sign-off runs `mfe_top`, `mfe_slice` |
-| Gate-level checks | pass on the routed netlists | input gates, scan (20 chains), reset from unknown, power cycles with R4 and R7, BIST through the TAP | `make gate-checks`, run record `gate_level` |
+| Gate-level checks | pass on the routed netlists | input gates, scan (20 chains), reset from unknown, power cycles with R4 and R7, BIST through the TAP | `make gate-checks` in `make signoff` of release 1.0, run records `gate_level` and `release_1_0` |
 | CI | green, about 30 minutes | commit `9e6d7dd`: 9 steps pass in 21.7 minutes at the default 8 threads, two steps at a time (top function 20.9, slice function 15.9, flow 3.3 minutes); 38.3 minutes at 4 threads under a load average of 6 to 14 (commit `d5e3fa2`) | `.ci/run` from a clean clone with an empty HOME |
 
 The mutant checks of a whole run count a second bench, built with
@@ -80,9 +92,8 @@ now), so `make check-tm2-top` stands in for it, as the row `signoff_deck_tm2_bR`
 of `signoff/pending` says. The top's deck runs without the kit's extra rules, as
 at a release.
 
-`make handoff` builds every view of both levels (run record `handoff`), and fails
-on one check: the slice's timing model is up to 50 ps off its timing on
-sign-off's parasitics at the slow and typical corners.
+`make handoff` builds every view of both levels, and every check passes (run
+records `handoff` and `release_1_0`: 52 files, 0 misses).
 
 ## Use
 
