@@ -331,7 +331,9 @@ Abstract                                 ``mfe_top.lef``, ``mfe_slice.lef``. Top
                                          is given as the supply pins' ports, Metal1 to
                                          TopMetal1 as obstruction over the whole outline
 Timing model                             ``LEVEL_slow.lib``, ``LEVEL_typ.lib``,
-                                         ``LEVEL_fast.lib``
+                                         ``LEVEL_fast.lib``, each written with one
+                                         corner loaded on sign-off's parasitics, and
+                                         within 8.5 ps of the routed level at every port
 Netlists                                 ``LEVEL.v`` for simulation and timing, and
                                          ``LEVEL_lvs.v`` with fill, tap, decap and diode
                                          cells and the supply ports
@@ -347,5 +349,5 @@ Keep at least 0.63 um of clearance beyond the north and south edges, where suppl
 stacks on TopMetal1 reach past the outline. Constrain ``rst_n``, ``trst_n``,
 ``pwr_ok`` and ``pwr_en`` by your own crossing rules, since a timing model cannot hold
 their ``set_max_delay`` limits, and hold ``scan_en`` and ``test_mode`` by case analysis
-outside test. Run record ``runs/handoff.rst`` gives each view's check, and which ones
-failed.
+outside test. Run record ``runs/handoff.rst`` gives each view's check. In release 1.0
+every check passed (run record Release 1.0).
