@@ -137,11 +137,12 @@ four start states.
        ``VDD_SW`` 0.39%, ``VSS`` 0.44% at 81.4 mW. Sign-off run ``mfe_top``
        of release 1.0: ``VDD_AON`` 0.14%, ``VDD_SW`` 0.25%, ``VSS`` 0.63%
        at 366.0 mW. The earlier trial on the plan's outline gave ``VSS``
-       1.20%. Memory BIST with the stream running draws more (run record
-       ``power_workload``): over its first 620 cycles the levels' ``VSS``
-       drops add to 1.39%, with 0.99% at the top. At 1.25 times that power
-       the sum, 1.74%, stays within 2.0%, but the top's share, 1.24%, goes
-       over 1.0%, which is open.
+       1.20%. Memory BIST with the stream running draws more than the
+       requirements' peak scene (run record ``power_workload``): over its
+       first 620 cycles the levels' ``VSS`` drops add to 1.39%, with 0.99%
+       at the top. At 1.25 times that power the sum, 1.74%, would stay
+       within 2.0%, but the top's share, 1.24%, would go over 1.0%, which is
+       open.
    * - R10
      - Eight lanes of four 12 x 8 products come to about 24,000 cells, so a
        slice needs about 1.81 mm2 at 62%, not 1.58 mm2.

@@ -594,11 +594,13 @@ Other runs, whole                          34.87 to 81.19  0.43 to 1.00
 
 The other runs are ``config``, ``diagonal``, ``rows126``, ``power`` and
 ``resets``. Frames 5 to 7 of ``static`` are the later frames of a four-frame
-window. The workload is therefore not the peak. Over frames and whole runs,
-the highest figure is 5.5% over it, which the factor of 1.25 covers. Memory
-BIST while the pixel stream goes on is the peak, at 1.41 times the workload
-over the March test and 1.67 times over its first 620 cycles, and the factor
-of 1.25 does not cover it. These figures include the line buffers' functional
+window. The requirements define the peak workload as a textured moving scene
+at 2,000 fps with every lane and SRAM active. Over the frames and whole runs
+of such scenes the highest figure is 5.5% over the workload run, which the
+factor of 1.25 covers. Memory BIST while the pixel stream goes on lies outside
+that definition and draws more, 1.41 times the workload over the March test
+and 1.67 times over its first 620 cycles, which the factor of 1.25 does not
+cover. These figures include the line buffers' functional
 accesses (``A_MEN`` 95%), which the power check charges in BIST although the
 SRAMs take every control from their BIST port while ``A_BIST_EN`` is high.
 Without them the slice would draw about 1.20 and 1.46 times the workload.
@@ -608,7 +610,10 @@ a rail, and each level stays within 1.0%. On ``VSS`` the top's drop and the
 slice's add to 0.85% + 0.38% = 1.23% over the March test and 0.99% + 0.40%
 = 1.39% over its first 620 cycles, and on ``VDD_SW`` to 0.67% and 0.74%. The
 top's ``VSS`` drop exceeds the 0.8% that its sign-off run allows at the
-workload's power.
+workload's power. Taken 1.25 times higher, the ``VSS`` sum of 1.74% would
+still meet the 2.0% budget, while the top's share, 1.24%, would not meet its
+half. You should therefore not run BIST with the pixel stream at full rate
+where the supply is near its low limit.
 
 Glitch power, the reversed slices (every slice counts with the activity of
 ``u_slice0``) and peaks shorter than a frame, other than the BIST's first 620

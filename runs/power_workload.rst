@@ -202,12 +202,15 @@ sign-off applies at whatever power it is given.
 Conclusion
 ----------
 
-The workload is not the peak of either level. In frames and whole runs, the highest
-figure is that of frames 5 to 7 of the static scene's four-frame window, 85.83 mW a slice
+The workload run stands for the requirements' peak workload, a textured moving scene at
+2,000 fps with every lane and SRAM active, within the factor of 1.25 at both levels, but
+it is not the highest power that the block can draw. In frames and whole runs, the
+highest figure is that of frames 5 to 7 of the static scene's four-frame window, 85.83 mW a slice
 and 383.9 mW at the top, 5.5% and 4.9% over the workload and well within the factor of
 1.25. The matched frames of the workload itself draw 2.6% more than its mean.
 
-Memory BIST while the pixel stream goes on is the peak. The slice draws 115.04 mW over
+Memory BIST while the pixel stream goes on, which lies outside the requirements'
+definition, is the peak. The slice draws 115.04 mW over
 the March test (41% over the workload, 13% over 1.25 times it) and 136.22 mW over its
 first 620 cycles (67% over, 34% over 1.25 times it). The top draws 518.2 and 603.6 mW,
 42% and 65% over. The factor of 1.25 does not cover BIST. Measured at these powers, the

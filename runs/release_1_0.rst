@@ -148,8 +148,8 @@ Open at this release
   stands in (row ``signoff_deck_tm2_bR``).
 * The top was timed at sign-off through the flow's slice views, up to 50 ps off the
   slice's timing on sign-off's parasitics at slow. Flat timing covers the difference.
-* The workload is not the peak power (run record ``power_workload``). Memory BIST with
-  the stream running draws 1.41 times the workload's power over the March test and 1.67
-  times over its first 620 cycles. At 1.25 times that peak the two levels' ``VSS`` drops
-  add to about 1.74%, within the 2.0% budget, but the top's share is about 1.24% against
-  1.0%.
+* Memory BIST with the stream running draws 1.41 times the workload's power over the
+  March test and 1.67 times over its first 620 cycles (run record ``power_workload``),
+  beyond the IR bars' factor of 1.25. Textured moving scenes stay within 1.055 times it.
+  At 1.25 times the BIST figure the two levels' ``VSS`` drops would add to about 1.74%,
+  within the 2.0% budget, but the top's share would be about 1.24% against 1.0%.
