@@ -78,7 +78,7 @@ unless the row names another run.
 | Mutants caught, main bench alone (binds at a release) | 85% of 30, 70% of 20 in control | top 83.3% and 75%; slice 80% and 95% (missed) | release runs of both levels |
 | Coverage | 90% of lines and branches | top 99.3% and 96.3%; slice 100% and 99.3% | sign-off runs `mfe_top`, `mfe_slice` |
 | Gate-level checks | pass on the routed netlists | input gates, scan (20 chains), reset from unknown, power cycles with R4 and R7, BIST through the TAP | `make gate-checks` in `make signoff` of release 1.0, run records `gate_level` and `release_1_0` |
-| CI | green, about 30 minutes | commit `9e6d7dd`: 9 steps pass in 21.7 minutes at the default 8 threads, two steps at a time (top function 20.9, slice function 15.9, flow 3.3 minutes); 38.3 minutes at 4 threads under a load average of 6 to 14 (commit `d5e3fa2`) | `.ci/run` from a clean clone with an empty HOME |
+| CI | green, about 30 minutes | commit `ab1860c`: 9 steps pass in 24.6 minutes at the default 8 threads, two steps at a time (top function 24.1, slice function 18.6, flow 3.0 minutes, the top now on the routed slice's views); 21.7 minutes at commit `9e6d7dd` | `.ci/run` from a clean clone with an empty HOME |
 
 The mutant checks of a whole run count a second bench, built with
 `MFE_TB_INSIDE`, whose probes reach inside the design: every SRAM holds zeros as
