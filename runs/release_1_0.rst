@@ -24,8 +24,8 @@ after 78.5 minutes (4,710 s). The release runs took 1,661 s (slice) and 1,578 s 
 the slice's beside the top's sign-off run. The clone was then brought to commit ``b942688``, whose
 changes touch only ``flow/handoff.mk`` and a run record, which ``make signoff`` does not
 read, and ``make handoff THREADS=4`` and ``make test-handoff`` ran there. The commits
-after it up to the tag change only documents, run records and the power summary script
-(``git diff --stat 0e48ac4 v1.0``). None of them changes an input of the layouts or of
+after it up to the tag change only documents, run records, and the power summary script
+with its test cases (``git diff --stat 0e48ac4 v1.0``). None of them changes an input of the layouts or of
 the sign-off configuration.
 
 Three faults of ``make signoff`` showed up only in a clean checkout under ``make -j2``, and
