@@ -348,7 +348,29 @@ SIGNOFF_BUILD := build/signoff
 signoff-slice: gds-slice abstract-slice
 	signoff run signoff/$(SLICE).toml --out $(SIGNOFF_BUILD)/$(SLICE) -j $(THREADS)
 
-signoff-top: signoff-slice gds-top
+# Slice views for the top's sign-off, each corner in a session of its own, from the routed
+# slice and its own sign-off run's parasitics. The flow's views, which the top's layout
+# keeps, come from the flow's extraction and are up to 50 ps off at the slow corner.
+SLICE_SIGNOFF_VIEWS := $(SLICE_BUILD)/signoff_views
+SLICE_SIGNOFF_VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(SLICE_SIGNOFF_VIEWS)/$(SLICE)_$(corner).lib)
+
+# Sign-off's name of each corner
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_typ := typ_1p20V_25C
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
+slice_signoff_spef = $(SIGNOFF_BUILD)/$(SLICE)/parasitics/$(SIGNOFF_CORNER_$(1)).spef
+
+# The slice's run writes the parasitics, so they wait for it. Add -o signoff-slice to write
+# the views from the run as it stands without running it again.
+$(SIGNOFF_BUILD)/$(SLICE)/parasitics/%.spef: signoff-slice
+	@test -f $@ || { echo "$@: not written by the slice's sign-off run"; exit 1; }
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call pnr_step,$(SLICE_SIGNOFF_VIEWS)/$(SLICE)_$(corner).lib,flow/common/timing_view.tcl,\
+	$(SLICE_FINAL_ODB) $(SLICE_VIEWS_SDC) $(call slice_signoff_spef,$(corner)),\
+	$(SLICE_ENV) STAGE_INPUT=$(SLICE_FINAL_ODB) CORNER=$(corner) VIEWS_SDC=$(SLICE_VIEWS_SDC) \
+	VIEWS_SPEF=$(call slice_signoff_spef,$(corner)) VIEWS_OUTPUT=$(SLICE_SIGNOFF_VIEWS)/$(SLICE)_$(corner).lib)))
+
+signoff-top: signoff-slice gds-top $(SLICE_SIGNOFF_VIEW_FILES)
 	signoff run signoff/$(TOP).toml -D top_build=$(TOP_STAGES) --out $(SIGNOFF_BUILD)/$(TOP) -j $(THREADS)
 
 # The netlist and layout checks read the final layouts, so they start once both exist

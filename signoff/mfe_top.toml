@@ -52,12 +52,14 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
-# The top's copy of the slice's abstract, open on TopMetal1 between the slice's straps
+# The top's copy of the slice's abstract, open on TopMetal1 between the slice's straps.
+# Its Liberty views are written from the slice's own sign-off parasitics (make signoff-top).
+# The flow's views come from the flow's extraction and are up to 50 ps off at slow.
 [[macro]]
 name = "mfe_slice"
 lef = "$top_build/slice_view/mfe_slice.lef"
 gds = "build/mfe_slice/final/mfe_slice.gds"
-lib = { slow = "build/mfe_slice/views/mfe_slice_slow.lib", typical = "build/mfe_slice/views/mfe_slice_typ.lib", fast = "build/mfe_slice/views/mfe_slice_fast.lib" }
+lib = { slow = "build/mfe_slice/signoff_views/mfe_slice_slow.lib", typical = "build/mfe_slice/signoff_views/mfe_slice_typ.lib", fast = "build/mfe_slice/signoff_views/mfe_slice_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
