@@ -12,6 +12,13 @@ TOP := mfe_top
 SLICE_BUILD := build/$(SLICE)
 TOP_BUILD := build/$(TOP)
 
+# Whole sign-off runs, and their parasitics by corner: $(call signoff_spef,level,corner)
+SIGNOFF_BUILD := build/signoff
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_typ := typ_1p20V_25C
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
+signoff_spef = $(SIGNOFF_BUILD)/$(1)/parasitics/$(SIGNOFF_CORNER_$(2)).spef
+
 # Design files, which signoff reads too
 SLICE_DESIGN ?= designs/$(SLICE).json
 TOP_DESIGN ?= designs/$(TOP).json
@@ -342,7 +349,6 @@ include tools/sim.mk
 # Sign-off of every level from a clean checkout: the slice to GDS and its whole run,
 # then the top on the slice's views, then the project's own netlist checks. The top's
 # run needs the slice's to have passed, which its levels check reads.
-SIGNOFF_BUILD := build/signoff
 
 .PHONY: signoff signoff-slice signoff-top
 signoff-slice: gds-slice abstract-slice
@@ -354,11 +360,7 @@ signoff-slice: gds-slice abstract-slice
 SLICE_SIGNOFF_VIEWS := $(SLICE_BUILD)/signoff_views
 SLICE_SIGNOFF_VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(SLICE_SIGNOFF_VIEWS)/$(SLICE)_$(corner).lib)
 
-# Sign-off's name of each corner
-SIGNOFF_CORNER_slow := slow_1p08V_125C
-SIGNOFF_CORNER_typ := typ_1p20V_25C
-SIGNOFF_CORNER_fast := fast_1p32V_m40C
-slice_signoff_spef = $(SIGNOFF_BUILD)/$(SLICE)/parasitics/$(SIGNOFF_CORNER_$(1)).spef
+slice_signoff_spef = $(call signoff_spef,$(SLICE),$(1))
 
 # The slice's run writes the parasitics, so they wait for it. Add -o signoff-slice to write
 # the views from the run as it stands without running it again.

@@ -7,6 +7,10 @@ FLAT_SCRIPT := scripts/flat_timing.tcl
 FLAT_SUMMARY := scripts/flat_timing_summary.py
 FLAT_SLICE := build/mfe_slice/final
 FLAT_TOP := $(TOP_STAGES)/final
+
+# Each level's parasitics come from its own whole sign-off run, as sign-off extracted them
+flat_spef = $(call signoff_spef,$(1),$(2))
+
 FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_BUILD)/$(mode)_$(corner).txt))
 
 # Two sessions at a time of four threads each keep the run to eight threads
@@ -21,14 +25,14 @@ $(FLAT_BUILD)/$(1)_$(2).txt: $(FLAT_BUILD)/$(1)_$(2).sum
 	@rm -f $$@
 	@echo "$$(@F): log in $(FLAT_BUILD)/$(1)_$(2).log"
 	@MODE=$(1) CORNER=$(2) MODE_SDC=constraints/mfe_top/$(1).sdc FLAT_OUTPUT=$$@ \
-	SLICE_NETLIST=$(FLAT_SLICE)/mfe_slice.v SLICE_SPEF=$(FLAT_SLICE)/mfe_slice_$(2).spef \
-	TOP_NETLIST=$(FLAT_TOP)/mfe_top.v TOP_SPEF=$(FLAT_TOP)/mfe_top_$(2).spef \
+	SLICE_NETLIST=$(FLAT_SLICE)/mfe_slice.v SLICE_SPEF=$(call flat_spef,$(SLICE),$(2)) \
+	TOP_NETLIST=$(FLAT_TOP)/mfe_top.v TOP_SPEF=$(call flat_spef,$(TOP),$(2)) \
 	$$(PNR) $$(PNR_LOG) $(FLAT_BUILD)/$(1)_$(2).log $(FLAT_SCRIPT) > /dev/null \
 		|| { tail -20 $(FLAT_BUILD)/$(1)_$(2).log; exit 1; }
 
 $(FLAT_BUILD)/$(1)_$(2).sum: FORCE
-	$$(call inputs_sum,$(FLAT_SLICE)/mfe_slice.v $(FLAT_SLICE)/mfe_slice_$(2).spef \
-		$(FLAT_TOP)/mfe_top.v $(FLAT_TOP)/mfe_top_$(2).spef $(TOP_SDC_FILES) $(SIGNOFF_SDC_DIR)/sdc.tcl \
+	$$(call inputs_sum,$(FLAT_SLICE)/mfe_slice.v $(call flat_spef,$(SLICE),$(2)) \
+		$(FLAT_TOP)/mfe_top.v $(call flat_spef,$(TOP),$(2)) $(TOP_SDC_FILES) $(SIGNOFF_SDC_DIR)/sdc.tcl \
 		$(call flat_libs,$(2)) $(FLAT_SCRIPT) tools/tools.mk,$$(PNR))
 endef
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_session,$(mode),$(corner)))))

@@ -14,11 +14,6 @@ HANDOFF_LEVELS := $(SLICE) $(TOP)
 HANDOFF_CORNERS := slow typ fast
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-# Sign-off's name of each corner, as its parasitics are kept
-HANDOFF_SIGNOFF_CORNER_slow := slow_1p08V_125C
-HANDOFF_SIGNOFF_CORNER_typ := typ_1p20V_25C
-HANDOFF_SIGNOFF_CORNER_fast := fast_1p32V_m40C
-
 # Each level's final layout and whole sign-off run, where the flow leaves them and as copied
 HANDOFF_SOURCE_FINAL_$(SLICE) := $(SLICE_FINAL)
 HANDOFF_SOURCE_FINAL_$(TOP) := $(TOP_STAGES)/final
@@ -39,7 +34,7 @@ HANDOFF_ROUTING_$(TOP) := Metal2-TopMetal1
 
 # The top reads the slice's delivered Liberty of the same corner: $(call handoff_block_libs,level,corner)
 handoff_block_libs = $(if $(filter $(TOP),$(1)),$(HANDOFF)/$(SLICE)_$(2).lib)
-handoff_run_spef = $(HANDOFF_RUN_$(1))/parasitics/$(HANDOFF_SIGNOFF_CORNER_$(2)).spef
+handoff_run_spef = $(HANDOFF_RUN_$(1))/parasitics/$(SIGNOFF_CORNER_$(2)).spef
 
 # The model must agree with the routed level within this margin at every port, well under
 # the 0.05 ns hold uncertainty that the constraints give each port. The asynchronous ports
@@ -286,7 +281,7 @@ $(1).lef	$(if $(filter $(TOP),$(1)),scripts/handoff_layout.tcl and scripts/hando
 $(1).v	scripts/handoff_layout.tcl on $(HANDOFF_SOURCE_FINAL_$(1))/$(1).odb, physical cells left out	$(HANDOFF_CHECKS)/netlists_$(1).txt
 $(1)_lvs.v	scripts/handoff_layout.tcl on $(HANDOFF_SOURCE_FINAL_$(1))/$(1).odb, every cell and the supplies	$(HANDOFF_CHECKS)/netlists_$(1).txt
 $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib	flow/common/timing_view.tcl in a session at $(corner) on $(HANDOFF_SOURCE_FINAL_$(1))/$(1).odb with sign-off's parasitics	$(HANDOFF_CHECKS)/model_$(1)_$(corner).txt
-$(1)_$(corner).spef	sign-off run $(HANDOFF_SOURCE_RUN_$(1)): parasitics/$(HANDOFF_SIGNOFF_CORNER_$(corner)).spef	$(HANDOFF_CHECKS)/run_$(1).txt
+$(1)_$(corner).spef	sign-off run $(HANDOFF_SOURCE_RUN_$(1)): parasitics/$(SIGNOFF_CORNER_$(corner)).spef	$(HANDOFF_CHECKS)/run_$(1).txt
 )$(foreach mode,$(HANDOFF_MODES_$(1)),$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(mode)_$(corner).sdc	scripts/handoff_sdc.tcl from constraints/$(1)/$(mode).sdc and the arrivals at $(corner)	$(HANDOFF_CHECKS)/sdc_$(1)_$(mode)_$(corner).txt
 ))ir/$(1)_ir.tsv	scripts/handoff_ir.py on sign-off run $(HANDOFF_SOURCE_RUN_$(1)): ir/	$(HANDOFF_CHECKS)/run_$(1).txt
 $(foreach rail,$(subst $(comma), ,$(HANDOFF_RAILS_$(1))),ir/$(1)_$(rail).voltage.csv	sign-off run $(HANDOFF_SOURCE_RUN_$(1)): ir/$(rail).voltage.csv	$(HANDOFF_CHECKS)/run_$(1).txt
