@@ -129,7 +129,10 @@ The deck was run again on ``wide_4um_run60``, ``strap_end_4um`` and
 the first two and flagged only the third, so the row ``signoff_deck_tm2_bR`` stays. A
 third try on 2026-12-26, with sign-off 1.6d installed, ran the deck on those three and
 ``wide_jog_4um_run60``: one TM2.bR marker on ``wide_narrow_4um_run60`` and none on the
-other three, as before. On
+other three, as before. A fourth try, later the same day, ran sign-off's own tiled copy of
+the deck, taken from the top's whole run with the command line that the run logged
+(``no_recommended=false``), on the same four cases. Its reports again hold one TM2.bR item
+for ``wide_narrow_4um_run60`` and none for the other three, so the row stays. On
 the data-flow floorplan's GDS (top run 5) ``make check-tm2-top`` passes with 36 wide
 TopMetal2 lines, every close pair 5.000 um apart, and ``make check-tm2-slice`` passes on
 the slice, which has no TopMetal2.
