@@ -3,7 +3,8 @@ Flat timing across the hierarchy
 
 The top's sign-off reads each of ``u_slice0`` to ``u_slice3`` through the slice's
 Liberty views, so a path that crosses a slice boundary is timed there against a model of
-the slice. The flat check reads both levels' final netlists and SPEF together, links
+the slice. The flat check reads both levels' final netlists together with the SPEF of each
+level's own whole sign-off run (run F on, before it the flow's final extraction), links
 ``mfe_top`` with the four slice instances expanded, and times every mode at the slow and
 the fast corner with propagated clocks. Each mode and corner runs in a session of its
 own, because clock latencies of two corners mix in one session.
@@ -280,6 +281,39 @@ u_slice1   fast    0.933        0.046        1.003        0.101
 u_slice2   fast    0.869        0.046        1.002        0.101
 u_slice3   fast    0.898        0.046        1.003        0.101
 =========  ======  ===========  ===========  ===========  ===========
+
+Run F, on sign-off's parasitics
+-------------------------------
+
+Until run F each session read the flow's final SPEF of both levels. The slice's flow
+extraction puts up to 50 ps more or less on its ports at slow than sign-off's does (run
+record ``handoff``), so run F reads the SPEF that each level's whole sign-off run wrote
+(``build/signoff/LEVEL/parasitics``). It timed the release netlists (top ``mfe_top.v``
+sha256 2797855ad66b in ``build/mfe_top_dataflow/final``, slice 534e76908097) with the
+whole runs of the working tree, whose layouts equal the release build's, by ``make
+flat-timing`` at the default two sessions of four threads. The sessions took 23 s and all
+passed (``flat timing: PASS, 8 sessions, 0 failures``). Slacks in ns, worst over the four
+modes:
+
+=====================  ====================  ====================
+Figure                 Release, flow SPEF    Run F, sign-off SPEF
+=====================  ====================  ====================
+Register setup, slow   +0.072                +0.031
+Register hold, fast    +0.110                +0.104
+Port setup, slow       +0.136                +0.150
+Port hold, fast        +0.072                +0.086
+Boundary setup, slow   +0.348                +0.414
+Boundary hold, fast    +0.220                +0.217
+Border link setup      +3.705                +3.708
+Border link hold       +0.332                +0.338
+=====================  ====================  ====================
+
+The worst register path is now inside ``u_slice2``, from ``u_matcher.running`` to
+``u_matcher.column_head[3]``, with +0.031 ns, which is the slice's own worst setup in its
+sign-off run (+0.032 ns). The port paths count from the same references as before
+(``clk_pix`` 2.457 ns at slow and 1.008 ns at fast). ``make test-flat-timing`` still reads
+the flow's SPEF, which every layout build has, and its eleven cases failed as they should
+on these netlists (``11 passed, 0 failed``).
 
 Against the top's sign-off
 --------------------------

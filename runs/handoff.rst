@@ -285,9 +285,10 @@ slice  within 2.6 ps at slow, 2.1 at typical, 0.9     PASS at every corner
        at fast
 =====  =============================================  ======================
 
-The top was laid out and signed off against the flow's own slice views, which stay up to
-50 ps off the slice's timing on sign-off's parasitics at the slow corner (the run
-before). The flat timing of both netlists with sign-off's parasitics (run record
-``flat_timing``) covers that difference: the slices' boundaries keep +0.348 ns of setup
-and +0.220 ns of hold there in the release build.
-
+The top was laid out against the flow's own slice views, which stay up to 50 ps off the
+slice's timing on sign-off's parasitics at the slow corner (the run before). Its sign-off
+now reads views written the same way as the hand-off's, from the slice's sign-off
+parasitics (run record ``top_signoff_views``), and the flat timing of both netlists reads
+each level's sign-off parasitics too (run record ``flat_timing``, run F), where the slices'
+boundaries keep +0.414 ns of setup and +0.217 ns of hold. Before that change, the flat
+timing read the flow's extraction.

@@ -116,4 +116,5 @@ Not run and open
   test-handoff`` were not run, since ``flow/handoff.mk`` is unchanged. ``make -n signoff``
   and ``make -n handoff`` parse, and ``make check-tools`` passes.
 * The slice's minimum period at slow keeps 31 ps, the slice's own setup margin.
-* Flat timing still reads the slice flow's SPEF (run record ``flat_timing``).
+* Flat timing read the flow's SPEF of both levels when this run was made. It now reads
+  each level's sign-off parasitics (run record ``flat_timing``, run F).
