@@ -279,7 +279,7 @@ include tools/gate.mk
 # step runs beside it. A level's early sign-off reads its placed DEF, or its synthesized
 # netlist where placement did not finish.
 CI_BUILD := build/ci
-CI_STEPS := top-function slice-function model flow slice-early top-early eq-slice eq-top eq-cases
+CI_STEPS := top-function slice-function model bench-cases flow slice-early top-early eq-slice eq-top eq-cases
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 CI_JOBS := 2
 CI_STEP_THREADS = $(shell threads=$$(( $(THREADS) / $(CI_JOBS) )); echo $$(( threads > 0 ? threads : 1 )))
@@ -324,6 +324,9 @@ ci-step-slice-function:
 ci-step-model:
 	$(call ci_step,model,python3 model/test_mfe_model.py)
 
+ci-step-bench-cases:
+	$(call ci_step,bench-cases,$(MAKE) --no-print-directory test-slice-ports)
+
 # The flow, then the checks that read its databases and netlists
 ci-step-flow:
 	$(call ci_step,flow,$(MAKE) --no-print-directory ci-flow)
@@ -345,6 +348,12 @@ ci-step-eq-cases: ci-step-flow
 
 # Testbench runs on RTL
 include tools/sim.mk
+
+# Cases of the slice port checks: the clean one passes, and each other case must fail
+# the check with its own line
+.PHONY: test-slice-ports
+test-slice-ports:
+	$(MAKE) --no-print-directory bench SIM_DESIGN=tests/cases/slice_ports/cases.json SIM_BUILD=build/slice_ports_cases
 
 # Sign-off of every level from a clean checkout: the slice to GDS and its whole run,
 # then the top on the slice's views, then the project's own netlist checks. The top's

@@ -8,12 +8,15 @@ def = "build/mfe_slice/final/mfe_slice.def"
 gds = "build/mfe_slice/final/mfe_slice.gds"
 
 # A second bench, the sign-off bench with probes inside the design: every SRAM holds zeros
-# when it leaves a passed BIST run, no output of a closed clamp is high, and no slice clock
-# runs while the slices are off. It counts for coverage and mutants, not at a release.
+# when it leaves a passed BIST run, no output of a closed clamp is high, no slice clock
+# runs while the slices are off, and each slice's outputs keep the interface's rules at its
+# ports (MFE_TB_SLICE). The design check refuses these in the main bench, because they bind
+# inside the top, the slice's level above. It counts for coverage and mutants, not at a
+# release.
 [[extra_bench]]
 top = "mfe_tb"
-files = ["rtl/mfe_sync.sv", "rtl/mfe_clock_gate.sv", "rtl/mfe_clamp.sv", "rtl/mfe_ingress.sv", "rtl/mfe_distributor.sv", "rtl/mfe_threshold.sv", "rtl/mfe_window.sv", "rtl/mfe_collector.sv", "rtl/mfe_power.sv", "rtl/mfe_tap.sv", "rtl/mfe_mbist.sv", "rtl/mfe_top.sv", "tb/mfe_tb_pkg.sv", "tb/mfe_tb_probes.sv", "tb/mfe_tb_tap.sv", "tb/mfe_tb_flags.sv", "tb/mfe_tb_vectors.sv", "tb/mfe_tb.sv"]
-defines = ["MFE_TB_INSIDE"]
+files = ["rtl/mfe_sync.sv", "rtl/mfe_clock_gate.sv", "rtl/mfe_clamp.sv", "rtl/mfe_ingress.sv", "rtl/mfe_distributor.sv", "rtl/mfe_threshold.sv", "rtl/mfe_window.sv", "rtl/mfe_collector.sv", "rtl/mfe_power.sv", "rtl/mfe_tap.sv", "rtl/mfe_mbist.sv", "rtl/mfe_top.sv", "tb/mfe_tb_pkg.sv", "tb/mfe_tb_probes.sv", "tb/mfe_tb_slice.sv", "tb/mfe_tb_tap.sv", "tb/mfe_tb_flags.sv", "tb/mfe_tb_vectors.sv", "tb/mfe_tb.sv"]
+defines = ["MFE_TB_INSIDE", "MFE_TB_SLICE"]
 plusargs = ["+test=power", "+test=resets"]
 
 [[macro]]

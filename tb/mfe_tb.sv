@@ -173,6 +173,11 @@ module mfe_tb;
 `else
     $display("INFO probes: none, the ports alone are checked");
 `endif
+`ifdef MFE_TB_SLICE
+    $display("INFO slice port checks bound: %0d", slice_checkers);
+    if (slice_checkers != 4)
+      fail($sformatf("%0d slice port checks bound, expected 4", slice_checkers));
+`endif
   endtask
 
   // Supply that answers pwr_en
@@ -1752,6 +1757,14 @@ module mfe_tb;
     u_vec.report();
     $display("INFO ports: flags, vectors, pwr_en and the slice scan outputs checked in %0d cycles, tdo in %0d tck cycles",
              port_cycles, u_tap.tdo_checked);
+`ifdef MFE_TB_SLICE
+    for (int s = 0; s < 4; s++) begin
+      $display("INFO slice %0d ports: %0d count pulses, %0d vectors, %0d border packets, %0d BIST runs",
+               s, slice_rows[s], slice_vectors[s], slice_packets[s], slice_bist_runs[s]);
+      if (slice_rows[s] == 0)
+        fail($sformatf("the slice %0d port check saw no count pulse", s));
+    end
+`endif
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0)
       $display("BENCH PASS");

@@ -42,10 +42,12 @@ package mfe_tb_pkg;
   // Shared error count
   int errors = 0;
   int error_prints = 0;
+  string last_error = "";
   longint cycle = 0;
 
   function automatic void fail(string message);
     errors++;
+    last_error = message;
     if (error_prints < 60) begin
       $display("ERROR cycle %0d: %s", cycle, message);
       error_prints++;
@@ -64,6 +66,13 @@ package mfe_tb_pkg;
   int clamp_leaks [4] = '{0, 0, 0, 0};
   int gate_probes = 0;
   bit slices_off = 1'b0;
+
+  // Slice port records, one entry a slice
+  int slice_checkers = 0;
+  int slice_rows [4] = '{0, 0, 0, 0};
+  int slice_vectors [4] = '{0, 0, 0, 0};
+  int slice_packets [4] = '{0, 0, 0, 0};
+  int slice_bist_runs [4] = '{0, 0, 0, 0};
 
   // Count output records, sampled at each falling edge of clk_pix. A probe's role is
   // the cnt_data bit it watches (0 to 39), cnt_valid (40) or the slice reset (41).
