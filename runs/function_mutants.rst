@@ -301,13 +301,71 @@ The checks were seen to fail on bad input. Rerun on the mutant netlist of ``slic
 without a mutant. A copy whose probes leave out clamp bit 147 (``build/mut4/bad``) fails
 with ``slice 0: 40 of 41 cnt_data and cnt_valid probes bound (missing 08000000000)``.
 
+Survivors at the ports
+----------------------
+
+``scripts/mutant_port_diff.py`` takes the bench build of a sign-off mutant run, binds a
+recorder to one module's outputs, runs the main bench's eight runs without a mutant and
+with each named mutant, and compares the recorded ports at every clock edge. The
+recorder is not part of either bench. It was run on the whole runs of the working tree,
+whose draws equal those of release 1.0::
+
+    python3 scripts/mutant_port_diff.py build/signoff/mfe_slice/mutants --module mfe_slice \
+        --clock clk_pix --ports cnt_data,cnt_valid,bist_done,bist_fail,scan_out,flg_data,flg_valid,flg_sof,flg_sol,mv_data,mv_valid,nb_n_out,nb_s_out \
+        --numbers 1,3,8,9,17,19 --build build/port_diff/slice
+    python3 scripts/mutant_port_diff.py build/signoff/mfe_top/mutants --module mfe_top \
+        --clock clk_pix --ports flag_data,flag_valid,flag_sof,flag_sol,vec_data,vec_valid,tdo,scan_out,pwr_en \
+        --numbers 11,12,21,24,25,97,99,104,106,110 --build build/port_diff/top
+
+Every run without a mutant passed. At the slice's ports, mutant 8 changes ``cnt_data``
+of all four slices from the 281st edge of every run (32 of 32 records differ), which
+shows that the comparison sees a change. Mutants 1, 3, 9, 17 and 19 change no slice
+output in any cycle. At the top's ports none of the ten top survivors changes an output
+in any cycle of the eight runs. So only mutant 8 can be answered by a check at a port
+of its own level with the runs as they are, and only at the slice's ports.
+
+The slice's main bench cannot reach those ports. Its design stands at
+``dut.u_slice0`` to ``u_slice3`` inside ``mfe_top``, which the bench builds from the
+RTL, and sign-off's design check refused every attempt to bind a check to them:
+``bind mfe_slice``, ``bind mfe_top``, and ``bind mfe_clamp`` and ``bind mfe_clock_gate``
+(the top's clamps and slice clock gates, which carry the slice buses whole), each with
+``fail bench/inside: ... places where the bench reaches inside the design``. The checks
+of the interface's table of slice outputs (``tb/mfe_tb_slice.sv``) therefore joined the
+slice's second bench, bound inside the top. ``make test-slice-ports`` runs 18 cases:
+the clean one passes, and each of the other 17 fails the check with its own line. In
+the slice's run ``build/sig_slice_mut`` (``--only design,bench,coverage,mutants``, 4
+threads, under a load average of 4 to 6) the second bench caught mutant 8 with the new
+check (``cnt_data changed from ... with cnt_valid low``), and the main bench's eight
+runs stayed within their budget.
+
+Mutant 9's proof settles on a less loaded machine. In ``build/sig_slice_mut`` its log
+reads ``Networks are equivalent.  Time =  4.64 sec``, so
+sign-off replaced it by mutant 34, which the main bench catches. The slice then scored:
+
+================  ====================  =====================
+Score             Whole run             Main bench alone
+================  ====================  =====================
+All modules       27 of 30 (90.0%)      25 of 30 (83.3%)
+Control           19 of 20              19 of 20 (95.0%)
+================  ====================  =====================
+
+The survivors were 1, 17 and 19, and the second bench alone caught 3 and 8. In the
+release 1.0 run the same proof was stopped at its CPU limit of 20 s, after the line
+``Reached limit on the number of timeframes (8)``, while the top's release run shared
+the machine.
+
 What stays open
 ---------------
 
 Both levels stay below 26 of 30 with the main bench alone: the top at 25 and the
 slice at 24, or 25 once mutant 9's proof settles. That score binds at a release, where
 nothing may be listed as open, so no release can pass until a port test closes the
-gap, and none has been found. The slice's row in ``signoff/pending`` was taken off once
+gap, and none has been found. The port comparison above shows why: no top survivor
+changes a top output, and the one slice survivor that changes a slice output (8) can be
+checked only by a bench whose design is the slice itself. Such a bench, with its own
+stimulus for the neighbours' border links, the thresholds and the window roles, would
+bring the slice to 26 of 30 if it caught every mutant that the top's bench catches now
+and mutant 9's proof settled. It has not been written. The slice's row in ``signoff/pending`` was taken off once
 the whole run caught 26 of 30 with the probe. The bench with the new checks runs on the
 netlists in each whole run's gatesim check.
 
