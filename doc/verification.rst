@@ -106,3 +106,41 @@ design samples it, from the third edge after ``rst_n`` rises. A check of
 ``test_mode`` starts one edge after the input changes. ``scan_out[3:0]`` and the
 streams in test mode are not checked, because their values are not specified.
 Each run prints how many cycles it checked.
+
+Second bench
+------------
+
+Sign-off counts a second bench of each level for coverage and mutants, but not at
+a release. It is the same testbench, built with ``MFE_TB_INSIDE``, and runs the
+``power`` and ``resets`` tests with probes inside the top: every SRAM holds zeros
+when it leaves a passed BIST run, no closed clamp passes a high output, and no
+slice clock runs while ``pwr_en`` and ``test_mode`` are low. The top's copy also
+checks that a slice's ``cnt_data`` changes only with its ``cnt_valid``.
+
+The slice's copy is also built with ``MFE_TB_SLICE`` and checks each slice's
+outputs at its ports, sampled between edges of the slice's own clock, against the
+interface description's table of slice outputs:
+
+=====================  =====================================================================
+Output                 Check
+=====================  =====================================================================
+every output           Low while the slice reset is asserted
+``flg_*``              ``flg_data``, ``flg_sof`` and ``flg_sol`` low whenever ``flg_valid``
+                       is low
+``cnt_valid``,         One single-cycle pulse 1 to 4 cycles after each flag row's last beat,
+``cnt_data``           before the next row ends. ``cnt_data`` changes only with
+                       ``cnt_valid`` and is zero from reset
+``mv_valid``,          Every vector in one slot of four cycles, counted from the reset
+``mv_data``            release, and ``mv_data`` zero whenever ``mv_valid`` is low
+``nb_n_out``,          Packets of four beats with bit 16 high on the first beat alone, on
+``nb_s_out``           both links together, and zero between packets
+``bist_done``,         Low before the first start. Both cleared three cycles after a start.
+``bist_fail``          Fail bits only rise during a run, and both hold once
+                       ``bist_done`` rises
+=====================  =====================================================================
+
+The three-cycle allowance covers the slice's input and output registers. These
+checks cannot join the main bench of the slice, because they bind inside
+``mfe_top``, the slice's level above, and sign-off's design check refuses any
+bench that reaches there. ``make test-slice-ports`` runs one clean case and 17
+cases that each break one rule and must fail the check with its own line.
