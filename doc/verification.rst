@@ -113,9 +113,9 @@ Second bench
 Sign-off counts a second bench of each level for coverage and mutants, but not at
 a release. It is the same testbench, built with ``MFE_TB_INSIDE``, and runs the
 ``power`` and ``resets`` tests with probes inside the top: every SRAM holds zeros
-when it leaves a passed BIST run, no closed clamp passes a high output, and no
-slice clock runs while ``pwr_en`` and ``test_mode`` are low. The top's copy also
-checks that a slice's ``cnt_data`` changes only with its ``cnt_valid``.
+when it leaves a passed BIST run, no closed clamp passes a high output, no slice
+clock runs while ``pwr_en`` and ``test_mode`` are low, and a slice's ``cnt_data``
+changes only with its ``cnt_valid``.
 
 The slice's copy is also built with ``MFE_TB_SLICE`` and checks each slice's
 outputs at its ports, sampled between edges of the slice's own clock, against the
