@@ -203,9 +203,13 @@ module mfe_tb_slices (
   end
 endmodule
 
-// The top is the testbench's level above the slice, so its buses are the slice's ports
+// The top is the testbench's level above the slice, so its buses are the slice's ports. The
+// bind is compiled only with MFE_TB_SLICE, because the slice's own testbench instantiates
+// the port check and sign-off refuses a bind in a main bench.
+`ifdef MFE_TB_SLICE
 bind mfe_top mfe_tb_slices u_tb_slices (
   .slice_clk (slice_clk),
   .slice_in  (slice_in),
   .slice_out (slice_out)
 );
+`endif
