@@ -134,6 +134,7 @@ module mfe_slice_tb;
   logic [15:0]  roles [MAX_FRAMES];
   logic [239:0] cells [MAX_BLOCKS * CELL_ROWS];
 
+  string  vectors_root = "tb/vectors";
   string  scene_name = "workload";
   string  event_name = "";
   int     q = 0;
@@ -154,7 +155,8 @@ module mfe_slice_tb;
     void'($value$plusargs("scene=%s", scene_name));
     void'($value$plusargs("slice=%d", slice_arg));
     void'($value$plusargs("event=%s", event_name));
-    directory = $sformatf("tb/vectors/%s/slice%0d", scene_name, slice_arg);
+    void'($value$plusargs("vectors=%s", vectors_root));
+    directory = $sformatf("%s/%s/slice%0d", vectors_root, scene_name, slice_arg);
     if (event_name != "")
       directory = {directory, "_", event_name};
 
