@@ -325,7 +325,7 @@ ci-step-model:
 	$(call ci_step,model,python3 model/test_mfe_model.py)
 
 ci-step-bench-cases:
-	$(call ci_step,bench-cases,$(MAKE) --no-print-directory test-slice-ports)
+	$(call ci_step,bench-cases,$(MAKE) --no-print-directory test-slice-ports test-slice-bench)
 
 # The flow, then the checks that read its databases and netlists
 ci-step-flow:
@@ -351,9 +351,14 @@ include tools/sim.mk
 
 # Cases of the slice port checks: the clean one passes, and each other case must fail
 # the check with its own line
-.PHONY: test-slice-ports
+.PHONY: test-slice-ports test-slice-bench
 test-slice-ports:
 	$(MAKE) --no-print-directory bench SIM_DESIGN=tests/cases/slice_ports/cases.json SIM_BUILD=build/slice_ports_cases
+
+# Cases of the slice's own testbench: it passes on the model's files, and fails on a copy
+# with one bit flipped in each case
+test-slice-bench:
+	tests/cases/run_slice_bench_cases.sh build/slice_bench_cases
 
 # Sign-off of every level from a clean checkout: the slice to GDS and its whole run,
 # then the top on the slice's views, then the project's own netlist checks. The top's

@@ -28,41 +28,27 @@
   },
   "more_resets": [],
   "bench": {
-    "top": "mfe_tb",
+    "top": "mfe_slice_tb",
     "files": [
-      "rtl/mfe_sync.sv",
-      "rtl/mfe_clock_gate.sv",
-      "rtl/mfe_clamp.sv",
-      "rtl/mfe_ingress.sv",
-      "rtl/mfe_distributor.sv",
-      "rtl/mfe_threshold.sv",
-      "rtl/mfe_window.sv",
-      "rtl/mfe_collector.sv",
-      "rtl/mfe_power.sv",
-      "rtl/mfe_tap.sv",
-      "rtl/mfe_mbist.sv",
-      "rtl/mfe_top.sv",
       "tb/mfe_tb_pkg.sv",
-      "tb/mfe_tb_tap.sv",
-      "tb/mfe_tb_flags.sv",
-      "tb/mfe_tb_vectors.sv",
-      "tb/mfe_tb.sv"
+      "tb/mfe_tb_slice.sv",
+      "tb/slice/mfe_slice_tb.sv"
     ],
     "inc": [],
     "data": [
       "tb/vectors"
     ],
-    "seconds": 30,
-    "instance": "dut.u_slice0",
+    "seconds": 25,
     "plusargs": [
-      "+test=workload",
-      "+test=config",
-      "+test=diagonal",
-      "+test=static",
-      "+test=moving",
-      "+test=rows126",
-      "+test=power",
-      "+test=resets"
+      "+scene=workload +slice=0",
+      "+scene=diagonal +slice=1",
+      "+scene=diagonal +slice=3",
+      "+scene=moving +slice=2",
+      "+scene=static +slice=3",
+      "+scene=rows126up +slice=1",
+      "+scene=rows126 +slice=2",
+      "+scene=workload +slice=2 +event=bist",
+      "+scene=diagonal +slice=1 +event=resets"
     ]
   },
   "spec": "doc/specification.rst",

@@ -7,12 +7,11 @@ synth = "build/mfe_slice/synth/mfe_slice.v"
 def = "build/mfe_slice/final/mfe_slice.def"
 gds = "build/mfe_slice/final/mfe_slice.gds"
 
-# A second bench, the sign-off bench with probes inside the design: every SRAM holds zeros
-# when it leaves a passed BIST run, no output of a closed clamp is high, no slice clock
-# runs while the slices are off, and each slice's outputs keep the interface's rules at its
-# ports (MFE_TB_SLICE). The design check refuses these in the main bench, because they bind
-# inside the top, the slice's level above. It counts for coverage and mutants, not at a
-# release.
+# A second bench: the top-level testbench with the four slices inside mfe_top, and probes
+# there. Every SRAM holds zeros when it leaves a passed BIST run, no output of a closed
+# clamp is high, no slice clock runs while the slices are off, and each slice's outputs
+# keep the interface's rules at its ports (MFE_TB_SLICE). The main bench is the slice's own
+# testbench. This one counts for coverage and mutants, not at a release.
 [[extra_bench]]
 top = "mfe_tb"
 files = ["rtl/mfe_sync.sv", "rtl/mfe_clock_gate.sv", "rtl/mfe_clamp.sv", "rtl/mfe_ingress.sv", "rtl/mfe_distributor.sv", "rtl/mfe_threshold.sv", "rtl/mfe_window.sv", "rtl/mfe_collector.sv", "rtl/mfe_power.sv", "rtl/mfe_tap.sv", "rtl/mfe_mbist.sv", "rtl/mfe_top.sv", "tb/mfe_tb_pkg.sv", "tb/mfe_tb_probes.sv", "tb/mfe_tb_slice.sv", "tb/mfe_tb_tap.sv", "tb/mfe_tb_flags.sv", "tb/mfe_tb_vectors.sv", "tb/mfe_tb.sv"]
