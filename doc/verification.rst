@@ -107,11 +107,23 @@ design samples it, from the third edge after ``rst_n`` rises. A check of
 streams in test mode are not checked, because their values are not specified.
 Each run prints how many cycles it checked.
 
+Slice testbench
+---------------
+
+The slice has a testbench of its own, ``mfe_slice_tb`` in ``tb/slice``, which
+is the slice's main bench at sign-off. It drives the slice's inputs as the top
+does, answers its border packets with the neighbours' packets, and compares
+every flag row, count, vector row and packet with files that the model writes
+for the slice's quarter. It also carries the port checks of the table below, on
+the slice's own ports. Its nine runs cover the four slices, the scenes above, a
+BIST run and a resets run, and ``make test-slice-bench`` runs it on six copies
+of the expected files with one bit flipped, each of which must fail.
+
 Second bench
 ------------
 
 Sign-off counts a second bench of each level for coverage and mutants, but not at
-a release. It is the same testbench, built with ``MFE_TB_INSIDE``, and runs the
+a release. It is the top-level testbench, built with ``MFE_TB_INSIDE``, and runs the
 ``power`` and ``resets`` tests with probes inside the top: every SRAM holds zeros
 when it leaves a passed BIST run, no closed clamp passes a high output, no slice
 clock runs while ``pwr_en`` and ``test_mode`` are low, and a slice's ``cnt_data``
@@ -139,8 +151,8 @@ every output           Low while the slice reset is asserted
                        ``bist_done`` rises
 =====================  =====================================================================
 
-The three-cycle allowance covers the slice's input and output registers. These
-checks cannot join the main bench of the slice, because they bind inside
-``mfe_top``, the slice's level above, and sign-off's design check refuses any
-bench that reaches there. ``make test-slice-ports`` runs one clean case and 17
+The three-cycle allowance covers the slice's input and output registers. The
+slice testbench instantiates the same checks on its design's ports. In the
+second bench they are bound inside ``mfe_top``, which sign-off's design check
+refuses in a main bench. ``make test-slice-ports`` runs one clean case and 17
 cases that each break one rule and must fail the check with its own line.
