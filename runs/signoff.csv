@@ -1,8 +1,4 @@
 name,figure,value
-mfe_slice,bench_cycles,232613
-mfe_slice,bench_fps,2018
-mfe_slice,bench_lanes,8
-mfe_slice,bench_latency_cycles,13
 mfe_slice,cell_area_um2,692816
 mfe_slice,core_area_um2,1.9662e+06
 mfe_slice,die_area_um2,1.99482e+06
@@ -10,7 +6,7 @@ mfe_slice,excepted_endpoints,0
 mfe_slice,exceptions,6
 mfe_slice,hold_slack_ns,0.115335
 mfe_slice,period_ns,6.45
-mfe_slice,power_mw,81.3861
+mfe_slice,power_mw,84.61
 mfe_slice,setup_slack_ns,0.032288
 mfe_slice,synth_cells,38126
 mfe_slice,timed_endpoints,48999
@@ -28,7 +24,7 @@ mfe_top,fps_per_lane,252.25
 mfe_top,hold_slack_ns,0.103772
 mfe_top,max_delays_ns,6.45
 mfe_top,period_ns,6.45
-mfe_top,power_mw,366.017
+mfe_top,power_mw,378.89
 mfe_top,setup_slack_ns,0.148173
 mfe_top,synth_cells,16343
 mfe_top,timed_endpoints,45269

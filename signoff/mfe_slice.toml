@@ -68,4 +68,4 @@ stage = "layout"
 reason = "scan chains are stitched by the layout flow after the first global placement"
 
 [power]
-workload = "test=workload"
+workload = "scene=workload,slice=0"

@@ -124,9 +124,9 @@ extra_rules = false
 
 [power]
 workload = "test=workload"
-# Each slice draws its own sign-off run's power on the top's VDD_SW and VSS: 81.39 mW on
-# the workload at the typical corner (run mfe_slice_r3)
-macro_mw.mfe_slice = 81.39
+# Each slice draws its own sign-off run's power on the top's VDD_SW and VSS: 84.61 mW on
+# the slice testbench's workload run at the typical corner
+macro_mw.mfe_slice = 84.61
 # Five TopMetal2 taps a rail on the buses along the north and south edges, where the
 # data-flow floorplan's grid puts them
 sources.VDD_AON = [["TopMetal2", 16.00, 2757.34], ["TopMetal2", 1686.09, 2757.34], ["TopMetal2", 3356.17, 2757.34], ["TopMetal2", 16.00, 89.00], ["TopMetal2", 3356.17, 89.00]]
