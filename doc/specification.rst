@@ -570,6 +570,15 @@ workload: the seven SRAMs of ``u_slice0`` and the two table SRAMs by their
 own enables, the other three slices by port activity equal to that of
 ``u_slice0``.
 
+Since the slice has a testbench of its own, its sign-off takes the power of
+that bench's ``workload`` run, slice 0 over the same three frames of the same
+scene and windows: 84.61 mW, 4.0% over the figure above. The top then draws
+378.89 mW with each slice at 84.61 mW. Both runs were made at commit
+``bacf82e`` (sign-off runs ``mfe_slice`` and ``mfe_top``). The table below keeps
+the top-level testbench's activity, against which its ratios were measured.
+Every other run stays within 1.5% of the slice's new figure, apart from memory
+BIST.
+
 The other runs of the testbench were measured with the same power check, on
 the same netlists and parasitics, over whole runs and over windows inside
 them (run record Workload power against the other runs). Only ``static`` and

@@ -324,7 +324,8 @@ output in any cycle. At the top's ports none of the ten top survivors changes an
 in any cycle of the eight runs. So only mutant 8 can be answered by a check at a port
 of its own level with the runs as they are, and only at the slice's ports.
 
-The slice's main bench cannot reach those ports. Its design stands at
+The top-level bench, the slice's main bench until the slice's own testbench below
+replaced it, cannot reach those ports. The slice's design stands there at
 ``dut.u_slice0`` to ``u_slice3`` inside ``mfe_top``, which the bench builds from the
 RTL, and sign-off's design check refused every attempt to bind a check to them:
 ``bind mfe_slice``, ``bind mfe_top``, and ``bind mfe_clamp`` and ``bind mfe_clock_gate``
@@ -354,20 +355,53 @@ release 1.0 run the same proof was stopped at its CPU limit of 20 s, after the l
 ``Reached limit on the number of timeframes (8)``, while the top's release run shared
 the machine.
 
+The slice's own testbench
+-------------------------
+
+The slice's main bench is now ``mfe_slice_tb`` (``tb/slice``), whose design is
+``mfe_slice`` itself. It drives the slice's inputs as the top does, answers its border
+packets with the neighbours' packets from the model, compares every flag row, count,
+vector row and packet with the model's files for the slice's quarter, and carries the port
+checks of the interface's slice-output table on its own ports. The top-level bench with its
+probes is the slice's second bench. The bench's nine runs take 6.7 s on one thread and
+reach 100.0% of the slice's lines and 99.3% of its branches alone. ``make
+test-slice-bench`` runs six copies of the expected files with one bit flipped, and each
+fails the bench with its own line.
+
+Every mutant that changes a slice output is caught, mutant 8 included. The survivors of the
+main bench are 1, 17 and 19, which change no slice output (run ``build/port_diff/slice``
+above), and 3, which only the second bench's SRAM probe catches. Mutants 9 and 11 are
+equivalent, and the score depends on whether their proofs end inside the prover's CPU
+limit:
+
+==================================================  =========  ===========  ===========
+Slice run                                           9 and 11   Main bench   Whole run
+==================================================  =========  ===========  ===========
+Trial ``full``, 4 threads                           11 proved  25 of 30     not read
+Trials ``full2`` and ``full3``, 4 and 2 threads     neither    24 of 30     not read
+Clean checkout 1, top-level main bench, ``-j2``     neither    23 of 30     25 of 30, FAIL
+Clean checkout 2, slice bench, 6 threads            11 proved  25 of 30     26 of 30
+Clean checkout 3, slice bench, 6 threads            both       26 of 30     27 of 30
+==================================================  =========  ===========  ===========
+
+The trials ran beside the other work of the machine, with load averages of 6 to 10. Clean
+checkout 1 ran while the slice testbench was being written and its trials ran, and sign-off
+failed the slice's whole run on its mutant score. In clean checkout 3 (run record
+``clean_signoff_2``) mutant 9's proof ended in time, mutant 34 was drawn in its place and
+the main bench caught it, so the slice's main bench reached the bar of 26 of 30 that binds
+at a release. Control stayed at 19 of 20 (95.0%) in every run, with survivor 103. The
+whole run and a release run can still miss the bar on a busy machine, where the two proofs
+run out of time.
+
 What stays open
 ---------------
 
-Both levels stay below 26 of 30 with the main bench alone: the top at 25 and the
-slice at 24, or 25 once mutant 9's proof settles. That score binds at a release, where
-nothing may be listed as open, so no release can pass until a port test closes the
-gap, and none has been found. The port comparison above shows why: no top survivor
-changes a top output, and the one slice survivor that changes a slice output (8) can be
-checked only by a bench whose design is the slice itself. Such a bench, with its own
-stimulus for the neighbours' border links, the thresholds and the window roles, would
-bring the slice to 26 of 30 if it caught every mutant that the top's bench catches now
-and mutant 9's proof settled. It has not been written. The slice's row in ``signoff/pending`` was taken off once
-the whole run caught 26 of 30 with the probe. The bench with the new checks runs on the
-netlists in each whole run's gatesim check.
+The top stays below 26 of 30 with its main bench alone, at 25. No top survivor changes a
+top output in any run (port comparison above), so no test at the top's ports can catch
+them as the runs stand. The slice reaches 26 of 30 with its own testbench when the proofs
+of its two equivalent mutants end in time, and 24 or 25 when they do not. A release run
+must therefore be made on a quiet machine, and it still fails at the top. The second bench
+runs on the netlists in each whole run's gatesim check.
 
 Earlier history
 ---------------
