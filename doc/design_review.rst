@@ -132,11 +132,14 @@ four start states.
        the slices' TopMetal1 pins.
      - Static IR drop of both levels on every rail. The top is fed at the
        five TopMetal2 taps a rail, with each slice drawing its own run's
-       81.4 mW.
+       power.
      - Pass at the workload. Sign-off run ``mfe_slice`` of release 1.0:
        ``VDD_SW`` 0.39%, ``VSS`` 0.44% at 81.4 mW. Sign-off run ``mfe_top``
        of release 1.0: ``VDD_AON`` 0.14%, ``VDD_SW`` 0.25%, ``VSS`` 0.63%
-       at 366.0 mW. The earlier trial on the plan's outline gave ``VSS``
+       at 366.0 mW. With the slice's power taken from its own testbench
+       (clean checkout at commit ``bacf82e``): slice ``VDD_SW`` 0.41%,
+       ``VSS`` 0.49% at 84.6 mW, top ``VDD_AON`` 0.14%, ``VDD_SW`` 0.26%,
+       ``VSS`` 0.65% at 378.9 mW. The earlier trial on the plan's outline gave ``VSS``
        1.20%. Memory BIST with the stream running draws more than the
        requirements' peak scene (run record ``power_workload``): over its
        first 620 cycles the levels' ``VSS`` drops add to 1.39%, with 0.99%

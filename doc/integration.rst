@@ -220,13 +220,15 @@ straps from north to south over the whole die.
 Rail         Power (workload)  Current  Static drop inside the block
 ===========  ================  =======  =============================
 ``VDD_AON``  40.4 mW           34 mA    top 0.14%
-``VDD_SW``   325.6 mW          271 mA   top 0.25%, slice 0.39%
-``VSS``      366.0 mW          305 mA   top 0.63%, slice 0.44%
+``VDD_SW``   338.4 mW          282 mA   top 0.26%, slice 0.41%
+``VSS``      378.9 mW          316 mA   top 0.65%, slice 0.49%
 ===========  ================  =======  =============================
 
 The powers are those of the ``workload`` run at the typical corner in the
-sign-off run ``mfe_top``, with each slice at its own run's 81.39 mW
-(sign-off run ``mfe_slice``), and the currents follow at 1.2 V. The drops are
+sign-off run ``mfe_top``, with each slice at its own run's 84.61 mW (sign-off
+run ``mfe_slice``, the slice testbench's ``workload`` run), and the currents
+follow at 1.2 V. Both runs were made from a clean checkout at commit
+``bacf82e`` (run record ``clean_signoff_2``). The drops are
 static, with ideal supplies at the taps for the top and at the slice's
 TopMetal1 pins for the slice, from the same two runs. Each level may drop
 0.8% of the supply on each rail at the workload's power, which is 1.0% at

@@ -111,4 +111,7 @@ Release
 ``release_1_0.rst`` records release 1.0: ``make signoff`` from a clean checkout, the
 release runs of both levels with what failed, the project's own checks on the released
 netlists and the hand-off views that ``make handoff`` built there. ``handoff.rst``
-describes the views and their checks.
+describes the views and their checks. ``top_signoff_views.rst`` records the top's timing
+on slice views written from the slice's sign-off parasitics, and ``clean_signoff_2.rst``
+the clean-checkout sign-off runs after release 1.0, with the slice's own testbench as its
+main bench.

@@ -379,16 +379,16 @@ Slice run                                           9 and 11   Main bench   Whol
 ==================================================  =========  ===========  ===========
 Trial ``full``, 4 threads                           11 proved  25 of 30     not read
 Trials ``full2`` and ``full3``, 4 and 2 threads     neither    24 of 30     not read
-Clean checkout 1, top-level main bench, ``-j2``     neither    23 of 30     25 of 30, FAIL
-Clean checkout 2, slice bench, 6 threads            11 proved  25 of 30     26 of 30
-Clean checkout 3, slice bench, 6 threads            both       26 of 30     27 of 30
+Clean checkouts A and B, top-level main bench       neither    23 of 30     25 of 30, FAIL
+Clean checkout C, slice bench, 6 threads            11 proved  25 of 30     26 of 30
+Clean checkout D, slice bench, 6 threads            both       26 of 30     27 of 30
 ==================================================  =========  ===========  ===========
 
 The trials ran beside the other work of the machine, with load averages of 6 to 10. Clean
-checkout 1 ran while the slice testbench was being written and its trials ran, and sign-off
-failed the slice's whole run on its mutant score. In clean checkout 3 (run record
-``clean_signoff_2``) mutant 9's proof ended in time, mutant 34 was drawn in its place and
-the main bench caught it, so the slice's main bench reached the bar of 26 of 30 that binds
+checkouts A and B ran while the slice testbench was being written and its trials ran, and
+sign-off failed the slice's whole run on its mutant score. In clean checkout D (run record
+``clean_signoff_2``, which also describes A to C) both proofs ended in time, mutants 33 and 34 were drawn in their place
+and the main bench caught both, so the slice's main bench reached the bar of 26 of 30 that binds
 at a release. Control stayed at 19 of 20 (95.0%) in every run, with survivor 103. The
 whole run and a release run can still miss the bar on a busy machine, where the two proofs
 run out of time.
