@@ -11,28 +11,37 @@ switched supply `VDD_SW` under an always-on top (`mfe_top`) on `VDD_AON`.
 
 ## Status
 
-Release 1.0 (tag `v1.0`) is made and is **not signed off**. From a clean
-checkout, `make signoff` built both levels and ran their whole sign-off: the
-slice gives SIGNOFF PASS (30 checks passed) and the top SIGNOFF OPEN on one
-item, the outline goal (die 9.598 mm2 against 9.0). The release runs, where
-only the main bench counts for the mutant bar, give SIGNOFF FAIL on the slice
-(24 of 30 mutants caught against 26) and on the top (25 of 30 mutants, the
-outline goal, and the slice's failed release run under `levels`). The run, its
-own checks and the hand-off views are recorded in
+Release 1.0 (tag `v1.0`) is made and is **not signed off**. Since then the
+slice has a testbench of its own as its main bench, the top's sign-off reads
+slice views written from the slice's own sign-off parasitics, and flat timing
+reads both levels' sign-off parasitics. `make signoff THREADS=6` from a clean
+checkout of commit `bacf82e` gives SIGNOFF PASS on the slice (30 checks passed)
+and SIGNOFF OPEN on the top, on one item, the outline goal (die 9.598 mm2
+against 9.0). In that run the slice's main bench caught 26 of 30 mutants, which
+meets the bar that binds at a release. The top's main bench caught 25 of 30,
+one short. No release run was made after 1.0. The runs are recorded in
+[runs/clean_signoff_2.rst](runs/clean_signoff_2.rst) and release 1.0 in
 [runs/release_1_0.rst](runs/release_1_0.rst).
 
-Open at this release:
+Open:
 
-- The main bench's mutant score: top 25 of 30, slice 24 of 30, against 26. No
-  port test was found for the survivors (runs/function_mutants.rst).
+- The top's main-bench mutant score, 25 of 30 against 26. No top survivor
+  changes a top output in any cycle of the testbench's runs
+  (runs/function_mutants.rst, Survivors at the ports).
+- The slice's main-bench score depends on sign-off's prover: two of its
+  mutants are equivalent, and their proofs end inside the prover's CPU limit
+  only on a quiet machine. The slice scored 26 of 30 in the clean checkout
+  above, and 24 or 25 of 30 in runs beside other work. Its whole run failed its
+  bar of 26 in two clean checkouts made beside other work (clean checkouts A
+  and B), so `make signoff` and CI need a quiet machine.
 - The top's outline and utilization (37.7% of its own area against 64%), after
   three distinct floorplans, listed in `signoff/pending`.
-- Memory BIST with the pixel stream running draws 1.41 times the workload's
-  power over the March test and 1.67 times over its first 620 cycles, which
-  the IR bars' factor of 1.25 does not cover. Textured moving scenes, the
-  requirements' peak workload, stay within 1.055 times it. At 1.25 times the
-  BIST figure the two levels' `VSS` drops would add to about 1.74%, within the
-  2.0% budget, but the top's share would be about 1.24% against 1.0%
+- Memory BIST with the pixel stream running draws 1.41 times the top-level
+  bench's workload power over the March test and 1.67 times over its first
+  620 cycles, which the IR bars' factor of 1.25 does not cover. Textured moving
+  scenes, the requirements' peak workload, stay within 1.055 times it. At 1.25
+  times the BIST figure the two levels' `VSS` drops would add to about 1.74%,
+  within the 2.0% budget, but the top's share would be about 1.24% against 1.0%
   (specification, Workload power).
 - TM2.bR in the kit's deck, which the project's own check stands in for.
 
@@ -47,9 +56,9 @@ report, a review finding or a failing test.
 
 ## Targets and results
 
-Figures are from the whole sign-off runs `mfe_slice` and `mfe_top` of release
-1.0 (`make signoff THREADS=6` from a clean checkout of commit `0e48ac4`), which
-equal those of the working-tree runs of commit `d5e3fa2` on the same layouts,
+Figures are from the whole sign-off runs `mfe_slice` and `mfe_top` of clean
+checkout D (`make signoff THREADS=6` from a clean checkout of commit `bacf82e`,
+run record `clean_signoff_2`), whose layouts equal release 1.0's to the bit,
 unless the row names another run.
 
 | Target | Specification | Measured | Run |
@@ -59,7 +68,7 @@ unless the row names another run.
 | Slice setup at slow, every mode | no negative slack | +0.032 ns | sign-off run `mfe_slice` |
 | Slice hold at slow and fast | no negative slack | +0.115 ns | sign-off run `mfe_slice` |
 | Slice router, DRC and LVS | clean | 0 markers, DRC and LVS pass | sign-off run `mfe_slice` |
-| Slice static IR drop | at most 0.8% a rail | `VDD_SW` 0.39%, `VSS` 0.44% (81.4 mW) | sign-off run `mfe_slice` |
+| Slice static IR drop | at most 0.8% a rail | `VDD_SW` 0.41%, `VSS` 0.49% (84.6 mW, the slice testbench's workload run) | sign-off run `mfe_slice` |
 | Slice utilization | 62% | 61.9% | sign-off run `mfe_slice` |
 | Slice outline | at most 2.0 mm2 | 1.995 mm2 | sign-off run `mfe_slice` |
 | Slice cells | 38,126 planned (27,000 estimated) | 38,126 synthesized, 45,326 placed | sign-off run `mfe_slice` |
@@ -70,23 +79,25 @@ unless the row names another run.
 | Top setup at slow, every mode | no negative slack | +0.148 ns | sign-off run `mfe_top` |
 | Top hold at slow and fast | no negative slack | +0.104 ns | sign-off run `mfe_top` |
 | Top router, DRC and LVS | clean | 0 markers, DRC (main deck) and LVS pass | sign-off run `mfe_top` |
-| Top static IR drop | at most 0.8% a rail | `VDD_AON` 0.14%, `VDD_SW` 0.25%, `VSS` 0.63% (366.0 mW) | sign-off run `mfe_top` |
-| Peak power | the workload run is the peak of a textured moving scene | frames and whole runs of every scene within 1.055 times the workload run, inside the factor of 1.25; BIST with the stream running 1.41 times (outside it) | run record `power_workload` |
-| Flat timing, both levels | no negative slack | registers +0.072 ns setup, +0.110 ns hold; ports +0.136 and +0.072 ns; border links +3.705 and +0.332 ns | `make flat-timing`, run record `flat_timing` |
+| Top static IR drop | at most 0.8% a rail | `VDD_AON` 0.14%, `VDD_SW` 0.26%, `VSS` 0.65% (378.9 mW) | sign-off run `mfe_top` |
+| Peak power | the workload run is the peak of a textured moving scene | frames and whole runs of every scene within 1.055 times the top-level bench's workload run (81.39 mW a slice) and 1.015 times the slice testbench's (84.61 mW), inside the factor of 1.25; BIST with the stream running 1.41 times (outside it) | run record `power_workload`, specification (Workload power) |
+| Flat timing, both levels | no negative slack | registers +0.031 ns setup, +0.104 ns hold; ports +0.150 and +0.086 ns; slice boundaries +0.414 and +0.217 ns, on both levels' sign-off parasitics | `make flat-timing`, run record `flat_timing` (run F) |
 | TopMetal2 spacing (TM2.bR) | 5 um between wide lines | every close pair at 5.000 um | `make check-tm2-top`, run record `tm2_spacing` |
-| Mutants caught, whole run | 85% of 30, 70% of 20 in control | top 93.3% and 75%; slice 86.7% and 95% | sign-off runs `mfe_top`, `mfe_slice` |
-| Mutants caught, main bench alone (binds at a release) | 85% of 30, 70% of 20 in control | top 83.3% and 75%; slice 80% and 95% (missed) | release runs of both levels |
-| Coverage | 90% of lines and branches | top 99.3% and 96.3%; slice 100% and 99.3% | sign-off runs `mfe_top`, `mfe_slice` |
+| Mutants caught, whole run | 85% of 30, 70% of 20 in control | top 93.3% and 75%; slice 90.0% and 95% | sign-off runs `mfe_top`, `mfe_slice` |
+| Mutants caught, main bench alone (binds at a release) | 85% of 30, 70% of 20 in control | top 83.3% and 75% (missed); slice 86.7% and 95%, 80.0 to 83.3% where two proofs run out of time | sign-off runs `mfe_top`, `mfe_slice`, run record `function_mutants` |
+| Coverage | 90% of lines and branches | top 99.3% and 96.3%; slice 100% and 99.3% by its own testbench | sign-off runs `mfe_top`, `mfe_slice` |
 | Gate-level checks | pass on the routed netlists | input gates, scan (20 chains), reset from unknown, power cycles with R4 and R7, BIST through the TAP | `make gate-checks` in `make signoff` of release 1.0, run records `gate_level` and `release_1_0` |
 | CI | green, about 30 minutes | commit `ab1860c`: 9 steps pass in 24.6 minutes at the default 8 threads, two steps at a time (top function 24.1, slice function 18.6, flow 3.0 minutes, the top now on the routed slice's views); 21.7 minutes at commit `9e6d7dd` | `.ci/run` from a clean clone with an empty HOME |
 
-The mutant checks of a whole run count a second bench, built with
-`MFE_TB_INSIDE`, whose probes reach inside the design: every SRAM holds zeros as
-it leaves a passed BIST run, no closed clamp passes a high output, no slice
-clock runs while the slices are off, and a slice's `cnt_data` changes only with
-its `cnt_valid`. Sign-off counts such a bench for coverage
-and mutants, not at a release, where only the main bench counts. Every survivor's
-reason is in [runs/function_mutants.rst](runs/function_mutants.rst).
+The slice's main bench is its own testbench (`tb/slice`), which drives the
+slice's ports as the top does and checks every slice output against the model
+and the interface. The mutant checks of a whole run also count a second bench,
+the top-level testbench built with `MFE_TB_INSIDE`, whose probes reach inside
+the top: every SRAM holds zeros as it leaves a passed BIST run, no closed clamp
+passes a high output, no slice clock runs while the slices are off, and each
+slice's outputs keep the interface's rules. Sign-off counts such a bench for
+coverage and mutants, not at a release, where only the main bench counts. Every
+survivor's reason is in [runs/function_mutants.rst](runs/function_mutants.rst).
 
 The kit's deck that sign-off runs does not flag every break of TopMetal2's
 spacing rule TM2.bR (run record `tm2_spacing`, tried again on the kit installed
@@ -99,8 +110,9 @@ records `handoff` and `release_1_0`: 52 files, 0 misses).
 
 ## Use
 
-The test command is `make ci`. It runs the model's self-test, sign-off's
-function checks with coverage and mutants on both levels, the layout flow of the
+The test command is `make ci`. It runs the model's self-test, the bad cases of
+the slice testbench and of the slice port checks, sign-off's function checks
+with coverage and mutants on both levels, the layout flow of the
 slice to GDS and of the top through its final stage with the report and
 floorplan gates, the early sign-off run on each placed level, and the
 equivalence proofs of each level's last netlist against the RTL. `.ci/run`
@@ -115,7 +127,8 @@ installs what it needs and calls it.
 | `make check-floorplan-top` | Floorplan and scan targets of the placed top |
 | `make flat-timing` | Both levels' final netlists and SPEF timed flat, every mode at slow and fast |
 | `make check-tm2-top`, `make check-tm2-slice` | TopMetal2 spacing (TM2.bR) on each GDS |
-| `make bench`, `make bench-verilator` | The top-level testbench on RTL |
+| `make bench`, `make bench-verilator` | The top-level testbench on RTL (`SIM_DESIGN=designs/mfe_slice.json` for the slice testbench) |
+| `make test-slice-bench`, `make test-slice-ports` | Bad cases of the slice testbench and of the slice port checks |
 | `make eq-slice`, `make eq-top` | Equivalence of the last netlist and the RTL |
 | `make gate-checks` | The project's own netlist checks: input gates, scan, reset from unknown state, power cycles, BIST through the TAP |
 | `make handoff`, `make test-handoff` | Hand-off views of both levels with their checks, and the checks' bad cases |
