@@ -121,3 +121,106 @@ Top, ``--release``::
     FAIL  goals        2 of 3 items passed, 0 s
             fail die_area_um2: 9.5983e+06 (at most 9e+06)
     SIGNOFF FAIL mfe_top (not signed off): 28 passed; failed: mutants, levels, goals; not applicable: frozen, rebuilt, faults
+
+Clean checkout D (commit bacf82e)
+---------------------------------
+
+The per-check lines of both whole runs of ``make signoff THREADS=6`` from a clean checkout
+(run record ``clean_signoff_2``), with the slice testbench as the slice's main bench. Only the
+notes on coverage, mutants and open items are kept.
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 9 s
+    PASS  structure    7 of 7 items passed, 28 s
+    PASS  bench        12 of 12 items passed, 36 s
+    PASS  placement    3 of 3 items passed, 53 s
+    PASS  antenna      1 of 1 items passed, 82 s
+    PASS  crossings    4 of 4 items passed, 91 s
+    PASS  equiv        6 of 6 items passed, 112 s
+    PASS  grid         7 of 7 items passed, 185 s
+    PASS  routing      6 of 6 items passed, 332 s
+    PASS  parasitics   3 of 3 items passed, 486 s
+    PASS  corners      15 of 15 items passed, 487 s
+    PASS  electrical   28 of 28 items passed, 487 s
+    PASS  slack        63 of 63 items passed, 487 s
+    PASS  lvs          11 of 11 items passed, 743 s
+    PASS  macros       11 of 11 items passed, 789 s
+    PASS  power        3 of 3 items passed, 835 s
+    PASS  coverage     3 of 3 items passed, 855 s
+            note: lines: 100.0% by the design's own bench alone, which is what binds at a release
+            note: branches: 99.3% by the design's own bench alone, which is what binds at a release
+    PASS  exceptions   3 of 3 items passed, 857 s
+    PASS  constrained  26 of 26 items passed, 857 s
+    PASS  clocks       15 of 15 items passed, 857 s
+    PASS  sdc          29 of 29 items passed, 858 s
+    PASS  rtl          7 of 7 items passed, 1056 s
+    PASS  gatesim      18 of 18 items passed, 1174 s
+    PASS  ir           2 of 2 items passed, 1196 s
+    PASS  mutants      2 of 2 items passed, 1575 s
+            note: all: 86.7% by the design's own bench alone, which is what binds at a release
+            note: survivor 1 (all): rtl/slice_accum.sv:63: bit 0 of a constant inverted in 'end else if (bist_start) begin', in the logic of u_accum.active_valid
+            note: survivor 17 (all): rtl/slice_matcher.sv:202: '!request_edge' stuck at 1 in 'request_valid && !request_edge', in the logic of u_matcher.fetch_in_flight
+            note: survivor 19 (all): rtl/slice_matcher.sv:289: u_matcher.edge_state[0] stuck at 1 in 'EDGE_SEND: begin', in the logic of u_matcher.edge_ready (Yosys's $eq, pin A, bit 0 of 2)
+            note: control: 95.0% by the design's own bench alone, which is what binds at a release
+            note: survivor 103 (control): rtl/slice_matcher.sv:202: u_matcher.fetch_in_flight stuck at 0
+    PASS  drc          3 of 3 items passed, 1604 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       14 of 14 items passed, 0 s
+    SIGNOFF PASS mfe_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 4 s
+    PASS  structure    6 of 6 items passed, 12 s
+    PASS  placement    3 of 3 items passed, 19 s
+    PASS  antenna      1 of 1 items passed, 58 s
+    PASS  crossings    14 of 14 items passed, 100 s
+    PASS  equiv        6 of 6 items passed, 185 s
+    PASS  bench        12 of 12 items passed, 274 s
+    PASS  parasitics   3 of 3 items passed, 309 s
+    PASS  electrical   37 of 37 items passed, 325 s
+    PASS  corners      18 of 18 items passed, 328 s
+    PASS  slack        93 of 93 items passed, 337 s
+    PASS  grid         9 of 9 items passed, 454 s
+    PASS  power        4 of 4 items passed, 559 s
+    PASS  coverage     3 of 3 items passed, 577 s
+            note: lines: 99.3% by the design's own bench alone, which is what binds at a release
+            note: branches: 96.3% by the design's own bench alone, which is what binds at a release
+    PASS  clocks       32 of 32 items passed, 659 s
+    PASS  exceptions   3 of 3 items passed, 661 s
+    PASS  constrained  33 of 33 items passed, 662 s
+    PASS  macros       11 of 11 items passed, 670 s
+    PASS  rtl          6 of 6 items passed, 671 s
+    PASS  sdc          43 of 43 items passed, 676 s
+    PASS  gatesim      16 of 16 items passed, 688 s
+    PASS  routing      6 of 6 items passed, 701 s
+    PASS  ir           3 of 3 items passed, 751 s
+    PASS  drc          3 of 3 items passed, 1356 s
+    PASS  lvs          11 of 11 items passed, 1502 s
+    PASS  mutants      2 of 2 items passed, 1986 s
+            note: all: 83.3% by the design's own bench alone, which is what binds at a release
+            note: survivor 12 (all): rtl/mfe_window.sv:200: u_window.active stuck at 1 as the condition of 'active ? (!last_frame || can_start) : can_start', in the logic of u_window.start_pulse
+            note: survivor 25 (all): rtl/slice_matcher.sv:202: '!tag_edge[0]' stuck at 1, in the logic of u_slice1.u_matcher.fetch_in_flight
+            note: control: 75.0% by the design's own bench alone, which is what binds at a release
+            note: survivor 97 (control): rtl/slice_matcher.sv:676: u_slice1.u_matcher.finalist_valid is never reset
+            note: survivor 99 (control): rtl/mfe_slice.sv:294: u_slice1.transit_sol is never reset
+            note: survivor 104 (control): rtl/slice_mbist.sv:73: u_slice0.u_mbist.u_march_map.done stuck at 1 in 'buffer_done && map_done', in the logic of u_slice0.u_mbist.done
+            note: survivor 106 (control): rtl/mfe_threshold.sv:179: '&count_seen' stuck at 1, in the logic of u_threshold.complete
+            note: survivor 110 (control): rtl/slice_matcher.sv:709: '!clear' stuck at 1 in 'finalist_valid && !clear', in the logic of u_slice1.u_matcher.mv_valid
+    PASS  levels       1 of 1 items passed, 0 s
+    OPEN  goals        2 of 3 items passed, 0 s
+            fail die_area_um2: 9.5983e+06 (at most 9e+06) [open: the data-flow floorplan's die is 3372.17 x 2846.34 um (9.598 mm2) against 9.0 mm2; the 9.0 mm2 outline assumes the top at 64% of its own area, which three distinct floorplans missed (see check_floorplan_top_utilization and top run 5)]
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF OPEN mfe_top (not signed off): 30 passed; open: goals; not applicable: frozen, rebuilt, faults
