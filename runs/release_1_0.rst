@@ -153,3 +153,14 @@ Open at this release
   beyond the IR bars' factor of 1.25. Textured moving scenes stay within 1.055 times it.
   At 1.25 times the BIST figure the two levels' ``VSS`` drops would add to about 1.74%,
   within the 2.0% budget, but the top's share would be about 1.24% against 1.0%.
+
+After the release
+-----------------
+
+Later commits changed what the sign-off of these same layouts reads, not the layouts.
+The top's sign-off now reads slice views written from the slice's own sign-off
+parasitics (run record ``top_signoff_views``), and flat timing reads both levels'
+sign-off parasitics (run record ``flat_timing``, run F), which closes the item on the
+flow's slice views above. The slice has its own testbench as its main bench, which
+caught 26 of 30 mutants in a clean checkout (run record ``clean_signoff_2``), and its
+workload power is now that bench's 84.61 mW. No release was made after 1.0.
