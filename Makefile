@@ -275,13 +275,11 @@ include tools/gate.mk
 
 # Continuous integration. Every step runs, each with its log in build/ci, and the run
 # fails at the end if any step failed. Steps run two at a time on half the threads each,
-# so a step's thread count and results do not depend on which other step runs beside it.
-# The slice's function checks run first, beside the short steps alone: two of its mutants
-# are equivalent, and the prover settles them inside its CPU limit only on a quiet
-# machine. The top's function checks and the flow follow. A level's early sign-off reads its placed DEF, or its synthesized
+# the longest first, so a step's thread count and results do not depend on which other
+# step runs beside it. A level's early sign-off reads its placed DEF, or its synthesized
 # netlist where placement did not finish.
 CI_BUILD := build/ci
-CI_STEPS := slice-function model bench-cases top-function flow slice-early top-early eq-slice eq-top eq-cases
+CI_STEPS := top-function slice-function model bench-cases flow slice-early top-early eq-slice eq-top eq-cases
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 CI_JOBS := 2
 CI_STEP_THREADS = $(shell threads=$$(( $(THREADS) / $(CI_JOBS) )); echo $$(( threads > 0 ? threads : 1 )))
@@ -317,7 +315,7 @@ ci:
 	python3 scripts/ci_summary.py --started $$started $(CI_BUILD)/steps.tsv $(CI_STEPS)
 
 # Function checks of each level, which need only the sources
-ci-step-top-function: ci-step-slice-function
+ci-step-top-function:
 	$(call ci_step,top-function,signoff run signoff/$(TOP).toml --only $(CI_FUNCTION_CHECKS) --out $(CI_BUILD)/top_function -j $(THREADS))
 
 ci-step-slice-function:
@@ -330,7 +328,7 @@ ci-step-bench-cases:
 	$(call ci_step,bench-cases,$(MAKE) --no-print-directory test-slice-ports test-slice-bench)
 
 # The flow, then the checks that read its databases and netlists
-ci-step-flow: ci-step-slice-function
+ci-step-flow:
 	$(call ci_step,flow,$(MAKE) --no-print-directory ci-flow)
 
 ci-step-slice-early: ci-step-flow
