@@ -390,8 +390,13 @@ sign-off failed the slice's whole run on its mutant score. In clean checkout D (
 ``clean_signoff_2``, which also describes A to C) both proofs ended in time, mutants 33 and 34 were drawn in their place
 and the main bench caught both, so the slice's main bench reached the bar of 26 of 30 that binds
 at a release. Control stayed at 19 of 20 (95.0%) in every run, with survivor 103. The
-whole run and a release run can still miss the bar on a busy machine, where the two proofs
-run out of time.
+whole run and a release run can still miss the bar when both proofs run out of time. Their
+logs show why: the proof of mutant 9 took 22 s from start to end where it settled (``Networks
+are equivalent``, 4.70 s in its last step) and stopped after 18 s where it did not, and
+that of mutant 11 took 30 s where it settled, against the prover's processor limit of
+20 s. CI's slice function step failed its whole-run bar this way twice, at commit
+``bacf82e`` beside the top's sign-off and at commit ``7e9bd89`` with the step running
+alone, both with 25 of 30. Running the step alone did not help, and the order went back.
 
 What stays open
 ---------------

@@ -28,12 +28,14 @@ Open:
 - The top's main-bench mutant score, 25 of 30 against 26. No top survivor
   changes a top output in any cycle of the testbench's runs
   (runs/function_mutants.rst, Survivors at the ports).
-- The slice's main-bench score depends on sign-off's prover: two of its
-  mutants are equivalent, and their proofs end inside the prover's CPU limit
-  only on a quiet machine. The slice scored 26 of 30 in the clean checkout
-  above, and 24 or 25 of 30 in runs beside other work. Its whole run failed its
-  bar of 26 in two clean checkouts made beside other work (clean checkouts A
-  and B), so `make signoff` and CI need a quiet machine.
+- The slice's mutant scores depend on sign-off's prover. Two of its mutants (9
+  and 11) are equivalent, and each proof takes 18 to 30 s against the prover's
+  processor limit of 20 s, so whether they are replaced varies from run to run.
+  The slice scored 26 of 30 with its main bench in the clean checkout above,
+  and 24 or 25 in other runs. With both proofs stopped, the whole run catches 25
+  of 30 and fails its bar of 26: this happened in clean checkouts A and B and in
+  CI's slice function step at commits `bacf82e` (beside the top's sign-off) and
+  `7e9bd89` (with the step alone). CI can therefore fail on this check.
 - The top's outline and utilization (37.7% of its own area against 64%), after
   three distinct floorplans, listed in `signoff/pending`.
 - Memory BIST with the pixel stream running draws 1.41 times the top-level
