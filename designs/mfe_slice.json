@@ -48,6 +48,7 @@
       "+scene=rows126up +slice=1",
       "+scene=rows126 +slice=2",
       "+scene=workload +slice=2 +event=bist",
+      "+scene=workload +slice=3 +event=afterbist",
       "+scene=diagonal +slice=1 +event=resets"
     ]
   },

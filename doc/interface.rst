@@ -415,6 +415,16 @@ Timing at the slice ports:
 * A border packet goes out on both links in four consecutive cycles, and the
   neighbour's packet for the same cell row arrives one cycle after it leaves.
 
+A frame taken with ``win_first`` high writes its cells into the map ``win_map``
+without reading it. A frame taken with ``win_first`` low reads the map and ORs
+its cells into what the map holds. A passed BIST run leaves every map and line
+buffer at zero, because the March test ends with read 0 (Memory BIST in the
+specification), and ``bist_start`` drops the frame roles in flight, so no later
+write reaches a map until a roles pulse arrives. A frame taken with
+``win_first`` low after a run therefore holds its own cells alone. The top
+always starts the window after a run with ``win_first`` high; the slice
+testbench also uses the other order.
+
 Output values in every cycle
 ----------------------------
 

@@ -115,9 +115,19 @@ is the slice's main bench at sign-off. It drives the slice's inputs as the top
 does, answers its border packets with the neighbours' packets, and compares
 every flag row, count, vector row and packet with files that the model writes
 for the slice's quarter. It also carries the port checks of the table below, on
-the slice's own ports. Its nine runs cover the four slices, the scenes above, a
-BIST run and a resets run, and ``make test-slice-bench`` runs it on six copies
-of the expected files with one bit flipped, each of which must fail.
+the slice's own ports. Its ten runs cover the four slices, the scenes above, a
+BIST run, a resets run and a window that follows a BIST run with ``win_first``
+low, and ``make test-slice-bench`` runs it on six copies of the expected files
+with one bit flipped, each of which must fail.
+
+The last of these runs uses the slice as a block more freely than the top
+does. The top starts every window after a BIST run as a first window, but the
+slice's interface lets a frame be taken with ``win_first`` low onto whatever a
+map holds, and a passed BIST run leaves every map at zero, since the March test
+ends with read 0 (Slice partition ports in the interface description). The run
+aborts a first window with a BIST run, accumulates the next frame with
+``win_first`` low onto the same map, and matches the frame after it against that
+map, so any write that reaches a map after the run changes the vectors.
 
 Second bench
 ------------

@@ -28,7 +28,10 @@ EVENT_RESET = 2
 # rows of the frame after them, the windows as (first frame, length, map,
 # reference window or None) and the events as (kind, frame, row, cycle in the
 # row). A window after a BIST run or a reset starts without a reference,
-# because the slice drops its maps' roles then.
+# because the slice drops its maps' roles then. A fifth entry of False sends
+# the window's first frame with win_first low, so that the slice reads and ORs
+# the map; the run must then follow a BIST run, which leaves every map at zero
+# (the March test ends with read 0), so the window's cells are its frames'.
 RUNS = [
     {"name": "workload", "scenario": "workload", "slice": 0, "frames": 3, "tail": 16,
      "windows": [(0, 1, 0, None), (1, 1, 1, 0), (2, 1, 0, 1), (3, 1, 1, 2)], "events": []},
@@ -53,6 +56,13 @@ RUNS = [
     {"name": "bist", "scenario": "workload", "slice": 2, "frames": 4, "tail": 90,
      "windows": [(0, 1, 0, None), (1, 1, 1, 0), (2, 1, 1, None), (3, 1, 0, 2)],
      "events": [(EVENT_BIST, 1, 300, 30), (EVENT_BIST, 4, 24, 5)]},
+
+    # the BIST run aborts window 1, a first window on map 1, in its first frame;
+    # window 2 then accumulates on map 1 with win_first low, over the zeros
+    # that the run left, and window 3 matches against it
+    {"name": "afterbist", "scenario": "workload", "slice": 3, "frames": 4, "tail": 16,
+     "windows": [(0, 1, 0, None), (1, 1, 1, None), (2, 1, 1, None, False), (3, 1, 0, 2)],
+     "events": [(EVENT_BIST, 1, 300, 30)]},
 
     # a four-frame window, whose last three frames read and OR the map
     {"name": "static", "scenario": "static", "slice": 3, "frames": 5, "tail": 16,
@@ -139,10 +149,14 @@ def generate(run, output):
     window_cells = []
     cell_lines = []
     block = 0
-    for index, (start, length, map_index, reference) in enumerate(run["windows"]):
+    for index, (start, length, map_index, reference, *rest) in enumerate(run["windows"]):
+        first = rest[0] if rest else True
+        if not first and not any(kind == EVENT_BIST and (frame, row) < (start, 0)
+                                 for kind, frame, row, _ in run["events"]):
+            raise SystemExit(f"{run['name']}: window {index} reads its map with no BIST run before it")
         current = None
         for frame in range(start, min(start + length, frames + 1)):
-            roles[frame] = 1 | (2 if frame == start else 0) | (map_index << 2)
+            roles[frame] = 1 | (2 if frame == start and first else 0) | (map_index << 2)
             current = cells[frame] if current is None else current | cells[frame]
         window_cells.append(current)
         last = start + length - 1
