@@ -132,7 +132,11 @@ third try on 2026-12-26, with sign-off 1.6d installed, ran the deck on those thr
 other three, as before. A fourth try, later the same day, ran sign-off's own tiled copy of
 the deck, taken from the top's whole run with the command line that the run logged
 (``no_recommended=false``), on the same four cases. Its reports again hold one TM2.bR item
-for ``wide_narrow_4um_run60`` and none for the other three, so the row stays. On
+for ``wide_narrow_4um_run60`` and none for the other three, so the row stays. A fifth
+try on 2026-12-26 at 19:33 UTC ran the same tiled copy, taken from clean checkout D's
+top run, on the same four cases written afresh by ``make_cases.py``
+(``build/tm2_retry5``): again one TM2.bR item for ``wide_narrow_4um_run60`` and no item
+at all for the other three, so the row stays. On
 the data-flow floorplan's GDS (top run 5) ``make check-tm2-top`` passes with 36 wide
 TopMetal2 lines, every close pair 5.000 um apart, and ``make check-tm2-slice`` passes on
 the slice, which has no TopMetal2.
