@@ -165,7 +165,9 @@ Top    110 (c)   ``mv_valid`` of ``u_slice1`` ignores the    Only a BIST start c
 Slice  1         BIST start leaves the accumulator active    The matcher is disarmed by the start. Writes
                  with its old roles                          during the run go nowhere, and later ones land
                                                              in a map that the next first window writes in
-                                                             full before any read.
+                                                             full before any read. Caught since the slice
+                                                             testbench's ``afterbist`` run (below), which
+                                                             reads that map with ``win_first`` low.
 Slice  3         Line-buffer March stops after its second    The slice's done waits for the longer map
                  element                                     March. The buffers end all ones, and every
                                                              flag row whose window holds a row started
@@ -322,7 +324,9 @@ of all four slices from the 281st edge of every run (32 of 32 records differ), w
 shows that the comparison sees a change. Mutants 1, 3, 9, 17 and 19 change no slice
 output in any cycle. At the top's ports none of the ten top survivors changes an output
 in any cycle of the eight runs. So only mutant 8 can be answered by a check at a port
-of its own level with the runs as they are, and only at the slice's ports.
+of its own level with the runs as they were, and only at the slice's ports. (The slice
+testbench's later ``afterbist`` run, below, adds a stimulus that the top never gives, and
+mutant 1 then changes the slice's vectors and packets.)
 
 The top-level bench, the slice's main bench until the slice's own testbench below
 replaced it, cannot reach those ports. The slice's design stands there at
@@ -398,15 +402,62 @@ that of mutant 11 took 30 s where it settled, against the prover's processor lim
 ``bacf82e`` beside the top's sign-off and at commit ``7e9bd89`` with the step running
 alone, both with 25 of 30. Running the step alone did not help, and the order went back.
 
+A window after a BIST run
+-------------------------
+
+Slice survivor 1 (``rtl/slice_accum.sv:63``, the constant that a BIST start loads into
+``active_valid`` inverted) leaves the accumulator active, with the roles of the window
+that the start aborted, until the next flag frame start. The slice's flag rows go on during
+and after the run, zeroed for the first two rows after it, so the mutant writes that
+frame's remaining cell rows into the aborted window's map. The top always starts the next
+window as a first window, which writes that map in full before any read, so the top's runs
+cannot show the write. The slice's interface does not require that order: a frame taken
+with ``win_first`` low reads the map and ORs its cells in, and a passed BIST run leaves the
+map at zero, since the March test ends with read 0. The interface description now says so
+(Slice partition ports), and the slice testbench has a tenth run, ``+scene=workload
++slice=3 +event=afterbist``. A BIST run at frame 1, row 300 aborts a first window on map 1.
+Window 2 takes frame 2 onto map 1 with ``win_first`` low, and window 3 matches frame 3
+against it, so every vector and border packet of window 3 depends on what map 1 held after
+the run.
+
+The run passes on the RTL in 1.0 s (``build/sb_afterbist``). On a copy of the RTL with the
+mutant placed by hand (``build/mut1``) it fails, from cell row 66 of window 3 on::
+
+    ERROR cycle 271357: window 0 cell row 66: packets north 000fffffffffffff south 000fffffffffffff, expected fffffbfffffff fffffffffffff
+
+while the other nine runs pass. The slice's whole run in the working tree at commit
+``658b283`` (``signoff run signoff/mfe_slice.toml -j 8``, 1,470 s for the mutant check,
+beside a clean checkout's layout at 6 threads) caught mutant 1 in that run and ended
+``SIGNOFF PASS mfe_slice: 30 passed``. The prover left mutants 9 and 11 undecided again:
+
+================  ====================  =====================
+Score             Whole run             Main bench alone
+================  ====================  =====================
+All modules       26 of 30 (86.7%)      25 of 30 (83.3%)
+Control           19 of 20 (95.0%)      19 of 20 (95.0%)
+================  ====================  =====================
+
+The survivors were 9, 11, 17 and 19, with 103 in the control draw, and the second bench
+alone caught 3. With both proofs stopped the whole run now meets its bar of 26, so the
+slice's ``make signoff`` and CI's slice function step no longer depend on the prover's
+time. With both proofs settled the main bench catches 27 of 30, and with one, 26.
+
+Mutant 3 (the line buffers' March test ended after its second element) can only be
+caught by a defect in a line buffer: a data-out bit stuck at 0 is read as 1 only in the
+third element. Forcing a macro pin is how the gate-level BIST check (``make
+sim-bist-tap``) tests the fail bits, but sign-off's main bench may not reach inside the
+design, so that test cannot join it.
+
 What stays open
 ---------------
 
 The top stays below 26 of 30 with its main bench alone, at 25. No top survivor changes a
 top output in any run (port comparison above), so no test at the top's ports can catch
-them as the runs stand. The slice reaches 26 of 30 with its own testbench when the proofs
-of its two equivalent mutants end in time, and 24 or 25 when they do not. A release run
-must therefore be made on a quiet machine, and it still fails at the top. The second bench
-runs on the netlists in each whole run's gatesim check.
+them as the runs stand. The slice's main bench reaches 26 or 27 of 30 when one or both
+proofs of its two equivalent mutants end in time, and 25 when neither does, so a slice
+release run still depends on the prover's time; its whole run no longer does. A release
+run still fails at the top. The second bench runs on the netlists in each whole run's
+gatesim check.
 
 Earlier history
 ---------------
