@@ -114,4 +114,5 @@ netlists and the hand-off views that ``make handoff`` built there. ``handoff.rst
 describes the views and their checks. ``top_signoff_views.rst`` records the top's timing
 on slice views written from the slice's sign-off parasitics, and ``clean_signoff_2.rst``
 the clean-checkout sign-off runs after release 1.0, with the slice's own testbench as its
-main bench.
+main bench. ``clean_signoff_3.rst`` records clean checkout E, after the slice testbench's
+``afterbist`` run was added.

@@ -12,30 +12,32 @@ switched supply `VDD_SW` under an always-on top (`mfe_top`) on `VDD_AON`.
 ## Status
 
 Release 1.0 (tag `v1.0`) is made and is **not signed off**. Since then the
-slice has a testbench of its own as its main bench, the top's sign-off reads
-slice views written from the slice's own sign-off parasitics, and flat timing
-reads both levels' sign-off parasitics. `make signoff THREADS=6` from a clean
-checkout of commit `bacf82e` gives SIGNOFF PASS on the slice (30 checks passed)
-and SIGNOFF OPEN on the top, on one item, the outline goal (die 9.598 mm2
-against 9.0). In that run the slice's main bench caught 26 of 30 mutants, which
-meets the bar that binds at a release. The top's main bench caught 25 of 30,
-one short. No release run was made after 1.0. The runs are recorded in
-[runs/clean_signoff_2.rst](runs/clean_signoff_2.rst) and release 1.0 in
-[runs/release_1_0.rst](runs/release_1_0.rst).
+slice has a testbench of its own as its main bench, with a run that reads a map
+after a BIST run with `win_first` low, the top's sign-off reads slice views
+written from the slice's own sign-off parasitics, and flat timing reads both
+levels' sign-off parasitics. `make signoff THREADS=6` from a clean checkout of
+commit `658b283` (clean checkout E) gives SIGNOFF PASS on the slice (30 checks
+passed) and SIGNOFF OPEN on the top, on one item, the outline goal (die 9.598
+mm2 against 9.0). In that run the slice's main bench caught 26 of 30 mutants,
+which meets the bar that binds at a release. The top's main bench caught 25 of
+30, one short. No release run was made after 1.0. The runs are recorded in
+[runs/clean_signoff_3.rst](runs/clean_signoff_3.rst), the earlier clean
+checkouts in [runs/clean_signoff_2.rst](runs/clean_signoff_2.rst) and release
+1.0 in [runs/release_1_0.rst](runs/release_1_0.rst).
 
 Open:
 
 - The top's main-bench mutant score, 25 of 30 against 26. No top survivor
   changes a top output in any cycle of the testbench's runs
   (runs/function_mutants.rst, Survivors at the ports).
-- The slice's mutant scores depend on sign-off's prover. Two of its mutants (9
-  and 11) are equivalent, and each proof takes 18 to 30 s against the prover's
-  processor limit of 20 s, so whether they are replaced varies from run to run.
-  The slice scored 26 of 30 with its main bench in the clean checkout above,
-  and 24 or 25 in other runs. With both proofs stopped, the whole run catches 25
-  of 30 and fails its bar of 26: this happened in clean checkouts A and B and in
-  CI's slice function step at commits `bacf82e` (beside the top's sign-off) and
-  `7e9bd89` (with the step alone). CI can therefore fail on this check.
+- The slice's main-bench mutant score at a release depends on sign-off's
+  prover. Two of its mutants (9 and 11) are equivalent, and each proof takes 18
+  to 30 s against the prover's processor limit of 20 s, so whether they are
+  replaced varies from run to run: the main bench alone catches 27 of 30 with
+  both proofs settled, 26 with one (clean checkout E) and 25 with neither (the
+  working-tree run at commit `658b283`). The whole run, which `make signoff`
+  and CI judge, catches at least 26 of 30 in every case since the `afterbist`
+  run, so it no longer depends on the prover.
 - The top's outline and utilization (37.7% of its own area against 64%), after
   three distinct floorplans, listed in `signoff/pending`.
 - Memory BIST with the pixel stream running draws 1.41 times the top-level
@@ -59,8 +61,8 @@ report, a review finding or a failing test.
 ## Targets and results
 
 Figures are from the whole sign-off runs `mfe_slice` and `mfe_top` of clean
-checkout D (`make signoff THREADS=6` from a clean checkout of commit `bacf82e`,
-run record `clean_signoff_2`), whose layouts equal release 1.0's to the bit,
+checkout E (`make signoff THREADS=6` from a clean checkout of commit `658b283`,
+run record `clean_signoff_3`), whose layouts equal release 1.0's to the bit,
 unless the row names another run.
 
 | Target | Specification | Measured | Run |
@@ -85,10 +87,10 @@ unless the row names another run.
 | Peak power | the workload run is the peak of a textured moving scene | frames and whole runs of every scene within 1.055 times the top-level bench's workload run (81.39 mW a slice) and 1.015 times the slice testbench's (84.61 mW), inside the factor of 1.25; BIST with the stream running 1.41 times (outside it) | run record `power_workload`, specification (Workload power) |
 | Flat timing, both levels | no negative slack | registers +0.031 ns setup, +0.104 ns hold; ports +0.150 and +0.086 ns; slice boundaries +0.414 and +0.217 ns, on both levels' sign-off parasitics | `make flat-timing`, run record `flat_timing` (run F) |
 | TopMetal2 spacing (TM2.bR) | 5 um between wide lines | every close pair at 5.000 um | `make check-tm2-top`, run record `tm2_spacing` |
-| Mutants caught, whole run | 85% of 30, 70% of 20 in control | top 93.3% and 75%; slice 90.0% and 95% | sign-off runs `mfe_top`, `mfe_slice` |
-| Mutants caught, main bench alone (binds at a release) | 85% of 30, 70% of 20 in control | top 83.3% and 75% (missed); slice 86.7% and 95%, 80.0 to 83.3% where two proofs run out of time | sign-off runs `mfe_top`, `mfe_slice`, run record `function_mutants` |
+| Mutants caught, whole run | 85% of 30, 70% of 20 in control | top 93.3% and 75%; slice 90.0% and 95% (86.7% where both proofs of its equivalent mutants run out of time) | sign-off runs `mfe_top`, `mfe_slice`, run record `function_mutants` |
+| Mutants caught, main bench alone (binds at a release) | 85% of 30, 70% of 20 in control | top 83.3% and 75% (missed); slice 86.7% and 95%, 83.3% where both proofs run out of time | sign-off runs `mfe_top`, `mfe_slice`, run record `function_mutants` |
 | Coverage | 90% of lines and branches | top 99.3% and 96.3%; slice 100% and 99.3% by its own testbench | sign-off runs `mfe_top`, `mfe_slice` |
-| Gate-level checks | pass on the routed netlists | input gates, scan (20 chains), reset from unknown, power cycles with R4 and R7, BIST through the TAP | `make gate-checks` in `make signoff` of release 1.0, run records `gate_level` and `release_1_0` |
+| Gate-level checks | pass on the routed netlists | input gates, scan (20 chains), reset from unknown, power cycles with R4 and R7, BIST through the TAP | `make gate-checks` in `make signoff` of clean checkout E, run records `gate_level` and `clean_signoff_3` |
 | CI | green, about 30 minutes | commit `5927b67` (slice step first, since reverted): 9 of 10 steps pass in 40.5 minutes; `slice-function` failed its whole-run mutant bar, 25 of 30, with mutants 9 and 11 undecided (open above). Last green: commit `ab1860c`, 9 steps in 24.6 minutes at the default 8 threads | `.ci/run` from a clean clone with an empty HOME |
 
 The slice's main bench is its own testbench (`tb/slice`), which drives the
