@@ -440,7 +440,10 @@ Control           19 of 20 (95.0%)      19 of 20 (95.0%)
 The survivors were 9, 11, 17 and 19, with 103 in the control draw, and the second bench
 alone caught 3. With both proofs stopped the whole run now meets its bar of 26, so the
 slice's ``make signoff`` and CI's slice function step no longer depend on the prover's
-time. With both proofs settled the main bench catches 27 of 30, and with one, 26.
+time. With both proofs settled the main bench catches 27 of 30, and with one, 26. Clean
+checkout E (run record ``clean_signoff_3``) and CI at commit ``a8b0eff`` (10 of 10 steps
+in 25.5 minutes) each settled mutant 11 and not 9: whole run 27 of 30, main bench alone 26
+of 30, survivors 9, 17 and 19, control 19 of 20.
 
 Mutant 3 (the line buffers' March test ended after its second element) can only be
 caught by a defect in a line buffer: a data-out bit stuck at 0 is read as 1 only in the
