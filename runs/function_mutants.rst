@@ -451,6 +451,23 @@ third element. Forcing a macro pin is how the gate-level BIST check (``make
 sim-bist-tap``) tests the fail bits, but sign-off's main bench may not reach inside the
 design, so that test cannot join it.
 
+Row blanking and top survivor 25
+--------------------------------
+
+Top survivor 25 (``rtl/slice_matcher.sv:202``, ``!tag_edge[0]`` stuck at 1 in
+``u_slice1``'s ``fetch_in_flight``) lengthens a word fetch's drain while a border read's
+tag is one cycle from its return. Every run streams rows with exactly 11 blanking cycles,
+so the matcher's reads fall in the same phase of the four-cycle vector slots in every cell
+row. The specification allows any blanking of at least 11 cycles, so a trial tried other
+phases: a copy of the top-level bench (``build/exp25``, not committed) that adds 0 to 3
+cycles to each row's blanking, by row and frame, built with sign-off's mutant build command
+of clean checkout E and run with ``+signoff_mutant=25`` and without a mutant. The
+``workload``, ``moving``, ``static`` and ``diagonal`` runs passed in all eight cases, so the
+varied phase did not expose the mutant: a slot that becomes ready one or two cycles later is
+still read only after its last word, as the survivor table says. The bench itself passed
+with the varied blanking, which it was not written for. The trial's bench change was not
+kept, since it caught nothing.
+
 What stays open
 ---------------
 
