@@ -89,7 +89,36 @@ Flat timing            PASS, 8 sessions, on both levels' sign-off parasitics:
 ``make signoff`` ended with exit status 0 after 85.0 minutes of wall time (1:25:00), of
 which the power-cycle check took 17 minutes beside CI's first steps.
 
+Release runs
+------------
+
+After ``make signoff``, and after CI's run at commit ``a8b0eff`` had ended, the release bars
+were run in the same checkout, one level at a time, each alone on the machine::
+
+    signoff run signoff/mfe_slice.toml --release --out build/release/mfe_slice -j 6
+    signoff run signoff/mfe_top.toml --release -D top_build=build/mfe_top_dataflow \
+        --out build/release/mfe_top -j 6
+
+The slice's took 17 minutes (21:19 to 21:37 UTC) and ended::
+
+    SIGNOFF PASS mfe_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its main bench alone caught 26 of 30 mutants (86.7%), the bar, and 19 of 20 in control.
+The prover settled mutant 11 and not mutant 9, as in the whole run, and the survivors were
+3 (which only the second bench catches), 9, 17 and 19, with 103 in control. This is the
+first slice release run that passes.
+
+The top's took 29 minutes (21:43 to 22:12 UTC) and ended::
+
+    SIGNOFF FAIL mfe_top (not signed off): 29 passed; failed: mutants, goals; not applicable: frozen, rebuilt, faults
+
+It failed on two items. Its main bench alone caught 25 of 30 (83.3%, against 85%), with
+survivors 11, 12, 21, 24 and 25, and control 15 of 20 (75%, which passes). The outline
+goal read 9.598 mm2 against 9.0, which a release does not let stand as pending. Its
+``levels`` check passed on the slice's passed release run, where release 1.0's had failed.
+
 Not run
 -------
 
-No ``--release`` run was made in this checkout, and ``make handoff`` was not run again.
+``make handoff`` was not run again. The hand-off views of release 1.0 stand for the same
+layouts (run record ``clean_signoff_2``, Not run). No tag was made.

@@ -475,8 +475,10 @@ The top stays below 26 of 30 with its main bench alone, at 25. No top survivor c
 top output in any run (port comparison above), so no test at the top's ports can catch
 them as the runs stand. The slice's main bench reaches 26 or 27 of 30 when one or both
 proofs of its two equivalent mutants end in time, and 25 when neither does, so a slice
-release run still depends on the prover's time; its whole run no longer does. A release
-run still fails at the top. The second bench runs on the netlists in each whole run's
+release run still depends on the prover's time; its whole run no longer does. The release
+runs in clean checkout E (run record ``clean_signoff_3``) settled mutant 11 again: the
+slice's passed with 26 of 30 by its main bench, the first slice release run to pass, and
+the top's failed with 25 of 30, with survivors 11, 12, 21, 24 and 25. The second bench runs on the netlists in each whole run's
 gatesim check.
 
 Earlier history

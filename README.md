@@ -20,7 +20,10 @@ commit `658b283` (clean checkout E) gives SIGNOFF PASS on the slice (30 checks
 passed) and SIGNOFF OPEN on the top, on one item, the outline goal (die 9.598
 mm2 against 9.0). In that run the slice's main bench caught 26 of 30 mutants,
 which meets the bar that binds at a release. The top's main bench caught 25 of
-30, one short. No release run was made after 1.0. The runs are recorded in
+30, one short. The release runs that followed in the same checkout gave SIGNOFF
+PASS on the slice and SIGNOFF FAIL on the top, on its main bench's mutant score
+and its outline goal, so the design is still not signed off. No tag was made
+after 1.0. The runs are recorded in
 [runs/clean_signoff_3.rst](runs/clean_signoff_3.rst), the earlier clean
 checkouts in [runs/clean_signoff_2.rst](runs/clean_signoff_2.rst) and release
 1.0 in [runs/release_1_0.rst](runs/release_1_0.rst).
