@@ -292,3 +292,39 @@ parasitics (run record ``top_signoff_views``), and the flat timing of both netli
 each level's sign-off parasitics too (run record ``flat_timing``, run F), where the slices'
 boundaries keep +0.414 ns of setup and +0.217 ns of hold. Before that change, the flat
 timing read the flow's extraction.
+
+Hand-off in clean checkout E
+----------------------------
+
+``make handoff THREADS=6`` ran again in clean checkout E (run record ``clean_signoff_3``,
+commit ``658b283``), after its ``make signoff`` and release runs, in 127 s, and ``make
+test-handoff`` followed. The layouts are release 1.0's; the slice's views are written one
+corner per session from the slice's sign-off parasitics, and the recorded power and drop
+maps are now those of the runs at 84.61 mW a slice and 378.89 mW for the top. Every check
+passed: ``manifest: PASS, 52 files, 0 misses``, and ``make test-handoff`` gave ``10 passed,
+0 failed``.
+
+=====  =============================================  ======================
+Level  Model against routed (model minus routed)      Result
+=====  =============================================  ======================
+top    within 8.5 ps at slow, 4.8 at typical, 2.2     PASS at every corner
+       at fast
+slice  within 2.6 ps at slow, 2.1 at typical, 0.9     PASS at every corner
+       at fast
+=====  =============================================  ======================
+
+Each slice view agrees with the routed slice at its own corner, fast included, so the fast
+view does not carry the slow corner's clock-to-output. The static drops that the hand-off
+reports (at the workload's power, and at 1.25 times it):
+
+==========================  ==================  ==================
+Rail                        Workload            1.25 times
+==========================  ==================  ==================
+Slice ``VDD_SW``            0.41%               0.51%
+Slice ``VSS``               0.49%               0.61%
+Top ``VDD_AON``             0.14%               0.18%
+Top ``VDD_SW``              0.26%               0.32%
+Top ``VSS``                 0.65%               0.82%
+``VDD_SW`` into a slice     0.66%               not reported
+``VSS`` into a slice        1.08%               not reported
+==========================  ==================  ==================
