@@ -113,7 +113,7 @@ of `signoff/pending` says. The top's deck runs without the kit's extra rules, as
 at a release.
 
 `make handoff` builds every view of both levels, and every check passes (run
-records `handoff` and `release_1_0`: 52 files, 0 misses).
+record `handoff`, last in clean checkout E: 52 files, 0 misses).
 
 ## Use
 
