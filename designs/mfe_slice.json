@@ -49,6 +49,7 @@
       "+scene=rows126 +slice=2",
       "+scene=workload +slice=2 +event=bist",
       "+scene=workload +slice=3 +event=afterbist",
+      "+scene=workload +slice=0 +event=idlebist",
       "+scene=diagonal +slice=1 +event=resets"
     ]
   },

@@ -115,9 +115,9 @@ is the slice's main bench at sign-off. It drives the slice's inputs as the top
 does, answers its border packets with the neighbours' packets, and compares
 every flag row, count, vector row and packet with files that the model writes
 for the slice's quarter. It also carries the port checks of the table below, on
-the slice's own ports. Its ten runs cover the four slices, the scenes above, a
-BIST run, a resets run and a window that follows a BIST run with ``win_first``
-low, and ``make test-slice-bench`` runs it on six copies of the expected files
+the slice's own ports. Its eleven runs cover the four slices, the scenes above,
+a BIST run in traffic, a BIST run with the stream stopped, a resets run and a
+window that follows a BIST run with ``win_first`` low, and ``make test-slice-bench`` runs it on six copies of the expected files
 with one bit flipped, each of which must fail.
 
 The last of these runs uses the slice as a block more freely than the top

@@ -27,7 +27,8 @@ EVENT_RESET = 2
 # and thresholds it takes, the slice index, the whole frames streamed, the
 # rows of the frame after them, the windows as (first frame, length, map,
 # reference window or None) and the events as (kind, frame, row, cycle in the
-# row). A window after a BIST run or a reset starts without a reference,
+# row; frame -1 runs the event with the stream stopped, before frame 0). A
+# window after a BIST run or a reset starts without a reference,
 # because the slice drops its maps' roles then. A fifth entry of False sends
 # the window's first frame with win_first low, so that the slice reads and ORs
 # the map; the run must then follow a BIST run, which leaves every map at zero
@@ -63,6 +64,12 @@ RUNS = [
     {"name": "afterbist", "scenario": "workload", "slice": 3, "frames": 4, "tail": 16,
      "windows": [(0, 1, 0, None), (1, 1, 1, None), (2, 1, 1, None, False), (3, 1, 0, 2)],
      "events": [(EVENT_BIST, 1, 300, 30)]},
+
+    # a BIST run with the stream stopped, before frame 0 (an event at frame -1),
+    # then a first window and one that matches against it
+    {"name": "idlebist", "scenario": "workload", "slice": 0, "frames": 2, "tail": 16,
+     "windows": [(0, 1, 0, None), (1, 1, 1, 0), (2, 1, 0, 1)],
+     "events": [(EVENT_BIST, -1, 0, 0)]},
 
     # a four-frame window, whose last three frames read and OR the map
     {"name": "static", "scenario": "static", "slice": 3, "frames": 5, "tail": 16,

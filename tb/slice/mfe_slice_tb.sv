@@ -722,6 +722,27 @@ module mfe_slice_tb;
     end
   endtask
 
+  // BIST with the pixel stream stopped: start it, wait for the end with the inputs idle
+  task automatic bist_idle();
+    longint started;
+    @(negedge clk_pix);
+    bist_start = 1'b1;
+    bist_running = 1'b1;
+    bist_cleared = 1'b0;
+    bist_started_at = edge_count;
+    started = cycle;
+    grace = 4;
+    $display("INFO BIST start with the stream stopped at cycle %0d", cycle);
+    @(negedge clk_pix);
+    bist_start = 1'b0;
+    while (bist_running && cycle - started < BIST_LIMIT + 10)
+      @(negedge clk_pix);
+    if (bist_running)
+      fail("BIST with the stream stopped did not end");
+    idle(40);
+    $display("INFO stream starts at cycle %0d", cycle);
+  endtask
+
   function automatic void conclude();
     $display("INFO flag rows: %0d computed, %0d zeroed, %0d either, %0d not defined; %0d counts", rows_model,
              rows_zero, rows_either, rows_open, counts_checked);
@@ -746,6 +767,10 @@ module mfe_slice_tb;
     rst_n = 1'b1;
     checking = 1'b1;
     idle(40);
+
+    // A BIST event at frame -1 runs with the stream stopped, before its first row
+    if (event_at(-1, 0, 0) == EVENT_BIST)
+      bist_idle();
 
     for (int f = 0; f <= frames; f++) begin
       int count;
