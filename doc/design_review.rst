@@ -145,7 +145,10 @@ four start states.
        first 620 cycles the levels' ``VSS`` drops add to 1.39%, with 0.99%
        at the top. At 1.25 times that power the sum, 1.74%, would stay
        within 2.0%, but the top's share, 1.24%, would go over 1.0%, which is
-       open.
+       open. With the stream stopped (slice testbench run ``idlebist``) the
+       slice draws 1.15 times the workload over the March test and 1.40
+       times over its first 620 cycles, and its own drop stays below its
+       workload figures; no top-level run was made with the stream stopped.
    * - R10
      - Eight lanes of four 12 x 8 products come to about 24,000 cells, so a
        slice needs about 1.81 mm2 at 62%, not 1.58 mm2.

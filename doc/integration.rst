@@ -234,9 +234,14 @@ TopMetal1 pins for the slice, from the same two runs. Each level may drop
 0.8% of the supply on each rail at the workload's power, which is 1.0% at
 1.25 times that power, so the two levels together stay within 2.0% on each
 rail (specification, Main margins). The drop of your own grid up to the
-taps is not in these figures, so budget it on top of them. The workload is
-not shown to be the block's peak power. BIST, longer windows and the peak
-within a frame were not measured (specification, Workload power).
+taps is not in these figures, so budget it on top of them. Longer windows
+and every scene stay within 1.055 times the workload, but memory BIST draws
+more (specification, Workload power). With the pixel stream running a slice
+draws 1.41 times the workload over the March test and 1.67 times over its
+first 620 cycles. With the stream stopped it draws 1.15 and 1.40 times, and
+its own drop stays below the workload's. Run BIST with the stream stopped,
+and allow for the first 620 cycles where your supply is near its low limit.
+The peak within a frame was not measured.
 
 Layers above the block
 ----------------------

@@ -588,21 +588,27 @@ enables the map and table SRAMs in all of them and the line buffers in the
 first 640. The top's figure counts four slices at the slice's figure for the
 same window.
 
-=========================================  ==============  ============  ======  =====
-Run and window                             Slice mW        Ratio         Top mW  Ratio
-=========================================  ==============  ============  ======  =====
-``workload``, whole                                 81.39          1.00   366.0   1.00
-``workload``, frames 1 and 2 (matched)              83.53          1.03   375.2   1.03
-``static``, whole                                   83.86          1.03   375.3   1.03
-``static``, frames 5 to 7 (a long window)           85.83          1.05   383.9   1.05
-``moving``, whole                                   83.18          1.02   372.6   1.02
-Other runs, whole                          34.87 to 81.19  0.43 to 1.00
-``power``, BIST in traffic (2,540 cycles)          115.04          1.41   518.2   1.42
-``power``, BIST's first 620 cycles                 136.22          1.67   603.6   1.65
-=========================================  ==============  ============  ======  =====
+==============================================  ==============  ============  ======  =====
+Run and window                                  Slice mW        Ratio         Top mW  Ratio
+==============================================  ==============  ============  ======  =====
+``workload``, whole                                      81.39          1.00   366.0   1.00
+``workload``, frames 1 and 2 (matched)                   83.53          1.03   375.2   1.03
+``static``, whole                                        83.86          1.03   375.3   1.03
+``static``, frames 5 to 7 (a long window)                85.83          1.05   383.9   1.05
+``moving``, whole                                        83.18          1.02   372.6   1.02
+Other runs, whole                               34.87 to 81.19  0.43 to 1.00
+``power``, BIST in traffic (2,540 cycles)               115.04          1.41   518.2   1.42
+``power``, BIST's first 620 cycles                      136.22          1.67   603.6   1.65
+Slice ``idlebist``, BIST, stream stopped                 93.82          1.15   (433)   1.18
+Slice ``idlebist``, BIST's first 620 cycles             114.24          1.40   (516)   1.41
+==============================================  ==============  ============  ======  =====
 
 The other runs are ``config``, ``diagonal``, ``rows126``, ``power`` and
-``resets``. Frames 5 to 7 of ``static`` are the later frames of a four-frame
+``resets``. The ``idlebist`` rows come from the slice testbench, which runs
+BIST before its first pixel row with every input idle. No top-level run holds
+BIST with the stream stopped, so their top figures, in parentheses, add four
+such slices to the top's own power in BIST with the stream running (58.0 and
+58.7 mW), as a bound if the stream only adds activity. Frames 5 to 7 of ``static`` are the later frames of a four-frame
 window. The requirements define the peak workload as a textured moving scene
 at 2,000 fps with every lane and SRAM active. Over the frames and whole runs
 of such scenes the highest figure is 5.5% over the workload run, which the
@@ -622,7 +628,13 @@ top's ``VSS`` drop exceeds the 0.8% that its sign-off run allows at the
 workload's power. Taken 1.25 times higher, the ``VSS`` sum of 1.74% would
 still meet the 2.0% budget, while the top's share, 1.24%, would not meet its
 half. You should therefore not run BIST with the pixel stream at full rate
-where the supply is near its low limit.
+where the supply is near its low limit. With the stream stopped, the March
+test as a whole stays within the factor of 1.25 at the slice and, by the
+bound above, at the top, and the slice's drop stays below its drop at the
+workload (``VDD_SW`` 0.33%, ``VSS`` 0.38% over the March test and 0.43% over
+its first 620 cycles). Those first 620 cycles, in which the line buffers are
+tested too, still draw 1.40 times the workload. Run BIST with the stream
+stopped.
 
 Glitch power, the reversed slices (every slice counts with the activity of
 ``u_slice0``) and peaks shorter than a frame, other than the BIST's first 620

@@ -1,5 +1,5 @@
 Sign-off from a clean checkout with the slice testbench's afterbist run
-=====================================================================
+=======================================================================
 
 The slice testbench gained a tenth run, ``afterbist`` (run record ``function_mutants``, A
 window after a BIST run), which catches slice mutant 1. Clean checkout E repeated ``make

@@ -227,6 +227,55 @@ take place. Less the line buffers' workload figure (17.37 mW), the slice would d
 about 97.7 mW over the March test (1.20 times the workload) and 118.9 mW over its first
 620 cycles (1.46 times).
 
+BIST with the stream stopped
+----------------------------
+
+The slice testbench's ``idlebist`` run (``+scene=workload +slice=0 +event=idlebist``,
+commit ``e1fadb6``) runs memory BIST after the reset and before the first pixel row,
+with every input idle, and then streams two frames. Two copies of
+``signoff/mfe_slice.toml`` under ``build/power_idle/`` name that run and a window in
+their ``[power]`` tables, as above, and ran beside each other with ``--only
+parasitics,power,ir -j 3`` on the working tree's layouts (equal to clean checkout E's).
+The BIST started at cycle 61 and ended 2,566 cycles later. The windows start 7 cycles
+into it, as for the runs in traffic:
+
+==============================  =======  ======  ======  ======  =======  ==========
+Output folder                   from_ns  to_ns   Cycles  mW      Ratio    Ratio to
+                                                                 (81.39)  84.61 mW
+==============================  =======  ======  ======  ======  =======  ==========
+``slice_idle_bist_march``       449      16,832  2,540   93.82   1.153    1.109
+``slice_idle_bist_first620``    449      4,448   620     114.24  1.404    1.350
+==============================  =======  ======  ======  ======  =======  ==========
+
+The 84.61 mW are the slice testbench's workload run, which the sign-off runs now use.
+By unit (``scripts/power_summary.py``), the March window draws 34.14 mW in the map
+SRAMs, 14.43 mW in the line buffers, 11.69 mW in the clock tree, 11.43 mW in the idle
+lanes and 9.00 mW in the matcher. ``A_BIST_EN`` is high in the whole of both windows,
+and the line buffers' ``A_BIST_MEN`` in 24.956% of the March window and 100% of the
+first 620 cycles. Line buffers 1 and 2 keep ``A_MEN`` and ``A_REN`` high in 100% of both
+windows, although no pixel arrives: the line buffer reads both older rows in every cycle,
+whether or not a beat is valid, and the power check charges those reads (6.83 mW each
+over the March window), as it charges the functional accesses in traffic above.
+
+The static drop at these powers stays below the slice's drop at the workload:
+
+==========================  ==========  =======
+Window                      ``VDD_SW``  ``VSS``
+==========================  ==========  =======
+Workload (sign-off run)     0.41%       0.49%
+BIST, stream stopped        0.33%       0.38%
+BIST, first 620 cycles      0.33%       0.43%
+==========================  ==========  =======
+
+No top-level run holds BIST with the stream stopped, so the top was not measured. Its own
+power in BIST with the stream running, 58.01 mW over the March test and 58.67 mW over the
+first 620 cycles, bounds it if the stream only adds activity, which was not checked. With
+four slices at the figures above, the top would then draw at most 433.3 mW over the March
+test (1.14 times its sign-off run's 378.89 mW) and 515.6 mW over the first 620 cycles
+(1.36 times). So with the stream stopped the March test as a whole falls within the
+factor of 1.25, and its first 620 cycles, in which the line buffers are tested too, do
+not.
+
 Not measured
 ------------
 

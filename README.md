@@ -49,7 +49,10 @@ Open:
   scenes, the requirements' peak workload, stay within 1.055 times it. At 1.25
   times the BIST figure the two levels' `VSS` drops would add to about 1.74%,
   within the 2.0% budget, but the top's share would be about 1.24% against 1.0%
-  (specification, Workload power).
+  (specification, Workload power). With the stream stopped, a slice draws
+  1.15 times over the March test and 1.40 times over its first 620 cycles,
+  with its own drop below its workload figures; the top was not measured
+  that way (run record `power_workload`, BIST with the stream stopped).
 - TM2.bR in the kit's deck, which the project's own check stands in for.
 
 The top is built on a floorplan designed from the data flow (top run record 5):
