@@ -117,6 +117,27 @@ survivors 11, 12, 21, 24 and 25, and control 15 of 20 (75%, which passes). The o
 goal read 9.598 mm2 against 9.0, which a release does not let stand as pending. Its
 ``levels`` check passed on the slice's passed release run, where release 1.0's had failed.
 
+After checkout E
+----------------
+
+Commit ``e1fadb6`` then added the slice testbench's eleventh run, ``idlebist`` (memory BIST
+with the pixel stream stopped, run record ``power_workload``). It changes the slice's main
+bench and nothing else that either level's sign-off reads: the top's configuration, bench,
+RTL and layouts are those of checkout E. The slice's whole run was repeated on the working
+tree at that commit, whose layouts equal checkout E's to the bit
+(``signoff run signoff/mfe_slice.toml -j 8``, 35 minutes, beside two power runs at 3
+threads each for its first quarter):
+
+::
+
+    SIGNOFF PASS mfe_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every figure equals checkout E's: setup +0.032 ns, hold +0.115 ns, 84.61 mW, ``VDD_SW``
+0.41% and ``VSS`` 0.49%, coverage 100.0% and 99.3%, mutants 27 of 30 in the whole run and
+26 of 30 by the main bench alone (mutant 11 settled, 9 not), control 19 of 20, with
+survivors 9, 17 and 19 and 103 in control. The gate-level check ran 22 runs, the eleven on
+each netlist, and all passed.
+
 Not run
 -------
 

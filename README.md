@@ -26,7 +26,10 @@ and its outline goal, so the design is still not signed off. No tag was made
 after 1.0. The runs are recorded in
 [runs/clean_signoff_3.rst](runs/clean_signoff_3.rst), the earlier clean
 checkouts in [runs/clean_signoff_2.rst](runs/clean_signoff_2.rst) and release
-1.0 in [runs/release_1_0.rst](runs/release_1_0.rst).
+1.0 in [runs/release_1_0.rst](runs/release_1_0.rst). Commit `e1fadb6` then
+added a slice testbench run with BIST while the pixel stream is stopped; the
+slice's whole run repeated on it gave SIGNOFF PASS with the same figures
+(run record `clean_signoff_3`, After checkout E).
 
 Open:
 
