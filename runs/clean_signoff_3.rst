@@ -125,7 +125,7 @@ with the pixel stream stopped, run record ``power_workload``). It changes the sl
 bench and nothing else that either level's sign-off reads: the top's configuration, bench,
 RTL and layouts are those of checkout E. The slice's whole run was repeated on the working
 tree at that commit, whose layouts equal checkout E's to the bit
-(``signoff run signoff/mfe_slice.toml -j 8``, 35 minutes, beside two power runs at 3
+(``signoff run signoff/mfe_slice.toml -j 8``, 29 minutes, beside two power runs at 3
 threads each for its first quarter):
 
 ::
