@@ -56,6 +56,10 @@ Open:
   1.15 times over the March test and 1.40 times over its first 620 cycles,
   with its own drop below its workload figures; the top was not measured
   that way (run record `power_workload`, BIST with the stream stopped).
+- Line buffers 1 and 2 keep their read enables high in every cycle, with or
+  without a pixel beat, so a slice with the stream stopped still draws about
+  6.8 mW in each (run record `power_workload`, BIST with the stream stopped).
+  This is idle power only; the frozen RTL was not changed for it.
 - TM2.bR in the kit's deck, which the project's own check stands in for.
 
 The top is built on a floorplan designed from the data flow (top run record 5):
