@@ -254,8 +254,9 @@ lanes and 9.00 mW in the matcher. ``A_BIST_EN`` is high in the whole of both win
 and the line buffers' ``A_BIST_MEN`` in 24.956% of the March window and 100% of the
 first 620 cycles. Line buffers 1 and 2 keep ``A_MEN`` and ``A_REN`` high in 100% of both
 windows, although no pixel arrives: the line buffer reads both older rows in every cycle,
-whether or not a beat is valid, and the power check charges those reads (6.83 mW each
-over the March window), as it charges the functional accesses in traffic above.
+whether or not a beat is valid, and the power check charges those reads: 6.83 mW each
+over the March window, against 0.77 mW for line buffer 0, whose functional enables are
+low, as it charges the functional accesses in traffic above.
 
 The static drop at these powers stays below the slice's drop at the workload:
 

@@ -57,8 +57,9 @@ Open:
   with its own drop below its workload figures; the top was not measured
   that way (run record `power_workload`, BIST with the stream stopped).
 - Line buffers 1 and 2 keep their read enables high in every cycle, with or
-  without a pixel beat, so a slice with the stream stopped still draws about
-  6.8 mW in each (run record `power_workload`, BIST with the stream stopped).
+  without a pixel beat, so with the stream stopped each still draws about
+  6 mW more than line buffer 0 (6.83 against 0.77 mW over a BIST run, run
+  record `power_workload`, BIST with the stream stopped).
   This is idle power only; the frozen RTL was not changed for it.
 - TM2.bR in the kit's deck, which the project's own check stands in for.
 
