@@ -443,7 +443,10 @@ slice's ``make signoff`` and CI's slice function step no longer depend on the pr
 time. With both proofs settled the main bench catches 27 of 30, and with one, 26. Clean
 checkout E (run record ``clean_signoff_3``) and CI at commit ``a8b0eff`` (10 of 10 steps
 in 25.5 minutes) each settled mutant 11 and not 9: whole run 27 of 30, main bench alone 26
-of 30, survivors 9, 17 and 19, control 19 of 20.
+of 30, survivors 9, 17 and 19, control 19 of 20. CI at commit ``3da872e`` (10 of 10 steps
+in 26.6 minutes) left both proofs undecided, and its slice function step passed with 26 of
+30 in the whole run (25 by the main bench alone), the case that had failed CI twice
+before.
 
 Mutant 3 (the line buffers' March test ended after its second element) can only be
 caught by a defect in a line buffer: a data-out bit stuck at 0 is read as 1 only in the
