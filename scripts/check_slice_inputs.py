@@ -4,7 +4,6 @@
 import argparse
 import fnmatch
 import itertools
-import sys
 
 import gate_netlist as netlist
 
@@ -58,13 +57,7 @@ def main():
                         help="top ports that the enable may also depend on")
     args = parser.parse_args()
 
-    print(f"reading Liberty: {len(args.liberty)} files", flush=True)
-    cells = netlist.read_liberty(args.liberty)
-    print(f"reading netlists: {' '.join(args.netlist)}", flush=True)
-    modules = netlist.read_verilog(args.netlist)
-    for name in (args.top, args.slice):
-        if name not in modules:
-            raise netlist.NetlistError(f"no module {name} in the netlists")
+    cells, modules = netlist.read_design(args.liberty, args.netlist, (args.top, args.slice))
     top = netlist.Level(modules[args.top], cells, modules)
     slice_module = modules[args.slice]
     inputs = slice_module.input_bits()
@@ -148,11 +141,4 @@ def main():
 
 
 if __name__ == "__main__":
-    try:
-        failed = main()
-    except (netlist.NetlistError, OSError, ValueError, KeyError, IndexError) as error:
-        print(f"error: {error}")
-        print("check-slice-inputs: FAIL (the check could not run)")
-        sys.exit(1)
-    print(f"check-slice-inputs: {'FAIL' if failed else 'PASS'}")
-    sys.exit(1 if failed else 0)
+    netlist.run_check(main, "check-slice-inputs")

@@ -2,6 +2,7 @@
 
 import itertools
 import re
+import sys
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+|\S")
 
@@ -121,6 +122,31 @@ def tokens(text):
     text = re.sub(r"//[^\n]*", " ", text)
     text = re.sub(r"\(\*.*?\*\)", " ", text, flags=re.S)
     return TOKEN.findall(text)
+
+
+# Liberty and netlists of a check's arguments, with the modules that it names
+def read_design(liberty, netlists, names):
+    print(f"reading Liberty: {len(liberty)} files", flush=True)
+    cells = read_liberty(liberty)
+    print(f"reading netlists: {' '.join(netlists)}", flush=True)
+    modules = read_verilog(netlists)
+    for name in names:
+        if name not in modules:
+            raise NetlistError(f"no module {name} in the netlists")
+    return cells, modules
+
+
+# Run a check's main, which returns its failure count; a check that cannot run fails
+def run_check(main, label, reason="the check could not run",
+              errors=(NetlistError, OSError, ValueError, KeyError, IndexError)):
+    try:
+        failed = main()
+    except errors as error:
+        print(f"error: {error}")
+        print(f"{label}: FAIL ({reason})")
+        sys.exit(1)
+    print(f"{label}: {'FAIL' if failed else 'PASS'}")
+    sys.exit(1 if failed else 0)
 
 
 # Verilog: modules of cell instances and assigns, as written by the layout tools

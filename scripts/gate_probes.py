@@ -35,13 +35,7 @@ def main():
     parser.add_argument("--out", required=True, help="folder for slice_power.svh and top_flops.svh")
     args = parser.parse_args()
 
-    print(f"reading Liberty: {len(args.liberty)} files", flush=True)
-    cells = netlist.read_liberty(args.liberty)
-    print(f"reading netlists: {' '.join(args.netlist)}", flush=True)
-    modules = netlist.read_verilog(args.netlist)
-    for name in (args.top, args.slice):
-        if name not in modules:
-            raise netlist.NetlistError(f"no module {name} in the netlists")
+    cells, modules = netlist.read_design(args.liberty, args.netlist, (args.top, args.slice))
     top = modules[args.top]
     block = modules[args.slice]
     found = sorted(instance.name for instance in top.instances if instance.master == args.slice)

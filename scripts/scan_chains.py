@@ -2,7 +2,6 @@
 """Scan chain tracer."""
 
 import argparse
-import sys
 
 import gate_netlist as netlist
 
@@ -83,18 +82,9 @@ def main():
     parser.add_argument("--lengths", help="file to write 'chain length inverted' lines into")
     args = parser.parse_args()
 
-    print(f"reading Liberty: {len(args.liberty)} files", flush=True)
-    cells = netlist.read_liberty(args.liberty)
-    print(f"reading netlists: {' '.join(args.netlist)}", flush=True)
-    modules = netlist.read_verilog(args.netlist)
-    if args.top not in modules:
-        raise netlist.NetlistError(f"no module {args.top} in the netlists")
+    cells, modules = netlist.read_design(args.liberty, args.netlist, (args.top, *args.blocks))
     top = netlist.Level(modules[args.top], cells, modules)
-    levels = {}
-    for name in args.blocks:
-        if name not in modules:
-            raise netlist.NetlistError(f"no module {name} in the netlists")
-        levels[name] = netlist.Level(modules[name], cells, modules)
+    levels = {name: netlist.Level(modules[name], cells, modules) for name in args.blocks}
     fixed = {f"port {name}": True for name in args.hold}
     memos = {}
 
@@ -145,11 +135,4 @@ def main():
 
 
 if __name__ == "__main__":
-    try:
-        failed = main()
-    except (netlist.NetlistError, OSError, ValueError, KeyError, IndexError) as error:
-        print(f"error: {error}")
-        print("scan chain trace: FAIL (the trace could not run)")
-        sys.exit(1)
-    print(f"scan chain trace: {'FAIL' if failed else 'PASS'}")
-    sys.exit(1 if failed else 0)
+    netlist.run_check(main, "scan chain trace", "the trace could not run")
