@@ -115,4 +115,5 @@ describes the views and their checks. ``top_signoff_views.rst`` records the top'
 on slice views written from the slice's sign-off parasitics, and ``clean_signoff_2.rst``
 the clean-checkout sign-off runs after release 1.0, with the slice's own testbench as its
 main bench. ``clean_signoff_3.rst`` records clean checkout E, after the slice testbench's
-``afterbist`` run was added.
+``afterbist`` run was added. ``clean_signoff_4.rst`` records clean checkout F, after its ``idlebist``
+run, with three release runs.

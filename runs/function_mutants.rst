@@ -40,6 +40,11 @@ Top, release 1.0 whole run        28 of 30         15 of 20         25 of 30, 15
 Top, release 1.0 ``--release``    25 of 30         15 of 20         same
 Slice, release 1.0 whole run      26 of 30         19 of 20         24 of 30, 19 of 20
 Slice, release 1.0 ``--release``  24 of 30         19 of 20         same
+Slice, checkout F whole run       27 of 30         19 of 20         26 of 30, 19 of 20
+Slice, checkout F ``--release``   25 of 30         19 of 20         same
+Slice, checkout F, ``-j 2``       26 of 30         19 of 20         same
+Top, checkout F whole run         28 of 30         15 of 20         25 of 30, 15 of 20
+Top, checkout F ``--release``     25 of 30         15 of 20         same
 ================================  ===============  ===============  ===================
 
 The release 1.0 runs are recorded in ``runs/release_1_0.rst``. In both slice runs the
@@ -483,6 +488,30 @@ runs in clean checkout E (run record ``clean_signoff_3``) settled mutant 11 agai
 slice's passed with 26 of 30 by its main bench, the first slice release run to pass, and
 the top's failed with 25 of 30, with survivors 11, 12, 21, 24 and 25. The second bench runs on the netlists in each whole run's
 gatesim check.
+
+Clean checkout F (commit ``fc33154``, run record ``clean_signoff_4``) gave the same
+verdicts in its whole runs. Its first slice release run, with six jobs, left both proofs
+undecided and failed with 25 of 30; a second, alone with two jobs, settled mutant 11 and
+passed with 26 of 30. Mutant 33, drawn in mutant 11's place, was caught by the
+``idlebist`` run. The top's release run failed with the same five survivors.
+
+Top survivors 12 and 25 were read again against the RTL at that commit, with no new run:
+
+- 12: the extra start pulse reaches a slice only while the top's BIST is busy, or when the
+  slice reset is released in the cycle after the pulse. Either way it sets the slice accumulator's
+  pending role, which becomes active at the slice's next frame start and accumulates
+  that one frame into the current map. At the next frame start the top opens a first
+  window on the same map, which writes it in full before any read, as the table says.
+- 25: a drain held by a border read one cycle from its return ends at most a few cycles
+  after that read. The border engine still has to wait for the read and send its packet
+  (seven beats of ``EDGE_SEND``) before ``edge_ready`` rises, and a row starts only with
+  both, so the later slot never delays a row start; within a row a word end comes at
+  least 8 cycles after its slot is ready. The border and word fetches of a row's first
+  word both wait for the same released row, and border reads go first.
+
+Neither reading found an input sequence at the top's ports that shows them, so the top's
+main bench stays at 25 of 30 with this draw, which the design and the draw may not be
+changed to move.
 
 Earlier history
 ---------------

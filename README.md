@@ -12,24 +12,25 @@ switched supply `VDD_SW` under an always-on top (`mfe_top`) on `VDD_AON`.
 ## Status
 
 Release 1.0 (tag `v1.0`) is made and is **not signed off**. Since then the
-slice has a testbench of its own as its main bench, with a run that reads a map
-after a BIST run with `win_first` low, the top's sign-off reads slice views
-written from the slice's own sign-off parasitics, and flat timing reads both
-levels' sign-off parasitics. `make signoff THREADS=6` from a clean checkout of
-commit `658b283` (clean checkout E) gives SIGNOFF PASS on the slice (30 checks
-passed) and SIGNOFF OPEN on the top, on one item, the outline goal (die 9.598
-mm2 against 9.0). In that run the slice's main bench caught 26 of 30 mutants,
-which meets the bar that binds at a release. The top's main bench caught 25 of
-30, one short. The release runs that followed in the same checkout gave SIGNOFF
-PASS on the slice and SIGNOFF FAIL on the top, on its main bench's mutant score
-and its outline goal, so the design is still not signed off. No tag was made
-after 1.0. The runs are recorded in
-[runs/clean_signoff_3.rst](runs/clean_signoff_3.rst), the earlier clean
-checkouts in [runs/clean_signoff_2.rst](runs/clean_signoff_2.rst) and release
-1.0 in [runs/release_1_0.rst](runs/release_1_0.rst). Commit `e1fadb6` then
-added a slice testbench run with BIST while the pixel stream is stopped; the
-slice's whole run repeated on it gave SIGNOFF PASS with the same figures
-(run record `clean_signoff_3`, After checkout E).
+slice has a testbench of its own as its main bench, with runs that read a map
+after a BIST run with `win_first` low and that run BIST with the pixel stream
+stopped, the top's sign-off reads slice views written from the slice's own
+sign-off parasitics, and flat timing reads both levels' sign-off parasitics.
+`make signoff THREADS=6` from a clean checkout of commit `fc33154` (clean
+checkout F, 76 minutes) gives SIGNOFF PASS on the slice (30 checks passed) and
+SIGNOFF OPEN on the top, on one item, the outline goal (die 9.598 mm2 against
+9.0), with every own check passing. In that run the slice's main bench caught
+26 of 30 mutants, which meets the bar that binds at a release. The top's main
+bench caught 25 of 30, one short. Of the release runs that followed in the
+same checkout, the slice's failed with six jobs (both equivalent mutants left
+undecided by the prover, 25 of 30) and passed alone with two (26 of 30); the
+top's failed on its main bench's mutant score and its outline goal. The design
+is still not signed off, and no tag was made after 1.0. The runs are recorded
+in [runs/clean_signoff_4.rst](runs/clean_signoff_4.rst), the earlier clean
+checkouts in [runs/clean_signoff_3.rst](runs/clean_signoff_3.rst) and
+[runs/clean_signoff_2.rst](runs/clean_signoff_2.rst), and release 1.0 in
+[runs/release_1_0.rst](runs/release_1_0.rst). Later commits change scripts
+that the own checks share and documents, not what sign-off reads.
 
 Open:
 
@@ -40,8 +41,9 @@ Open:
   prover. Two of its mutants (9 and 11) are equivalent, and each proof takes 18
   to 30 s against the prover's processor limit of 20 s, so whether they are
   replaced varies from run to run: the main bench alone catches 27 of 30 with
-  both proofs settled, 26 with one (clean checkout E) and 25 with neither (the
-  working-tree run at commit `658b283`). The whole run, which `make signoff`
+  both proofs settled, 26 with one (clean checkout E, and checkout F's release
+  run with two jobs) and 25 with neither (the working-tree run at commit
+  `658b283`, and checkout F's release run with six jobs). The whole run, which `make signoff`
   and CI judge, catches at least 26 of 30 in every case since the `afterbist`
   run, so it no longer depends on the prover.
 - The top's outline and utilization (37.7% of its own area against 64%), after
@@ -75,9 +77,9 @@ report, a review finding or a failing test.
 ## Targets and results
 
 Figures are from the whole sign-off runs `mfe_slice` and `mfe_top` of clean
-checkout E (`make signoff THREADS=6` from a clean checkout of commit `658b283`,
-run record `clean_signoff_3`), whose layouts equal release 1.0's to the bit,
-unless the row names another run.
+checkout F (`make signoff THREADS=6` from a clean checkout of commit `fc33154`,
+run record `clean_signoff_4`), whose layouts equal release 1.0's and clean
+checkout E's to the bit, unless the row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -104,7 +106,7 @@ unless the row names another run.
 | Mutants caught, whole run | 85% of 30, 70% of 20 in control | top 93.3% and 75%; slice 90.0% and 95% (86.7% where both proofs of its equivalent mutants run out of time) | sign-off runs `mfe_top`, `mfe_slice`, run record `function_mutants` |
 | Mutants caught, main bench alone (binds at a release) | 85% of 30, 70% of 20 in control | top 83.3% and 75% (missed); slice 86.7% and 95%, 83.3% where both proofs run out of time | sign-off runs `mfe_top`, `mfe_slice`, run record `function_mutants` |
 | Coverage | 90% of lines and branches | top 99.3% and 96.3%; slice 100% and 99.3% by its own testbench | sign-off runs `mfe_top`, `mfe_slice` |
-| Gate-level checks | pass on the routed netlists | input gates, scan (20 chains), reset from unknown, power cycles with R4 and R7, BIST through the TAP | `make gate-checks` in `make signoff` of clean checkout E, run records `gate_level` and `clean_signoff_3` |
+| Gate-level checks | pass on the routed netlists | input gates, scan (20 chains), reset from unknown, power cycles with R4 and R7, BIST through the TAP | `make gate-checks` in `make signoff` of clean checkout F, run records `gate_level` and `clean_signoff_4` |
 | CI | green, about 30 minutes | commit `3da872e`: 10 of 10 steps pass in 26.6 minutes at the default 8 threads (top function 26.6, slice function 13.1, flow 4.0); the slice step passed with both of its equivalent mutants undecided, 26 of 30 in its whole run, the case that failed CI before the `afterbist` run | `.ci/run` from a clean clone with an empty HOME |
 
 The slice's main bench is its own testbench (`tb/slice`), which drives the
