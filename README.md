@@ -107,7 +107,7 @@ checkout E's to the bit, unless the row names another run.
 | Mutants caught, main bench alone (binds at a release) | 85% of 30, 70% of 20 in control | top 83.3% and 75% (missed); slice 86.7% and 95%, 83.3% where both proofs run out of time | sign-off runs `mfe_top`, `mfe_slice`, run record `function_mutants` |
 | Coverage | 90% of lines and branches | top 99.3% and 96.3%; slice 100% and 99.3% by its own testbench | sign-off runs `mfe_top`, `mfe_slice` |
 | Gate-level checks | pass on the routed netlists | input gates, scan (20 chains), reset from unknown, power cycles with R4 and R7, BIST through the TAP | `make gate-checks` in `make signoff` of clean checkout F, run records `gate_level` and `clean_signoff_4` |
-| CI | green, about 30 minutes | commit `3da872e`: 10 of 10 steps pass in 26.6 minutes at the default 8 threads (top function 26.6, slice function 13.1, flow 4.0); the slice step passed with both of its equivalent mutants undecided, 26 of 30 in its whole run, the case that failed CI before the `afterbist` run | `.ci/run` from a clean clone with an empty HOME |
+| CI | green, about 30 minutes | commit `a94b697`: 10 of 10 steps pass in 26.7 minutes at the default 8 threads (top function 26.7, slice function 12.3, flow 4.1); the slice step's whole run caught 26 of 30 with both of its equivalent mutants undecided (25 by the main bench alone) | `.ci/run` from a clean clone with an empty HOME |
 
 The slice's main bench is its own testbench (`tb/slice`), which drives the
 slice's ports as the top does and checks every slice output against the model
