@@ -1318,6 +1318,31 @@ module mfe_tb;
     stop_stream();
     cycles(200);
     wait_replies();
+
+    // The specification's advice for BIST: stop the pixel stream first. The
+    // slices power up with no row in flight, no output may move but the TAP's
+    // and the replies, and the run must pass on all 30 SRAMs.
+    phase("BIST with the stream stopped");
+    u_vec.vectors_forbidden = 1'b1;
+    reg_write(REG_STATUS, 32'h2);
+    wait_replies();
+    power_up_idle();
+    cycles(200);
+    reg_expect(REG_STATUS, status_word(0, 0, 1), 32'h7);
+    wait_replies();
+    srams_arm();
+    u_tap.bist_start();
+    $display("INFO BIST command with the stream stopped taken by cycle %0d", cycle);
+    bist_wait_done(status);
+    if (status != STATUS_PASSED)
+      fail($sformatf("BIST status %09h with the stream stopped, expected done with no failing SRAM", status));
+    else begin
+      $display("INFO BIST passed on all 30 SRAMs with the stream stopped at cycle %0d", cycle);
+      srams_check("with the stream stopped");
+    end
+    reg_expect(REG_STATUS, status_word(0, 0, 1), 32'h7);
+    wait_replies();
+    cycles(200);
   endtask
 
   task automatic wait_marker();
