@@ -360,6 +360,18 @@ test-slice-ports:
 test-slice-bench:
 	tests/cases/run_slice_bench_cases.sh build/slice_bench_cases
 
+# Proofs behind the reasons given for surviving mutants (runs/function_mutants.rst): the
+# border engine's beat count (slice survivor 19) and the collector's independence of vector
+# words offered without a valid (top survivor 11). The collector's bad task lets the words
+# differ in every cycle and must fail.
+.PHONY: prove-survivors
+prove-survivors:
+	sby -f -d build/formal/edge_beat tb/formal/edge_beat.sby
+	sby -f -d build/formal/collector_valid tb/formal/collector_valid.sby prove
+	bash -c 'source tests/cases/cases.sh; \
+	  sby -f -d build/formal/collector_valid_bad tb/formal/collector_valid.sby bad > build/formal/collector_valid_bad.log 2>&1; \
+	  judge collector_valid_bad $$? build/formal/collector_valid_bad.log tests/cases/formal/collector_valid_bad.expect part nonzero; finish'
+
 # Sign-off of every level from a clean checkout: the slice to GDS and its whole run,
 # then the top on the slice's views, then the project's own netlist checks. The top's
 # run needs the slice's to have passed, which its levels check reads.
