@@ -148,7 +148,10 @@ four start states.
        open. With the stream stopped (slice testbench run ``idlebist``) the
        slice draws 1.15 times the workload over the March test and 1.40
        times over its first 620 cycles, and its own drop stays below its
-       workload figures; no top-level run was made with the stream stopped.
+       workload figures. The top bench's ``power`` run ends with BIST with
+       the stream stopped: the top then draws 1.17 and 1.40 times the top
+       bench's workload (428.6 and 511.0 mW), with its own ``VSS`` drop at 0.71% and
+       0.85%, which adds to 1.09% and 1.28% with the slice's.
    * - R10
      - Eight lanes of four 12 x 8 products come to about 24,000 cells, so a
        slice needs about 1.81 mm2 at 62%, not 1.58 mm2.

@@ -599,16 +599,18 @@ Run and window                                  Slice mW        Ratio         To
 Other runs, whole                               34.87 to 81.19  0.43 to 1.00
 ``power``, BIST in traffic (2,540 cycles)               115.04          1.41   518.2   1.42
 ``power``, BIST's first 620 cycles                      136.22          1.67   603.6   1.65
-Slice ``idlebist``, BIST, stream stopped                 93.82          1.15   (433)   1.18
-Slice ``idlebist``, BIST's first 620 cycles             114.24          1.40   (516)   1.41
+BIST, stream stopped (slice ``idlebist``, top ``power``)  93.82          1.15   428.6   1.17
+BIST's first 620 cycles, stream stopped                 114.24          1.40   511.0   1.40
 ==============================================  ==============  ============  ======  =====
 
 The other runs are ``config``, ``diagonal``, ``rows126``, ``power`` and
-``resets``. The ``idlebist`` rows come from the slice testbench, which runs
-BIST before its first pixel row with every input idle. No top-level run holds
-BIST with the stream stopped, so their top figures, in parentheses, add four
-such slices to the top's own power in BIST with the stream running (58.0 and
-58.7 mW), as a bound if the stream only adds activity. Frames 5 to 7 of ``static`` are the later frames of a four-frame
+``resets``. The stream-stopped rows come from the slice testbench's
+``idlebist`` run, which runs BIST before its first pixel row with every input
+idle, and from the BIST that ends the top bench's ``power`` run, after the
+stream has stopped. The top's figures add four such slices to the top's own
+power in that BIST (53.3 and 54.0 mW). Against the top's sign-off figure
+of 378.9 mW, with slices at the slice testbench's 84.61 mW, they are 1.13 and
+1.35 times. Frames 5 to 7 of ``static`` are the later frames of a four-frame
 window. The requirements define the peak workload as a textured moving scene
 at 2,000 fps with every lane and SRAM active. Over the frames and whole runs
 of such scenes the highest figure is 5.5% over the workload run, which the
@@ -629,11 +631,14 @@ workload's power. Taken 1.25 times higher, the ``VSS`` sum of 1.74% would
 still meet the 2.0% budget, while the top's share, 1.24%, would not meet its
 half. You should therefore not run BIST with the pixel stream at full rate
 where the supply is near its low limit. With the stream stopped, the March
-test as a whole stays within the factor of 1.25 at the slice and, by the
-bound above, at the top, and the slice's drop stays below its drop at the
-workload (``VDD_SW`` 0.33%, ``VSS`` 0.38% over the March test and 0.43% over
-its first 620 cycles). Those first 620 cycles, in which the line buffers are
-tested too, still draw 1.40 times the workload. Run BIST with the stream
+test as a whole stays within the factor of 1.25 at both levels, and the
+slice's drop stays below its drop at the workload (``VDD_SW`` 0.33%, ``VSS``
+0.38% over the March test and 0.43% over its first 620 cycles). The top's
+own drop is then ``VSS`` 0.71% and ``VDD_SW`` 0.29% over the March test, and
+0.85% and 0.35% over its first 620 cycles, so the two levels' ``VSS`` drops add
+to 1.09% and 1.28%. Those first 620 cycles, in which the line buffers are
+tested too, still draw 1.40 times the workload at both levels, and the top's ``VSS`` drop there, 0.85%, is over the 0.8% that its sign-off
+run allows at the workload's power, though within 1.0%. Run BIST with the stream
 stopped.
 
 Glitch power, the reversed slices (every slice counts with the activity of

@@ -125,8 +125,8 @@ Level  No.       Change                                      Why no port of ``mf
 Top    11        Clamp of ``u_slice0``'s ``mv_data[13]``     The four output clamps share one enable, so
                  stays open                                  every ``mv_valid`` is low while this bit
                                                              leaks, and the collector stores a vector word
-                                                             only with a valid. The second bench's clamp
-                                                             probe catches it.
+                                                             only with a valid (proved, below). The second
+                                                             bench's clamp probe catches it.
 Top    12        Start pulse at a frame start where no       A window is refused a start only while the
                  window may start                            slice reset is held, which loses the pulse,
                                                              or during BIST. There the slices accumulate
@@ -212,6 +212,18 @@ another order of reads than the runs did. The accumulator never writes a map wit
 The proof behind 19 runs from the project's root with ``sby -d
 build/mutants/edge_beat -f tb/formal/edge_beat.sby``. It passes at depth 4, and a
 copy that claims ``edge_beat`` is 7 outside EDGE_SEND fails in its base case.
+
+The collector's part of the reason for top survivor 11 is proved in
+``tb/formal/collector_valid.sby``: two copies of ``mfe_collector`` see the same inputs,
+except that their vector words may differ in every cycle in which every ``mv_valid`` is low,
+and every output of the two copies stays equal in every cycle. The proof starts in reset,
+with the storage words that have no reset equal in both copies, and holds by induction at
+depth 2 with the copies' state equal except for the vector word while it is not valid. It
+took 39 s. Its bad task lets the words differ in every cycle, and it fails at step 2. The
+other part, that the four output clamps share one enable, is the RTL's own wiring: each
+``u_clamp_out0`` to ``u_clamp_out3`` in ``rtl/mfe_top.sv`` takes ``.en (clamp_en)``, and
+``mv_data`` of the slices reaches only the collector. ``make prove-survivors`` runs this
+proof, its bad task and the proof behind 19.
 
 Survivors 3, 11, 21 and 24 change only values inside the design (SRAM contents, a
 clamp output under a low valid, a clock while the slice is held in reset). Only

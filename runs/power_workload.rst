@@ -71,8 +71,9 @@ static        Nine frames of a still scene, windows of 1, 1, 2, 4 and 8 frames
 moving        Five frames, windows of 2, 2 and 1 frames
 rows126       Two scenes of three and two frames (``rows126``, ``rows126up``)
 power         Power-down and power-up in traffic, two BIST runs while the pixel
-              stream goes on (from cycles 260,793 and about 383,300) and a
-              refused one
+              stream goes on (from cycles 260,793 and about 383,300), a
+              refused one, and since commit ``94987f8`` one with the stream
+              stopped at the end (from cycle 485,357)
 resets        Resets in every cycle of TAP and BIST commands, and about ten BIST
               runs in traffic
 ============  =================================================================
@@ -268,14 +269,51 @@ BIST, stream stopped        0.33%       0.38%
 BIST, first 620 cycles      0.33%       0.43%
 ==========================  ==========  =======
 
-No top-level run holds BIST with the stream stopped, so the top was not measured. Its own
-power in BIST with the stream running, 58.01 mW over the March test and 58.67 mW over the
-first 620 cycles, bounds it if the stream only adds activity, which was not checked. With
-four slices at the figures above, the top would then draw at most 433.3 mW over the March
-test (1.14 times its sign-off run's 378.89 mW) and 515.6 mW over the first 620 cycles
-(1.36 times). So with the stream stopped the March test as a whole falls within the
-factor of 1.25, and its first 620 cycles, in which the line buffers are tested too, do
-not.
+The top bench's ``power`` run now ends with BIST with the stream stopped (commit
+``94987f8``): after the last row, the fault is cleared, the slices power up with no row in
+flight, and BIST runs through the TAP. Its ``bist_busy`` rose at 3,130,556 ns and fell at
+3,147,114 ns, as a probe outside both benches showed (``build/bist_probe``). The windows
+were placed as for the first BIST of ``power`` (9 cycles after the rise, 2,540 and 620
+cycles long), in two copies of ``signoff/mfe_top.toml`` under ``build/power_idle_top/``
+whose ``[power]`` tables name ``test=power``, the window and the slice's stream-stopped
+figure as ``macro_mw``. They ran side by side with ``--only parasitics,power,ir -j 3`` on
+the working tree's layouts, the ones of clean checkout F:
+
+===============================  =====================  ==========  =========  =============  =============
+Output folder                    Window (ns)            Top's own   Total mW   Ratio to       Ratio to
+                                                        mW                     366.02 mW      378.89 mW
+===============================  =====================  ==========  =========  =============  =============
+``top_idle_bist_march_ir``       3,130,614 to           53.28       428.56     1.171          1.131
+                                 3,146,998
+``top_idle_bist_first620_ir``    3,130,614 to           54.02       510.98     1.396          1.349
+                                 3,134,613
+===============================  =====================  ==========  =========  =============  =============
+
+The slices count at 93.82 and 114.24 mW, the slice's own figures for the same windows. The
+366.02 mW are the top bench's workload with slices at 81.39 mW, the reference of the
+tables above, and the 378.89 mW the top's sign-off run with slices at 84.61 mW. The top's
+own power falls from 58.01 and 58.67 mW in traffic to 53.28 and 54.02 mW, and the two
+table SRAMs draw 8.53 and 8.87 mW each with ``A_BIST_MEN`` high in the whole window. The
+totals fall just under the bound given here before (433.3 and 515.6 mW), which had taken
+the top's own power in traffic.
+
+The top's static drop at these powers, and the sum with the slice's drop for the same
+windows:
+
+==========================  ================  ============================  ============================
+Window                      ``VDD_AON``       ``VDD_SW``, top + slice       ``VSS``, top + slice
+==========================  ================  ============================  ============================
+Workload (sign-off run)     0.14%             0.26 + 0.41 = 0.67%           0.65 + 0.49 = 1.14%
+BIST, stream stopped        0.145%            0.287 + 0.33 = 0.62%          0.711 + 0.38 = 1.09%
+BIST, first 620 cycles      0.145%            0.350 + 0.33 = 0.68%          0.846 + 0.43 = 1.28%
+==========================  ================  ============================  ============================
+
+The first 620 cycles' run fails the top's ``VSS`` item at the power it was given
+(``0.84608 % (at most 0.8), 10.2 mV at _14337_``, in the channel south of ``u_slice1``,
+where the workload's and the BIST-in-traffic worst points lie too). The drop stays within
+1.0% a level and 2.0% a rail. With the stream stopped the March test as a whole draws 1.17
+times the top bench's workload and its first 620 cycles 1.40 times, so the factor of 1.25
+covers the first and not the second.
 
 Not measured
 ------------

@@ -56,8 +56,10 @@ Open:
   within the 2.0% budget, but the top's share would be about 1.24% against 1.0%
   (specification, Workload power). With the stream stopped, a slice draws
   1.15 times over the March test and 1.40 times over its first 620 cycles,
-  with its own drop below its workload figures; the top was not measured
-  that way (run record `power_workload`, BIST with the stream stopped).
+  with its own drop below its workload figures, and the top, with four such
+  slices, 1.17 and 1.40 times (428.6 and 511.0 mW), its own `VSS` drop at
+  0.71% and 0.85% (run record `power_workload`, BIST with the stream
+  stopped, from the top bench's `power` run at commit 94987f8).
 - Line buffers 1 and 2 keep their read enables high in every cycle, with or
   without a pixel beat, so with the stream stopped each still draws about
   6 mW more than line buffer 0 (6.83 against 0.77 mW over a BIST run, run
