@@ -45,6 +45,8 @@ Slice, checkout F ``--release``   25 of 30         19 of 20         same
 Slice, checkout F, ``-j 2``       26 of 30         19 of 20         same
 Top, checkout F whole run         28 of 30         15 of 20         25 of 30, 15 of 20
 Top, checkout F ``--release``     25 of 30         15 of 20         same
+Slice, checkout G whole run       26 of 30         19 of 20         25 of 30, 19 of 20
+Top, checkout G whole run         28 of 30         15 of 20         25 of 30, 15 of 20
 ================================  ===============  ===============  ===================
 
 The release 1.0 runs are recorded in ``runs/release_1_0.rst``. In both slice runs the
@@ -524,6 +526,12 @@ Top survivors 12 and 25 were read again against the RTL at that commit, with no 
 Neither reading found an input sequence at the top's ports that shows them, so the top's
 main bench stays at 25 of 30 with this draw, which the design and the draw may not be
 changed to move.
+
+Clean checkout G (commit ``9dfebd9``, run record ``clean_signoff_5``) added BIST with the
+pixel stream stopped at the end of the top bench's ``power`` run, the use that the
+specification advises, which no top run had made. Every top mutant kept checkout F's
+verdict, so the new phase caught none of the five survivors. In the slice's whole run both
+proofs of its equivalent mutants stayed undecided, and it met its bar with 26 of 30.
 
 Earlier history
 ---------------

@@ -368,3 +368,39 @@ and the slice again at ``-j 2`` (run record ``clean_signoff_4``).
             note: survivor 103 (control): rtl/slice_matcher.sv:202: u_matcher.fetch_in_flight stuck at 0
     PASS  goals        1 of 1 items passed, 0 s
     SIGNOFF PASS mfe_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Clean checkout G (commit 9dfebd9)
+---------------------------------
+
+The gate-level, mutant and verdict lines of both whole runs of ``make -j2 signoff THREADS=6``
+from a clean checkout (run record ``clean_signoff_5``), with BIST with the stream stopped at
+the end of the top bench's ``power`` run. The power and drop lines of the BIST windows are in
+run record ``power_workload``.
+
+::
+
+    PASS  gatesim      22 of 22 items passed, 1464 s
+    PASS  mutants      2 of 2 items passed, 1966 s
+            note: all: 83.3% by the design's own bench alone, which is what binds at a release
+            note: survivor 9 (all): rtl/mfe_sram_256x64.sv:45: u_accum.u_map0_hi.rdata is never reset
+            note: survivor 11 (all): rtl/slice_lane.sv:86: u_lane[2].u_filter.product_low_a[49] stuck at 0 (Yosys's $aldff, pin Q, bit 1 of 16)
+            note: survivor 17 (all): rtl/slice_matcher.sv:202: '!request_edge' stuck at 1 in 'request_valid && !request_edge', in the logic of u_matcher.fetch_in_flight
+            note: survivor 19 (all): rtl/slice_matcher.sv:289: u_matcher.edge_state[0] stuck at 1 in 'EDGE_SEND: begin', in the logic of u_matcher.edge_ready (Yosys's $eq, pin A, bit 0 of 2)
+            note: control: 95.0% by the design's own bench alone, which is what binds at a release
+            note: survivor 103 (control): rtl/slice_matcher.sv:202: u_matcher.fetch_in_flight stuck at 0
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS mfe_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  gatesim      16 of 16 items passed, 1073 s
+    PASS  mutants      2 of 2 items passed, 2293 s
+            note: all: 83.3% by the design's own bench alone, which is what binds at a release
+            note: survivor 12 (all): rtl/mfe_window.sv:200: u_window.active stuck at 1 as the condition of 'active ? (!last_frame || can_start) : can_start', in the logic of u_window.start_pulse
+            note: survivor 25 (all): rtl/slice_matcher.sv:202: '!tag_edge[0]' stuck at 1, in the logic of u_slice1.u_matcher.fetch_in_flight
+            note: control: 75.0% by the design's own bench alone, which is what binds at a release
+            note: survivor 97 (control): rtl/slice_matcher.sv:676: u_slice1.u_matcher.finalist_valid is never reset
+            note: survivor 99 (control): rtl/mfe_slice.sv:294: u_slice1.transit_sol is never reset
+            note: survivor 104 (control): rtl/slice_mbist.sv:73: u_slice0.u_mbist.u_march_map.done stuck at 1 in 'buffer_done && map_done', in the logic of u_slice0.u_mbist.done
+            note: survivor 106 (control): rtl/mfe_threshold.sv:179: '&count_seen' stuck at 1, in the logic of u_threshold.complete
+            note: survivor 110 (control): rtl/slice_matcher.sv:709: '!clear' stuck at 1 in 'finalist_valid && !clear', in the logic of u_slice1.u_matcher.mv_valid
+    OPEN  goals        2 of 3 items passed, 0 s
+            fail die_area_um2: 9.5983e+06 (at most 9e+06) [open: the data-flow floorplan's die is 3372.17 x 2846.34 um (9.598 mm2) against 9.0 mm2; the 9.0 mm2 outline assumes the top at 64% of its own area, which three distinct floorplans missed (see check_floorplan_top_utilization and top run 5)]
+    SIGNOFF OPEN mfe_top (not signed off): 30 passed; open: goals; not applicable: frozen, rebuilt, faults

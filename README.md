@@ -14,36 +14,40 @@ switched supply `VDD_SW` under an always-on top (`mfe_top`) on `VDD_AON`.
 Release 1.0 (tag `v1.0`) is made and is **not signed off**. Since then the
 slice has a testbench of its own as its main bench, with runs that read a map
 after a BIST run with `win_first` low and that run BIST with the pixel stream
+stopped, the top-level bench ends its `power` run with BIST with the stream
 stopped, the top's sign-off reads slice views written from the slice's own
 sign-off parasitics, and flat timing reads both levels' sign-off parasitics.
-`make signoff THREADS=6` from a clean checkout of commit `fc33154` (clean
-checkout F, 76 minutes) gives SIGNOFF PASS on the slice (30 checks passed) and
-SIGNOFF OPEN on the top, on one item, the outline goal (die 9.598 mm2 against
-9.0), with every own check passing. In that run the slice's main bench caught
-26 of 30 mutants, which meets the bar that binds at a release. The top's main
-bench caught 25 of 30, one short. Of the release runs that followed in the
-same checkout, the slice's failed with six jobs (both equivalent mutants left
-undecided by the prover, 25 of 30) and passed alone with two (26 of 30); the
-top's failed on its main bench's mutant score and its outline goal. The design
-is still not signed off, and no tag was made after 1.0. The runs are recorded
-in [runs/clean_signoff_4.rst](runs/clean_signoff_4.rst), the earlier clean
+`make signoff THREADS=6` from a clean checkout of commit `9dfebd9` (clean
+checkout G, 89.5 minutes beside CI) gives SIGNOFF PASS on the slice (30 checks
+passed) and SIGNOFF OPEN on the top, on one item, the outline goal (die 9.598
+mm2 against 9.0), with every own check passing and the layouts of clean
+checkout F to the bit. The top's main bench catches 25 of 30 mutants, one short
+of the bar that binds at a release. The slice's main bench catches 26 of 30
+when the prover settles one of its two equivalent mutants in time, as in
+checkout F, and 25 when it settles neither, as in checkout G. Of the release
+runs in checkout F, the slice's failed with six jobs and passed alone with two;
+the top's failed on its main bench's mutant score and its outline goal. The
+design is still not signed off, and no tag was made after 1.0. The runs are
+recorded in [runs/clean_signoff_5.rst](runs/clean_signoff_5.rst) and
+[runs/clean_signoff_4.rst](runs/clean_signoff_4.rst), the earlier clean
 checkouts in [runs/clean_signoff_3.rst](runs/clean_signoff_3.rst) and
 [runs/clean_signoff_2.rst](runs/clean_signoff_2.rst), and release 1.0 in
-[runs/release_1_0.rst](runs/release_1_0.rst). Later commits change scripts
-that the own checks share and documents, not what sign-off reads.
+[runs/release_1_0.rst](runs/release_1_0.rst).
 
 Open:
 
 - The top's main-bench mutant score, 25 of 30 against 26. No top survivor
   changes a top output in any cycle of the testbench's runs
-  (runs/function_mutants.rst, Survivors at the ports).
+  (runs/function_mutants.rst, Survivors at the ports), and the collector's
+  part of the reason for survivor 11 is proved (`make prove-survivors`).
 - The slice's main-bench mutant score at a release depends on sign-off's
   prover. Two of its mutants (9 and 11) are equivalent, and each proof takes 18
   to 30 s against the prover's processor limit of 20 s, so whether they are
   replaced varies from run to run: the main bench alone catches 27 of 30 with
   both proofs settled, 26 with one (clean checkout E, and checkout F's release
   run with two jobs) and 25 with neither (the working-tree run at commit
-  `658b283`, and checkout F's release run with six jobs). The whole run, which `make signoff`
+  `658b283`, checkout F's release run with six jobs, and checkout G's whole
+  run and CI at `9dfebd9`). The whole run, which `make signoff`
   and CI judge, catches at least 26 of 30 in every case since the `afterbist`
   run, so it no longer depends on the prover.
 - The top's outline and utilization (37.7% of its own area against 64%), after
@@ -79,9 +83,9 @@ report, a review finding or a failing test.
 ## Targets and results
 
 Figures are from the whole sign-off runs `mfe_slice` and `mfe_top` of clean
-checkout F (`make signoff THREADS=6` from a clean checkout of commit `fc33154`,
-run record `clean_signoff_4`), whose layouts equal release 1.0's and clean
-checkout E's to the bit, unless the row names another run.
+checkout G (`make signoff THREADS=6` from a clean checkout of commit `9dfebd9`,
+run record `clean_signoff_5`), whose layouts equal release 1.0's and clean
+checkouts E's and F's to the bit, unless the row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -102,14 +106,14 @@ checkout E's to the bit, unless the row names another run.
 | Top hold at slow and fast | no negative slack | +0.104 ns | sign-off run `mfe_top` |
 | Top router, DRC and LVS | clean | 0 markers, DRC (main deck) and LVS pass | sign-off run `mfe_top` |
 | Top static IR drop | at most 0.8% a rail | `VDD_AON` 0.14%, `VDD_SW` 0.26%, `VSS` 0.65% (378.9 mW) | sign-off run `mfe_top` |
-| Peak power | the workload run is the peak of a textured moving scene | frames and whole runs of every scene within 1.055 times the top-level bench's workload run (81.39 mW a slice) and 1.015 times the slice testbench's (84.61 mW), inside the factor of 1.25; BIST with the stream running 1.41 times (outside it) | run record `power_workload`, specification (Workload power) |
-| Flat timing, both levels | no negative slack | registers +0.031 ns setup, +0.104 ns hold; ports +0.150 and +0.086 ns; slice boundaries +0.414 and +0.217 ns, on both levels' sign-off parasitics | `make flat-timing`, run record `flat_timing` (run F) |
+| Peak power | the workload run is the peak of a textured moving scene | frames and whole runs of every scene within 1.055 times the top-level bench's workload run (81.39 mW a slice) and 1.015 times the slice testbench's (84.61 mW), inside the factor of 1.25; BIST with the stream running 1.41 times (outside it); BIST with the stream stopped 1.15 times at a slice and 1.17 times at the top over the March test, 1.40 times over its first 620 cycles | run record `power_workload`, specification (Workload power) |
+| Flat timing, both levels | no negative slack | registers +0.031 ns setup, +0.104 ns hold; ports +0.150 and +0.086 ns; slice boundaries +0.414 and +0.217 ns, on both levels' sign-off parasitics | `make flat-timing` in `make signoff` of clean checkouts F and G, run record `flat_timing` |
 | TopMetal2 spacing (TM2.bR) | 5 um between wide lines | every close pair at 5.000 um | `make check-tm2-top`, run record `tm2_spacing` |
-| Mutants caught, whole run | 85% of 30, 70% of 20 in control | top 93.3% and 75%; slice 90.0% and 95% (86.7% where both proofs of its equivalent mutants run out of time) | sign-off runs `mfe_top`, `mfe_slice`, run record `function_mutants` |
-| Mutants caught, main bench alone (binds at a release) | 85% of 30, 70% of 20 in control | top 83.3% and 75% (missed); slice 86.7% and 95%, 83.3% where both proofs run out of time | sign-off runs `mfe_top`, `mfe_slice`, run record `function_mutants` |
+| Mutants caught, whole run | 85% of 30, 70% of 20 in control | top 93.3% and 75%; slice 86.7% and 95% with both proofs of its equivalent mutants out of time, as in checkout G (90.0% in checkout F, which settled one) | sign-off runs `mfe_top`, `mfe_slice`, run record `function_mutants` |
+| Mutants caught, main bench alone (binds at a release) | 85% of 30, 70% of 20 in control | top 83.3% and 75% (missed); slice 83.3% and 95% in checkout G, with both proofs out of time (missed), 86.7% in checkout F | sign-off runs `mfe_top`, `mfe_slice`, run record `function_mutants` |
 | Coverage | 90% of lines and branches | top 99.3% and 96.3%; slice 100% and 99.3% by its own testbench | sign-off runs `mfe_top`, `mfe_slice` |
-| Gate-level checks | pass on the routed netlists | input gates, scan (20 chains), reset from unknown, power cycles with R4 and R7, BIST through the TAP | `make gate-checks` in `make signoff` of clean checkout F, run records `gate_level` and `clean_signoff_4` |
-| CI | green, about 30 minutes | commit `a94b697`: 10 of 10 steps pass in 26.7 minutes at the default 8 threads (top function 26.7, slice function 12.3, flow 4.1); the slice step's whole run caught 26 of 30 with both of its equivalent mutants undecided (25 by the main bench alone) | `.ci/run` from a clean clone with an empty HOME |
+| Gate-level checks | pass on the routed netlists | input gates, scan (20 chains), reset from unknown, power cycles with R4 and R7, BIST through the TAP | `make gate-checks` in `make signoff` of clean checkout G, run records `gate_level` and `clean_signoff_5` |
+| CI | green, about 30 minutes | commit `9dfebd9`: 10 of 10 steps pass in 28.4 minutes at the default 8 threads, beside clean checkout G's top sign-off (top function 28.4, slice function 14.5, flow 4.0); commit `a94b697` alone: 26.7 minutes; the slice step's whole run caught 26 of 30 with both of its equivalent mutants undecided (25 by the main bench alone) | `.ci/run` from a clean clone with an empty HOME |
 
 The slice's main bench is its own testbench (`tb/slice`), which drives the
 slice's ports as the top does and checks every slice output against the model
