@@ -271,7 +271,10 @@ BIST, first 620 cycles      0.33%       0.43%
 
 The top bench's ``power`` run now ends with BIST with the stream stopped (commit
 ``94987f8``): after the last row, the fault is cleared, the slices power up with no row in
-flight, and BIST runs through the TAP. Its ``bist_busy`` rose at 3,130,556 ns and fell at
+flight, and BIST runs through the TAP. The run passes on the RTL in 488,701 cycles. A copy
+of the bench that leaves ``PWR_FAULT`` set before that power-up (``build/idle_bad``, not
+committed) fails it with ``pwr_en did not rise after PWR_REQ was set`` and ``BIST status
+140000000 with the stream stopped, expected done with no failing SRAM``. Its ``bist_busy`` rose at 3,130,556 ns and fell at
 3,147,114 ns, as a probe outside both benches showed (``build/bist_probe``). The windows
 were placed as for the first BIST of ``power`` (9 cycles after the rise, 2,540 and 620
 cycles long), in two copies of ``signoff/mfe_top.toml`` under ``build/power_idle_top/``
