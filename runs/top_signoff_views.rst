@@ -118,3 +118,15 @@ Not run and open
 * The slice's minimum period at slow keeps 31 ps, the slice's own setup margin.
 * Flat timing read the flow's SPEF of both levels when this run was made. It now reads
   each level's sign-off parasitics (run record ``flat_timing``, run F).
+
+One corner a session, checked again
+-----------------------------------
+
+With several corners loaded, a block's fast view can take the slow corner's
+clock-to-output, which hides hold misses at the top. Both sets of slice views are written
+one corner a session (``VIEW_CORNERS`` in the ``Makefile``, one ``timing_view.tcl`` session
+for each). In clean checkout G (run record ``clean_signoff_5``), the log of each session in
+``build/mfe_slice/views`` and ``build/mfe_slice/signoff_views`` reads only its own corner's
+cell and SRAM Liberty, and the first point of the ``flg_valid`` clock-to-output table in the
+sign-off views is 1.970 ns at slow and 0.864 ns at fast, so the fast view carries the fast
+delays. The check was a reading of those files on 2026-12-27, with no new run.
