@@ -261,7 +261,7 @@ TOP_CI_TARGETS :=
 # Everything that CI runs of the flow, as far as the levels go
 .PHONY: ci-flow
 ci-flow: place-slice cts-slice check-slice-placed test-check-flow-reports final-slice gds-slice abstract-slice synth-top $(TOP_CI_TARGETS) \
-	test-check-tm2
+	test-check-tm2 test-check-antenna
 
 # Checks across both levels' final layouts: flat timing, TopMetal2 spacing
 -include flow/flat_timing.mk
@@ -403,7 +403,7 @@ signoff-top: signoff-slice gds-top $(SLICE_SIGNOFF_VIEW_FILES)
 
 # The netlist and layout checks read the final layouts, so they start once both exist
 signoff: signoff-top
-	$(MAKE) --no-print-directory gate-checks check-tm2-top check-tm2-slice flat-timing
+	$(MAKE) --no-print-directory gate-checks check-tm2-top check-tm2-slice check-antenna-top check-antenna-slice flat-timing
 
 # Hand-off views of both levels in build/handoff, from the final layouts and the whole
 # sign-off runs as they stand. TOP_VARIANT picks the top's floorplan, as for its layout

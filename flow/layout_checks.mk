@@ -42,3 +42,36 @@ check-tm2-slice: $(LAYOUT_CHECKS)/tm2_slice.pass
 	@tail -1 $(LAYOUT_CHECKS)/tm2_slice.txt
 
 test-check-tm2: $(LAYOUT_CHECKS)/tm2_cases.txt
+
+# Antennas across the slices' edges, with the kit's deck counting diodes per layer. The
+# router sees the slice only through its abstract, which has no antenna values, and
+# sign-off's deck takes a diode joined by any layer as protection.
+ANTENNA_CHECK := scripts/check_antenna.py
+
+define antenna_check
+$(LAYOUT_CHECKS)/antenna_$(1).sum: $(ANTENNA_CHECK) FORCE
+	$$(call inputs_sum,$(2) $(ANTENNA_CHECK),$(KLAYOUT_PYTHON) $(3))
+
+$(LAYOUT_CHECKS)/antenna_$(1).pass: $(LAYOUT_CHECKS)/antenna_$(1).sum
+	@rm -f $$@
+	$(KLAYOUT_PYTHON) $(ANTENNA_CHECK) $(2) --top $(3) --threads $(THREADS) \
+		--work $(LAYOUT_CHECKS)/antenna_$(1) --report $(LAYOUT_CHECKS)/antenna_$(1).txt
+	@touch $$@
+
+.PHONY: check-antenna-$(1)
+check-antenna-$(1): $(LAYOUT_CHECKS)/antenna_$(1).pass
+	@tail -1 $(LAYOUT_CHECKS)/antenna_$(1).txt
+endef
+
+$(eval $(call antenna_check,top,$(TM2_TOP_GDS),mfe_top))
+$(eval $(call antenna_check,slice,$(TM2_SLICE_GDS),mfe_slice))
+
+ANTENNA_CASES := $(wildcard tests/cases/antenna/*)
+
+$(LAYOUT_CHECKS)/antenna_cases.txt: $(ANTENNA_CHECK) $(ANTENNA_CASES)
+	@mkdir -p $(@D)
+	PYTHON_EXE=$(KLAYOUT_PYTHON) tests/cases/antenna/run_cases.sh $(LAYOUT_CHECKS)/antenna_cases | tee $@.new
+	@mv $@.new $@
+
+.PHONY: test-check-antenna
+test-check-antenna: $(LAYOUT_CHECKS)/antenna_cases.txt

@@ -92,8 +92,9 @@ are in the record.
    and the comparison with runs 2 and 4.
 
 ``flat_timing.rst`` (both levels timed flat), ``gate_level.rst`` (the project's netlist
-checks on the routed netlists) and ``tm2_spacing.rst`` (TopMetal2 spacing) record the
-checks across the levels. ``power_workload.rst`` measures every testbench run's power
+checks on the routed netlists), ``tm2_spacing.rst`` (TopMetal2 spacing) and
+``antenna_edges.rst`` (antennas across the slice edges) record the checks across the
+levels. ``power_workload.rst`` measures every testbench run's power
 against the workload's.
 
 ``mfe_top_layout.png`` shows the routed top of run 5 (``make picture-top

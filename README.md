@@ -109,6 +109,7 @@ checkouts E's and F's to the bit, unless the row names another run.
 | Peak power | the workload run is the peak of a textured moving scene | frames and whole runs of every scene within 1.055 times the top-level bench's workload run (81.39 mW a slice) and 1.015 times the slice testbench's (84.61 mW), inside the factor of 1.25; BIST with the stream running 1.41 times (outside it); BIST with the stream stopped 1.15 times at a slice and 1.17 times at the top over the March test, 1.40 times over its first 620 cycles | run record `power_workload`, specification (Workload power) |
 | Flat timing, both levels | no negative slack | registers +0.031 ns setup, +0.104 ns hold; ports +0.150 and +0.086 ns; slice boundaries +0.414 and +0.217 ns, on both levels' sign-off parasitics | `make flat-timing` in `make signoff` of clean checkouts F and G, run record `flat_timing` |
 | TopMetal2 spacing (TM2.bR) | 5 um between wide lines | every close pair at 5.000 um | `make check-tm2-top`, run record `tm2_spacing` |
+| Antennas across the slice edges | the kit's antenna ratios | 0 markers on both GDS, with diodes counted only where they join a gate's net at or below each layer | `make check-antenna-top`, `make check-antenna-slice` on the layouts of clean checkout G, run record `antenna_edges` |
 | Mutants caught, whole run | 85% of 30, 70% of 20 in control | top 93.3% and 75%; slice 86.7% and 95% with both proofs of its equivalent mutants out of time, as in checkout G (90.0% in checkout F, which settled one) | sign-off runs `mfe_top`, `mfe_slice`, run record `function_mutants` |
 | Mutants caught, main bench alone (binds at a release) | 85% of 30, 70% of 20 in control | top 83.3% and 75% (missed); slice 83.3% and 95% in checkout G, with both proofs out of time (missed), 86.7% in checkout F | sign-off runs `mfe_top`, `mfe_slice`, run record `function_mutants` |
 | Coverage | 90% of lines and branches | top 99.3% and 96.3%; slice 100% and 99.3% by its own testbench | sign-off runs `mfe_top`, `mfe_slice` |
@@ -153,6 +154,7 @@ installs what it needs and calls it.
 | `make check-floorplan-top` | Floorplan and scan targets of the placed top |
 | `make flat-timing` | Both levels' final netlists and SPEF timed flat, every mode at slow and fast |
 | `make check-tm2-top`, `make check-tm2-slice` | TopMetal2 spacing (TM2.bR) on each GDS |
+| `make check-antenna-top`, `make check-antenna-slice` | The kit's antenna rules on each GDS, with diodes counted per layer |
 | `make bench`, `make bench-verilator` | The top-level testbench on RTL (`SIM_DESIGN=designs/mfe_slice.json` for the slice testbench) |
 | `make test-slice-bench`, `make test-slice-ports` | Bad cases of the slice testbench and of the slice port checks |
 | `make eq-slice`, `make eq-top` | Equivalence of the last netlist and the RTL |
