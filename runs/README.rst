@@ -117,5 +117,6 @@ on slice views written from the slice's sign-off parasitics, and ``clean_signoff
 the clean-checkout sign-off runs after release 1.0, with the slice's own testbench as its
 main bench. ``clean_signoff_3.rst`` records clean checkout E, after the slice testbench's
 ``afterbist`` run was added. ``clean_signoff_4.rst`` records clean checkout F, after its ``idlebist``
-run, with three release runs, and ``clean_signoff_5.rst`` clean checkout G, after the top
-bench's BIST with the stream stopped, with CI beside it.
+run, with three release runs, ``clean_signoff_5.rst`` clean checkout G, after the top
+bench's BIST with the stream stopped, with CI beside it, and ``clean_signoff_6.rst`` clean
+checkout H, the first with the antenna check across the slice edges.

@@ -65,7 +65,9 @@ Slice    ``mfe_slice.gds``, sha256 a8f77f7cd324  4        0        783 s
 =======  ======================================  =======  =======  =====
 
 These are the layouts of clean checkout G (run record ``clean_signoff_5``), rebuilt to
-the bit in the working tree. Before the script existed, the same edited deck was run by
+the bit in the working tree. In clean checkout H (run record ``clean_signoff_6``),
+``make signoff`` ran both targets on the same GDS with six threads each, beside each
+other: 0 markers again, in 2088 s at the top and 907 s at the slice. Before the script existed, the same edited deck was run by
 hand on the GDS that sign-off's DRC check read in checkout G (``drc/checked.gds`` of
 each level), with eight threads for the top and four for the slice, and it reported no
 marker on either, in 16 and 14 minutes.

@@ -47,6 +47,8 @@ Top, checkout F whole run         28 of 30         15 of 20         25 of 30, 15
 Top, checkout F ``--release``     25 of 30         15 of 20         same
 Slice, checkout G whole run       26 of 30         19 of 20         25 of 30, 19 of 20
 Top, checkout G whole run         28 of 30         15 of 20         25 of 30, 15 of 20
+Slice, checkout H whole run       26 of 30         19 of 20         25 of 30, 19 of 20
+Top, checkout H whole run         28 of 30         15 of 20         25 of 30, 15 of 20
 ================================  ===============  ===============  ===================
 
 The release 1.0 runs are recorded in ``runs/release_1_0.rst``. In both slice runs the
@@ -532,6 +534,9 @@ pixel stream stopped at the end of the top bench's ``power`` run, the use that t
 specification advises, which no top run had made. Every top mutant kept checkout F's
 verdict, so the new phase caught none of the five survivors. In the slice's whole run both
 proofs of its equivalent mutants stayed undecided, and it met its bar with 26 of 30.
+
+Clean checkout H (commit ``4254ae8``, run record ``clean_signoff_6``), which added only a
+layout check, gave every mutant of both levels checkout G's verdict.
 
 Earlier history
 ---------------

@@ -404,3 +404,22 @@ run record ``power_workload``.
     OPEN  goals        2 of 3 items passed, 0 s
             fail die_area_um2: 9.5983e+06 (at most 9e+06) [open: the data-flow floorplan's die is 3372.17 x 2846.34 um (9.598 mm2) against 9.0 mm2; the 9.0 mm2 outline assumes the top at 64% of its own area, which three distinct floorplans missed (see check_floorplan_top_utilization and top run 5)]
     SIGNOFF OPEN mfe_top (not signed off): 30 passed; open: goals; not applicable: frozen, rebuilt, faults
+
+Clean checkout H (commit 4254ae8)
+---------------------------------
+
+The gate-level, mutant, goal and verdict lines of both whole runs of ``make -j2 signoff
+THREADS=6`` from a clean checkout (run record ``clean_signoff_6``). The survivor notes equal
+checkout G's above, line for line.
+
+::
+
+    PASS  gatesim      22 of 22 items passed, 1214 s
+    PASS  mutants      2 of 2 items passed, 1923 s
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS mfe_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  gatesim      16 of 16 items passed, 716 s
+    PASS  mutants      2 of 2 items passed, 2130 s
+    OPEN  goals        2 of 3 items passed, 0 s
+            fail die_area_um2: 9.5983e+06 (at most 9e+06) [open: the data-flow floorplan's die is 3372.17 x 2846.34 um (9.598 mm2) against 9.0 mm2; the 9.0 mm2 outline assumes the top at 64% of its own area, which three distinct floorplans missed (see check_floorplan_top_utilization and top run 5)]
+    SIGNOFF OPEN mfe_top (not signed off): 30 passed; open: goals; not applicable: frozen, rebuilt, faults
