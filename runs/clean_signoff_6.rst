@@ -84,8 +84,37 @@ threads, beside the clean checkout's slice flow and sign-off::
 Its flow step ran the antenna check's six cases, each as expected. Its slice function step
 left both equivalent mutants undecided and passed with 26 of 30 in the whole run.
 
+Release runs
+------------
+
+After ``make signoff``, both levels ran at the release bars in the same checkout, side
+by side with two jobs each (09:53 to 11:09 UTC)::
+
+    signoff run signoff/mfe_slice.toml --release --out build/signoff_release/mfe_slice -j 2
+    signoff run signoff/mfe_top.toml -D top_build=build/mfe_top_dataflow --release \
+        --out build/signoff_release/mfe_top -j 2
+
+::
+
+    SIGNOFF PASS mfe_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL mfe_top (not signed off): 29 passed; failed: mutants, goals; not applicable: frozen, rebuilt, faults
+
+=========================  ===========================  ===========================
+Release run                Slice (2630 s)               Top (3977 s)
+=========================  ===========================  ===========================
+Mutants, main bench alone  26 of 30, control 19 of 20   25 of 30, control 15 of 20
+Survivors                  3, 9, 17, 19; 103 (control)  11, 12, 21, 24, 25; 97, 99,
+                                                        104, 106, 110 (control)
+Levels                     not applicable               pass (the slice's release run)
+Goals                      pass                         die 9.598 mm2 against 9.0
+=========================  ===========================  ===========================
+
+The prover settled the slice's mutant 11 as equivalent and left mutant 9 undecided, so
+the slice's main bench met its bar with 26 of 30, as in checkout F's release run with two
+jobs. The top's five survivors are the ones that run record ``function_mutants`` gives
+reasons for, and its outline goal is the listed miss, which a release does not take.
+
 Not run
 -------
 
-No release run was made in checkout H, for the reasons that run record
-``clean_signoff_5`` gives. ``make handoff`` was not run. No tag was made.
+``make handoff`` was not run. No tag was made, since the top's release run failed.

@@ -49,6 +49,8 @@ Slice, checkout G whole run       26 of 30         19 of 20         25 of 30, 19
 Top, checkout G whole run         28 of 30         15 of 20         25 of 30, 15 of 20
 Slice, checkout H whole run       26 of 30         19 of 20         25 of 30, 19 of 20
 Top, checkout H whole run         28 of 30         15 of 20         25 of 30, 15 of 20
+Slice, checkout H ``--release``   26 of 30         19 of 20         same
+Top, checkout H ``--release``     25 of 30         15 of 20         same
 ================================  ===============  ===============  ===================
 
 The release 1.0 runs are recorded in ``runs/release_1_0.rst``. In both slice runs the
@@ -536,7 +538,10 @@ verdict, so the new phase caught none of the five survivors. In the slice's whol
 proofs of its equivalent mutants stayed undecided, and it met its bar with 26 of 30.
 
 Clean checkout H (commit ``4254ae8``, run record ``clean_signoff_6``), which added only a
-layout check, gave every mutant of both levels checkout G's verdict.
+layout check, gave every mutant of both levels checkout G's verdict. Its release runs, two
+jobs each side by side, settled the slice's mutant 11, so the slice's release run passed
+with 26 of 30 by its main bench; the top's failed with 25 of 30 and the same five
+survivors.
 
 Earlier history
 ---------------

@@ -423,3 +423,31 @@ checkout G's above, line for line.
     OPEN  goals        2 of 3 items passed, 0 s
             fail die_area_um2: 9.5983e+06 (at most 9e+06) [open: the data-flow floorplan's die is 3372.17 x 2846.34 um (9.598 mm2) against 9.0 mm2; the 9.0 mm2 outline assumes the top at 64% of its own area, which three distinct floorplans missed (see check_floorplan_top_utilization and top run 5)]
     SIGNOFF OPEN mfe_top (not signed off): 30 passed; open: goals; not applicable: frozen, rebuilt, faults
+
+Release runs in clean checkout H
+--------------------------------
+
+The mutant, level, goal and verdict lines of both ``--release`` runs at ``-j 2``, side by
+side (run record ``clean_signoff_6``).
+
+::
+
+    PASS  mutants      2 of 2 items passed, 2624 s
+            note: survivor 3 (all): rtl/mfe_march.sv:74: bit 2 of a constant inverted in 'element != 3'(LAST_ELEMENT)', in the logic of u_mbist.u_march_buffer.running (Yosys's $ne, pin B, bit 2 of 3)
+            note: survivor 9 (all): rtl/mfe_sram_256x64.sv:45: u_accum.u_map0_hi.rdata is never reset
+            note: survivor 17 (all): rtl/slice_matcher.sv:202: '!request_edge' stuck at 1 in 'request_valid && !request_edge', in the logic of u_matcher.fetch_in_flight
+            note: survivor 19 (all): rtl/slice_matcher.sv:289: u_matcher.edge_state[0] stuck at 1 in 'EDGE_SEND: begin', in the logic of u_matcher.edge_ready (Yosys's $eq, pin A, bit 0 of 2)
+            note: survivor 103 (control): rtl/slice_matcher.sv:202: u_matcher.fetch_in_flight stuck at 0
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS mfe_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    FAIL  mutants      1 of 2 items passed, 3971 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent); see /var/cache/ayutthaya-mfe/cleanH_build/signoff_release/mfe_top/mutants/mutants.csv
+            note: survivor 11 (all): rtl/mfe_clamp.sv:13: u_clamp_out0.en stuck at 1 at pin B of u_clamp_out0.g_bit[48].u_and
+            note: survivor 12 (all): rtl/mfe_window.sv:200: u_window.active stuck at 1 as the condition of 'active ? (!last_frame || can_start) : can_start', in the logic of u_window.start_pulse
+            note: survivor 21 (all): rtl/mfe_clock_gate.sv:11: u_iso_in0.in[38] inverted at pin SCE of u_slice_cg3.u_icg
+            note: survivor 24 (all): rtl/mfe_march.sv:84: u_slice2.u_mbist.u_march_map.command_value inverted
+            note: survivor 25 (all): rtl/slice_matcher.sv:202: '!tag_edge[0]' stuck at 1, in the logic of u_slice1.u_matcher.fetch_in_flight
+    PASS  levels       1 of 1 items passed, 0 s
+    FAIL  goals        2 of 3 items passed, 0 s
+    SIGNOFF FAIL mfe_top (not signed off): 29 passed; failed: mutants, goals; not applicable: frozen, rebuilt, faults

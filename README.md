@@ -25,10 +25,11 @@ check across the slice edges among them, and the layouts of clean checkouts F
 and G to the bit. The top's main bench catches 25 of 30 mutants, one short
 of the bar that binds at a release. The slice's main bench catches 26 of 30
 when the prover settles one of its two equivalent mutants in time, as in
-checkout F, and 25 when it settles neither, as in checkout G. Of the release
-runs in checkout F, the slice's failed with six jobs and passed alone with two;
-the top's failed on its main bench's mutant score and its outline goal. The
-design is still not signed off, and no tag was made after 1.0. The runs are
+checkouts F and H at their release runs, and 25 when it settles neither, as
+in the whole runs of checkouts G and H. In checkout H the slice's release run
+passed (SIGNOFF PASS, two jobs) and the top's failed on its main bench's
+mutant score and its outline goal, as in checkout F. The design is still not
+signed off, and no tag was made after 1.0. The runs are
 recorded in [runs/clean_signoff_6.rst](runs/clean_signoff_6.rst),
 [runs/clean_signoff_5.rst](runs/clean_signoff_5.rst) and
 [runs/clean_signoff_4.rst](runs/clean_signoff_4.rst), the earlier clean
@@ -47,9 +48,10 @@ Open:
   to 30 s against the prover's processor limit of 20 s, so whether they are
   replaced varies from run to run: the main bench alone catches 27 of 30 with
   both proofs settled, 26 with one (clean checkout E, and checkout F's release
-  run with two jobs) and 25 with neither (the working-tree run at commit
-  `658b283`, checkout F's release run with six jobs, and checkout G's whole
-  run and CI at `9dfebd9`). The whole run, which `make signoff`
+  run with two jobs, checkout H's release run with two jobs) and 25 with
+  neither (the working-tree run at commit `658b283`, checkout F's release run
+  with six jobs, the whole runs of checkouts G and H, and CI at `9dfebd9` and
+  `4254ae8`). The whole run, which `make signoff`
   and CI judge, catches at least 26 of 30 in every case since the `afterbist`
   run, so it no longer depends on the prover.
 - The top's outline and utilization (37.7% of its own area against 64%), after
@@ -114,7 +116,7 @@ the bit, unless the row names another run.
 | TopMetal2 spacing (TM2.bR) | 5 um between wide lines | every close pair at 5.000 um | `make check-tm2-top`, run record `tm2_spacing` |
 | Antennas across the slice edges | the kit's antenna ratios | 0 markers on both GDS, with diodes counted only where they join a gate's net at or below each layer | `make check-antenna-top`, `make check-antenna-slice` in `make signoff` of clean checkout H, run record `antenna_edges` |
 | Mutants caught, whole run | 85% of 30, 70% of 20 in control | top 93.3% and 75%; slice 86.7% and 95% with both proofs of its equivalent mutants out of time, as in checkout G (90.0% in checkout F, which settled one) | sign-off runs `mfe_top`, `mfe_slice`, run record `function_mutants` |
-| Mutants caught, main bench alone (binds at a release) | 85% of 30, 70% of 20 in control | top 83.3% and 75% (missed); slice 83.3% and 95% in checkout G, with both proofs out of time (missed), 86.7% in checkout F | sign-off runs `mfe_top`, `mfe_slice`, run record `function_mutants` |
+| Mutants caught, main bench alone (binds at a release) | 85% of 30, 70% of 20 in control | top 83.3% and 75% (missed, checkout H's release run); slice 86.7% and 95% in checkout H's release run (passed), 83.3% in the whole runs of checkouts G and H, with both proofs out of time | sign-off runs `mfe_top`, `mfe_slice`, run record `function_mutants` |
 | Coverage | 90% of lines and branches | top 99.3% and 96.3%; slice 100% and 99.3% by its own testbench | sign-off runs `mfe_top`, `mfe_slice` |
 | Gate-level checks | pass on the routed netlists | input gates, scan (20 chains), reset from unknown, power cycles with R4 and R7, BIST through the TAP | `make gate-checks` in `make signoff` of clean checkouts G and H, run records `gate_level` and `clean_signoff_6` |
 | CI | green, about 30 minutes | commit `4254ae8`: 10 of 10 steps pass in 27.0 minutes at the default 8 threads, beside clean checkout H's slice flow and sign-off (top function 27.0, slice function 13.0, flow 4.2); commit `9dfebd9`: 28.4 minutes beside clean checkout G's top sign-off; commit `a94b697` alone: 26.7 minutes; the slice step's whole run caught 26 of 30 with both of its equivalent mutants undecided (25 by the main bench alone) | `.ci/run` from a clean clone with an empty HOME |
