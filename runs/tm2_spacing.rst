@@ -148,7 +148,12 @@ sign-off 1.6d, ran the tiled copy from clean checkout F's top run in the same wa
 try on 2026-12-27 at 07:10 UTC, with sign-off 1.6d, ran the tiled copy from clean
 checkout G's top run in the same way (``build/tm2_retry8``), with the same result: status
 0 everywhere, one TM2.bR item for ``wide_narrow_4um_run60`` and none for
-``wide_4um_run60``, ``wide_jog_4um_run60`` or ``strap_end_4um``, so the row stays. On
+``wide_4um_run60``, ``wide_jog_4um_run60`` or ``strap_end_4um``, so the row stays. A
+ninth try on 2026-12-27 at 11:42 UTC, with sign-off 1.6d, ran the tiled copy from clean
+checkout H's top run (the same deck, SHA-256 ``86064559c35d``, as checkout G's) in the same
+way, on the four cases written afresh (``build/tm2_retry9``): status 0 everywhere, one
+TM2.bR item for ``wide_narrow_4um_run60`` and none for ``wide_4um_run60``,
+``wide_jog_4um_run60`` or ``strap_end_4um``, so the row stays. On
 the data-flow floorplan's GDS (top run 5) ``make check-tm2-top`` passes with 36 wide
 TopMetal2 lines, every close pair 5.000 um apart, and ``make check-tm2-slice`` passes on
 the slice, which has no TopMetal2.
