@@ -15,9 +15,9 @@ GATE_MODELS = $(GATE_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(GATE_KIT)/sg13g2
               $(foreach macro,$(SRAM_MACROS),$(GATE_KIT)/sg13g2_sram/verilog/$(macro).v)
 GATE_LIBERTY = $(addprefix --liberty ,$(LIBS_TYP))
 
-# Netlists: the routed ones, else written from the placed databases. The top follows the
-# floorplan variant's build folder (TOP_STAGES, set in flow/mfe_top/stages.mk).
-TOP_STAGES ?= build/mfe_top_dataflow
+# Netlists: the routed ones, else written from the placed databases. The top's follow its
+# build folder (TOP_STAGES, set in flow/mfe_top/stages.mk).
+TOP_STAGES ?= build/mfe_top
 GATE_SLICE_FINAL ?= build/mfe_slice/final/mfe_slice.v
 GATE_TOP_FINAL ?= $(TOP_STAGES)/final/mfe_top.v
 GATE_SLICE_DB ?= build/mfe_slice/place/2_detail.odb
