@@ -406,6 +406,5 @@ signoff: signoff-top
 	$(MAKE) --no-print-directory gate-checks check-tm2-top check-tm2-slice check-antenna-top check-antenna-slice flat-timing
 
 # Hand-off views of both levels in build/handoff, from the final layouts and the whole
-# sign-off runs as they stand. TOP_VARIANT picks the top's floorplan, as for its layout
-# stages (make handoff TOP_VARIANT=wide).
+# sign-off runs as they stand.
 include flow/handoff.mk

@@ -91,6 +91,15 @@ are in the record.
    that stalled detailed routing, input gates at the slice pins, the east column's width,
    and the comparison with runs 2 and 4.
 
+The repository now holds the data-flow floorplan alone, built in ``build/mfe_top``; the
+switches that built the plan's and the wide floorplans (``TOP_VARIANT``) are gone, so the
+commands in records 1 to 4 and the folder ``build/mfe_top_dataflow`` in the later records
+belong to the commits those records name. Rebuilt without the switches, at six threads
+from the same netlist and slice views, every stage's database and the final DEF
+(``d7ae5b0ca0da``), GDS (``e08ae9997361``), netlist (``2797855ad66b``) and SPEF
+(``464fe8523335``) kept their SHA-256 (2026-12-27, ``make gds-top final-top THREADS=6``,
+about 6 minutes).
+
 ``flat_timing.rst`` (both levels timed flat), ``gate_level.rst`` (the project's netlist
 checks on the routed netlists), ``tm2_spacing.rst`` (TopMetal2 spacing) and
 ``antenna_edges.rst`` (antennas across the slice edges) record the checks across the

@@ -16,8 +16,7 @@ You run the eight sessions and the summary with::
 
     make flat-timing
 
-The top's files are read from ``$(TOP_STAGES)/final``, so ``TOP_VARIANT`` picks the
-floorplan as for the top's layout stages. A session runs again only when the content of
+The top's files are read from ``$(TOP_STAGES)/final`` (``build/mfe_top/final``). A session runs again only when the content of
 one of its inputs changes (both netlists, the corner's SPEF and Liberty, the top's SDC
 files and the script). Two sessions run at a time on four threads each. Outputs go to
 ``build/flat``:

@@ -23,7 +23,7 @@ def shown(path):
 
 
 def default_def():
-    stages = os.environ.get("TOP_STAGES") or "build/mfe_top_dataflow"
+    stages = os.environ.get("TOP_STAGES") or "build/mfe_top"
     return ROOT / stages / "final" / "mfe_top.def"
 
 
@@ -232,7 +232,7 @@ def write_map(out, def_path, digest, die, placed, taps):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", default=None,
-                        help="top DEF (default: $TOP_STAGES/final/mfe_top.def, or build/mfe_top_dataflow)")
+                        help="top DEF (default: $TOP_STAGES/final/mfe_top.def, or build/mfe_top)")
     parser.add_argument("--rtl", default=ROOT / "rtl" / "mfe_top.sv")
     parser.add_argument("--upf", default=ROOT / "upf" / "mfe_top.upf")
     parser.add_argument("--out", default=ROOT / "doc" / "pin_map.rst")

@@ -3,10 +3,9 @@ include = "signoff/mfe_top.limits.toml"
 design = "designs/mfe_top.json"
 patience = 3
 
-# The layout's build folder: build/mfe_top_dataflow for the data-flow floorplan, the
-# default (-D top_build=build/mfe_top_wide for the wide one)
+# The layout's build folder, beside the synthesized netlist
 [vars]
-top_build = "build/mfe_top_dataflow"
+top_build = "build/mfe_top"
 
 [files]
 synth = "build/mfe_top/synth/mfe_top.v"

@@ -23,9 +23,7 @@ detailed_route -output_drc $reports/route_drc.rpt -verbose 1 {*}$route_args
 # so setup is repaired with a margin of its own (routed_setup_margin). Cuts take the
 # kit's resistance in ohm, which set_layer_rc's estimates before routing do not take.
 foreach {layer ohms} $cut_resistance { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
-if {$repair_routed} {
-    layout_routed_repair $routed_setup_margin 0.1 $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules {-slew_margin 40 -cap_margin 30} $route_args
-}
+layout_routed_repair $routed_setup_margin 0.1 $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules {-slew_margin 40 -cap_margin 30} $route_args
 puts "route: [check_antennas -report_file $reports/antennas.rpt] antenna violations after detailed routing"
 puts "route: [layout_wiring_faults] wiring faults"
 save_stage

@@ -118,16 +118,8 @@ set table_height [expr {[$table_master getWidth] / double($units)}]
 set middle_lower [lindex [lsort -real [lmap name $slices { set slice_bottom($name) }]] [expr {$slice_count / 2 - 1}]]
 set channel_low [expr {$middle_lower + $slice_height}]
 set channel_high [expr {$channel_low + ($slice_rows_pitch - $slice_height)}]
-if {$table_plan eq "middle"} {
-    # Stack the tables against the west edge about the middle channel, which stays open
-    # between them for the stream's control pins and the clock trunk
-    set south_y [expr {$core_bottom + floor(($channel_low - $table_halo - $table_height - $core_bottom) / $row_height) * $row_height}]
-    set north_y [expr {$core_bottom + ceil(($channel_high + $table_halo - $core_bottom) / $row_height) * $row_height}]
-    set table_places [list [list $core_left $north_y] [list $core_left $south_y]]
-} else {
-    set north_y [expr {$core_bottom + floor(($core_top - $table_height - $core_bottom) / $row_height) * $row_height}]
-    set table_places [list [list $core_left $north_y] [list $core_left $core_bottom]]
-}
+set north_y [expr {$core_bottom + floor(($core_top - $table_height - $core_bottom) / $row_height) * $row_height}]
+set table_places [list [list $core_left $north_y] [list $core_left $core_bottom]]
 foreach name $table_names place $table_places {
     set inst_name [$tables($name) getName]
     place_macro -macro_name $inst_name -location $place -orientation $table_orient -exact
@@ -150,56 +142,41 @@ proc port_names {pattern} {
     lmap port [get_ports $pattern] { get_full_name $port }
 }
 set middle [expr {$die_height / 2.0}]
-if {$pin_plan eq "by_slice"} {
-    # Put each quarter's pixel pins level with the slice pins that their words reach, and
-    # each quarter's flag pins level with the slice pins that drive them, so that both
-    # buses run straight across the columns. Pins over a table use the layer above it.
-    proc slice_pin_y {master pin} {
-        set mterm [$master findMTerm $pin]
-        if {$mterm eq "NULL"} { error "the slice has no pin $pin" }
-        set box [$mterm getBBox]
-        expr {([$box yMin] + [$box yMax]) / 2.0 / [[[ord::get_db] getTech] getDbUnitsPerMicron]}
+# Put each quarter's pixel pins level with the slice pins that their words reach, and
+# each quarter's flag pins level with the slice pins that drive them, so that both
+# buses run straight across the columns. Pins over a table use the layer above it.
+proc slice_pin_y {master pin} {
+    set mterm [$master findMTerm $pin]
+    if {$mterm eq "NULL"} { error "the slice has no pin $pin" }
+    set box [$mterm getBBox]
+    expr {([$box yMin] + [$box yMax]) / 2.0 / [[[ord::get_db] getTech] getDbUnitsPerMicron]}
+}
+proc over_table {y} {
+    foreach name [array names ::table_span] {
+        lassign $::table_span($name) low high
+        if {$y > $low - $::table_halo && $y < $high + $::table_halo} { return 1 }
     }
-    proc over_table {y} {
-        foreach name [array names ::table_span] {
-            lassign $::table_span($name) low high
-            if {$y > $low - $::table_halo && $y < $high + $::table_halo} { return 1 }
-        }
-        return 0
+    return 0
+}
+foreach name $slices quarter {0 1 2 3} {
+    for {set bit 0} {$bit < 64} {incr bit} {
+        set y [expr {$slice_bottom($name) + [slice_pin_y $slice_master "px_data\[$bit\]"]}]
+        set layer [expr {[over_table $y] ? $pin_layer_over_table : $pin_layer_horizontal}]
+        place_pin -pin_name "pix_data\[[expr {64 * $quarter + $bit}]\]" -layer $layer \
+            -location [list 0 $y] -force_to_die_boundary
     }
-    foreach name $slices quarter {0 1 2 3} {
-        for {set bit 0} {$bit < 64} {incr bit} {
-            set y [expr {$slice_bottom($name) + [slice_pin_y $slice_master "px_data\[$bit\]"]}]
-            set layer [expr {[over_table $y] ? $pin_layer_over_table : $pin_layer_horizontal}]
-            place_pin -pin_name "pix_data\[[expr {64 * $quarter + $bit}]\]" -layer $layer \
-                -location [list 0 $y] -force_to_die_boundary
-        }
-        for {set bit 0} {$bit < 32} {incr bit} {
-            set y [expr {$slice_bottom($name) + [slice_pin_y $slice_master "flg_data\[$bit\]"]}]
-            place_pin -pin_name "flag_data\[[expr {32 * $quarter + $bit}]\]" -layer $pin_layer_horizontal \
-                -location [list $die_width $y] -force_to_die_boundary
-        }
+    for {set bit 0} {$bit < 32} {incr bit} {
+        set y [expr {$slice_bottom($name) + [slice_pin_y $slice_master "flg_data\[$bit\]"]}]
+        place_pin -pin_name "flag_data\[[expr {32 * $quarter + $bit}]\]" -layer $pin_layer_horizontal \
+            -location [list $die_width $y] -force_to_die_boundary
     }
-    # Put the stream's control pins and clk_pix in the middle channel, between the tables
-    set control_pins {clk_pix rst_n pix_valid pix_sof pix_sol pix_cfg}
-    set control_y [expr {($channel_low + $channel_high) / 2.0 - $control_pin_pitch * ([llength $control_pins] - 1) / 2.0}]
-    foreach pin $control_pins {
-        place_pin -pin_name $pin -layer $pin_layer_horizontal -location [list 0 $control_y] -force_to_die_boundary
-        set control_y [expr {$control_y + $control_pin_pitch}]
-    }
-} else {
-    set half_span [expr {$pixel_pin_span / 2.0}]
-    set pixel_pins [concat clk_pix rst_n [port_names pix_*]]
-    set_io_pin_constraint -pin_names $pixel_pins -region left:[expr {$middle - $half_span}]-[expr {$middle + $half_span}]
-    foreach name $slices quarter {0 1 2 3} {
-        set bits [lmap bit [lsort -integer [lmap port [port_names flag_data*] { scan $port {flag_data[%d]} }]] {
-            if {$bit / 32 != $quarter} continue
-            set bit "flag_data\[$bit\]"
-        }]
-        set low [expr {$slice_bottom($name) + $slice_halo}]
-        set high [expr {$slice_bottom($name) + $slice_height - $slice_halo}]
-        set_io_pin_constraint -pin_names $bits -region right:$low-$high
-    }
+}
+# Put the stream's control pins and clk_pix in the middle channel, between the tables
+set control_pins {clk_pix rst_n pix_valid pix_sof pix_sol pix_cfg}
+set control_y [expr {($channel_low + $channel_high) / 2.0 - $control_pin_pitch * ([llength $control_pins] - 1) / 2.0}]
+foreach pin $control_pins {
+    place_pin -pin_name $pin -layer $pin_layer_horizontal -location [list 0 $control_y] -force_to_die_boundary
+    set control_y [expr {$control_y + $control_pin_pitch}]
 }
 set half_span [expr {$pixel_pin_span / 2.0}]
 set stream_pins [concat flag_valid flag_sof flag_sol [port_names vec_*]]
@@ -248,37 +225,34 @@ source [file join $flow_dir grid.tcl]
 
 # Place the other pins, off the grid's via stacks along the die's edges
 set excludes {}
-foreach region $pin_excludes { lappend excludes -exclude $region }
-if {$exclude_grid_stacks} {
-    # Keep the south pins off the supply vias and the pin layer's supply wires within a
-    # micron of the die's south edge, the rail's via stacks under the stitches and straps,
-    # which the router would short them to
-    set spans {}
-    foreach net [$block getNets] {
-        if {![$net isSpecial]} continue
-        foreach swire [$net getSWires] {
-            foreach box [$swire getWires] {
-                if {[$box yMin] > $units} continue
-                if {![$box isVia] && [[$box getTechLayer] getName] ne $pin_layer_vertical} continue
-                lappend spans [list [expr {[$box xMin] / double($units) - 0.5}] [expr {[$box xMax] / double($units) + 0.5}]]
-            }
+# Keep the south pins off the supply vias and the pin layer's supply wires within a
+# micron of the die's south edge, the rail's via stacks under the stitches and straps,
+# which the router would short them to
+set spans {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box yMin] > $units} continue
+            if {![$box isVia] && [[$box getTechLayer] getName] ne $pin_layer_vertical} continue
+            lappend spans [list [expr {[$box xMin] / double($units) - 0.5}] [expr {[$box xMax] / double($units) + 0.5}]]
         }
     }
-    set merged {}
-    foreach span [lsort -real -index 0 $spans] {
-        lassign $span low high
-        if {[llength $merged] && $low <= [lindex $merged end 1]} {
-            lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
-        } else {
-            lappend merged [list $low $high]
-        }
-    }
-    foreach span $merged {
-        lassign $span low high
-        lappend excludes -exclude bottom:[format %.2f [expr {max($low, 0.0)}]]-[format %.2f [expr {min($high, $die_width)}]]
-    }
-    puts "pins: [llength $merged] stretches of the south edge kept clear of the grid"
 }
+set merged {}
+foreach span [lsort -real -index 0 $spans] {
+    lassign $span low high
+    if {[llength $merged] && $low <= [lindex $merged end 1]} {
+        lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
+    } else {
+        lappend merged [list $low $high]
+    }
+}
+foreach span $merged {
+    lassign $span low high
+    lappend excludes -exclude bottom:[format %.2f [expr {max($low, 0.0)}]]-[format %.2f [expr {min($high, $die_width)}]]
+}
+puts "pins: [llength $merged] stretches of the south edge kept clear of the grid"
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$excludes
 
 # Save the floorplan

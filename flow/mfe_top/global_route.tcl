@@ -66,16 +66,14 @@ puts "route: repaired global route, $overflow gcell edges over capacity"
 # Repair setup and hold again on the final routes. The first repair times the nets that
 # repair_design and its own moves changed on estimated wires, and where their final route
 # takes a detour, a small cell is left driving a long wire.
-if {$repair_final_routes} {
-    estimate_parasitics -global_routing
-    repair_timing -setup -setup_margin 0.05
-    repair_timing -hold -hold_margin 0.1
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental
-    estimate_parasitics -global_routing
-    puts [format "route: setup repaired on the final routes, worst slack %.3f ns" [worst_slack -max]]
-}
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.1
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+puts [format "route: setup repaired on the final routes, worst slack %.3f ns" [worst_slack -max]]
 
 # Antenna diodes where metal bridges in detailed routing will not do
 set antennas [check_antennas]

@@ -22,22 +22,18 @@ add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins -nets {VD
 # straps of its net. A TopMetal1 strap lies midway between two Metal4 stitches, since
 # pdngen stacks no vias from a strap down to the rails where a stitch runs under it.
 set east_left [expr {$die_width - $east_column}]
-if {$west_column_bars eq "auto"} {
-    # Alternate VSS and VDD_AON bars of 15 um across the west column, 5 um apart, the
-    # last one widened to the column's edge
-    set west_column_bars {}
-    set net_name VSS
-    for {set from 2.5} {$from + 35.0 <= $slice_x} {set from [expr {$from + 20.0}]} {
-        lappend west_column_bars $net_name [list $from [expr {$from + 15.0}]]
-        set net_name [expr {$net_name eq "VSS" ? "VDD_AON" : "VSS"}]
-    }
-    lappend west_column_bars $net_name [list $from [expr {$slice_x - 1.0}]]
+# Alternate VSS and VDD_AON bars of 15 um across the west column, 5 um apart, the
+# last one widened to the column's edge
+set west_column_bars {}
+set net_name VSS
+for {set from 2.5} {$from + 35.0 <= $slice_x} {set from [expr {$from + 20.0}]} {
+    lappend west_column_bars $net_name [list $from [expr {$from + 15.0}]]
+    set net_name [expr {$net_name eq "VSS" ? "VDD_AON" : "VSS"}]
 }
-if {$east_column_bars eq "auto"} {
-    # Split the east column into a VDD_AON and a VSS bar
-    set half [expr {$east_column / 2.0}]
-    set east_column_bars [list VDD_AON [list 1.0 [expr {$half - 2.5}]] VSS [list [expr {$half + 2.5}] [expr {$east_column - 1.0}]]]
-}
+lappend west_column_bars $net_name [list $from [expr {$slice_x - 1.0}]]
+# Split the east column into a VDD_AON and a VSS bar
+set half [expr {$east_column / 2.0}]
+set east_column_bars [list VDD_AON [list 1.0 [expr {$half - 2.5}]] VSS [list [expr {$half + 2.5}] [expr {$east_column - 1.0}]]]
 set column_bars {}
 foreach {left bars} [list $core_left $west_column_bars $east_left $east_column_bars] {
     foreach {net_name span} $bars {
@@ -160,11 +156,9 @@ proc via_array {net_name x1 y1 x2 y2 {kind top2}} {
         set y [expr {$along_x ? ($y1 + $y2) / 2.0 : $y1 + ($piece + 0.5) * $height}]
         set x [dbu $x]
         set y [dbu $y]
-        if {$::snap_supply_vias} {
-            set grid [$::tech getManufacturingGrid]
-            set x [expr {round($x / double($grid)) * $grid}]
-            set y [expr {round($y / double($grid)) * $grid}]
-        }
+        set grid [$::tech getManufacturingGrid]
+        set x [expr {round($x / double($grid)) * $grid}]
+        set y [expr {round($y / double($grid)) * $grid}]
         odb::dbSBox_create [supply_wire $net_name] $via $x $y STRIPE
     }
 }

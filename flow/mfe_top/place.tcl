@@ -119,49 +119,47 @@ detailed_placement
 # Move each clamp and input gate to its slice pin and legalize it there. Repair may not
 # buffer their slice nets, and the placer pulls the clamps towards their loads, up to 1 mm
 # from the pin, past the slice pins' capacitance and slew limits.
-if {$gates_at_pins} {
-    foreach inst [$block getInsts] {
-        if {![regexp {^(u_clamp_out|u_iso_in)[0-9]+\.} [$inst getName]]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || ![$net isDoNotTouch]} continue
-            foreach other [$net getITerms] {
-                if {[[[$other getInst] getMaster] getName] ne $slice_master_name} continue
-                set box [$other getBBox]
-                $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-            }
+foreach inst [$block getInsts] {
+    if {![regexp {^(u_clamp_out|u_iso_in)[0-9]+\.} [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$net isDoNotTouch]} continue
+        foreach other [$net getITerms] {
+            if {[[[$other getInst] getMaster] getName] ne $slice_master_name} continue
+            set box [$other getBBox]
+            $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
         }
     }
-    detailed_placement
-    foreach inst [$block getInsts] {
-        if {[regexp {^(u_clamp_out|u_iso_in)[0-9]+\.} [$inst getName]]} { $inst setPlacementStatus FIRM }
-    }
-
-    # Put a buffer behind each clamp whose loads lie over 200 um off, and keep every clamp's
-    # output net as it stands. A clamp drove 302 fF over 960 um at sign-off, over its 300 fF,
-    # and in top run 5 the routed repair moved a clamp's only load 1.1 mm away (304 fF).
-    set clamp_buffers 0
-    foreach inst [$block getInsts] {
-        if {![regexp {^u_clamp_out[0-9]+\.} [$inst getName]]} continue
-        set net [[$inst findITerm X] getNet]
-        if {$net eq "NULL" || [$net isDoNotTouch]} continue
-        lassign [$inst getLocation] x y
-        set reach 0
-        foreach iterm [$net getITerms] {
-            lassign [[$iterm getInst] getLocation] load_x load_y
-            set reach [expr {max($reach, abs($load_x - $x) + abs($load_y - $y))}]
-        }
-        if {$reach >= [dbu 200.0]} {
-            $inst setDoNotTouch 0
-            insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -location [list [microns $x] [microns $y]] -buffer_name clamp_drive
-            $inst setDoNotTouch 1
-            incr clamp_buffers
-        }
-        [[$inst findITerm X] getNet] setDoNotTouch 1
-    }
-    detailed_placement
-    puts "place: $clamp_buffers clamps with loads over 200 um away buffered, every clamp's output net kept"
 }
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[regexp {^(u_clamp_out|u_iso_in)[0-9]+\.} [$inst getName]]} { $inst setPlacementStatus FIRM }
+}
+
+# Put a buffer behind each clamp whose loads lie over 200 um off, and keep every clamp's
+# output net as it stands. A clamp drove 302 fF over 960 um at sign-off, over its 300 fF,
+# and in top run 5 the routed repair moved a clamp's only load 1.1 mm away (304 fF).
+set clamp_buffers 0
+foreach inst [$block getInsts] {
+    if {![regexp {^u_clamp_out[0-9]+\.} [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net isDoNotTouch]} continue
+    lassign [$inst getLocation] x y
+    set reach 0
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        set reach [expr {max($reach, abs($load_x - $x) + abs($load_y - $y))}]
+    }
+    if {$reach >= [dbu 200.0]} {
+        $inst setDoNotTouch 0
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -location [list [microns $x] [microns $y]] -buffer_name clamp_drive
+        $inst setDoNotTouch 1
+        incr clamp_buffers
+    }
+    [[$inst findITerm X] getNet] setDoNotTouch 1
+}
+detailed_placement
+puts "place: $clamp_buffers clamps with loads over 200 um away buffered, every clamp's output net kept"
 
 # Stitch four chains by place: the west column in strips, the channels from north to
 # south, each run across in turn, then the east column in strips, cut into four equal

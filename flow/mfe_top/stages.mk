@@ -14,41 +14,11 @@ LIBS_SLOW ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_s
              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 export PLATFORM_DIR TECH_LEF CELL_LEF SRAM_LEFS LIBS_SLOW
 
-# Inputs and folders
+# Inputs and folders. The stages of the data-flow floorplan build in build/mfe_top,
+# beside the synthesized netlist.
 TOP_FLOW_DIR := flow/mfe_top
 TOP_STAGES := build/mfe_top
 TOP_NETLIST ?= build/mfe_top/synth/mfe_top.v
-
-# Floorplan variant. The default, dataflow, builds in build/mfe_top_dataflow with the
-# column and channel widths below (um), from a copy of the stage scripts whose settings
-# end with flow/mfe_top/variant_dataflow.tcl and these widths. TOP_VARIANT=wide builds
-# the wide floorplan of top run records 3 and 4 (columns of 230 and 160 um, channels of
-# 52.92 um), and TOP_VARIANT=plan the plan's floorplan in build/mfe_top, which has not
-# routed (records 1 and 2).
-TOP_VARIANT ?= dataflow
-ifneq ($(filter-out plan,$(TOP_VARIANT)),)
-TOP_WEST_COLUMN ?= $(if $(filter wide,$(TOP_VARIANT)),230.0,280.0)
-TOP_CHANNEL ?= $(if $(filter wide,$(TOP_VARIANT)),50.0,34.02)
-TOP_EAST_COLUMN ?= 160.0
-TOP_VARIANT_SETTINGS ?= $(wildcard flow/mfe_top/variant_$(TOP_VARIANT).tcl)
-TOP_VARIANT_DIR ?= build/mfe_top_$(TOP_VARIANT)
-TOP_STAGES := $(TOP_VARIANT_DIR)
-TOP_FLOW_DIR := $(TOP_STAGES)/flow
-
-$(TOP_FLOW_DIR)/settings.tcl: flow/mfe_top/settings.tcl $(TOP_VARIANT_SETTINGS) FORCE
-	@mkdir -p $(@D)
-	@{ cat $< $(TOP_VARIANT_SETTINGS); echo; echo '# Variant $(TOP_VARIANT)'; \
-	   echo 'set west_column $(TOP_WEST_COLUMN)'; echo 'set channel $(TOP_CHANNEL)'; \
-	   echo 'set east_column $(TOP_EAST_COLUMN)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: variant $(TOP_VARIANT) settings"; fi
-
-$(TOP_FLOW_DIR)/%: flow/mfe_top/%
-	@mkdir -p $(@D)
-	cp $< $@
-
-# Scripts that the stages source by their own folder
-TOP_VARIANT_SCRIPTS := $(addprefix $(TOP_FLOW_DIR)/,grid.tcl libraries.tcl reset_tree.tcl session.tcl)
-endif
 
 SLICE_VIEWS ?= build/mfe_slice/views
 TOP_SLICE_VIEWS_DIR ?= $(SLICE_VIEWS)
@@ -56,8 +26,10 @@ TOP_PLACE_SDC ?= constraints/mfe_top/flow.sdc
 # The top's copy of the slice's abstract, open on TopMetal1 between the slice's straps
 TOP_SLICE_LEF := $(TOP_STAGES)/slice_view/mfe_slice.lef
 TOP_SLICE_VIEWS := $(TOP_SLICE_LEF) $(TOP_SLICE_VIEWS_DIR)/mfe_slice_slow.lib
+# Scripts that the stages source by their own folder
+TOP_SOURCED_SCRIPTS := $(addprefix $(TOP_FLOW_DIR)/,grid.tcl reset_tree.tcl session.tcl)
 TOP_FLOW_COMMON := $(TOP_FLOW_DIR)/settings.tcl $(TOP_FLOW_DIR)/libraries.tcl $(TOP_SLICE_VIEWS) tools/tools.mk \
-                   $(wildcard flow/common/*.tcl) $(TOP_VARIANT_SCRIPTS)
+                   $(wildcard flow/common/*.tcl) $(TOP_SOURCED_SCRIPTS)
 TOP_FLOORPLAN := $(TOP_STAGES)/floorplan/mfe_top.odb
 TOP_PLACE := $(TOP_STAGES)/place/mfe_top.odb
 TOP_REPORTS := $(TOP_STAGES)/reports

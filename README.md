@@ -155,7 +155,7 @@ installs what it needs and calls it.
 | `make synth-slice`, `make synth-top` | Synthesis of one level |
 | `make place-slice`, `make cts-slice`, `make route-slice`, `make gds-slice` | Slice layout stages |
 | `make abstract-slice` | Slice views for the top (LEF, Liberty at three corners) |
-| `make place-top`, `make cts-top`, `make global-route-top`, `make eco-top`, `make gds-top` | Top layout stages on the data-flow floorplan; `TOP_VARIANT=wide` and `TOP_VARIANT=plan` build the earlier floorplans of run records 1 to 4 |
+| `make place-top`, `make cts-top`, `make global-route-top`, `make eco-top`, `make gds-top` | Top layout stages on the data-flow floorplan, in `build/mfe_top`; the earlier floorplans of run records 1 to 4 are kept in those records only |
 | `make check-floorplan-top` | Floorplan and scan targets of the placed top |
 | `make flat-timing` | Both levels' final netlists and SPEF timed flat, every mode at slow and fast |
 | `make check-tm2-top`, `make check-tm2-slice` | TopMetal2 spacing (TM2.bR) on each GDS |
