@@ -128,4 +128,6 @@ main bench. ``clean_signoff_3.rst`` records clean checkout E, after the slice te
 ``afterbist`` run was added. ``clean_signoff_4.rst`` records clean checkout F, after its ``idlebist``
 run, with three release runs, ``clean_signoff_5.rst`` clean checkout G, after the top
 bench's BIST with the stream stopped, with CI beside it, and ``clean_signoff_6.rst`` clean
-checkout H, the first with the antenna check across the slice edges.
+checkout H, the first with the antenna check across the slice edges, and
+``clean_signoff_7.rst`` clean checkout I, the first with the data-flow floorplan alone,
+with CI beside it and three release runs.

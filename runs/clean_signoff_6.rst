@@ -105,9 +105,14 @@ Release run                Slice (2630 s)               Top (3977 s)
 Mutants, main bench alone  26 of 30, control 19 of 20   25 of 30, control 15 of 20
 Survivors                  3, 9, 17, 19; 103 (control)  11, 12, 21, 24, 25; 97, 99,
                                                         104, 106, 110 (control)
-Levels                     not applicable               pass (the slice's release run)
+Levels                     not applicable               pass (1)
 Goals                      pass                         die 9.598 mm2 against 9.0
 =========================  ===========================  ===========================
+
+(1) The top's ``levels`` check reads the slice's report in ``build/signoff/mfe_slice``,
+which is the whole run's (SIGNOFF PASS), not the release run's in
+``build/signoff_release``. An earlier version of this table named the release run;
+the top release run's report says ``build/signoff/mfe_slice/report.json says PASS``.
 
 The prover settled the slice's mutant 11 as equivalent and left mutant 9 undecided, so
 the slice's main bench met its bar with 26 of 30, as in checkout F's release run with two

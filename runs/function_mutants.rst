@@ -51,6 +51,11 @@ Slice, checkout H whole run       26 of 30         19 of 20         25 of 30, 19
 Top, checkout H whole run         28 of 30         15 of 20         25 of 30, 15 of 20
 Slice, checkout H ``--release``   26 of 30         19 of 20         same
 Top, checkout H ``--release``     25 of 30         15 of 20         same
+Slice, checkout I whole run       27 of 30         19 of 20         26 of 30, 19 of 20
+Top, checkout I whole run         28 of 30         15 of 20         25 of 30, 15 of 20
+Slice, checkout I ``--release``   25 of 30         19 of 20         same
+Slice, checkout I, alone          27 of 30         19 of 20         same
+Top, checkout I ``--release``     25 of 30         15 of 20         same
 ================================  ===============  ===============  ===================
 
 The release 1.0 runs are recorded in ``runs/release_1_0.rst``. In both slice runs the
@@ -542,6 +547,14 @@ layout check, gave every mutant of both levels checkout G's verdict. Its release
 jobs each side by side, settled the slice's mutant 11, so the slice's release run passed
 with 26 of 30 by its main bench; the top's failed with 25 of 30 and the same five
 survivors.
+
+Clean checkout I (commit ``ef1d242``, run record ``clean_signoff_7``), whose layouts equal
+checkout H's to the bit, gave every top mutant checkout H's verdict in its whole run and
+its release run, so the top's main bench stays at 25 of 30 with the same five survivors.
+The slice's whole run settled mutant 11 (27 of 30, 26 by the main bench alone). Its first
+release run, beside the top's and two antenna runs, left both proofs undecided and failed
+with 25 of 30; the same run repeated alone on the idle machine settled both and passed
+with 27 of 30.
 
 Earlier history
 ---------------

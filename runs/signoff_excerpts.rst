@@ -451,3 +451,43 @@ side (run record ``clean_signoff_6``).
     PASS  levels       1 of 1 items passed, 0 s
     FAIL  goals        2 of 3 items passed, 0 s
     SIGNOFF FAIL mfe_top (not signed off): 29 passed; failed: mutants, goals; not applicable: frozen, rebuilt, faults
+
+Clean checkout I
+----------------
+
+Verdict lines of the whole runs in ``make signoff`` of clean checkout I (commit ``ef1d242``,
+run record ``clean_signoff_7``), the top read from ``build/mfe_top``, and the mutant, level,
+goal and verdict lines of its release runs: the slice's and the top's side by side at
+``-j 2``, then the slice's again alone.
+
+::
+
+    SIGNOFF PASS mfe_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN mfe_top (not signed off): 30 passed; open: goals; not applicable: frozen, rebuilt, faults
+    FAIL  mutants      1 of 2 items passed, 2551 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent); see /var/cache/ayutthaya-mfe/cleanI_build/signoff_release/mfe_slice/mutants/mutants.csv
+            note: survivor 3 (all): rtl/mfe_march.sv:74: bit 2 of a constant inverted in 'element != 3'(LAST_ELEMENT)', in the logic of u_mbist.u_march_buffer.running (Yosys's $ne, pin B, bit 2 of 3)
+            note: survivor 9 (all): rtl/mfe_sram_256x64.sv:45: u_accum.u_map0_hi.rdata is never reset
+            note: survivor 11 (all): rtl/slice_lane.sv:86: u_lane[2].u_filter.product_low_a[49] stuck at 0 (Yosys's $aldff, pin Q, bit 1 of 16)
+            note: survivor 17 (all): rtl/slice_matcher.sv:202: '!request_edge' stuck at 1 in 'request_valid && !request_edge', in the logic of u_matcher.fetch_in_flight
+            note: survivor 19 (all): rtl/slice_matcher.sv:289: u_matcher.edge_state[0] stuck at 1 in 'EDGE_SEND: begin', in the logic of u_matcher.edge_ready (Yosys's $eq, pin A, bit 0 of 2)
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF FAIL mfe_slice (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+    FAIL  mutants      1 of 2 items passed, 4023 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent); see /var/cache/ayutthaya-mfe/cleanI_build/signoff_release/mfe_top/mutants/mutants.csv
+            note: survivor 11 (all): rtl/mfe_clamp.sv:13: u_clamp_out0.en stuck at 1 at pin B of u_clamp_out0.g_bit[48].u_and
+            note: survivor 12 (all): rtl/mfe_window.sv:200: u_window.active stuck at 1 as the condition of 'active ? (!last_frame || can_start) : can_start', in the logic of u_window.start_pulse
+            note: survivor 21 (all): rtl/mfe_clock_gate.sv:11: u_iso_in0.in[38] inverted at pin SCE of u_slice_cg3.u_icg
+            note: survivor 24 (all): rtl/mfe_march.sv:84: u_slice2.u_mbist.u_march_map.command_value inverted
+            note: survivor 25 (all): rtl/slice_matcher.sv:202: '!tag_edge[0]' stuck at 1, in the logic of u_slice1.u_matcher.fetch_in_flight
+    PASS  levels       1 of 1 items passed, 0 s
+    FAIL  goals        2 of 3 items passed, 0 s
+    SIGNOFF FAIL mfe_top (not signed off): 29 passed; failed: mutants, goals; not applicable: frozen, rebuilt, faults
+    PASS  mutants      2 of 2 items passed, 2032 s
+            note: survivor 3 (all): rtl/mfe_march.sv:74: bit 2 of a constant inverted in 'element != 3'(LAST_ELEMENT)', in the logic of u_mbist.u_march_buffer.running (Yosys's $ne, pin B, bit 2 of 3)
+            note: survivor 17 (all): rtl/slice_matcher.sv:202: '!request_edge' stuck at 1 in 'request_valid && !request_edge', in the logic of u_matcher.fetch_in_flight
+            note: survivor 19 (all): rtl/slice_matcher.sv:289: u_matcher.edge_state[0] stuck at 1 in 'EDGE_SEND: begin', in the logic of u_matcher.edge_ready (Yosys's $eq, pin A, bit 0 of 2)
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS mfe_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults

@@ -17,20 +17,22 @@ after a BIST run with `win_first` low and that run BIST with the pixel stream
 stopped, the top-level bench ends its `power` run with BIST with the stream
 stopped, the top's sign-off reads slice views written from the slice's own
 sign-off parasitics, and flat timing reads both levels' sign-off parasitics.
-`make signoff THREADS=6` from a clean checkout of commit `4254ae8` (clean
-checkout H, 107 minutes, beside CI for its first 27) gives SIGNOFF PASS on the
-slice (30 checks passed) and SIGNOFF OPEN on the top, on one item, the outline
-goal (die 9.598 mm2 against 9.0), with every own check passing, the new antenna
-check across the slice edges among them, and the layouts of clean checkouts F
-and G to the bit. The top's main bench catches 25 of 30 mutants, one short
-of the bar that binds at a release. The slice's main bench catches 26 of 30
-when the prover settles one of its two equivalent mutants in time, as in
-checkouts F and H at their release runs, and 25 when it settles neither, as
-in the whole runs of checkouts G and H. In checkout H the slice's release run
-passed (SIGNOFF PASS, two jobs) and the top's failed on its main bench's
-mutant score and its outline goal, as in checkout F. The design is still not
-signed off, and no tag was made after 1.0. The runs are
-recorded in [runs/clean_signoff_6.rst](runs/clean_signoff_6.rst),
+The repository now holds the data-flow floorplan alone, built in
+`build/mfe_top`. `make signoff THREADS=6` from a clean checkout of commit
+`ef1d242` (clean checkout I, 101 minutes, beside CI for its first 28) gives
+SIGNOFF PASS on the slice (30 checks passed) and SIGNOFF OPEN on the top, on
+one item, the outline goal (die 9.598 mm2 against 9.0), with every own check
+passing, and the layouts of clean checkouts F, G and H to the bit. The top's
+main bench catches 25 of 30 mutants, one short of the bar that binds at a
+release. The slice's main bench catches 26 or 27 of 30 when the prover
+settles one or both of its two equivalent mutants in time, and 25 when it
+settles neither. In checkout I the slice's release run failed with 25 of 30
+beside the top's release run and passed (SIGNOFF PASS, 27 of 30) when
+repeated alone; the top's failed on its main bench's mutant score and its
+outline goal, as in checkouts F and H. The design is still not signed off,
+and no tag was made after 1.0. The runs are recorded in
+[runs/clean_signoff_7.rst](runs/clean_signoff_7.rst),
+[runs/clean_signoff_6.rst](runs/clean_signoff_6.rst),
 [runs/clean_signoff_5.rst](runs/clean_signoff_5.rst) and
 [runs/clean_signoff_4.rst](runs/clean_signoff_4.rst), the earlier clean
 checkouts in [runs/clean_signoff_3.rst](runs/clean_signoff_3.rst) and
@@ -48,10 +50,11 @@ Open:
   to 30 s against the prover's processor limit of 20 s, so whether they are
   replaced varies from run to run: the main bench alone catches 27 of 30 with
   both proofs settled, 26 with one (clean checkout E, and checkout F's release
-  run with two jobs, checkout H's release run with two jobs) and 25 with
-  neither (the working-tree run at commit `658b283`, checkout F's release run
-  with six jobs, the whole runs of checkouts G and H, and CI at `9dfebd9` and
-  `4254ae8`). The whole run, which `make signoff`
+  run with two jobs, checkout H's release run with two jobs, checkout I's
+  whole run) and 25 with neither (the working-tree run at commit `658b283`,
+  checkout F's release run with six jobs, the whole runs of checkouts G and H,
+  checkout I's first release run beside the top's, and CI at `9dfebd9` and
+  `4254ae8`); checkout I's release run repeated alone settled both (27). The whole run, which `make signoff`
   and CI judge, catches at least 26 of 30 in every case since the `afterbist`
   run, so it no longer depends on the prover.
 - The top's outline and utilization (37.7% of its own area against 64%), after
@@ -87,10 +90,11 @@ report, a review finding or a failing test.
 ## Targets and results
 
 Figures are from the whole sign-off runs `mfe_slice` and `mfe_top` of clean
-checkout H (`make signoff THREADS=6` from a clean checkout of commit `4254ae8`,
-run record `clean_signoff_6`), whose layouts and figures equal clean checkout
-G's, and whose layouts equal release 1.0's and clean checkouts E's and F's to
-the bit, unless the row names another run.
+checkout I (`make signoff THREADS=6` from a clean checkout of commit `ef1d242`,
+run record `clean_signoff_7`), whose layouts and figures equal clean checkout
+H's (but the slice's mutant score, below), and whose layouts equal release
+1.0's and clean checkouts E's to H's to the bit, unless the row names another
+run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -112,14 +116,14 @@ the bit, unless the row names another run.
 | Top router, DRC and LVS | clean | 0 markers, DRC (main deck) and LVS pass | sign-off run `mfe_top` |
 | Top static IR drop | at most 0.8% a rail | `VDD_AON` 0.14%, `VDD_SW` 0.26%, `VSS` 0.65% (378.9 mW) | sign-off run `mfe_top` |
 | Peak power | the workload run is the peak of a textured moving scene | frames and whole runs of every scene within 1.055 times the top-level bench's workload run (81.39 mW a slice) and 1.015 times the slice testbench's (84.61 mW), inside the factor of 1.25; BIST with the stream running 1.41 times (outside it); BIST with the stream stopped 1.15 times at a slice and 1.17 times at the top over the March test, 1.40 times over its first 620 cycles | run record `power_workload`, specification (Workload power) |
-| Flat timing, both levels | no negative slack | registers +0.031 ns setup, +0.104 ns hold; ports +0.150 and +0.086 ns; slice boundaries +0.414 and +0.217 ns, on both levels' sign-off parasitics | `make flat-timing` in `make signoff` of clean checkouts F, G and H, run record `flat_timing` |
+| Flat timing, both levels | no negative slack | registers +0.031 ns setup, +0.104 ns hold; ports +0.150 and +0.086 ns; slice boundaries +0.414 and +0.217 ns, on both levels' sign-off parasitics | `make flat-timing` in `make signoff` of clean checkouts F to I, run record `flat_timing` |
 | TopMetal2 spacing (TM2.bR) | 5 um between wide lines | every close pair at 5.000 um | `make check-tm2-top`, run record `tm2_spacing` |
-| Antennas across the slice edges | the kit's antenna ratios | 0 markers on both GDS, with diodes counted only where they join a gate's net at or below each layer | `make check-antenna-top`, `make check-antenna-slice` in `make signoff` of clean checkout H, run record `antenna_edges` |
-| Mutants caught, whole run | 85% of 30, 70% of 20 in control | top 93.3% and 75%; slice 86.7% and 95% with both proofs of its equivalent mutants out of time, as in checkout G (90.0% in checkout F, which settled one) | sign-off runs `mfe_top`, `mfe_slice`, run record `function_mutants` |
-| Mutants caught, main bench alone (binds at a release) | 85% of 30, 70% of 20 in control | top 83.3% and 75% (missed, checkout H's release run); slice 86.7% and 95% in checkout H's release run (passed), 83.3% in the whole runs of checkouts G and H, with both proofs out of time | sign-off runs `mfe_top`, `mfe_slice`, run record `function_mutants` |
+| Antennas across the slice edges | the kit's antenna ratios | 0 markers on both GDS, with diodes counted only where they join a gate's net at or below each layer | `make check-antenna-top`, `make check-antenna-slice` in `make signoff` of clean checkouts H and I, run record `antenna_edges` |
+| Mutants caught, whole run | 85% of 30, 70% of 20 in control | top 93.3% and 75%; slice 90.0% and 95%, the prover settling one of its equivalent mutants (86.7% in checkouts G and H, which settled neither) | sign-off runs `mfe_top`, `mfe_slice`, run record `function_mutants` |
+| Mutants caught, main bench alone (binds at a release) | 85% of 30, 70% of 20 in control | top 83.3% and 75% (missed, checkout I's release run); slice 90.0% and 95% in checkout I's release run alone (passed), 83.3% in its first release run beside the top's, with both proofs out of time, 86.7% in its whole run | sign-off runs `mfe_top`, `mfe_slice`, run record `function_mutants` |
 | Coverage | 90% of lines and branches | top 99.3% and 96.3%; slice 100% and 99.3% by its own testbench | sign-off runs `mfe_top`, `mfe_slice` |
-| Gate-level checks | pass on the routed netlists | input gates, scan (20 chains), reset from unknown, power cycles with R4 and R7, BIST through the TAP | `make gate-checks` in `make signoff` of clean checkouts G and H, run records `gate_level` and `clean_signoff_6` |
-| CI | green, about 30 minutes | commit `4254ae8`: 10 of 10 steps pass in 27.0 minutes at the default 8 threads, beside clean checkout H's slice flow and sign-off (top function 27.0, slice function 13.0, flow 4.2); commit `9dfebd9`: 28.4 minutes beside clean checkout G's top sign-off; commit `a94b697` alone: 26.7 minutes; the slice step's whole run caught 26 of 30 with both of its equivalent mutants undecided (25 by the main bench alone) | `.ci/run` from a clean clone with an empty HOME |
+| Gate-level checks | pass on the routed netlists | input gates, scan (20 chains), reset from unknown, power cycles with R4 and R7, BIST through the TAP | `make gate-checks` in `make signoff` of clean checkouts G to I, run records `gate_level` and `clean_signoff_7` |
+| CI | green, about 30 minutes | commit `ef1d242`: 10 of 10 steps pass in 27.8 minutes at the default 8 threads, beside clean checkout I's flows and sign-off (top function 27.8, slice function 13.9, flow 4.1); commit `4254ae8`: 27.0 minutes at the default 8 threads, beside clean checkout H's slice flow and sign-off (top function 27.0, slice function 13.0, flow 4.2); commit `9dfebd9`: 28.4 minutes beside clean checkout G's top sign-off; commit `a94b697` alone: 26.7 minutes; the slice step's whole run caught 26 of 30 with both of its equivalent mutants undecided (25 by the main bench alone) | `.ci/run` from a clean clone with an empty HOME |
 
 The slice's main bench is its own testbench (`tb/slice`), which drives the
 slice's ports as the top does and checks every slice output against the model
