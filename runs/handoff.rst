@@ -328,3 +328,14 @@ Top ``VSS``                 0.65%               0.82%
 ``VDD_SW`` into a slice     0.66%               not reported
 ``VSS`` into a slice        1.08%               not reported
 ==========================  ==================  ==================
+
+Hand-off from clean checkout I
+------------------------------
+
+With the top's stages now in ``build/mfe_top``, ``make handoff THREADS=6`` ran in clean
+checkout I (commit ``ef1d242``, run record ``clean_signoff_7``) after its sign-off runs, in
+85 s of wall time, followed by ``make test-handoff``. It wrote 44 files (437 MB) and every
+check passed: ``manifest: PASS, 52 files, 0 misses``, and ``10 passed, 0 failed``. The
+model differences (top within 8.5 ps at slow, 4.8 at typical and 2.2 at fast; slice within
+2.6, 2.1 and 0.9 ps) and the drops in the table above are the same as the run before,
+whose layouts are the same to the bit.
