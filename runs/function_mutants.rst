@@ -536,6 +536,21 @@ Neither reading found an input sequence at the top's ports that shows them, so t
 main bench stays at 25 of 30 with this draw, which the design and the draw may not be
 changed to move.
 
+Slice survivor 17 was read again against the RTL at commit ``feb55ec``, with no new run,
+to see whether the slice's own ports allow a stimulus that the top never gives. The slice
+interface lets the pulse with ``win_last`` high arrive anywhere from flag row 12 to the
+end of flag row 15, and the slice testbench always sends it in input row 13. That pulse
+only arms the matcher, which starts when the accumulator has written cell row 1
+(``start_request`` in ``rtl/slice_matcher.sv``), so the spread does not move the matcher's
+schedule. The drain can wait on a held request only while the map port refuses a read,
+and the port refuses one only in the eight steps of a cell row's update (``rd_ready`` in
+``rtl/slice_accum.sv``). By the specification's figures the matcher's last reads, for rows
+126 and 127, end about 620 cycles into the next input frame, and that frame's first
+update, of cell row 0 after flag row 7, starts about 675 cycles into it at the minimum
+blanking of 11 cycles a row. Longer blanking widens the gap, so no legal
+slice stimulus stalls the port and mutant 17 stays a survivor. The slice's main bench
+therefore reaches 26 of 30 only when the prover settles one of mutants 9 and 11.
+
 Clean checkout G (commit ``9dfebd9``, run record ``clean_signoff_5``) added BIST with the
 pixel stream stopped at the end of the top bench's ``power`` run, the use that the
 specification advises, which no top run had made. Every top mutant kept checkout F's

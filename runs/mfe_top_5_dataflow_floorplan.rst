@@ -135,8 +135,8 @@ closed and the ECO stage took setup from -0.051 to +0.088 ns.
 A clamp at 304 fF
 ----------------
 
-The whole sign-off run of trial Q (run ``mfe_top`` of 08:00, kept as
-``build/lead/run5a``) passed setup (+0.154 ns), hold (+0.093 ns), DRC, LVS, IR and the
+The whole sign-off run of trial Q (run ``mfe_top`` of 08:00, kept in a
+trial folder outside the repository) passed setup (+0.154 ns), hold (+0.093 ns), DRC, LVS, IR and the
 mutants, and failed one electrical item::
 
     fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_clamp_out3.g_bit[109].u_and/X 304.2 fF (at most 300)

@@ -153,7 +153,10 @@ ninth try on 2026-12-27 at 11:42 UTC, with sign-off 1.6d, ran the tiled copy fro
 checkout H's top run (the same deck, SHA-256 ``86064559c35d``, as checkout G's) in the same
 way, on the four cases written afresh (``build/tm2_retry9``): status 0 everywhere, one
 TM2.bR item for ``wide_narrow_4um_run60`` and none for ``wide_4um_run60``,
-``wide_jog_4um_run60`` or ``strap_end_4um``, so the row stays. On
+``wide_jog_4um_run60`` or ``strap_end_4um``, so the row stays. A tenth try on
+2026-12-27 at 15:50 UTC, with sign-off 1.6d, ran the tiled copy from clean checkout I's
+top run (SHA-256 ``86064559c35d`` again) on the four cases written afresh
+(``build/tm2_retry10``), with the same result, so the row stays. On
 the data-flow floorplan's GDS (top run 5) ``make check-tm2-top`` passes with 36 wide
 TopMetal2 lines, every close pair 5.000 um apart, and ``make check-tm2-slice`` passes on
 the slice, which has no TopMetal2.
