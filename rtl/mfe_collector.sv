@@ -6,7 +6,6 @@ module mfe_collector (
 
   input  logic [127:0] flg_data,
   input  logic [3:0]   flg_valid,
-  input  logic [3:0]   flg_sof,
   input  logic [3:0]   flg_sol,
   output logic [127:0] flag_data,
   output logic         flag_valid,
@@ -14,6 +13,7 @@ module mfe_collector (
   output logic         flag_sol,
 
   input  logic         in_sof,
+  input  logic         in_sol,
   input  logic [9:0]   in_row,
   input  logic         flag_row_start,
   input  logic         bist_busy,
@@ -82,6 +82,25 @@ module mfe_collector (
     end
   end
 
+  // Frame start of the flag stream
+  // Flag row 0 is the row computed while the input row after the one with
+  // pix_sof enters. The collector marks it from the input stream, because a
+  // slice released after that pix_sof never sampled it. Both flops change
+  // only at an input row start, so they hold over the flag row's first beat,
+  // eleven cycles later.
+  logic row_sof;
+  logic flag_frame_start;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_sof          <= 1'b0;
+      flag_frame_start <= 1'b0;
+    end else if (in_sol) begin
+      row_sof          <= in_sof;
+      flag_frame_start <= row_sof;
+    end
+  end
+
   // East flag registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -92,7 +111,7 @@ module mfe_collector (
     end else begin
       flag_data  <= flg_data & {128{flag_enable}};
       flag_valid <= flag_enable;
-      flag_sof   <= flag_enable && (&flg_sof);
+      flag_sof   <= flag_enable && (&flg_sol) && flag_frame_start;
       flag_sol   <= flag_enable && (&flg_sol);
     end
   end
@@ -301,8 +320,17 @@ module mfe_collector (
 
   // Markers and drop counts
   // A vector dropped in the marker's own cycle still belongs to the window that ends.
+  // A window that ends while a marker waits in the holding register joins that
+  // marker, which then ends both windows: it keeps its first bit and length, is
+  // flagged aborted if either window was, and adds the new window's drops to its
+  // count, saturating. So however long vec_ready stays low, every window's end
+  // leaves before any vector of a later window, in one marker or another.
   logic [15:0] window_dropped_now;
+  logic [16:0] joined_dropped;
+  logic        mark_join;
   assign window_dropped_now = (vector_drop && window_dropped != 16'hFFFF) ? window_dropped + 16'd1 : window_dropped;
+  assign joined_dropped     = {1'b0, mark_fields[15:0]} + {1'b0, window_dropped} + 17'(vector_drop);
+  assign mark_join          = mark_pending && !mark_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -311,7 +339,11 @@ module mfe_collector (
       window_dropped <= '0;
       vec_dropped    <= '0;
     end else begin
-      if (mark) begin
+      if (mark && mark_join) begin
+        mark_fields    <= {mark_fields[19] | mark_aborted, mark_fields[18:16],
+                           joined_dropped[16] ? 16'hFFFF : joined_dropped[15:0]};
+        window_dropped <= '0;
+      end else if (mark) begin
         mark_pending   <= 1'b1;
         mark_fields    <= {mark_aborted, mark_first, mark_len, window_dropped_now};
         window_dropped <= '0;

@@ -108,15 +108,21 @@ module mfe_power (
       discard_q <= 1'b0;
       case (state)
         OFF: begin
+          hold_count <= '0;
           if (pwr_req && !fault_q) begin
             pwr_en_q <= 1'b1;
             state    <= WAIT_OK;
           end
         end
 
+        // OFF clears the hold flop, and its synchronized copy shows that
+        // clear two edges later. Until then it may still show the hold of
+        // the last power-on, so it is read only from the third edge here.
         WAIT_OK: begin
           if (!pwr_req) begin
             state <= STOP_CLOCK;
+          end else if (hold_count != 5'd2) begin
+            hold_count <= hold_count + 5'd1;
           end else if (hold_sync) begin
             iso_q      <= 1'b1;
             clk_en_q   <= 1'b1;
@@ -186,13 +192,25 @@ module mfe_power (
   end
 
   // Keep the supply fault until cleared
+  // fault_clear comes two edges after the edge that sampled the write, and a
+  // write clears only a fault taken before that edge, so a clear is ignored
+  // when a loss was taken at this edge or at either of the two before it.
+  logic       fault_take;
+  logic [1:0] fault_taken;
+
+  assign fault_take = loss && (state == HOLD_RESET || state == WAIT_CLAMP || state == POWERED);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fault_q <= 1'b0;
-    end else if (loss && (state == HOLD_RESET || state == WAIT_CLAMP || state == POWERED)) begin
-      fault_q <= 1'b1;
-    end else if (fault_clear) begin
-      fault_q <= 1'b0;
+      fault_q     <= 1'b0;
+      fault_taken <= '0;
+    end else begin
+      fault_taken <= {fault_taken[0], fault_take};
+      if (fault_take) begin
+        fault_q <= 1'b1;
+      end else if (fault_clear && fault_taken == 2'b00) begin
+        fault_q <= 1'b0;
+      end
     end
   end
 

@@ -137,13 +137,14 @@ module mfe_top (
   logic [3:0]   cnt_valid;
   logic [127:0] flg_data;
   logic [3:0]   flg_valid;
-  logic [3:0]   flg_sof;
   logic [3:0]   flg_sol;
   logic [99:0]  mv_data;
   logic [3:0]   mv_valid;
   logic [3:0]   slice_clk;
   logic [SLICE_IN_BITS-1:0]  slice_in [4];
   logic [SLICE_OUT_BITS-1:0] slice_out [4];
+  // Bit 61 of each slice's outputs, its flg_sof, is not read: the collector marks
+  // flag row 0 from the input stream.
   logic [SLICE_OUT_BITS-1:0] clamped_out [4];
   logic [16:0]  link_north [4];
   logic [16:0]  link_south [4];
@@ -269,13 +270,13 @@ module mfe_top (
     .rst_n         (pix_rst_n),
     .flg_data      (flg_data),
     .flg_valid     (flg_valid),
-    .flg_sof       (flg_sof),
     .flg_sol       (flg_sol),
     .flag_data     (flag_data),
     .flag_valid    (flag_valid),
     .flag_sof      (flag_sof),
     .flag_sol      (flag_sol),
     .in_sof        (in_sof),
+    .in_sol        (in_sol),
     .in_row        (in_row),
     .flag_row_start(flag_row_start),
     .bist_busy     (bist_busy),
@@ -437,7 +438,6 @@ module mfe_top (
   assign scan_out[4 +: 4]        = clamped_out[0][98:95];
   assign flg_data[0 +: 32]       = clamped_out[0][94:63];
   assign flg_valid[0]            = clamped_out[0][62];
-  assign flg_sof[0]              = clamped_out[0][61];
   assign flg_sol[0]              = clamped_out[0][60];
   assign mv_data[0 +: 25]        = clamped_out[0][59:35];
   assign mv_valid[0]             = clamped_out[0][34];
@@ -510,7 +510,6 @@ module mfe_top (
   assign scan_out[8 +: 4]        = clamped_out[1][98:95];
   assign flg_data[32 +: 32]      = clamped_out[1][94:63];
   assign flg_valid[1]            = clamped_out[1][62];
-  assign flg_sof[1]              = clamped_out[1][61];
   assign flg_sol[1]              = clamped_out[1][60];
   assign mv_data[25 +: 25]       = clamped_out[1][59:35];
   assign mv_valid[1]             = clamped_out[1][34];
@@ -583,7 +582,6 @@ module mfe_top (
   assign scan_out[12 +: 4]       = clamped_out[2][98:95];
   assign flg_data[64 +: 32]      = clamped_out[2][94:63];
   assign flg_valid[2]            = clamped_out[2][62];
-  assign flg_sof[2]              = clamped_out[2][61];
   assign flg_sol[2]              = clamped_out[2][60];
   assign mv_data[50 +: 25]       = clamped_out[2][59:35];
   assign mv_valid[2]             = clamped_out[2][34];
@@ -656,7 +654,6 @@ module mfe_top (
   assign scan_out[16 +: 4]       = clamped_out[3][98:95];
   assign flg_data[96 +: 32]      = clamped_out[3][94:63];
   assign flg_valid[3]            = clamped_out[3][62];
-  assign flg_sof[3]              = clamped_out[3][61];
   assign flg_sol[3]              = clamped_out[3][60];
   assign mv_data[75 +: 25]       = clamped_out[3][59:35];
   assign mv_valid[3]             = clamped_out[3][34];

@@ -32,8 +32,9 @@ foreach inst [$block getInsts] {
 }
 
 # Size the core for 62% utilization at a fixed strip height of 178 rows (0.680 mm die).
-# That height gives the top its 1.1:1 outline: with the slice at W x H, the top is
-# (W + 230) x (4H + 115) um, and W x H = 1.97 mm2 solves to H = 0.68 mm.
+# The top stacks four such strips with its channels and margins, 2846.34 um, and adds its
+# columns of 280.32 and 160 um to the strip's 2931.84 um, which makes it 3372.17 um wide:
+# 1.185:1 against the requirements' about 1.1:1, a miss listed in signoff/pending.
 # The clock tree, port buffers and repair are expected to add 10% to the cells.
 set utilization 0.62
 set growth 0.10

@@ -94,19 +94,28 @@ endef
 TOP_CTS := $(TOP_STAGES)/cts/mfe_top.odb
 $(eval $(call top_layout_stage,cts,$(TOP_PLACE)))
 
-# Timing of every mode after a stage: $(call top_modes,stage,database)
-define top_modes
-$(TOP_REPORTS)/$(1)_modes.txt: $(2) $(TOP_FLOW_DIR)/report_modes.tcl $(wildcard constraints/mfe_top/*.sdc)
+# Timing of every mode after a stage, each mode in a session of its own with its own
+# constraints alone: $(call top_mode,stage,prerequisite,database,mode,environment)
+TOP_MODES := func sw_off shift mbist
+define top_mode
+$(TOP_REPORTS)/$(1)_$(4).mode: $(2) $(TOP_FLOW_DIR)/report_modes.tcl $(wildcard constraints/mfe_top/*.sdc)
 	@mkdir -p $$(@D)
-	@STAGE_INPUT=$(2) STAGE_NAME=$(1) REPORTS_DIR=$(TOP_REPORTS) FLOW_SDC=constraints/mfe_top/flow.sdc \
-	SLICE_VIEWS=$(TOP_SLICE_VIEWS_DIR) SLICE_LEF=$(TOP_SLICE_LEF) $$(PNR) $$(PNR_LOG) $(TOP_REPORTS)/$(1)_modes.log $(TOP_FLOW_DIR)/report_modes.tcl \
-		> /dev/null || { tail -20 $(TOP_REPORTS)/$(1)_modes.log; exit 1; }
+	@STAGE_INPUT=$(3) STAGE_NAME=$(1) MODE=$(4) $(5) REPORTS_DIR=$(TOP_REPORTS) FLOW_SDC=constraints/mfe_top/$(4).sdc \
+	SLICE_VIEWS=$(TOP_SLICE_VIEWS_DIR) SLICE_LEF=$(TOP_SLICE_LEF) $$(PNR) $$(PNR_LOG) $(TOP_REPORTS)/$(1)_$(4)_modes.log \
+		$(TOP_FLOW_DIR)/report_modes.tcl > /dev/null || { tail -20 $(TOP_REPORTS)/$(1)_$(4)_modes.log; exit 1; }
 endef
-$(eval $(call top_modes,cts,$(TOP_CTS)))
+
+# The table of a stage's modes: $(call top_modes,stage,prerequisite,database,environment)
+define top_modes
+$(foreach mode,$(TOP_MODES),$(eval $(call top_mode,$(1),$(2),$(3),$(mode),$(4))))
+$(TOP_REPORTS)/$(1)_modes.txt: $(foreach mode,$(TOP_MODES),$(TOP_REPORTS)/$(1)_$(mode).mode)
+	@{ printf '%-8s %12s %12s %12s %12s\n' mode setup_slow tns_slow hold_slow hold_fast; cat $$^; } > $$@
+endef
+$(eval $(call top_modes,cts,$(TOP_CTS),$(TOP_CTS)))
 
 TOP_GLOBAL_ROUTE := $(TOP_STAGES)/global_route/mfe_top.odb
 $(eval $(call top_layout_stage,global_route,$(TOP_CTS)))
-$(eval $(call top_modes,global_route,$(TOP_GLOBAL_ROUTE)))
+$(eval $(call top_modes,global_route,$(TOP_GLOBAL_ROUTE),$(TOP_GLOBAL_ROUTE)))
 
 TOP_DETAIL_ROUTE := $(TOP_STAGES)/detail_route/mfe_top.odb
 $(eval $(call top_layout_stage,detail_route,$(TOP_GLOBAL_ROUTE)))
@@ -124,11 +133,7 @@ $(TOP_FINAL)/mfe_top.def: $(TOP_ECO) $(TOP_FLOW_DIR)/final.tcl
 		$(TOP_FLOW_DIR)/final.tcl > /dev/null || { tail -20 $(TOP_FINAL)/final.log; exit 1; }
 
 # Timing of every mode on the final parasitics
-$(TOP_REPORTS)/final_modes.txt: $(TOP_FINAL)/mfe_top.def $(TOP_FLOW_DIR)/report_modes.tcl $(wildcard constraints/mfe_top/*.sdc)
-	@STAGE_INPUT=$(TOP_FINAL)/mfe_top.odb STAGE_NAME=final SPEF_DIR=$(TOP_FINAL) REPORTS_DIR=$(TOP_REPORTS) \
-	FLOW_SDC=constraints/mfe_top/flow.sdc SLICE_VIEWS=$(TOP_SLICE_VIEWS_DIR) SLICE_LEF=$(TOP_SLICE_LEF) \
-	$(PNR) $(PNR_LOG) $(TOP_REPORTS)/final_modes.log $(TOP_FLOW_DIR)/report_modes.tcl > /dev/null \
-		|| { tail -20 $(TOP_REPORTS)/final_modes.log; exit 1; }
+$(eval $(call top_modes,final,$(TOP_FINAL)/mfe_top.def,$(TOP_FINAL)/mfe_top.odb,SPEF_DIR=$(TOP_FINAL)))
 
 SLICE_FINAL_GDS ?= build/mfe_slice/final/mfe_slice.gds
 $(TOP_FINAL)/mfe_top.gds: $(TOP_FINAL)/mfe_top.def $(SLICE_FINAL_GDS) flow/common/def_to_gds.py
