@@ -302,13 +302,15 @@ answered by that table.
        ``signoff/pending``
      - Open: 37.7% of the own area, 9.60 mm2 against 9.0 (record 5)
    * - F2
-     - The outline is 3312.00 x 2846.34 um, 1.16:1, against about 1.1:1.
+     - The outline is 3372.17 x 2846.34 um, 1.185:1, against about 1.1:1. A
+       1.1:1 outline of that height would be 3131 um wide.
      - Low
      - None. The slice outline was fixed at RTL freeze and is signed off, so the
-       top's aspect follows from its columns and channels. Reshaping the slice
-       would reopen its layout and sign-off.
-     - Specification, floorplan
-     - Open, recorded as 1.16:1
+       top's aspect follows from its columns of 280.32 and 160 um and its
+       channels. Reshaping the slice would reopen its layout and sign-off.
+     - ``make check-floorplan-top`` (aspect), ``check_floorplan_top_aspect`` in
+       ``signoff/pending``
+     - Open: 1.185:1 (record 5)
    * - F3
      - A table is taller than a slice and its channel (784.48 against 725.76 um),
        so Metal3 pins of slices 1 and 2 could land against a table.

@@ -648,7 +648,7 @@ cycles, were not measured.
 Floorplan and clocking
 ----------------------
 
-The block is a rectangle of 3372.17 x 2846.34 um (9.60 mm2, 1.18:1). The four
+The block is a rectangle of 3372.17 x 2846.34 um (9.60 mm2, 1.185:1). The four
 slices are strips of 2931.84 x 680.40 um, stacked from ``u_slice0`` in the north
 to ``u_slice3`` in the south with channels of 34.02 um (9 rows), all R0 at
 x = 280.32 um. Their lower left corners are at y = 2154.60 um (``u_slice0``),
@@ -723,9 +723,11 @@ outline goal stay open in ``signoff/pending`` with these figures.
 The slice's outline follows from its cells. Synthesis gives 0.558 mm2 of cells
 at ``LANES`` = 8, the scan flops add 0.073 mm2, and the clock tree and repair
 are allowed 10%, which makes 0.695 mm2. With 0.524 mm2 of SRAM at 62% the core
-is 1.966 mm2. Its height of 178 rows (680.40 um with the margins) gives the
-top its 1.1:1 outline: with the slice at W x H, the top is about
-(W + 230) x (4H + 100) um, and W x H = 1.97 mm2 gives H = 0.68 mm. The slice's
+is 1.966 mm2. Its height of 178 rows (680.40 um with the margins) sets the
+top's height: four slices, three channels of 34.02 um and the margins make
+2846.34 um. The top's columns of 280.32 and 160 um beside the slices' 2931.84 um
+make it 3372.17 um wide, which is 1.185:1 against the requirements' about 1.1:1
+(3131 um at that height). The aspect stays open in ``signoff/pending``. The slice's
 seven SRAMs stand in three columns of 784 um. Line buffers 0 and 1 are at the
 north (R0) and south (MX) edges of the west column, facing the lane band
 between them, and line buffer 2 faces the central band beside the lanes. The

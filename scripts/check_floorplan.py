@@ -22,6 +22,7 @@ from openroad import Design, Tech
 TARGETS = {
     "mfe_top": {
         "utilization": (64.0, 3.0),
+        "aspect": (1.1, 0.05),
         "min_halo": 2.0,
         "signal_top": "TopMetal1",
         "supply_top": "TopMetal2",
@@ -40,6 +41,7 @@ TARGETS = {
     },
     "mfe_slice": {
         "utilization": (62.0, 3.0),
+        "aspect": None,
         "min_halo": 2.0,
         "signal_top": "Metal5",
         "supply_top": "TopMetal1",
@@ -182,6 +184,19 @@ def check_utilization(check, block, level, units):
     check.item("utilization", abs(value - target) <= margin,
                f"{value:.1f} % {where} ({used / units / units:.0f} of {area / units / units:.0f} um2), "
                f"target {target:.0f} % +-{margin:.0f}")
+
+
+# Outline, width to height
+def check_aspect(check, block, level, units):
+    target, margin = TARGETS[level]["aspect"]
+    die = block.getDieArea()
+    if die.dy() <= 0:
+        check.item("aspect", False, "the die has no height")
+        return
+    value = die.dx() / die.dy()
+    check.item("aspect", abs(value - target) <= margin,
+               f"die {die.dx() / units:.2f} x {die.dy() / units:.2f} um, {value:.3f}:1, "
+               f"target about {target}:1 (+-{margin})")
 
 
 # Keep-outs around macros
@@ -762,6 +777,8 @@ def main():
         ("macros placed", lambda: check_macro_overlaps(check, block, units)),
         ("macro rules", lambda: (check_top_macros if args.level == "mfe_top" else check_slice_macros)(check, block, units)),
     ]
+    if TARGETS[args.level]["aspect"]:
+        items.append(("aspect", lambda: check_aspect(check, block, args.level, units)))
     if args.level == "mfe_top":
         items += [
             ("channels", lambda: check_channels(check, block, units)),

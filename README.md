@@ -110,6 +110,7 @@ run.
 | Top cells | 17,000 planned | 16,343 synthesized, the slices apart | sign-off run `mfe_top` |
 | Top utilization | 64% of its own area | 37.7% placed (open) | `make check-floorplan-top`, run record `mfe_top_5` |
 | Top outline | at most 9.0 mm2 | 9.598 mm2, 3372.17 x 2846.34 um (open) | sign-off run `mfe_top` |
+| Top aspect | about 1.1:1, width to height | 1.185:1, 3372.17 x 2846.34 um (open, listed as `check_floorplan_top_aspect`) | `make check-floorplan-top` (aspect item), run record `mfe_top_5` |
 | Channels between slices | at most 50 um | 34.02 um | `make check-floorplan-top` |
 | Top setup at slow, every mode | no negative slack | +0.148 ns | sign-off run `mfe_top` |
 | Top hold at slow and fast | no negative slack | +0.104 ns | sign-off run `mfe_top` |
