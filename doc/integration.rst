@@ -163,7 +163,7 @@ Step  When                                                  What happens
 6     First two flag rows                                   The slices send zeros (``flag_valid`` is
                                                             high). Their threshold updates are frozen.
 7     Third flag row on                                     Flags are computed from the slices' rows.
-8     Next ``pix_sof``                                      A first window of N = 2^``LEN`` frames
+8     First ``pix_sof`` after step 4                        A first window of N = 2^``LEN`` frames
                                                             starts. It has no reference and sends no
                                                             vectors, and its marker carries the first
                                                             bit.
@@ -187,9 +187,9 @@ Step  When                                                  What happens
 1     Write of ``CTRL`` with ``PWR_REQ`` = 0, sampled at    ``PWR_REQ`` clears after edge n+1.
       edge n
 2     First edge at a flag row boundary from edge n+2 on    The clamps close and ``STATUS.ON`` reads
-                                                            0. A window in flight ends with an aborted
-                                                            marker, and the row's threshold update is
-                                                            frozen.
+      (an edge with no flag row in flight counts as a       0. A window in flight ends with an aborted
+      boundary, so with the stream paused the clamps close  marker, and the row's threshold update is
+      at edge n+2)                                          frozen.
 3     One, two and three edges later                        The slice clocks stop, the slice reset is
                                                             asserted and the input gates close.
 4     Four edges after the clamps close                     ``pwr_en`` falls.

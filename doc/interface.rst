@@ -79,8 +79,9 @@ Type        Bits           Field
 Registers
 ---------
 
-Addresses not listed read as zero, and writes to them are ignored. Writes to
-read-only fields are ignored.
+Addresses not listed read as zero, and writes to them are ignored. Bits not
+listed read as zero, and writes to them are ignored. Writes to read-only
+fields are ignored.
 
 =======  =================  ======  ============  =============================================
 Address  Name               Access  Reset         Fields
@@ -98,7 +99,10 @@ Address  Name               Access  Reset         Fields
 0x06     ``WIN_CTRL``       RW      0x00400800    [1:0] ``LEN``: N = 2^LEN for a first window;
                                                   [15:8] ``LOW``; [23:16] ``HIGH``, in 1/256
 0x07     ``WIN_STATUS``     RO      0x00000000    [1:0] log2 of the current N; [2] the
-                                                  current window is a first window
+                                                  current window is a first window. Not
+                                                  specified while no window is in flight:
+                                                  slices off, after an abort, before the
+                                                  first window
 0x08     ``VEC_DROPPED``    RO      0x00000000    [15:0] vectors dropped since reset,
                                                   saturating
 0x09     ``READS_REFUSED``  RO      0x00000000    [15:0] reads refused since reset,
@@ -207,9 +211,11 @@ order is free where the table says so. Edges are rising edges of ``clk_pix``.
      - ``pwr_ok`` low before the sequencer has seen it high
      - Taken as the supply's ramp, not as a fault.
    * -
-     - Write of 1 to ``PWR_FAULT`` at the edge that takes a loss of
+     - Write of 1 to ``PWR_FAULT`` near the edge that takes a loss of
        ``pwr_ok``
-     - The loss wins and ``PWR_FAULT`` stays set.
+     - A write of 1 clears only a fault taken before the edge that samples
+       the write. A loss taken at that edge or later wins, and
+       ``PWR_FAULT`` stays set.
    * - BIST
      - BIST start while streaming
      - Accepted. Flags and vectors stop, and the window in flight ends
@@ -286,13 +292,24 @@ order is free where the table says so. Edges are rising edges of ``clk_pix``.
        are dropped and counted in the next marker and in
        ``VEC_DROPPED``.
    * -
+     - Window that ends while a marker waits in the holding register
+     - The window's end joins the waiting marker, which then ends both
+       windows. The marker keeps its first bit and length, is flagged
+       aborted if either window was ended by an abort, and adds the
+       joining window's drops to its count, saturating at 65,535. A
+       marker can therefore end several windows, and no vector of the
+       joining window reaches the stream.
+   * -
      - Vector that no window expects (after an abort)
      - Discarded and not counted.
    * -
      - ``vec_ready`` low for any length of time
-     - ``vec_valid`` and ``vec_data`` hold. No reply or marker is lost.
-       Vectors are dropped and counted while fewer than two FIFO words
-       are free.
+     - ``vec_valid`` and ``vec_data`` hold. No reply is lost. Every
+       window's end leaves, in its own marker or joined to a waiting one,
+       after the window's vectors and before any vector of a later
+       window, and the markers' drop counts add up to ``VEC_DROPPED``
+       until it saturates. Vectors are dropped and counted while fewer
+       than two FIFO words are free.
 
 Reset lengths
 -------------
@@ -387,7 +404,9 @@ Port                                      Dir    Edge   Function
 ``scan_in[3:0]``                          in     west   Scan inputs
 ``scan_out[3:0]``                         out    east   Scan outputs
 ``flg_data[31:0]``                        out    east   Lane ``j``'s flags in bits ``[4j+3:4j]``
-``flg_valid``, ``flg_sof``, ``flg_sol``   out    east   As at the top
+``flg_valid``, ``flg_sol``                out    east   As at the top
+``flg_sof``                               out    east   First beat of the flag row after an input
+                                                        row whose ``px_sof`` the slice sampled
 ``mv_data[24:0]``                         out    east   Vector word bits [24:0]; zero when not valid
 ``mv_valid``                              out    east   Vector, on the slice's own phase
 ``nb_n_out[16:0]``                        out    north  Border link to the north neighbour
@@ -503,8 +522,7 @@ are closed the top sees every output low whatever the slice drives.
 Slice output             Value
 =======================  ================================================================
 ``flg_valid``            High on the 64 beats of one flag row for every input row
-``flg_sof``,             High only together with ``flg_valid``
-``flg_sol``
+``flg_sol``              High only together with ``flg_valid``
 ``flg_data``             Zero whenever ``flg_valid`` is low, and in every row that the slice
                          zeroes
 ``cnt_valid``            One cycle for every flag row, two cycles after its last
@@ -520,6 +538,10 @@ Slice output             Value
 ``nb_s_out``             in the first
 ``scan_out``             Zero until the layout flow stitches the chains
 =======================  ================================================================
+
+The top does not read ``flg_sof``. The collector marks flag row 0 from the
+input stream, so ``flag_sof`` comes even when the slices were released after
+input row 0.
 
 Not every slice value can reach a port of ``mfe_top``. The collector passes
 ``flg_data`` only on beats where all four ``flg_valid`` are high, the

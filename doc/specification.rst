@@ -154,7 +154,8 @@ runs an initial frame: from the end of the reset (or BIST) to the first
 ``pix_sof``, and for the whole frame that starts there, every row uses the
 initial threshold register ``THR_INIT``. In the frame that starts at that
 ``pix_sof`` the controller writes ``THR_INIT`` into every row of the table,
-whether the slices are on or not. Rows before it have no known index and are
+whether the slices are on or not. It writes into every row the ``THR_INIT``
+value that the row used. Rows before it have no known index and are
 not written. From the next frame on, rows use the table.
 
 The start of output row ``r`` is the cycle in which beat 0 of flag row ``r``
@@ -251,8 +252,11 @@ cycles before the border cell is matched.
 Window control
 --------------
 
-A window is 1, 2, 4 or 8 frames (``N``), counted on the flag stream's frame
-starts. The first frame of a window writes the current map without reading,
+A window is 1, 2, 4 or 8 frames (``N``). A window starts at the ``pix_sof``
+of its first frame, where ``WIN_STATUS`` changes, and its slices accumulate
+from the flag frame start one row later. After a power-up, the first window
+starts at the first ``pix_sof`` after the slice reset is released. An abort
+after that ``pix_sof`` ends the window with an aborted marker. The first frame of a window writes the current map without reading,
 the last frame runs the matcher, and at the window's end the maps change
 roles. After a reset, a power-up, a BIST run or an abort the next window is a
 first window: it accumulates but has no reference, so its matcher does not
@@ -271,7 +275,7 @@ the vectors whose code is not 4:
 * ``N`` doubles (not above 8) when ``256 * moving < LOW * total``;
 * ``N`` is kept otherwise.
 
-``HIGH`` and ``LOW`` are the 8-bit limits in ``WIN_CTRL``. The new window's
+If both hold, ``N`` halves. ``HIGH`` and ``LOW`` are the 8-bit limits in ``WIN_CTRL``. The new window's
 matcher cannot start before output row 16, so the decision is always in
 time.
 
@@ -289,9 +293,17 @@ After a window ends, the collector writes a window-end marker at the start
 of output row 10 of the next frame, after all the window's vectors. A marker
 is written for every window, first windows included. An abort (a power-down,
 a loss of ``pwr_ok`` or a BIST start) ends every window in flight with one
-marker flagged as aborted, which carries the oldest such window's length.
+marker flagged as aborted. It carries the oldest such window's length and
+first bit, and its drop count covers every window that it ends. A window whose
+marker is not yet written counts as in flight, so an abort before the marker's
+write at output row 10 closes it in the one aborted marker.
 The FIFO keeps room for one marker; if even that is taken, the marker waits
-in a holding register and holds back later vectors. Vectors that reach the collector with no window
+in a holding register and holds back later vectors. A window that ends while
+a marker waits there joins that marker, which then ends both windows. The
+marker keeps its first bit and length, is flagged aborted if either window was
+ended by an abort, and adds the joining window's drops to its drop count,
+saturating at 65,535. However long ``vec_ready`` stays low, every window's end
+therefore leaves before any vector of a later window. Vectors that reach the collector with no window
 expecting them (after an abort) are discarded and not counted.
 
 Vector stream
@@ -322,8 +334,12 @@ A beat with ``pix_cfg`` high and ``pix_valid`` low carries one configuration
 packet. Writes take effect at once and are never refused. A read is accepted
 only while the reply queue has room for its complete reply beyond the
 replies already accepted, and only as the first, second or third read of the
-current blanking. The read count restarts at every beat with ``pix_valid``
-high and after every 75 cycles without one. Refused reads count toward the three too. A refused read is counted in
+current blanking. A reply frees its room in the queue when its data word
+enters the output stage. The read count restarts at every beat with
+``pix_valid`` high and after every 75 cycles without one. A read sampled 76,
+151, ... edges after the last beat with ``pix_valid`` high counts in a new
+blanking. After a reset with no such beat yet, the count runs as if one had
+been sampled at edge 1, counting edges as under Resets. Refused reads count toward the three too. A refused read is counted in
 ``READS_REFUSED`` and gets no reply. So the reply queue can never overflow,
 however long ``vec_ready`` stays low. A register is read in the cycle its
 packet is accepted.
@@ -406,8 +422,8 @@ clear:
 A slice has no earlier rows in its line buffers after the release, so it
 zeroes its first two flag rows. Flags match the reference model from the
 third flag row after the clamps open. The threshold updates of the two zeroed
-rows are frozen. Accumulation starts at the next flag frame start, as a first
-window.
+rows are frozen. The first window starts at the first ``pix_sof`` after the
+slice reset is released (Window control).
 
 Power-down starts when ``CTRL.PWR_REQ`` is cleared. At the end of the current
 flag row the clamps close (that row's counts are cut, so its update is
@@ -415,7 +431,8 @@ frozen), the window in flight is aborted, the slice clocks
 stop, the slice reset is asserted, the input gates close, and then
 ``pwr_en`` goes low. Clamps open and close only at a row boundary of the flag
 stream, so whole flag rows pass. A BIST start or a loss of ``pwr_ok`` can cut a
-flag row short.
+flag row short. A BIST run stops the flags in the collector and leaves the
+clamps open, so ``STATUS.ON`` stays 1.
 
 A loss of ``pwr_ok`` while the slices are on closes the clamps at once. On
 the synchronized loss the sequencer discards that row's threshold update,
@@ -454,7 +471,10 @@ are off or a run is in progress. Otherwise the run stops flags, vectors and
 threshold updates and aborts the window in flight. It ends when all engines
 are done, or after 8,192 cycles with ``timeout`` set. After a run the reset
 rules apply: the next frame is an initial threshold frame, the next window is
-a first window, and flags resume with flag row 0 of the next frame.
+a first window, and flags resume with flag row 0 of the next frame. Flags
+stay stopped until flag row 0 of the first frame that starts after the run,
+whether the slices are on or off at its ``pix_sof``. A power-up after that
+follows its own rule.
 
 ``done`` is set at the end of every run, a timed-out one included, and
 ``timeout`` tells them apart. A refused start sets only ``refused`` and keeps

@@ -10,9 +10,9 @@ module collector_valid_check (
   input logic         rst_n,
   input logic [127:0] flg_data,
   input logic [3:0]   flg_valid,
-  input logic [3:0]   flg_sof,
   input logic [3:0]   flg_sol,
   input logic         in_sof,
+  input logic         in_sol,
   input logic [9:0]   in_row,
   input logic         flag_row_start,
   input logic         bist_busy,
@@ -43,9 +43,9 @@ module collector_valid_check (
   logic         vec_valid_a, vec_valid_b;
 
   mfe_collector u_a (
-    .clk, .rst_n, .flg_data, .flg_valid, .flg_sof, .flg_sol,
+    .clk, .rst_n, .flg_data, .flg_valid, .flg_sol,
     .flag_data(flag_data_a), .flag_valid(flag_valid_a), .flag_sof(flag_sof_a), .flag_sol(flag_sol_a),
-    .in_sof, .in_row, .flag_row_start, .bist_busy, .bist_abort, .bist_end,
+    .in_sof, .in_sol, .in_row, .flag_row_start, .bist_busy, .bist_abort, .bist_end,
     .mv_data(mv_data_a), .mv_valid, .vec_expect, .hist_clear, .mark, .mark_aborted, .mark_first, .mark_len,
     .hist_total(hist_total_a), .hist_moving(hist_moving_a), .vec_dropped(vec_dropped_a),
     .reply_push, .reply_tag, .reply_address, .reply_value, .reply_room(reply_room_a),
@@ -53,9 +53,9 @@ module collector_valid_check (
   );
 
   mfe_collector u_b (
-    .clk, .rst_n, .flg_data, .flg_valid, .flg_sof, .flg_sol,
+    .clk, .rst_n, .flg_data, .flg_valid, .flg_sol,
     .flag_data(flag_data_b), .flag_valid(flag_valid_b), .flag_sof(flag_sof_b), .flag_sol(flag_sol_b),
-    .in_sof, .in_row, .flag_row_start, .bist_busy, .bist_abort, .bist_end,
+    .in_sof, .in_sol, .in_row, .flag_row_start, .bist_busy, .bist_abort, .bist_end,
     .mv_data(mv_data_b), .mv_valid, .vec_expect, .hist_clear, .mark, .mark_aborted, .mark_first, .mark_len,
     .hist_total(hist_total_b), .hist_moving(hist_moving_b), .vec_dropped(vec_dropped_b),
     .reply_push, .reply_tag, .reply_address, .reply_value, .reply_room(reply_room_b),
@@ -98,6 +98,7 @@ module collector_valid_check (
       assert (u_a.vector_valid == u_b.vector_valid);
       assert (u_a.flag_mask == u_b.flag_mask && u_a.resume_armed == u_b.resume_armed
               && u_a.resume_frame == u_b.resume_frame);
+      assert (u_a.row_sof == u_b.row_sof && u_a.flag_frame_start == u_b.flag_frame_start);
       assert (u_a.fifo_write_ptr == u_b.fifo_write_ptr && u_a.fifo_read_ptr == u_b.fifo_read_ptr
               && u_a.fifo_reserved == u_b.fifo_reserved && u_a.fifo_stored == u_b.fifo_stored
               && u_a.fifo_room_vector == u_b.fifo_room_vector && u_a.fifo_room_mark == u_b.fifo_room_mark);
