@@ -57,3 +57,8 @@ proc layout_global_route_congested {report} {
     }
     return $count
 }
+
+# Weight of area against slack in repair: the area share worth one percent of the period
+proc layout_repair_area_weight {ratio} {
+    set_opt_config -area_per_period $ratio
+}
