@@ -41,6 +41,10 @@ foreach inst [$block getInsts] {
 set setup_margin 0.15
 set hold_margin 0.05
 global_route -start_incremental
+# Let repair spend more area per gain. At its default worth (2.7% of area for 1% of the
+# period) the setup repair stopped with the clamp enable's tree 0.03 ns short, while the
+# top has more free area than cells.
+layout_repair_area_weight 20
 remove_fillers
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_remap -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -skip_remap -skip_pin_swap
