@@ -72,7 +72,11 @@
       "+test=moving",
       "+test=rows126",
       "+test=power",
-      "+test=resets"
+      "+test=resets",
+      "+test=vec_stall",
+      "+test=late_release",
+      "+test=fault_race",
+      "+test=power_again"
     ]
   },
   "spec": "doc/specification.rst",

@@ -107,6 +107,49 @@ design samples it, from the third edge after ``rst_n`` rises. A check of
 streams in test mode are not checked, because their values are not specified.
 Each run prints how many cycles it checked.
 
+Runs at the edges of the port rules
+-----------------------------------
+
+These runs of the top-level testbench each drive one outcome of the
+interface description (Outcomes where requests meet) at the edges that it
+names, and check the outcome at the ports. Each run prints where the stimulus
+landed and fails if it missed the scenario.
+
+==================  ================================================================
+Run                 Drives and checks
+==================  ================================================================
+``vec_stall``       Scene ``0,8,8,5`` with windows of one frame, the slices powered
+                    up in frame 0, so that window n is frame n. ``vec_ready`` is low
+                    from the start of frame 2 to input row 20 of frame 5, so that
+                    windows 3 and 4 end while a marker waits. The markers must be
+                    ``51000000``, ``41007FD0`` and ``4100FFFF`` in that order, with
+                    no vector ahead of the third. Each matched window's vectors and
+                    drops must add up to 32,768, and ``VEC_DROPPED`` must equal the
+                    saturated sum of the drop counts, read after the third marker
+                    and at the end.
+``late_release``    Stream with the slices off. ``CTRL.PWR_REQ`` is set and
+                    ``pwr_ok`` rises during beats 2 to 8 of input row 0, so that the
+                    slice reset ends after that row. The clamps must open with flag
+                    row 0, and its first beat must carry ``flag_sol`` and
+                    ``flag_sof``.
+``fault_race``      Slices on with the stream paused. ``pwr_ok`` is low for 50 ns
+                    from 1 ns before edge p, and a write of 1 to ``PWR_FAULT`` is
+                    sampled at edge p+2, then in a second case at p+1.
+                    ``PWR_FAULT`` must stay set and ``pwr_en`` low for 2,000 cycles,
+                    and a second write must power the slices up to open clamps and
+                    flag rows.
+``power_again``     Slices on with the stream paused. ``CTRL`` = 0 is sampled at
+                    edge n, so the clamps close at n+2, and ``CTRL`` = 1 at 1, 2
+                    and 3 edges after that, each with a switch that stays on and
+                    with one that drops ``pwr_ok`` when ``pwr_en`` falls.
+                    ``pwr_en`` must fall and rise again, the power-up must reach
+                    open clamps with ``PWR_FAULT`` clear, and flag rows must follow.
+                    The port checks' ``pwr_en`` model takes any fall of ``pwr_en``
+                    with ``PWR_REQ`` set as a fault, so this run holds them off from
+                    the first write until ``pwr_en`` is high again, and checks
+                    ``flag_valid`` and the slice scan outputs itself meanwhile.
+==================  ================================================================
+
 Slice testbench
 ---------------
 

@@ -182,6 +182,8 @@ module mfe_tb;
 
   // Supply that answers pwr_en
   real supply_delay_ns = 200.0;
+  real supply_off_ns = 20.0;
+  bit supply_holds = 1'b0;
   bit supply_bounce = 1'b0;
   logic supply_up = 1'b0;
   bit supply_fault = 1'b0;
@@ -204,8 +206,9 @@ module mfe_tb;
       if (pwr_en === 1'b1)
         supply_up = 1'b1;
       wait (pwr_en !== 1'b1);
-      #20.0;
-      supply_up = 1'b0;
+      #(supply_off_ns);
+      if (!supply_holds)
+        supply_up = 1'b0;
     end
   end
 
@@ -1763,6 +1766,370 @@ module mfe_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Long stalls and races at the ports
+
+  localparam int CELLS = 256 * 128;
+
+  // Edges at which the pins showed register writes, pwr_ok and pwr_en change. The
+  // first fall of pwr_ok is kept until the test clears it.
+  longint ctrl_edge [2] = '{-1, -1};
+  longint status_clear_edge = -1;
+  longint pwr_ok_low_edge = -1;
+  longint pwr_en_low_edge = -1;
+  longint pwr_en_high_edge = -1;
+  logic pwr_ok_sampled = 1'b0;
+  logic pwr_en_sampled = 1'b0;
+
+  always @(posedge clk_pix) begin
+    if (rst_n === 1'b1 && pix_cfg === 1'b1 && pix_valid === 1'b0 && pix_data[1:0] == OP_WRITE) begin
+      if (pix_data[23:16] == REG_CTRL)
+        ctrl_edge[pix_data[32] === 1'b1] = cycle;
+      if (pix_data[23:16] == REG_STATUS && pix_data[33] === 1'b1)
+        status_clear_edge = cycle;
+    end
+    if (pwr_ok === 1'b0 && pwr_ok_sampled === 1'b1 && pwr_ok_low_edge < 0)
+      pwr_ok_low_edge = cycle;
+    if (pwr_en === 1'b0 && pwr_en_sampled === 1'b1)
+      pwr_en_low_edge = cycle;
+    if (pwr_en === 1'b1 && pwr_en_sampled === 1'b0)
+      pwr_en_high_edge = cycle;
+    pwr_ok_sampled = pwr_ok;
+    pwr_en_sampled = pwr_en;
+  end
+
+  // First flag beat once armed
+  bit flag_watch = 1'b0;
+  longint flag_first_edge = -1;
+  logic flag_first_sol;
+  logic flag_first_sof;
+
+  always @(posedge clk_pix) begin
+    if (flag_watch && flag_valid === 1'b1) begin
+      flag_first_edge = cycle;
+      flag_first_sol = flag_sol;
+      flag_first_sof = flag_sof;
+      flag_watch = 1'b0;
+    end
+  end
+
+  // Position of the pixel beat on the pins when pwr_ok rises
+  int pwr_ok_frame = -1;
+  int pwr_ok_row = -1;
+  int pwr_ok_beat = -1;
+
+  always @(posedge pwr_ok) begin
+    pwr_ok_frame = frame_now;
+    pwr_ok_row = row_now;
+    pwr_ok_beat = int'(cycle - row_start_edge);
+  end
+
+  // Vectors that each marker follows
+  int vectors_since_marker = 0;
+  int marker_vectors [$];
+  logic [31:0] marker_words [$];
+
+  always @(posedge clk_pix) begin
+    if (rst_n === 1'b1 && vec_valid === 1'b1 && vec_ready === 1'b1) begin
+      if (vec_data[31:30] == 2'd0)
+        vectors_since_marker++;
+      else if (vec_data[31:30] == 2'd1) begin
+        marker_words.push_back(vec_data);
+        marker_vectors.push_back(vectors_since_marker);
+        vectors_since_marker = 0;
+      end
+    end
+  end
+
+  // Saturating sum of the drop counts of the first markers
+  function automatic int marker_drops(int count);
+    int sum;
+    sum = 0;
+    for (int i = 0; i < count && i < marker_words.size(); i++)
+      sum += marker_words[i][15:0];
+    return sum > 65535 ? 65535 : sum;
+  endfunction
+
+  task automatic test_vec_stall();
+    logic [31:0] value;
+    watchdog_cycles = 8 * ROWS * ROW_CYCLES;
+    scene = '{kind: 0, vx: 8, vy: 8, seed: 5};
+    phase("stream with the slices off");
+    start_stream(0);
+    wait_row(0, 1000);
+    phase("power-up");
+    power_up_stream(200.0);
+
+    // Window n is frame n. Windows 3 and 4 end while the marker of window 3 waits, so they share it.
+    u_vec.expect_marker(marker(0, 1, 1, 0), 32'hFFFF_FFFF, -1, 1'b1);
+    u_vec.expect_marker(marker(0, 0, 1, 32720), 32'hFFFF_FFFF, -1, 1'b0);
+    u_vec.expect_marker(marker(0, 0, 1, 65535), 32'hFFFF_FFFF, -1, 1'b0);
+    u_vec.expect_marker(marker(0, 0, 1, 0), 32'hFFFF_0000, -1, 1'b0);
+    wait_row(2, 0);
+    phase("vec_ready low from the matcher frame of window 2");
+    ready_mode = 1;
+    wait_row(5, 20);
+    phase("vec_ready high");
+    ready_mode = 0;
+
+    // VEC_DROPPED has saturated by now, and so must the markers' sum
+    wait_row(5, 24);
+    if (marker_words.size() != 3)
+      fail($sformatf("%0d markers out four rows after vec_ready rose, expected 3", marker_words.size()));
+    reg_read(REG_VEC_DROPPED, value);
+    $display("INFO VEC_DROPPED %0d after the marker of windows 3 and 4, the markers count %0d",
+             value[15:0], marker_drops(3));
+    if (value[15:0] != marker_drops(3))
+      fail($sformatf("VEC_DROPPED %0d, but the drop counts of the first three markers add up to %0d",
+                     value[15:0], marker_drops(3)));
+
+    wait_row(6, 12);
+    stop_stream();
+    cycles(300);
+
+    phase("final checks");
+    foreach (marker_words[i])
+      $display("INFO marker %0d: %08h after %0d vectors", i, marker_words[i], marker_vectors[i]);
+    if (marker_words.size() != 4)
+      fail($sformatf("%0d markers, expected 4", marker_words.size()));
+    else begin
+      if (marker_vectors[1] + marker_words[1][15:0] != CELLS)
+        fail($sformatf("window 2: %0d vectors and %0d dropped, expected %0d in all",
+                       marker_vectors[1], marker_words[1][15:0], CELLS));
+      if (marker_vectors[2] != 0)
+        fail($sformatf("%0d vectors ahead of the marker of windows 3 and 4", marker_vectors[2]));
+      if (marker_vectors[3] + marker_words[3][15:0] != CELLS)
+        fail($sformatf("window 5: %0d vectors and %0d dropped, expected %0d in all",
+                       marker_vectors[3], marker_words[3][15:0], CELLS));
+    end
+    reg_read(REG_VEC_DROPPED, value);
+    if (value[15:0] != marker_drops(4))
+      fail($sformatf("VEC_DROPPED %0d at the end, the markers count %0d", value[15:0], marker_drops(4)));
+  endtask
+
+  // Stream a few rows once the slices are back on
+  task automatic stream_after_power_up();
+    int rows;
+    phase("rows after the last power-up");
+    rows = u_flags.rows_seen;
+    u_flags.zero_rows_at_open = 2;
+    start_stream(0);
+    wait_row(0, 4);
+    stop_stream();
+    cycles(100);
+    if (u_flags.rows_seen - rows != 5)
+      fail($sformatf("%0d flag rows for 5 input rows after the last power-up", u_flags.rows_seen - rows));
+  endtask
+
+  // PWR_REQ set again a number of edges after the clamps closed, with the stream paused
+  // The port checks' pwr_en model takes every fall of pwr_en with PWR_REQ set and no loss
+  // of pwr_ok as a fault, which the interface's row for PWR_REQ set again after the clamps
+  // closed allows. This run holds them off from the first write until pwr_en is high
+  // again and checks pwr_en, flag_valid and the slice scan outputs itself meanwhile.
+  bit again_window = 1'b0;
+
+  always @(posedge clk_pix)
+    if (again_window && pwr_en !== 1'b1) begin
+      if (flag_valid !== 1'b0)
+        fail("flag_valid high while pwr_en is low");
+      if (scan_out[19:4] !== '0)
+        fail($sformatf("slice scan outputs %h while pwr_en is low", scan_out[19:4]));
+    end
+
+  task automatic power_again_case(int after, bit drops);
+    logic [7:0] tag;
+    longint start;
+    longint n;
+    phase($sformatf("PWR_REQ set again %0d edges after the clamps closed, switch %s",
+                    after, drops ? "dropping pwr_ok with pwr_en" : "staying on"));
+    supply_holds = !drops;
+    supply_off_ns = drops ? 0.0 : 20.0;
+    supply_delay_ns = 200.0;
+    ctrl_edge = '{-1, -1};
+
+    // With no flag row in flight the clamps close at edge n+2
+    ports_armed = 1'b0;
+    again_window = 1'b1;
+    reg_write(REG_CTRL, 32'd0);
+    repeat (after + 1)
+      push(OP_NOP, REG_THR_STEP, 32'h0, 0, 0, 0, tag);
+    reg_write(REG_CTRL, 32'd1);
+    start = cycle;
+    while (ctrl_edge[1] < 0 && cycle - start < 1000)
+      @(posedge clk_pix);
+    while (!(pwr_en === 1'b1 && pwr_en_low_edge > ctrl_edge[0]) && cycle - start < 1000)
+      @(posedge clk_pix);
+    @(posedge clk_pix);
+    again_window = 1'b0;
+    ports_armed = 1'b1;
+    cycles(300);
+
+    n = ctrl_edge[0];
+    $display("INFO CTRL = 0 sampled at edge n, CTRL = 1 at n+%0d, pwr_en last sampled low at n%+0d and high at n%+0d",
+             ctrl_edge[1] - n, pwr_en_low_edge - n, pwr_en_high_edge - n);
+    if (n < 0 || ctrl_edge[1] - n != after + 2)
+      fail($sformatf("scenario not reached: CTRL = 1 sampled at n+%0d, expected n+%0d", ctrl_edge[1] - n, after + 2));
+    if (pwr_en_low_edge <= n)
+      fail("pwr_en did not fall after CTRL = 0");
+    else if (pwr_en_high_edge <= pwr_en_low_edge)
+      fail($sformatf("pwr_en low since n+%0d although PWR_REQ was set again", pwr_en_low_edge - n));
+
+    // Power-up runs to open clamps with no fault
+    start = cycle;
+    while (pwr_ok !== 1'b1 && cycle - start < 2000)
+      @(posedge clk_pix);
+    cycles(200);
+    if (pwr_en !== 1'b1 || pwr_en_low_edge > pwr_en_high_edge)
+      fail($sformatf("pwr_en low again from n+%0d with PWR_REQ set", pwr_en_low_edge - n));
+    reg_expect(REG_STATUS, status_word(0, 0, 1), 32'h7);
+    wait_replies();
+    supply_holds = 1'b0;
+    supply_off_ns = 20.0;
+  endtask
+
+  task automatic test_power_again();
+    watchdog_cycles = 100_000;
+    phase("power-up");
+    power_up_idle();
+    cycles(200);
+    reg_expect(REG_STATUS, status_word(0, 0, 1), 32'h7);
+    wait_replies();
+    for (int after = 1; after <= 3; after++)
+      power_again_case(after, 1'b0);
+    for (int after = 1; after <= 3; after++)
+      power_again_case(after, 1'b1);
+    stream_after_power_up();
+  endtask
+
+  // Slice reset released in the blanking after input row 0, so that the clamps
+  // open with flag row 0 of the same frame
+  task automatic test_late_release();
+    longint start;
+    longint write_edge;
+    longint frame_edge;
+    int openings;
+    watchdog_cycles = 3 * ROWS * ROW_CYCLES;
+    scene = '{kind: 0, vx: 8, vy: 0, seed: 7};
+    phase("stream with the slices off");
+    start_stream(0);
+
+    // Write CTRL = 1 in the blanking after row 1020 and time the switch for beat 5 of row 0.
+    // pwr_en rises after edge n+2 of a write sampled at edge n.
+    wait_row(0, 1020);
+    write_edge = row_start_edge + BEATS + 5;
+    frame_edge = row_start_edge + 4 * ROW_CYCLES;
+    supply_delay_ns = (frame_edge + 4.5 - (write_edge + 2)) * period_ns;
+    timed_packet.opcode = OP_WRITE;
+    timed_packet.address = REG_CTRL;
+    timed_packet.data = 32'd1;
+    timed_packet.tag = new_tag();
+    timed_packet.must_accept = 1'b0;
+    timed_edge = write_edge;
+    reg_value[REG_CTRL] = 32'd1;
+    openings = u_flags.openings;
+    u_flags.zero_rows_at_open = 2;
+    flag_watch = 1'b1;
+
+    phase("power-up");
+    start = cycle;
+    while (pwr_ok !== 1'b1 && cycle - start < 8 * ROW_CYCLES)
+      @(posedge clk_pix);
+    if (pwr_ok !== 1'b1) begin
+      fail("pwr_ok did not rise after CTRL = 1");
+      return;
+    end
+    $display("INFO pwr_ok rose at beat %0d of input row %0d of frame %0d (supply delay %0.1f ns)",
+             pwr_ok_beat, pwr_ok_row, pwr_ok_frame, supply_delay_ns);
+    if (pwr_ok_frame != 1 || pwr_ok_row != 0 || pwr_ok_beat < 2 || pwr_ok_beat > 8)
+      fail("scenario not reached: pwr_ok must rise during beats 2 to 8 of input row 0 of frame 1");
+
+    // First flag beat after the power-up
+    start = cycle;
+    while (flag_watch && cycle - start < 4 * ROW_CYCLES)
+      @(posedge clk_pix);
+    cycles(2);
+    if (flag_watch)
+      fail("no flag beat within four rows of the power-up");
+    else begin
+      $display("INFO first flag beat at edge %0d, %0d edges after beat 0 of row 0 of frame 1: flag_valid 1, flag_sol %b, flag_sof %b",
+               flag_first_edge, flag_first_edge - frame_edge, flag_first_sol, flag_first_sof);
+      if (flag_first_sol !== 1'b1 || flag_first_sof !== 1'b1)
+        fail($sformatf("first flag beat after the power-up has flag_sol %b and flag_sof %b, flag row 0 needs both",
+                       flag_first_sol, flag_first_sof));
+    end
+    if (u_flags.openings != openings + 1 || u_flags.open_frame != 1 || u_flags.open_row != 0)
+      fail($sformatf("clamps opened at flag row %0d of frame %0d, expected row 0 of frame 1",
+                     u_flags.open_row, u_flags.open_frame));
+    else
+      $display("INFO clamps opened at flag row 0 of frame 1");
+
+    wait_row(1, 4);
+    reg_expect(REG_STATUS, status_word(0, 0, 1), 32'h7);
+    wait_replies();
+    stop_stream();
+    cycles(200);
+  endtask
+
+  // Write of 1 to PWR_FAULT sampled at edge p+offset, pwr_ok having fallen just before edge p
+  task automatic fault_race_case(int offset);
+    longint loss_edge;
+    longint start;
+    phase($sformatf("STATUS = 2 sampled at edge p+%0d of a loss of pwr_ok", offset));
+    pwr_ok_low_edge = -1;
+    status_clear_edge = -1;
+    @(negedge clk_pix);
+    loss_edge = cycle;
+    timed_packet.opcode = OP_WRITE;
+    timed_packet.address = REG_STATUS;
+    timed_packet.data = 32'h2;
+    timed_packet.tag = new_tag();
+    timed_packet.must_accept = 1'b0;
+    timed_edge = loss_edge + offset;
+    #(period_ns / 2.0 - 1.0);
+    supply_fault = 1'b1;
+    #50.0;
+    supply_fault = 1'b0;
+    cycles(20);
+    $display("INFO pwr_ok sampled low from edge p, STATUS write at p+%0d, pwr_en low from p+%0d",
+             status_clear_edge - pwr_ok_low_edge, pwr_en_low_edge - pwr_ok_low_edge);
+    if (pwr_ok_low_edge != loss_edge || status_clear_edge != loss_edge + offset)
+      fail($sformatf("scenario not reached: pwr_ok low from edge %0d, STATUS write at edge %0d, expected %0d and %0d",
+                     pwr_ok_low_edge, status_clear_edge, loss_edge, loss_edge + offset));
+    if (pwr_en_low_edge <= loss_edge)
+      fail("pwr_en did not fall after the loss of pwr_ok");
+
+    // The loss wins, so nothing powers up before a second write
+    reg_expect(REG_STATUS, status_word(0, 1, 0), 32'h7);
+    cycles(2000);
+    if (pwr_en_high_edge > loss_edge)
+      fail($sformatf("power-up started at p+%0d with no second write to PWR_FAULT", pwr_en_high_edge - loss_edge));
+    reg_expect(REG_STATUS, status_word(0, 1, 0), 32'h7);
+    wait_replies();
+
+    phase("PWR_FAULT cleared again");
+    reg_write(REG_STATUS, 32'h2);
+    start = cycle;
+    while (pwr_ok !== 1'b1 && cycle - start < 2000)
+      @(posedge clk_pix);
+    if (pwr_ok !== 1'b1)
+      fail("no power-up after the second write to PWR_FAULT");
+    cycles(200);
+    reg_expect(REG_STATUS, status_word(0, 0, 1), 32'h7);
+    wait_replies();
+  endtask
+
+  task automatic test_fault_race();
+    watchdog_cycles = 100_000;
+    phase("power-up");
+    power_up_idle();
+    cycles(200);
+    reg_expect(REG_STATUS, status_word(0, 0, 1), 32'h7);
+    wait_replies();
+    fault_race_case(2);
+    fault_race_case(1);
+    stream_after_power_up();
+  endtask
+
+  // ------------------------------------------------------------------
   // Finish
 
   initial begin
@@ -1844,6 +2211,10 @@ module mfe_tb;
       "config": test_config();
       "power": test_power();
       "resets": test_resets();
+      "vec_stall": test_vec_stall();
+      "power_again": test_power_again();
+      "late_release": test_late_release();
+      "fault_race": test_fault_race();
       "rows126": begin
         run_model("rows126", 1'b0);
         restart_scenario();
