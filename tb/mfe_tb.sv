@@ -1986,13 +1986,18 @@ module mfe_tb;
     supply_off_ns = 20.0;
   endtask
 
-  task automatic test_power_again();
-    watchdog_cycles = 100_000;
+  // Slices on with the stream paused
+  task automatic powered_and_paused();
     phase("power-up");
     power_up_idle();
     cycles(200);
     reg_expect(REG_STATUS, status_word(0, 0, 1), 32'h7);
     wait_replies();
+  endtask
+
+  task automatic test_power_again();
+    watchdog_cycles = 100_000;
+    powered_and_paused();
     for (int after = 1; after <= 3; after++)
       power_again_case(after, 1'b0);
     for (int after = 1; after <= 3; after++)
@@ -2119,11 +2124,7 @@ module mfe_tb;
 
   task automatic test_fault_race();
     watchdog_cycles = 100_000;
-    phase("power-up");
-    power_up_idle();
-    cycles(200);
-    reg_expect(REG_STATUS, status_word(0, 0, 1), 32'h7);
-    wait_replies();
+    powered_and_paused();
     fault_race_case(2);
     fault_race_case(1);
     stream_after_power_up();
