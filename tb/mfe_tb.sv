@@ -1964,7 +1964,7 @@ module mfe_tb;
     cycles(300);
 
     n = ctrl_edge[0];
-    $display("INFO CTRL = 0 sampled at edge n, CTRL = 1 at n+%0d, pwr_en last sampled low at n%+0d and high at n%+0d",
+    $display("INFO CTRL = 0 sampled at edge n, CTRL = 1 at n+%0d, pwr_en last sampled low at n+%0d and high at n+%0d",
              ctrl_edge[1] - n, pwr_en_low_edge - n, pwr_en_high_edge - n);
     if (n < 0 || ctrl_edge[1] - n != after + 2)
       fail($sformatf("scenario not reached: CTRL = 1 sampled at n+%0d, expected n+%0d", ctrl_edge[1] - n, after + 2));
