@@ -300,7 +300,7 @@ answered by that table.
        three well-founded attempts miss.
      - ``check_floorplan_top_utilization`` and ``mfe_top:goals:die_area_um2`` in
        ``signoff/pending``
-     - Open: 37.7% of the own area, 9.60 mm2 against 9.0 (record 5)
+     - Open: 38.3% of the own area, 9.60 mm2 against 9.0 (record 6)
    * - F2
      - The outline is 3372.17 x 2846.34 um, 1.185:1, against about 1.1:1. A
        1.1:1 outline of that height would be 3131 um wide.

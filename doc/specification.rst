@@ -496,11 +496,11 @@ Size
 
 The first estimates were 27,000 cells for a slice and 17,000 for the top.
 At ``LANES`` = 8 the slice synthesizes to 38,126 cells, 11,126 (41%) over its
-estimate, and that is its planned size. The top synthesizes to 16,343 cells,
+estimate, and that is its planned size. The top synthesizes to 16,473 cells,
 the slices and SRAMs apart, within its estimate, so its planned size stays
 17,000. The specification's limits give 54,000 and 34,000 cells, twice the
 estimates. They are ceilings for sign-off's size check, which counts the same
-netlists without buffers and ties (36,552 and 14,958 cells) and allows up to
+netlists without buffers and ties (36,552 and 15,075 cells) and allows up to
 1.5 times the limit. They are not the plan.
 
 The slice's estimate was not split by unit. The only unit figure of the plan
@@ -520,7 +520,7 @@ SRAM pins or output ports it drives, through other gates, and a gate that
 drives into more than one unit is counted as shared. Gates that the RTL
 instantiates (input gates, clamps, clock gates) keep their instance names and
 are counted by them. Buffers and ties are included, the SRAMs and the slices
-are not.
+are not. ``scripts/unit_cells.py`` writes the top's table from its netlist.
 
 ======================================  ======  =====
 Slice unit                              Cells   Flops
@@ -539,18 +539,18 @@ Total                                   38,126  5,049
 =========================================  ======  =====
 Top unit                                   Cells   Flops
 =========================================  ======  =====
-Collector (``mfe_collector``)               8,243  2,035
-Threshold controller (``mfe_threshold``)    3,662    790
-Window controller (``mfe_window``)            834    140
-Ingress and registers (``mfe_ingress``)       773    425
+Collector (``mfe_collector``)               8,355  2,037
+Threshold controller (``mfe_threshold``)    3,618    790
+Window controller (``mfe_window``)            842    140
+Ingress and registers (``mfe_ingress``)       781    425
 Slice input gates (``u_iso_in*``)             656      0
-BIST controller (``mfe_mbist``)               605    124
-Output clamps (``u_clamp_out*``)              558      0
-TAP (``mfe_tap``)                             374     91
+BIST controller (``mfe_mbist``)               626    124
+Output clamps (``u_clamp_out*``)              554      0
+TAP (``mfe_tap``)                             371     91
 Distributor (``mfe_distributor``)             316    316
-Sequencer, clock gates, reset sync            114     24
-Shared between units, port buffers            208      0
-Total                                      16,343  3,945
+Sequencer, clock gates, reset sync            124     26
+Shared between units, port buffers            230      0
+Total                                      16,473  3,949
 =========================================  ======  =====
 
 The four clock gates of the sequencer's row are cells of their own and are
@@ -731,7 +731,7 @@ buffers, and cells that the placer draws out of the columns' ends). Channels of 
 columns, against none at 34.02 um (top run record 5).
 
 The top's own area outside the slices is 1.62 mm2, which its placed cells fill
-to 37.7% (top run record 5), against the specification's 64%. The specification's
+to 38.3% (top run record 6), against the specification's 64%. The specification's
 outline goal of 9.0 mm2 assumes the top's cells and tables at 64% of its own
 area. The three floorplans tried are the plan's (3162.24 x 2823.66 um, 64%,
 33,843 edges over capacity after three rounds of fixes, top run records 1 and
@@ -802,6 +802,6 @@ Static IR drop               2.0% of the supply on each rail at 1.25 times the w
                              with 0.99% at the top (Workload power)
 Slice cells                  38,126 synthesized at ``LANES`` = 8, which is the planned
                              size, against 27,000 estimated (Size)
-Top cells                    16,343 synthesized, the slices and SRAMs apart, within the
+Top cells                    16,473 synthesized, the slices and SRAMs apart, within the
                              17,000 estimated and planned (Size)
 ===========================  ==========================================================

@@ -107,7 +107,7 @@ run.
 | Slice utilization | 62% | 61.9% | sign-off run `mfe_slice` |
 | Slice outline | at most 2.0 mm2 | 1.995 mm2 | sign-off run `mfe_slice` |
 | Slice cells | 38,126 planned (27,000 estimated) | 38,126 synthesized, 45,326 placed | sign-off run `mfe_slice` |
-| Top cells | 17,000 planned | 16,343 synthesized, the slices apart | sign-off run `mfe_top` |
+| Top cells | 17,000 planned | 16,473 synthesized, the slices apart | sign-off run `mfe_top` |
 | Top utilization | 64% of its own area | 37.7% placed (open) | `make check-floorplan-top`, run record `mfe_top_5` |
 | Top outline | at most 9.0 mm2 | 9.598 mm2, 3372.17 x 2846.34 um (open) | sign-off run `mfe_top` |
 | Top aspect | about 1.1:1, width to height | 1.185:1, 3372.17 x 2846.34 um (open, listed as `check_floorplan_top_aspect`) | `make check-floorplan-top` (aspect item), run record `mfe_top_5` |
