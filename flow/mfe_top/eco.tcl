@@ -41,6 +41,12 @@ foreach inst [$block getInsts] {
 set setup_margin 0.15
 set hold_margin 0.05
 global_route -start_incremental
+
+# Hold slew and load within the library's limits on this extraction, ahead of the timing
+# repair. Sign-off found two pins 0.028 ns over the slow corner's slew limit at the end of
+# a 1.7 mm net that the routed repair, on parasitics of its own, had passed.
+repair_design -slew_margin 5 -cap_margin 5
+
 # Let repair spend more area per gain. At its default worth (2.7% of area for 1% of the
 # period) the setup repair stopped with the clamp enable's tree 0.03 ns short, while the
 # top has more free area than cells.
