@@ -60,6 +60,7 @@ Run  Stage reached          WNS (ns)    TNS (ns)  Hold (ns)   Overflow         D
 3    routed, extracted (1)  +0.168      0         +0.093      0                0 router                     40.1%
 4    sign-off (2)           +0.102      0         +0.099      0                0 router, 0 deck             36.8%
 5    routed, extracted (3)  +0.118      0         +0.101      0                0 router                     37.6%
+6    routed, extracted (4)  +0.041      0         +0.105      0                0 router                     38.3%
 ===  =====================  ==========  ========  ==========  ===============  ===========================  ======
 
 (1) The wide floorplan (``TOP_VARIANT=wide``): west column 230 um, channels 50 um, east
@@ -74,6 +75,9 @@ design's.
 columns of 280 and 160 um, channels of 34.02 um, die 3372.17 x 2846.34 um. Slack is the
 final stage's on its own extraction with the kit's cut resistance; the sign-off figures
 are in the record.
+
+(4) The data-flow floorplan with the RTL of the port mends (commit ``6eeb312``). Slack is
+the final stage's on its own extraction; the sign-off figures are in the record.
 
 1. ``mfe_top_1_floorplan_to_global_route.rst``: the floorplan on the routed slice, scan,
    the reset tree, the supply trial and the global route that does not close.
@@ -90,6 +94,8 @@ are in the record.
    their slices, tables at the column's ends), 25 trials at global route, the south pins
    that stalled detailed routing, input gates at the slice pins, the east column's width,
    and the comparison with runs 2 and 4.
+6. ``mfe_top_6_port_mends.rst``: the layout of the four port mends, the ECO's weight of
+   area against slack, and the mode table timed one mode a session.
 
 The repository now holds the data-flow floorplan alone, built in ``build/mfe_top``; the
 switches that built the plan's and the wide floorplans (``TOP_VARIANT``) are gone, so the
@@ -106,8 +112,8 @@ checks on the routed netlists), ``tm2_spacing.rst`` (TopMetal2 spacing) and
 levels. ``power_workload.rst`` measures every testbench run's power
 against the workload's.
 
-``mfe_top_layout.png`` shows the routed top of run 5 (``make picture-top
-TOP_PICTURE_DEF=build/mfe_top_dataflow/final/mfe_top.def``).
+``mfe_top_layout.png`` shows the routed top of run 6 (``make picture-top
+TOP_PICTURE_DEF=build/mfe_top/final/mfe_top.def``).
 
 Function runs
 -------------

@@ -1,13 +1,15 @@
 Function runs: bench, coverage and mutants
 ==========================================
 
-The top-level testbench runs eight times (``+test=`` workload, config, diagonal,
-static, moving, rows126, power, resets) against the model's expected files. Since
+The top-level testbench runs twelve times (``+test=`` workload, config, diagonal,
+static, moving, rows126, power, resets, and since clean checkout J vec_stall,
+late_release, fault_race and power_again) against the model's expected files. Since
 the runs of ``build/mut3/`` it also checks every top-level output in every cycle,
-as the interface description specifies (Output values in every cycle). All eight
-runs pass on the RTL, in 30.2 s together in ``top_2`` and 32.9 s in ``slice_2``,
+as the interface description specifies (Output values in every cycle). The first eight
+runs passed on the RTL in 30.2 s together in ``top_2`` and 32.9 s in ``slice_2``,
 which ran side by side under a load average of 2 to 9, and in 24 to 30 s when run
-alone. The workload run gives 2,018 fps with 8 lanes a slice and a latency of 13
+alone. All twelve pass in the bench's other simulator in 26.8 s (``make
+bench-verilator``, one after another). The workload run gives 2,018 fps with 8 lanes a slice and a latency of 13
 cycles.
 
 ======================  ==============  ==============  =======
@@ -570,6 +572,18 @@ The slice's whole run settled mutant 11 (27 of 30, 26 by the main bench alone). 
 release run, beside the top's and two antenna runs, left both proofs undecided and failed
 with 25 of 30; the same run repeated alone on the idle machine settled both and passed
 with 27 of 30.
+
+Clean checkout J (commit ``d60b2a2``, run record ``clean_signoff_8``) holds the RTL of the
+port mends and four new top runs (``vec_stall``, ``late_release``, ``fault_race``,
+``power_again``; top run record 6), so the top bench runs twelve times. The mutants were
+drawn from the changed RTL, and the top's draw kept the numbers and changes of the five
+main-bench survivors (11, 12, 21, 24, 25). The whole run caught 28 of 30 (mutant 9
+proved equivalent) and 15 of 20 in control, the main bench alone 25 of 30, with the
+second bench catching 11, 21 and 24 in its ``resets`` run as before. ``fault_race`` was
+the first run to catch six mutants, none of them a survivor before. No new run catches a
+survivor, as the reasons above predict: each needs a stimulus that the port rules do
+not allow. The slice's RTL and bench did not change; its whole run caught 28 of 30 (27
+by the main bench alone, both equivalent proofs settled).
 
 Earlier history
 ---------------

@@ -339,3 +339,17 @@ check passed: ``manifest: PASS, 52 files, 0 misses``, and ``10 passed, 0 failed`
 model differences (top within 8.5 ps at slow, 4.8 at typical and 2.2 at fast; slice within
 2.6, 2.1 and 0.9 ps) and the drops in the table above are the same as the run before,
 whose layouts are the same to the bit.
+
+Hand-off from clean checkout K
+------------------------------
+
+After the port mends and the top's new layout (top run record 6), ``make handoff
+THREADS=6`` ran in clean checkout K (commit ``24c1ddf``, run record ``clean_signoff_8``)
+after its sign-off runs, in 2.1 minutes, followed by ``make test-handoff``:
+``manifest: PASS, 52 files, 0 misses`` and ``10 passed, 0 failed``. The top's models lie
+within 7.6 ps of its netlist at slow, 6.0 at typical and 2.2 at fast; the slice's
+differences are those above. The drops at the workload and at 1.25 times it are top
+``VDD_AON`` 0.15% (0.18%), ``VDD_SW`` 0.26% (0.32%) and ``VSS`` 0.64% (0.80%), and
+``VDD_SW`` and ``VSS`` into a slice 0.67% and 1.08%; the slice's own are as above. The
+top's LEF and pin positions changed with the layout: the east middle pins and the south
+pins moved within their ranges (pin map).

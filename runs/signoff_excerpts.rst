@@ -1,9 +1,105 @@
 Sign-off runs: summary lines
 ============================
 
-These are the per-check lines of the last whole sign-off run of each level, as the
-``signoff`` command printed them. Both runs were made in the working tree, on the
-layouts that ``make gds-slice abstract-slice gds-top THREADS=6`` builds.
+These are the per-check lines of whole sign-off runs of each level, as the ``signoff``
+command printed them, newest first.
+
+Clean checkout K (commit 24c1ddf)
+---------------------------------
+
+``make -j2 signoff THREADS=6`` from a clean checkout after the port mends (run record
+``clean_signoff_8``). Slice, run ``mfe_slice``::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 12 s
+    PASS  structure    7 of 7 items passed, 32 s
+    PASS  bench        14 of 14 items passed, 84 s
+    PASS  antenna      1 of 1 items passed, 93 s
+    PASS  crossings    4 of 4 items passed, 94 s
+    PASS  placement    3 of 3 items passed, 95 s
+    PASS  grid         7 of 7 items passed, 110 s
+    PASS  parasitics   3 of 3 items passed, 290 s
+    PASS  equiv        6 of 6 items passed, 293 s
+    PASS  electrical   28 of 28 items passed, 294 s
+    PASS  corners      15 of 15 items passed, 305 s
+    PASS  slack        63 of 63 items passed, 312 s
+    PASS  coverage     3 of 3 items passed, 521 s
+    PASS  lvs          11 of 11 items passed, 594 s
+    PASS  routing      6 of 6 items passed, 643 s
+    PASS  power        3 of 3 items passed, 681 s
+    PASS  exceptions   3 of 3 items passed, 738 s
+    PASS  constrained  26 of 26 items passed, 738 s
+    PASS  clocks       15 of 15 items passed, 738 s
+    PASS  sdc          29 of 29 items passed, 739 s
+    PASS  macros       11 of 11 items passed, 781 s
+    PASS  rtl          7 of 7 items passed, 1045 s
+    PASS  gatesim      22 of 22 items passed, 1205 s
+    PASS  ir           2 of 2 items passed, 1222 s
+    PASS  drc          3 of 3 items passed, 1543 s
+    PASS  mutants      2 of 2 items passed, 1599 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       14 of 14 items passed, 0 s
+    SIGNOFF PASS mfe_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Top, run ``mfe_top``. ``goals`` holds the die area of 9.598 mm2 against 9.0 mm2, listed in
+``signoff/pending``::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 2 s
+    PASS  structure    6 of 6 items passed, 15 s
+    PASS  antenna      1 of 1 items passed, 67 s
+    PASS  placement    3 of 3 items passed, 72 s
+    PASS  equiv        6 of 6 items passed, 100 s
+    PASS  crossings    14 of 14 items passed, 105 s
+    PASS  grid         9 of 9 items passed, 187 s
+    PASS  bench        16 of 16 items passed, 349 s
+    PASS  parasitics   3 of 3 items passed, 434 s
+    PASS  electrical   37 of 37 items passed, 446 s
+    PASS  slack        93 of 93 items passed, 460 s
+    PASS  corners      18 of 18 items passed, 465 s
+    PASS  rtl          6 of 6 items passed, 484 s
+    PASS  power        4 of 4 items passed, 507 s
+    PASS  macros       11 of 11 items passed, 527 s
+    PASS  routing      6 of 6 items passed, 638 s
+    PASS  ir           3 of 3 items passed, 762 s
+    PASS  coverage     3 of 3 items passed, 762 s
+    PASS  gatesim      24 of 24 items passed, 796 s
+    PASS  clocks       32 of 32 items passed, 966 s
+    PASS  exceptions   3 of 3 items passed, 968 s
+    PASS  constrained  33 of 33 items passed, 969 s
+    PASS  sdc          43 of 43 items passed, 1077 s
+    PASS  drc          3 of 3 items passed, 1319 s
+    PASS  lvs          11 of 11 items passed, 1397 s
+    PASS  mutants      2 of 2 items passed, 2003 s
+    PASS  levels       1 of 1 items passed, 0 s
+    OPEN  goals        2 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF OPEN mfe_top (not signed off): 30 passed; open: goals; not applicable: frozen, rebuilt, faults
+
+Clean checkout J (commit d60b2a2) failed the top on these lines, mended in commit 24c1ddf
+(top run record 6)::
+
+    FAIL  electrical   33 of 37 items passed, 422 s
+            fail slew/func/slow_1p08V_125C: 2 pins over; worst _14008_/A2 2.535 ns (at most 2.507), _15029_/A1 2.535 ns (at most 2.507)
+    FAIL  record       18 of 20 items passed, 0 s
+            fail excepted_endpoints: 6124, recorded as 6108 (within 0.02)
+            fail wire_length_um: 3.0061e+06, recorded as 2.6871e+06 (within 5.37e+04)
+    SIGNOFF FAIL mfe_top (not signed off): 28 passed; failed: electrical, record; open: goals; not applicable: frozen, rebuilt, faults
+
+Working tree at commit d5e3fa2
+------------------------------
+
+The runs below were made in the working tree, on the layouts that ``make gds-slice
+abstract-slice gds-top THREADS=6`` built then.
 
 Slice, run ``mfe_slice`` (commit d5e3fa2, with ``--record``)
 ------------------------------------------------------------
