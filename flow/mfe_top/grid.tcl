@@ -21,24 +21,28 @@ add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins -nets {VD
 # Cover each column with TopMetal2 bars, VDD_AON and VSS in turn, each over TopMetal1
 # straps of its net. A TopMetal1 strap lies midway between two Metal4 stitches, since
 # pdngen stacks no vias from a strap down to the rails where a stitch runs under it.
-set east_left [expr {$die_width - $east_column}]
-# Alternate VSS and VDD_AON bars of 15 um across the west column, 5 um apart, the
-# last one widened to the column's edge
-set west_column_bars {}
-set net_name VSS
-for {set from 2.5} {$from + 35.0 <= $slice_x} {set from [expr {$from + 20.0}]} {
-    lappend west_column_bars $net_name [list $from [expr {$from + 15.0}]]
-    set net_name [expr {$net_name eq "VSS" ? "VDD_AON" : "VSS"}]
+# Alternate VSS and VDD_AON bars of 15 um across each column, 5 um apart, each centred
+# on a TopMetal1 strap's place, and widen the last one to the column's edge where that
+# keeps it within tm2_widest
+proc column_bars_across {left right first_net} {
+    global core_left stitch_pitch tm2_widest
+    set step [expr {$stitch_pitch / 2.0}]
+    set center [expr {$core_left + $step / 2.0}]
+    while {$center - 7.5 < $left + 1.0} { set center [expr {$center + $step}] }
+    set bars {}
+    set net_name $first_net
+    for {set from [expr {$center - 7.5}]} {$from + 35.0 <= $right} {set from [expr {$from + $step}]} {
+        lappend bars $net_name [list $from [expr {$from + 15.0}]]
+        set net_name [expr {$net_name eq "VSS" ? "VDD_AON" : "VSS"}]
+    }
+    lappend bars $net_name [list $from [expr {min($right - 1.0, $from + $tm2_widest)}]]
 }
-lappend west_column_bars $net_name [list $from [expr {$slice_x - 1.0}]]
-# Split the east column into a VDD_AON and a VSS bar
-set half [expr {$east_column / 2.0}]
-set east_column_bars [list VDD_AON [list 1.0 [expr {$half - 2.5}]] VSS [list [expr {$half + 2.5}] [expr {$east_column - 1.0}]]]
+set east_left [expr {$die_width - $east_column}]
 set column_bars {}
-foreach {left bars} [list $core_left $west_column_bars $east_left $east_column_bars] {
+foreach bars [list [column_bars_across $core_left $slice_x VSS] [column_bars_across $east_left $die_width VDD_AON]] {
     foreach {net_name span} $bars {
         lassign $span from to
-        lappend column_bars [list $net_name [expr {$left + $from}] [expr {$left + $to}]]
+        lappend column_bars [list $net_name $from $to]
     }
 }
 set step [expr {$stitch_pitch / 2.0}]
@@ -106,6 +110,25 @@ proc supply_wire {net_name} {
 }
 proc draw {layer net_name x1 y1 x2 y2} {
     odb::dbSBox_create [supply_wire $net_name] $layer [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2] STRIPE
+}
+
+# Split a span wider than tm2_widest into as few equal lines as keep each within it,
+# strap_spacing apart. The kit's slit rule (Slt.c.TM2) wants slits in TopMetal2 wider
+# than 30 um, so no TopMetal2 shape is drawn wider than tm2_widest, and wide buses and
+# straps are laid as such lines.
+proc lines_of {low high} {
+    global tm2_widest strap_spacing
+    set width [expr {$high - $low}]
+    set count [expr {int(ceil(($width + $strap_spacing) / ($tm2_widest + $strap_spacing) - 1e-9))}]
+    # Lines of equal width on the 5 nm manufacturing grid, the last one ending within
+    # 10 nm of the span's end
+    set line [expr {floor(($width - ($count - 1) * $strap_spacing) / $count * 200.0 + 1e-6) / 200.0}]
+    set lines {}
+    for {set index 0} {$index < $count} {incr index} {
+        set from [expr {round(($low + $index * ($line + $strap_spacing)) * 200.0) / 200.0}]
+        lappend lines [list $from [expr {round(($from + $line) * 200.0) / 200.0}]]
+    }
+    return $lines
 }
 
 # Lay a via array over an overlap, in pieces of at most 50 um along its longer side, and
@@ -239,7 +262,9 @@ proc bus_span {net_name side} {
 }
 foreach bus $buses {
     lassign $bus net_name side left low right high
-    draw $tm2 $net_name $left $low $right $high
+    foreach line [lines_of $low $high] {
+        draw $tm2 $net_name $left [lindex $line 0] $right [lindex $line 1]
+    }
 }
 
 # Widen each TopMetal2 strap about its line, and keep every two lines wider than 5 um
@@ -259,7 +284,9 @@ proc join_buses {net_name stub_x1 stub_x2} {
         } else {
             draw $tm1 $net_name $stub_x1 [expr {$strap_top - 10.0}] $stub_x2 $high
         }
-        via_array $net_name $stub_x1 $low $stub_x2 $high
+        foreach line [lines_of $low $high] {
+            via_array $net_name $stub_x1 [lindex $line 0] $stub_x2 [lindex $line 1]
+        }
     }
 }
 
@@ -281,18 +308,36 @@ foreach {net_name center} $column_centers {
     via_array $net_name $x1 $strap_bottom $x2 $strap_top
     foreach side {south north} {
         lassign [bus_span $net_name $side] low high
-        via_array $net_name $x1 $low $x2 $high
+        foreach line [lines_of $low $high] {
+            via_array $net_name $x1 [lindex $line 0] $x2 [lindex $line 1]
+        }
     }
     incr column_straps
 }
 puts "column straps: $column_straps on TopMetal1 under [llength $column_bars] TopMetal2 bars"
 
-# Draw the slice straps on TopMetal2 over the slices' pins
+# Draw the slice straps on TopMetal2 over the slices' pins, each as lines joined by rungs
+# of rung_length every rung_pitch, since nothing crosses them on TopMetal2. Shorter than
+# 30 um, the rungs leave a gap in every 30 um square of the strap. The middle line lies
+# over the pin, and the stubs, the vias to the pin and the channel landings fall on it.
+proc draw_slotted {net_name left right} {
+    global tm2 strap_bottom strap_top rung_length rung_pitch
+    set lines [lines_of $left $right]
+    if {[llength $lines] % 2 == 0} { error "the $net_name strap from $left to $right has no middle line" }
+    foreach line $lines {
+        draw $tm2 $net_name [lindex $line 0] $strap_bottom [lindex $line 1] $strap_top
+    }
+    foreach first [lrange $lines 0 end-1] second [lrange $lines 1 end] {
+        for {set y $strap_bottom} {$y + $rung_length <= $strap_top} {set y [expr {$y + $rung_pitch}]} {
+            draw $tm2 $net_name [lindex $first 1] $y [lindex $second 0] [expr {$y + $rung_length}]
+        }
+    }
+}
 set slice_straps {}
 foreach column $pin_columns {
     lassign $column net_name x1 x2
     lassign [strap_box [expr {($x1 + $x2) / 2.0}] [dict get $slice_strap_widths $net_name]] left right
-    draw $tm2 $net_name $left $strap_bottom $right $strap_top
+    draw_slotted $net_name $left $right
     join_buses $net_name $x1 $x2
     foreach pin $slice_pins {
         lassign $pin pin_net pin_x1 pin_y1 pin_x2 pin_y2
@@ -363,7 +408,10 @@ foreach {net_name counts spread} $taps {
             }
             # Keep the tap on the 5 nm manufacturing grid, off which the deck marks a pin
             set center [expr {round($center * 200.0) / 200.0}]
-            set tap_bottom [expr {round(($low + $high - $tap_height) * 100.0) / 200.0}]
+            # On the bus's line nearest the die edge
+            set lines [lines_of $low $high]
+            lassign [lindex $lines [expr {$side eq "south" ? 0 : "end"}]] line_low line_high
+            set tap_bottom [expr {round(($line_low + $line_high - $tap_height) * 100.0) / 200.0}]
             set bpin [odb::dbBPin_create $bterm]
             odb::dbBox_create $bpin $tm2 [dbu [expr {$center - $tap_width / 2.0}]] [dbu $tap_bottom] \
                 [dbu [expr {$center + $tap_width / 2.0}]] [dbu [expr {$tap_bottom + $tap_height}]]

@@ -66,6 +66,12 @@ set bus_widths {VDD_SW 24.0 VSS 36.0 VDD_AON 36.0}
 set bus_inset 1.0
 set strap_spacing 5.0
 set slice_strap_widths {VDD_SW 60.0 VSS 70.0}
+# The kit's slit rule Slt.c.TM2 wants slits in TopMetal2 wider than 30 um: no TopMetal2
+# shape is drawn wider than this, and the wider buses and straps are laid as lines
+# strap_spacing apart, the slice straps' lines joined by rungs
+set tm2_widest 25.0
+set rung_length 10.0
+set rung_pitch 60.0
 set ladder_width 20.0
 set tap_size {30.0 8.0}
 set taps {VDD_AON {3 2} ends VDD_SW {2 3} even VSS {3 2} ends}
