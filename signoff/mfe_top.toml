@@ -115,11 +115,11 @@ from = ["trst_n"]
 to = ["u_tap.*"]
 reason = "IEEE 1149.1 TAP reset: it acts directly on the TAP, and the TAP leaves Test-Logic-Reset only on tck edges with tms low, so its release while tck is idle is safe"
 
-# The kit's main deck only, as at a release: over 30,000 cells the extra rules took more
-# than an hour on the top, and TopMetal2's spacing rule TM2.bR is held by the project's own
-# check (make check-tm2-top)
+# The kit's main deck and its extra rules, which hold the slit rules (Slt.*) that the
+# main deck leaves out; they add over an hour to the top's run. TopMetal2's spacing rule
+# TM2.bR is held by the project's own check (make check-tm2-top).
 [decks]
-extra_rules = false
+extra_rules = true
 
 [power]
 workload = "test=workload"
