@@ -346,10 +346,12 @@ answered by that table.
        IR shares.
      - Medium
      - The floorplan section now describes the grid (straps over the slices'
-       pins, 60 and 70 um, 5 um apart, buses and taps on the north and south
-       edges, column and channel straps). The IR shares are in the margins table.
-     - ``mfe_top`` ir and grid checks, ``make check-tm2-top``
-     - See the ``mfe_top`` run of record 5
+       pins, 60 and 70 um, 5 um apart, each laid as lines of at most 25 um for
+       the kit's slit rule, buses and taps on the north and south edges, column
+       and channel straps). The IR shares are in the margins table.
+     - ``mfe_top`` ir and grid checks, ``mfe_top`` drc with the kit's extra
+       rules (slits), ``make check-tm2-top``
+     - See the ``mfe_top`` run of record 7
    * - F7
      - No timing budget can be checked from the plan's copy.
      - Low

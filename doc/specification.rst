@@ -756,11 +756,16 @@ column, 25 um off its edge so that clock and signal routes pass beside it.
 
 The top's grid is made for the slices' supply. TopMetal2 straps run north to
 south over the whole die, directly over the slices' TopMetal1 supply pins, 60 um
-wide for ``VDD_SW`` and 70 um for ``VSS``, with ``VDD_AON`` ladders midway between
-them, and every two TopMetal2 lines wider than 5 um keep at least 5 um apart
-(TM2.bR). Buses on TopMetal2 along the north and south edges join the straps and
-carry the five taps of each rail. Each column has TopMetal1 straps every 20 um
-under TopMetal2 bars of ``VDD_AON`` and ``VSS`` in turn, Metal4 stitches every
+wide for ``VDD_SW`` and 70 um for ``VSS``, with ``VDD_AON`` ladders of 20 um midway
+between them. No TopMetal2 shape is wider than 25 um, since the kit's slit rule
+Slt.c.TM2 wants slits in TopMetal2 wider than 30 um: each slice strap is three
+lines 5 um apart, joined by rungs of 10 um every 60 um, with the middle line over
+the slice's pin. Every two TopMetal2 lines wider than 5 um keep at least 5 um
+apart (TM2.bR). Buses on TopMetal2 along the north and south edges join the
+straps and carry the five taps of each rail: two lines of 15.5 um, 5 um apart,
+for ``VSS`` and ``VDD_AON``, and one of 24 um for ``VDD_SW``, with the taps on
+the line nearest the edge. Each column has TopMetal1 straps every 20 um under
+TopMetal2 bars of 15 um, ``VDD_AON`` and ``VSS`` in turn, Metal4 stitches every
 40 um and Metal1 rails, and each channel has a ``VDD_AON`` and a ``VSS`` strap on
 Metal5 that the TopMetal2 straps land on, so the clamps in the channels are fed
 from both edges. The tables' Metal4 supply pins join the column's TopMetal1

@@ -28,6 +28,14 @@ record 6, [runs/mfe_top_6_port_mends.rst](runs/mfe_top_6_port_mends.rst)):
 - A write of 1 to `PWR_FAULT` clears only a fault taken before the edge that
   samples it.
 
+The top's TopMetal2 grid has since been redrawn (commit `7c13474`): the kit's
+extra rules flag TopMetal2 wider than 30 um without slits (Slt.c.TM2), which the
+buses, slice straps and east column bars were, and the top's sign-off now runs
+those rules (`signoff/mfe_top.toml`, `extra_rules = true`). The kit's main and
+extra decks on six cuts of the new layout find no marker in the design outside
+the kit's SRAM cells. The whole sign-off of the new layout has not finished yet:
+the figures below are those of the layout before the redraw.
+
 `make -j2 signoff THREADS=6` from a clean checkout of commit `24c1ddf` (clean
 checkout K, run record [runs/clean_signoff_8.rst](runs/clean_signoff_8.rst))
 gives SIGNOFF PASS on the slice (30 checks passed) and SIGNOFF OPEN on the top,
@@ -110,7 +118,7 @@ checkout K (`make -j2 signoff THREADS=6` from a clean checkout of commit
 | Channels between slices | at most 50 um | 34.02 um | `make check-floorplan-top` |
 | Top setup at slow, every mode | no negative slack | +0.069 ns (func and mbist; sw_off +0.138, shift +1.726) | sign-off run `mfe_top` |
 | Top hold at slow and fast | no negative slack | +0.096 ns | sign-off run `mfe_top` |
-| Top router, DRC and LVS | clean | 0 markers, DRC (main deck) and LVS pass | sign-off run `mfe_top` |
+| Top router, DRC and LVS | clean | 0 markers, DRC (main deck) and LVS pass on the layout before the grid's redraw; the new layout's run, with the extra rules, not finished | sign-off run `mfe_top` |
 | Top static IR drop | at most 0.8% a rail | `VDD_AON` 0.15%, `VDD_SW` 0.26%, `VSS` 0.64% (379.8 mW) | sign-off run `mfe_top` |
 | Peak power | the workload run is the peak of a textured moving scene | frames and whole runs of every scene within 1.055 times the top-level bench's workload run (81.39 mW a slice) and 1.015 times the slice testbench's (84.61 mW), inside the factor of 1.25; BIST with the stream running 1.41 times (outside it); BIST with the stream stopped 1.15 times at a slice and 1.17 times at the top over the March test, 1.40 times over its first 620 cycles | run record `power_workload`, specification (Workload power) |
 | Flat timing, both levels | no negative slack | registers +0.031 ns setup, +0.096 ns hold; ports +0.140 and +0.143 ns; slice boundaries +0.325 and +0.235 ns, on both levels' sign-off parasitics | `make flat-timing` in `make signoff` of clean checkout K, run record `clean_signoff_8` |
@@ -135,8 +143,8 @@ survivor's reason is in [runs/function_mutants.rst](runs/function_mutants.rst).
 The kit's deck that sign-off runs does not flag every break of TopMetal2's
 spacing rule TM2.bR (run record `tm2_spacing`, tried again on the kit installed
 now), so `make check-tm2-top` stands in for it, as the row `signoff_deck_tm2_bR`
-of `signoff/pending` says. The top's deck runs without the kit's extra rules, as
-at a release.
+of `signoff/pending` says. The top's deck runs with the kit's extra rules in a
+whole run; a release leaves them out.
 
 `make handoff` builds every view of both levels, and every check passes (run
 record `handoff`, last in clean checkout K: 52 files, 0 misses).
