@@ -764,7 +764,12 @@ the slice's pin. Every two TopMetal2 lines wider than 5 um keep at least 5 um
 apart (TM2.bR). Buses on TopMetal2 along the north and south edges join the
 straps and carry the five taps of each rail: two lines of 15.5 um, 5 um apart,
 for ``VSS`` and ``VDD_AON``, and one of 24 um for ``VDD_SW``, with the taps on
-the line nearest the edge. Each column has TopMetal1 straps every 20 um under
+the line nearest the edge. The ``VDD_AON`` straps cross both lines of their
+bus, and rungs of 10 um every 60 um join the two lines of each ``VSS`` bus. The
+``VDD_AON`` taps sit at the corners, which the columns draw from, and at the
+middle of the north edge; the ``VDD_SW`` and ``VSS`` taps are spread evenly
+along the buses, since the slices draw most of the current and ``VSS`` returns
+it. Each column has TopMetal1 straps every 20 um under
 TopMetal2 bars of 15 um, ``VDD_AON`` and ``VSS`` in turn, Metal4 stitches every
 40 um and Metal1 rails, and each channel has a ``VDD_AON`` and a ``VSS`` strap on
 Metal5 that the TopMetal2 straps land on, so the clamps in the channels are fed

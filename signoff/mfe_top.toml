@@ -126,8 +126,9 @@ workload = "test=workload"
 # Each slice draws its own sign-off run's power on the top's VDD_SW and VSS: 84.61 mW on
 # the slice testbench's workload run at the typical corner
 macro_mw.mfe_slice = 84.61
-# Five TopMetal2 taps a rail on the buses along the north and south edges, where the
-# data-flow floorplan's grid puts them
-sources.VDD_AON = [["TopMetal2", 16.00, 2757.34], ["TopMetal2", 1686.09, 2757.34], ["TopMetal2", 3356.17, 2757.34], ["TopMetal2", 16.00, 89.00], ["TopMetal2", 3356.17, 89.00]]
+# Five TopMetal2 taps a rail on the buses along the north and south edges, on the bus
+# line nearest the edge, where the grid puts them and, for VSS, the ECO stage's supply
+# change spreads them (doc/pin_map.rst)
+sources.VDD_AON = [["TopMetal2", 16.00, 2767.59], ["TopMetal2", 1686.09, 2767.59], ["TopMetal2", 3356.17, 2767.59], ["TopMetal2", 16.00, 78.75], ["TopMetal2", 3356.17, 78.75]]
 sources.VDD_SW = [["TopMetal2", 1027.62, 2833.34], ["TopMetal2", 2412.62, 2833.34], ["TopMetal2", 796.78, 13.00], ["TopMetal2", 1720.12, 13.00], ["TopMetal2", 2643.45, 13.00]]
-sources.VSS = [["TopMetal2", 16.00, 2798.34], ["TopMetal2", 1686.09, 2798.34], ["TopMetal2", 3356.17, 2798.34], ["TopMetal2", 16.00, 48.00], ["TopMetal2", 3356.17, 48.00]]
+sources.VSS = [["TopMetal2", 562.70, 2808.59], ["TopMetal2", 1686.09, 2808.59], ["TopMetal2", 2809.48, 2808.59], ["TopMetal2", 843.55, 37.75], ["TopMetal2", 2528.63, 37.75]]

@@ -102,4 +102,69 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 }
 file copy -force $reports/eco_drc_[expr {min($round, $eco_rounds)}].rpt $reports/eco_drc.rpt
 file copy -force $reports/eco_antennas_[expr {min($round, $eco_rounds)}].rpt $reports/eco_antennas.rpt
+
+# Supply ECO on TopMetal2. With the VSS taps at the corners and the middle of the north
+# edge, and the two lines of each VSS bus joined only where the slice straps' stubs and
+# the column straps reach them, sign-off read VSS's static drop at 1.01% (at most 0.8%)
+# in the channel between slices 1 and 2, with the slices' own pins at 0.84 to 0.94%.
+# The slices draw most of VSS's current, over TopMetal1 stubs under the VDD_AON bus, and
+# the taps at the corners sent it along the buses to them. So the VSS taps are spread
+# evenly along the buses, over the slice straps, and rungs of rung_length every
+# rung_pitch join the lines of each VSS bus, as they join the lines of a slice strap.
+# The change is made here, after the last routing, because nothing is routed on
+# TopMetal2: in the grid stage it changed the placement and the timing that follows.
+set supply_eco_net VSS
+set supply_eco_spread even
+proc supply_eco {} {
+    global block supply_eco_net supply_eco_spread rung_length rung_pitch tap_size taps
+    set tm2 [[ord::get_db_tech] findLayer TopMetal2]
+    set net [$block findNet $supply_eco_net]
+    set wire [lindex [$net getSWires] 0]
+    set die [$block getDieArea]
+    set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+
+    # The bus lines: the net's TopMetal2 shapes that run along most of the die's width
+    set lines {south {} north {}}
+    foreach box [$wire getWires] {
+        if {[$box getTechLayer] ne $tm2 || [$box getDX] < 0.9 * [$die dx]} continue
+        dict lappend lines [expr {[$box yMin] < $middle ? "south" : "north"}] \
+            [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach {net_name counts spread} $taps {
+        if {$net_name eq $supply_eco_net} { set tap_counts $counts }
+    }
+    lassign $tap_size tap_width tap_height
+    set bterm [$block findBTerm $supply_eco_net]
+    foreach pin [$bterm getBPins] { odb::dbBPin_destroy $pin }
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set rungs 0
+    foreach side {north south} count $tap_counts {
+        set side_lines [lsort -integer -index 1 [dict get $lines $side]]
+        if {[llength $side_lines] < 2} { error "supply ECO: $supply_eco_net has [llength $side_lines] bus lines on the $side edge" }
+        lassign [lindex $side_lines 0] left
+        lassign [lindex $side_lines 0] - - right
+        foreach first [lrange $side_lines 0 end-1] second [lrange $side_lines 1 end] {
+            for {set x $left} {$x + [dbu $rung_length] <= $right} {incr x [dbu $rung_pitch]} {
+                odb::dbSBox_create $wire $tm2 $x [lindex $first 3] [expr {$x + [dbu $rung_length]}] [lindex $second 1] STRIPE
+                incr rungs
+            }
+        }
+        # Taps on the line nearest the die edge, on the manufacturing grid
+        lassign [lindex $side_lines [expr {$side eq "south" ? 0 : "end"}]] - line_low - line_high
+        set tap_bottom [expr {round(($line_low + $line_high - [dbu $tap_height]) / 2.0 / $grid) * $grid}]
+        for {set index 0} {$index < $count} {incr index} {
+            if {$supply_eco_spread eq "ends"} {
+                set center [expr {$left + [dbu $tap_width] / 2.0 + $index * ($right - $left - [dbu $tap_width]) / max(1, $count - 1)}]
+            } else {
+                set center [expr {$left + ($index + 0.5) * ($right - $left) / $count}]
+            }
+            set x1 [expr {round(($center - [dbu $tap_width] / 2.0) / $grid) * $grid}]
+            set pin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $pin $tm2 $x1 $tap_bottom [expr {$x1 + [dbu $tap_width]}] [expr {$tap_bottom + [dbu $tap_height]}]
+            $pin setPlacementStatus FIRM
+        }
+    }
+    puts "eco: supply, $rungs rungs on the $supply_eco_net buses, [llength [$bterm getBPins]] $supply_eco_net taps spread $supply_eco_spread"
+}
+supply_eco
 save_stage
