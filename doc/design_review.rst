@@ -139,8 +139,11 @@ four start states.
        at 366.0 mW. With the slice's power taken from its own testbench
        (clean checkout at commit ``bacf82e``): slice ``VDD_SW`` 0.41%,
        ``VSS`` 0.49% at 84.6 mW, top ``VDD_AON`` 0.14%, ``VDD_SW`` 0.26%,
-       ``VSS`` 0.65% at 378.9 mW. The earlier trial on the plan's outline gave ``VSS``
-       1.20%. Memory BIST with the stream running draws more than the
+       ``VSS`` 0.65% at 378.9 mW. After the TopMetal2 grid was laid as lines
+       for the slit rule, with the ``VSS`` taps spread along the buses (top run
+       record 7, clean checkout N): top ``VDD_AON`` 0.10%, ``VDD_SW`` 0.27%,
+       ``VSS`` 0.49% at 379.5 mW. The earlier trial on the plan's outline gave
+       ``VSS`` 1.20%. Memory BIST with the stream running draws more than the
        requirements' peak scene (run record ``power_workload``): over its
        first 620 cycles the levels' ``VSS`` drops add to 1.39%, with 0.99%
        at the top. At 1.25 times that power the sum, 1.74%, would stay
@@ -351,7 +354,9 @@ answered by that table.
        and channel straps). The IR shares are in the margins table.
      - ``mfe_top`` ir and grid checks, ``mfe_top`` drc with the kit's extra
        rules (slits), ``make check-tm2-top``
-     - See the ``mfe_top`` run of record 7
+     - Pass: ``mfe_top`` DRC with the kit's extra rules, 862 rules, 0 markers;
+       ir and grid pass; ``make check-tm2-top`` passes (top run record 7,
+       clean checkout N)
    * - F7
      - No timing budget can be checked from the plan's copy.
      - Low

@@ -92,7 +92,7 @@ ports have no budget outside the block. Inside it, each is held to one
 Every input is timed as driven by an ``sg13g2_buf_4``, and every output as
 loading 20 fF (the specification's limits). Drive each input at least that
 strongly and buffer each output near the pin. With these budgets the top met
-setup by +0.069 ns at slow and hold by +0.096 ns at fast in every mode
+setup by +0.140 ns at slow and hold by +0.096 ns at fast in every mode
 (sign-off run ``mfe_top``).
 
 Clocks
@@ -219,16 +219,16 @@ straps from north to south over the whole die.
 ===========  ================  =======  =============================
 Rail         Power (workload)  Current  Static drop inside the block
 ===========  ================  =======  =============================
-``VDD_AON``  41.4 mW           34 mA    top 0.15%
-``VDD_SW``   338.4 mW          282 mA   top 0.26%, slice 0.41%
-``VSS``      379.8 mW          317 mA   top 0.64%, slice 0.49%
+``VDD_AON``  41.0 mW           34 mA    top 0.10%
+``VDD_SW``   338.4 mW          282 mA   top 0.27%, slice 0.41%
+``VSS``      379.5 mW          316 mA   top 0.49%, slice 0.49%
 ===========  ================  =======  =============================
 
 The powers are those of the ``workload`` run at the typical corner in the
 sign-off run ``mfe_top``, with each slice at its own run's 84.61 mW (sign-off
 run ``mfe_slice``, the slice testbench's ``workload`` run), and the currents
 follow at 1.2 V. Both runs were made from a clean checkout at commit
-``24c1ddf`` (run record ``clean_signoff_8``). The drops are
+``0d8cb3e`` (clean checkout N, run record ``clean_signoff_9``). The drops are
 static, with ideal supplies at the taps for the top and at the slice's
 TopMetal1 pins for the slice, from the same two runs. Each level may drop
 0.8% of the supply on each rail at the workload's power, which is 1.0% at

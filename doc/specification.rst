@@ -629,7 +629,7 @@ The other runs are ``config``, ``diagonal``, ``rows126``, ``power`` and
 idle, and from the BIST that ends the top bench's ``power`` run, after the
 stream has stopped. The top's figures add four such slices to the top's own
 power in that BIST (53.3 and 54.0 mW). Against the top's sign-off figure
-of 379.8 mW, with slices at the slice testbench's 84.61 mW, they are 1.13 and
+of 379.5 mW, with slices at the slice testbench's 84.61 mW, they are 1.13 and
 1.35 times. Frames 5 to 7 of ``static`` are the later frames of a four-frame
 window. The requirements define the peak workload as a textured moving scene
 at 2,000 fps with every lane and SRAM active. Over the frames and whole runs
@@ -804,12 +804,14 @@ Static IR drop               2.0% of the supply on each rail at 1.25 times the w
                              pins plus the slice's own, so on ``VDD_SW`` and ``VSS`` the
                              two levels' worst drops add to at most 1.0% + 1.0% = 2.0%.
                              ``VDD_AON`` feeds the top alone. At the workload the sums are
-                             0.26% + 0.41% = 0.67% on ``VDD_SW`` and 0.64% + 0.49% = 1.13%
-                             on ``VSS`` (0.84% and 1.41% at 1.25 times the power), and
-                             ``VDD_AON`` drops 0.15% (sign-off runs ``mfe_top`` and
-                             ``mfe_slice`` of clean checkout K). BIST with the stream running draws more than
-                             1.25 times the workload, and the ``VSS`` sum is then 1.39%,
-                             with 0.99% at the top (Workload power)
+                             0.27% + 0.41% = 0.68% on ``VDD_SW`` and 0.49% + 0.49% = 0.98%
+                             on ``VSS`` (0.85% and 1.22% at 1.25 times the power), and
+                             ``VDD_AON`` drops 0.10% (sign-off runs ``mfe_top`` and
+                             ``mfe_slice`` of clean checkout N, top run record 7). BIST
+                             with the stream running draws more than 1.25 times the
+                             workload; on the layout before the grid's redraw the
+                             ``VSS`` sum was then 1.39%, with 0.99% at the top (Workload
+                             power)
 Slice cells                  38,126 synthesized at ``LANES`` = 8, which is the planned
                              size, against 27,000 estimated (Size)
 Top cells                    16,473 synthesized, the slices and SRAMs apart, within the

@@ -61,6 +61,7 @@ Run  Stage reached          WNS (ns)    TNS (ns)  Hold (ns)   Overflow         D
 4    sign-off (2)           +0.102      0         +0.099      0                0 router, 0 deck             36.8%
 5    routed, extracted (3)  +0.118      0         +0.101      0                0 router                     37.6%
 6    routed, extracted (4)  +0.041      0         +0.105      0                0 router                     38.3%
+7    sign-off (5)           +0.140      0         +0.096      0                0 router, 0 deck (extra)     38.3%
 ===  =====================  ==========  ========  ==========  ===============  ===========================  ======
 
 (1) The wide floorplan (``TOP_VARIANT=wide``): west column 230 um, channels 50 um, east
@@ -79,6 +80,10 @@ are in the record.
 (4) The data-flow floorplan with the RTL of the port mends (commit ``6eeb312``). Slack is
 the final stage's on its own extraction; the sign-off figures are in the record.
 
+(5) The grid of TopMetal2 lines of at most 25 um, for the kit's slit rule. Slack and DRC
+are sign-off's, with the kit's extra rules in the deck; the flow's final stage read
++0.074 ns setup and +0.103 ns hold.
+
 1. ``mfe_top_1_floorplan_to_global_route.rst``: the floorplan on the routed slice, scan,
    the reset tree, the supply trial and the global route that does not close.
 2. ``mfe_top_2_global_route.rst``: a request bank at each table, kept clamps and input
@@ -96,6 +101,9 @@ the final stage's on its own extraction; the sign-off figures are in the record.
    and the comparison with runs 2 and 4.
 6. ``mfe_top_6_port_mends.rst``: the layout of the four port mends, the ECO's weight of
    area against slack, and the mode table timed one mode a session.
+7. ``mfe_top_7_slits.rst``: TopMetal2 as lines of at most 25 um for the kit's slit rule
+   (Slt.c.TM2), the kit's decks on cuts before and after, the ECO in rounds, and the VSS
+   taps and bus rungs that the ECO stage adds for the static drop.
 
 The repository now holds the data-flow floorplan alone, built in ``build/mfe_top``; the
 switches that built the plan's and the wide floorplans (``TOP_VARIANT``) are gone, so the
@@ -112,7 +120,7 @@ checks on the routed netlists), ``tm2_spacing.rst`` (TopMetal2 spacing) and
 levels. ``power_workload.rst`` measures every testbench run's power
 against the workload's.
 
-``mfe_top_layout.png`` shows the routed top of run 6 (``make picture-top
+``mfe_top_layout.png`` shows the routed top of run 7 (``make picture-top
 TOP_PICTURE_DEF=build/mfe_top/final/mfe_top.def``).
 
 Function runs
