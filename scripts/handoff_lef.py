@@ -31,6 +31,12 @@ def read_shapes(path, layer):
     return shapes
 
 
+def microns(value):
+    """A coordinate to the nanometre, the LEF's own grid, with no trailing zeros. The general
+    format keeps six digits, which moved edges such as 1831.785 um by 5 nm."""
+    return f"{value:.3f}".rstrip("0").rstrip(".")
+
+
 def outer_shapes(boxes):
     """The boxes that no other box holds, such as straps but not the via pads on them."""
     ordered = sorted(set(boxes), key=lambda box: (box[2] - box[0]) * (box[3] - box[1]), reverse=True)
@@ -72,7 +78,7 @@ def main():
         taps = [tuple(float(value) for value in found) for found in re.findall(
             rf"LAYER {re.escape(layer)} ;\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;", pin.group(1))]
         added = [box for box in outer_shapes(boxes) if box not in taps]
-        ports = "".join(f"\n    PORT\n      LAYER {layer} ;\n        RECT  {box[0]:g} {box[1]:g} {box[2]:g} {box[3]:g} ;\n    END"
+        ports = "".join(f"\n    PORT\n      LAYER {layer} ;\n        RECT  {' '.join(microns(value) for value in box)} ;\n    END"
                         for box in added)
         text = text[:pin.end(1)] + ports + text[pin.end(1):]
         print(f"lef: {net} keeps {len(taps)} taps and gains {len(added)} ports on {layer}")
