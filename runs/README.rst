@@ -144,4 +144,6 @@ run, with three release runs, ``clean_signoff_5.rst`` clean checkout G, after th
 bench's BIST with the stream stopped, with CI beside it, and ``clean_signoff_6.rst`` clean
 checkout H, the first with the antenna check across the slice edges, and
 ``clean_signoff_7.rst`` clean checkout I, the first with the data-flow floorplan alone,
-with CI beside it and three release runs.
+with CI beside it and three release runs. ``clean_signoff_8.rst`` records clean checkouts
+J and K, after the port mends, and ``clean_signoff_9.rst`` clean checkouts M and N, after
+TopMetal2 was laid as lines for the kit's slit rule.

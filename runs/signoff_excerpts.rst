@@ -4,6 +4,101 @@ Sign-off runs: summary lines
 These are the per-check lines of whole sign-off runs of each level, as the ``signoff``
 command printed them, newest first.
 
+Clean checkout N (commit 0d8cb3e)
+---------------------------------
+
+``make -j2 signoff THREADS=6`` from a clean checkout after the TopMetal2 grid was laid as
+lines for the kit's slit rule, with the VSS taps spread (top run record 7, run record
+``clean_signoff_9``). The top's DRC check runs the kit's extra rules. Slice, run
+``mfe_slice``::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 11 s
+    PASS  structure    7 of 7 items passed, 32 s
+    PASS  placement    3 of 3 items passed, 35 s
+    PASS  antenna      1 of 1 items passed, 81 s
+    PASS  grid         7 of 7 items passed, 88 s
+    PASS  crossings    4 of 4 items passed, 94 s
+    PASS  bench        14 of 14 items passed, 327 s
+    PASS  equiv        6 of 6 items passed, 381 s
+    PASS   final: checks present
+    PASS   final unplaced_instances 0
+    PASS   final illegal_macros 0
+    PASS   final unconnected_supply_pins 0
+    PASS   final unrouted_nets 0
+    PASS   final router_violations 0
+    PASS   final antenna_violations 0
+    PASS   final wiring_faults 0
+    PASS   final setup_wns_slow 0.074
+    PASS   final hold_wns_slow 0.279
+    PASS   final setup_wns_fast 1.998
+    PASS   final hold_wns_fast 0.103
+    PASS  electrical   28 of 28 items passed, 500 s
+    PASS  parasitics   3 of 3 items passed, 501 s
+    PASS  corners      15 of 15 items passed, 502 s
+    PASS  slack        63 of 63 items passed, 502 s
+    PASS  coverage     3 of 3 items passed, 573 s
+    PASS  lvs          11 of 11 items passed, 640 s
+    PASS  routing      6 of 6 items passed, 784 s
+    PASS  macros       11 of 11 items passed, 836 s
+    PASS  exceptions   3 of 3 items passed, 899 s
+    PASS  constrained  26 of 26 items passed, 899 s
+    PASS  clocks       15 of 15 items passed, 899 s
+    PASS  sdc          29 of 29 items passed, 900 s
+    PASS  power        3 of 3 items passed, 910 s
+    PASS  ir           2 of 2 items passed, 1184 s
+    PASS  rtl          7 of 7 items passed, 1254 s
+    PASS  gatesim      22 of 22 items passed, 1533 s
+    PASS  mutants      2 of 2 items passed, 1935 s
+    PASS  drc          3 of 3 items passed, 2012 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       14 of 14 items passed, 0 s
+    SIGNOFF PASS mfe_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Top, run ``mfe_top``. ``goals`` holds the die area of 9.598 mm2 against 9.0 mm2, listed in
+``signoff/pending``::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 3 s
+    PASS  structure    6 of 6 items passed, 14 s
+    PASS  antenna      1 of 1 items passed, 74 s
+    PASS  placement    3 of 3 items passed, 80 s
+    PASS  grid         9 of 9 items passed, 158 s
+    PASS  equiv        6 of 6 items passed, 172 s
+    PASS  crossings    14 of 14 items passed, 266 s
+    PASS  parasitics   3 of 3 items passed, 419 s
+    PASS  electrical   37 of 37 items passed, 429 s
+    PASS  corners      18 of 18 items passed, 436 s
+    PASS  slack        93 of 93 items passed, 442 s
+    PASS  macros       11 of 11 items passed, 472 s
+    PASS  bench        16 of 16 items passed, 538 s
+    PASS  rtl          6 of 6 items passed, 649 s
+    PASS  routing      6 of 6 items passed, 655 s
+    PASS  power        4 of 4 items passed, 698 s
+    PASS  clocks       32 of 32 items passed, 748 s
+    PASS  constrained  33 of 33 items passed, 748 s
+    PASS  exceptions   3 of 3 items passed, 748 s
+    PASS  sdc          43 of 43 items passed, 750 s
+    PASS  coverage     3 of 3 items passed, 750 s
+    PASS  gatesim      24 of 24 items passed, 776 s
+    PASS  ir           3 of 3 items passed, 894 s
+    PASS  lvs          11 of 11 items passed, 1151 s
+    PASS  drc          3 of 3 items passed, 1606 s
+    PASS  mutants      2 of 2 items passed, 2026 s
+    PASS  levels       1 of 1 items passed, 0 s
+    OPEN  goals        2 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF OPEN mfe_top (not signed off): 30 passed; open: goals; not applicable: frozen, rebuilt, faults
+
 Clean checkout K (commit 24c1ddf)
 ---------------------------------
 

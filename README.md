@@ -28,24 +28,22 @@ record 6, [runs/mfe_top_6_port_mends.rst](runs/mfe_top_6_port_mends.rst)):
 - A write of 1 to `PWR_FAULT` clears only a fault taken before the edge that
   samples it.
 
-The top's TopMetal2 grid has since been redrawn (commit `7c13474`): the kit's
-extra rules flag TopMetal2 wider than 30 um without slits (Slt.c.TM2), which the
-buses, slice straps and east column bars were, and the top's sign-off now runs
-those rules (`signoff/mfe_top.toml`, `extra_rules = true`). The kit's main and
-extra decks on six cuts of the new layout find no marker in the design outside
-the kit's SRAM cells. The whole sign-off of the new layout has not finished yet:
-the figures below are those of the layout before the redraw.
+The top's TopMetal2 is laid as lines of at most 25 um, since the kit's extra
+rules want slits in TopMetal2 wider than 30 um (Slt.c.TM2), and the top's
+sign-off runs those rules (`signoff/mfe_top.toml`, `extra_rules = true`). The
+ECO stage spreads the `VSS` taps along the buses and joins the `VSS` bus lines
+by rungs, which brings `VSS`'s static drop to 0.49% (top run record 7,
+[runs/mfe_top_7_slits.rst](runs/mfe_top_7_slits.rst)).
 
-`make -j2 signoff THREADS=6` from a clean checkout of commit `24c1ddf` (clean
-checkout K, run record [runs/clean_signoff_8.rst](runs/clean_signoff_8.rst))
+`make -j2 signoff THREADS=6` from a clean checkout of commit `0d8cb3e` (clean
+checkout N, run record [runs/clean_signoff_9.rst](runs/clean_signoff_9.rst))
 gives SIGNOFF PASS on the slice (30 checks passed) and SIGNOFF OPEN on the top,
-on one item, the outline goal (die 9.598 mm2 against 9.0), and every own
-check passes: gate-level checks, TopMetal2 spacing, antennas and flat timing.
-`make handoff` there writes 52 files and passes every check. CI passes 10 of 10
-steps beside it.
-The slice's layout is that of clean checkouts E to K, to the bit. Earlier
+on one item, the outline goal (die 9.598 mm2 against 9.0); the top's DRC ran
+862 rules, the kit's extra rules among them, with 0 markers. Every own check
+passes there: gate-level checks, TopMetal2 spacing, antennas and flat timing.
+The slice's layout is that of clean checkouts E to N, to the bit. Earlier
 clean checkouts are recorded in `runs/clean_signoff_2.rst` to
-`runs/clean_signoff_7.rst`, and release 1.0 in
+`runs/clean_signoff_8.rst`, and release 1.0 in
 [runs/release_1_0.rst](runs/release_1_0.rst). The top's ECO stage
 (`flow/mfe_top/eco.tcl`) runs in every build, and no ECO script or metal patch
 stands outside it.
@@ -59,12 +57,17 @@ Open:
   part of the reason for survivor 11 is proved (`make prove-survivors`). The
   slice's main bench catches 25 to 27 of 30 as sign-off's prover settles
   none, one or both of its equivalent mutants 9 and 11 in time (26 in
-  checkout K). No release was made.
+  checkouts K and N). No release was made.
 - The top's outline, utilization and aspect, listed in `signoff/pending`:
   9.598 mm2 against 9.0, 38.3% of its own area against 64%, and 1.185:1
   against about 1.1:1, after three distinct floorplans.
-- The top's setup margin is thin: +0.069 ns at the slow corner, on the path
-  from the clamp hold flop through the clamp enable's tree (run record 6).
+- The top's setup margin is thin: +0.140 ns at the slow corner (top run
+  record 7). Its ECO stage needed three rounds on the new grid, and moving
+  the supply change into the grid stage changed the placement and left
+  -0.039 and -0.238 ns in two tries, so the margin rests on the placement as
+  it is.
+- Setup in `shift` mode fell from +1.726 to +0.898 ns at the slow corner with
+  the new grid; not traced.
 - Memory BIST with the pixel stream running draws 1.41 times the top-level
   bench's workload power over the March test and 1.67 times over its first
   620 cycles, which the IR bars' factor of 1.25 does not cover. Textured moving
@@ -86,7 +89,7 @@ Open:
   `make bench-verilator` pass them.
 
 The top is built on a floorplan designed from the data flow (top run records 5
-and 6): each quarter's pixel and flag pins level with its slice, the table SRAMs
+to 7): each quarter's pixel and flag pins level with its slice, the table SRAMs
 at the ends of the west column, channels of 34.02 um. Summary lines of the
 sign-off runs are in [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst),
 and the run records are in `runs/`.
@@ -97,8 +100,8 @@ RTL changes need a reason from a report, a review finding or a failing test.
 ## Targets and results
 
 Figures are from the whole sign-off runs `mfe_slice` and `mfe_top` of clean
-checkout K (`make -j2 signoff THREADS=6` from a clean checkout of commit
-`24c1ddf`, run record `clean_signoff_8`), unless the row names another run.
+checkout N (`make -j2 signoff THREADS=6` from a clean checkout of commit
+`0d8cb3e`, run record `clean_signoff_9`), unless the row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -116,19 +119,20 @@ checkout K (`make -j2 signoff THREADS=6` from a clean checkout of commit
 | Top outline | at most 9.0 mm2 | 9.598 mm2, 3372.17 x 2846.34 um (open) | sign-off run `mfe_top` |
 | Top aspect | about 1.1:1, width to height | 1.185:1, 3372.17 x 2846.34 um (open, listed as `check_floorplan_top_aspect`) | `make check-floorplan-top` (aspect item), run record `mfe_top_6` |
 | Channels between slices | at most 50 um | 34.02 um | `make check-floorplan-top` |
-| Top setup at slow, every mode | no negative slack | +0.069 ns (func and mbist; sw_off +0.138, shift +1.726) | sign-off run `mfe_top` |
+| Top setup at slow, every mode | no negative slack | +0.140 ns (func and mbist; sw_off +0.175, shift +0.898) | sign-off run `mfe_top` |
 | Top hold at slow and fast | no negative slack | +0.096 ns | sign-off run `mfe_top` |
-| Top router, DRC and LVS | clean | 0 markers, DRC (main deck) and LVS pass on the layout before the grid's redraw; the new layout's run, with the extra rules, not finished | sign-off run `mfe_top` |
-| Top static IR drop | at most 0.8% a rail | `VDD_AON` 0.15%, `VDD_SW` 0.26%, `VSS` 0.64% (379.8 mW) | sign-off run `mfe_top` |
+| Top router, DRC and LVS | clean | 0 markers; DRC with the kit's main deck and extra rules (862 rules, Slt.c.TM2 among them) and LVS pass | sign-off run `mfe_top` |
+| Top static IR drop | at most 0.8% a rail | `VDD_AON` 0.10%, `VDD_SW` 0.27%, `VSS` 0.49% (379.5 mW) | sign-off run `mfe_top` |
 | Peak power | the workload run is the peak of a textured moving scene | frames and whole runs of every scene within 1.055 times the top-level bench's workload run (81.39 mW a slice) and 1.015 times the slice testbench's (84.61 mW), inside the factor of 1.25; BIST with the stream running 1.41 times (outside it); BIST with the stream stopped 1.15 times at a slice and 1.17 times at the top over the March test, 1.40 times over its first 620 cycles | run record `power_workload`, specification (Workload power) |
-| Flat timing, both levels | no negative slack | registers +0.031 ns setup, +0.096 ns hold; ports +0.140 and +0.143 ns; slice boundaries +0.325 and +0.235 ns, on both levels' sign-off parasitics | `make flat-timing` in `make signoff` of clean checkout K, run record `clean_signoff_8` |
-| TopMetal2 spacing (TM2.bR) | 5 um between wide lines | every close pair at 5.000 um | `make check-tm2-top` in `make signoff` of clean checkout K, run record `tm2_spacing` |
-| Antennas across the slice edges | the kit's antenna ratios | 0 markers on both GDS, with diodes counted only where they join a gate's net at or below each layer | `make check-antenna-top`, `make check-antenna-slice` in `make signoff` of clean checkout K, run record `antenna_edges` |
+| Flat timing, both levels | no negative slack | registers +0.031 ns setup, +0.096 ns hold; ports +0.144 and +0.177 ns; slice boundaries +0.219 and +0.287 ns, on both levels' sign-off parasitics | `make flat-timing` in `make signoff` of clean checkout N, run record `clean_signoff_9` |
+| TopMetal2 spacing (TM2.bR) | 5 um between wide lines | every close pair at 5.000 um | `make check-tm2-top` in `make signoff` of clean checkout N, run record `tm2_spacing` |
+| TopMetal2 slits (Slt.c.TM2) | no TopMetal2 wider than 30 um without slits | no TopMetal2 shape wider than 25 um; 0 markers from the kit's maximal deck | sign-off run `mfe_top` (DRC with the extra rules), top run record 7 |
+| Antennas across the slice edges | the kit's antenna ratios | 0 markers on both GDS, with diodes counted only where they join a gate's net at or below each layer | `make check-antenna-top`, `make check-antenna-slice` in `make signoff` of clean checkout N, run record `antenna_edges` |
 | Mutants caught, whole run | 85% of 30, 70% of 20 in control | top 93.3% and 75%; slice 90.0% and 95%, the prover leaving one of its equivalent mutants undecided (93.3% in checkout J, which settled both) | sign-off runs `mfe_top`, `mfe_slice`, run record `function_mutants` |
 | Mutants caught, main bench alone (binds at a release) | 85% of 30, 70% of 20 in control | top 83.3% and 75% (missed); slice 86.7% and 95% (90.0% in checkout J) | sign-off runs `mfe_top`, `mfe_slice`, run record `function_mutants` |
 | Coverage | 90% of lines and branches | top 99.3% and 96.3%; slice 100% and 99.3% by its own testbench | sign-off runs `mfe_top`, `mfe_slice` |
-| Gate-level checks | pass on the routed netlists | input gates, scan (20 chains), reset from unknown, power cycles with R4 and R7, BIST through the TAP | `make gate-checks` in `make signoff` of clean checkout K, run records `gate_level` and `clean_signoff_8` |
-| CI | green, about 30 minutes | commit `24c1ddf`: 10 of 10 steps pass in 25.3 minutes at the default 8 threads, beside clean checkout K's flows and sign-off (top function 25.3, slice function 11.6, flow 5.1); commit `d60b2a2`: 24.7 minutes beside clean checkout J | `.ci/run` from a clean clone with an empty HOME |
+| Gate-level checks | pass on the routed netlists | input gates, scan (20 chains), reset from unknown, power cycles with R4 and R7, BIST through the TAP | `make gate-checks` in `make signoff` of clean checkout N, run records `gate_level` and `clean_signoff_9` |
+| CI | green, about 30 minutes | commit `adc7e34`: 10 of 10 steps pass in 22.8 minutes at the default 8 threads, beside clean checkout N's own checks (top function 22.8, slice function 10.6, flow 5.7); commit `24c1ddf`: 25.3 minutes beside clean checkout K | `.ci/run` from a clean clone with an empty HOME |
 
 The slice's main bench is its own testbench (`tb/slice`), which drives the
 slice's ports as the top does and checks every slice output against the model
@@ -147,7 +151,8 @@ of `signoff/pending` says. The top's deck runs with the kit's extra rules in a
 whole run; a release leaves them out.
 
 `make handoff` builds every view of both levels, and every check passes (run
-record `handoff`, last in clean checkout K: 52 files, 0 misses).
+record `handoff`, last in clean checkout N with the LEF writer of commit
+`ac75489`: 52 files, 0 misses; `make test-handoff` 10 of 10).
 
 ## Use
 
