@@ -103,16 +103,15 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 file copy -force $reports/eco_drc_[expr {min($round, $eco_rounds)}].rpt $reports/eco_drc.rpt
 file copy -force $reports/eco_antennas_[expr {min($round, $eco_rounds)}].rpt $reports/eco_antennas.rpt
 
-# Supply ECO on TopMetal2. With the VSS taps at the corners and the middle of the north
-# edge, and the two lines of each VSS bus joined only where the slice straps' stubs and
-# the column straps reach them, sign-off read VSS's static drop at 1.01% (at most 0.8%)
-# in the channel between slices 1 and 2, with the slices' own pins at 0.84 to 0.94%.
-# The slices draw most of VSS's current, over TopMetal1 stubs under the VDD_AON bus, and
-# the taps at the corners sent it along the buses to them. So the VSS taps are spread
-# evenly along the buses, over the slice straps, and rungs of rung_length every
-# rung_pitch join the lines of each VSS bus, as they join the lines of a slice strap.
-# The change is made here, after the last routing, because nothing is routed on
-# TopMetal2: in the grid stage it changed the placement and the timing that follows.
+# Supply ECO on TopMetal2. The slices draw most of VSS's current, over TopMetal1 stubs
+# under the VDD_AON bus. From taps at the corners and the middle of the north edge, where
+# the grid stage puts them (taps in settings.tcl), that current runs along the bus lines,
+# and VSS's static drop is 1.01% against the 0.8% limit (top run record 7). So the VSS taps
+# move here to even places along the buses, over the slice straps, and rungs of
+# rung_length every rung_pitch join the lines of each VSS bus, as they join the lines of a
+# slice strap: 0.49%. Nothing routes on TopMetal2, so the change comes after the last
+# routing round and leaves the routed layout as it is; made in the grid stage, it moves the
+# placement that the top's timing is closed on (top run record 7).
 set supply_eco_net VSS
 set supply_eco_spread even
 proc supply_eco {} {
